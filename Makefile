@@ -1,0 +1,19 @@
+BUILD := build
+export BUILD
+
+.PHONY: all help
+all: place
+
+help:
+	@echo "make bench      testbench runs of both levels"
+	@echo "make synth      synthesis of the slice and the top"
+	@echo "make place      slice through placement"
+	@echo "make ci         what CI runs"
+	@echo "make model      protocol models (outside CI)"
+
+-include tools/tools.mk
+-include flow/synth.mk
+-include flow/slice.mk
+-include flow/top.mk
+-include formal/model.mk
+-include signoff/signoff.mk

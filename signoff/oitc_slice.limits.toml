@@ -1,0 +1,24 @@
+# OIT fragment-list compressor, slice partition: limits from the requirements
+kind = "block"
+kit = "asap7"
+# ceiling: twice the slice estimate of 28,000 cells
+cells = 56000
+
+[limits]
+# the 3% static drop is shared out: 1.5% inside a slice, 1.5% in the top grid
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
