@@ -1,0 +1,25 @@
+include = "signoff/oitc_slice.limits.toml"
+design = "signoff/designs/oitc_slice.json"
+
+[files]
+synth = "build/oitc_slice/synth/synth.v"
+def = "build/oitc_slice/final/final.def"
+gds = "build/oitc_slice/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oitc_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oitc_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
