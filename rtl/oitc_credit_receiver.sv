@@ -1,0 +1,70 @@
+module oitc_credit_receiver
+  import oitc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              drain_valid,
+  input  logic              drain_last,
+  input  logic [NODE_W-1:0] drain_data,
+  output logic              drain_credit,
+  output logic              head_valid,
+  output logic              head_last,
+  output logic [NODE_W-1:0] head_data,
+  input  logic              pop,
+  output logic              empty
+);
+
+  localparam int POINTER_W = 3;
+
+  logic                              capture_valid;
+  logic                              capture_last;
+  logic [NODE_W-1:0]                 capture_data;
+  logic [CREDITS-1:0][NODE_W:0]      entry;
+  logic [POINTER_W:0]                write_pointer;
+  logic [POINTER_W:0]                read_pointer;
+
+  // pin capture and credit return
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      drain_credit <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      capture_valid <= drain_valid;
+      drain_credit <= pop;
+      write_pointer <= write_pointer + (POINTER_W + 1)'(capture_valid);
+      read_pointer <= read_pointer + (POINTER_W + 1)'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_last <= drain_last;
+    capture_data <= drain_data;
+  end
+
+  // The slice never has more than CREDITS words outstanding, so an entry is never overwritten unread.
+  for (genvar e = 0; e < CREDITS; e++) begin : g_entry
+    logic            entry_clk;
+    logic [NODE_W:0] entry_word;
+
+    oitc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (capture_valid & (write_pointer[POINTER_W-1:0] == POINTER_W'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= {capture_last, capture_data};
+    end
+
+    assign entry[e] = entry_word;
+  end
+
+  assign head_valid = write_pointer != read_pointer;
+  assign {head_last, head_data} = entry[read_pointer[POINTER_W-1:0]];
+  assign empty = ~capture_valid & ~head_valid;
+
+endmodule

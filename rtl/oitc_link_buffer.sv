@@ -1,0 +1,77 @@
+module oitc_link_buffer
+  import oitc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              port_rst_n,
+  input  logic              scan_en,
+  input  logic              enable,
+  input  logic              frag_valid,
+  output logic              frag_ready,
+  input  logic [FRAG_W-1:0] frag_data,
+  output logic              head_valid,
+  output logic [FRAG_W-1:0] head_data,
+  input  logic              head_pop
+);
+
+  logic              skid_valid;
+  logic [FRAG_W-1:0] skid_data;
+  logic              push;
+  logic              head_load;
+  logic              skid_load;
+  logic              head_valid_next;
+  logic              skid_valid_next;
+  logic              head_clk;
+  logic              skid_clk;
+
+  assign push = frag_valid & frag_ready;
+  assign head_load = (head_pop & skid_valid) | (push & (head_pop | ~head_valid));
+  assign skid_load = push & head_valid & ~head_pop;
+  assign head_valid_next = skid_valid | push | (head_valid & ~head_pop);
+  assign skid_valid_next = skid_valid ? ~head_pop : skid_load;
+
+  // occupancy and ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  // Ready also drops on the west reset register, two edges after the pin, so that the link stops
+  // before the pipelined reset reaches the buffers.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      frag_ready <= 1'b0;
+    end else begin
+      frag_ready <= enable & ~skid_valid_next;
+    end
+  end
+
+  // head and skid entries
+  oitc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  oitc_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= skid_valid ? skid_data : frag_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= frag_data;
+  end
+
+endmodule
