@@ -1,0 +1,845 @@
+OIT fragment-list compressor: specification
+###########################################
+
+The unit builds per-pixel fragment lists for order-independent transparency in the render output
+partition of the GPU. It takes up to four shaded 2x2 quads a cycle, inserts the 64-bit node of every
+covered pixel into a sorted list of ``NODE_SLOTS`` nodes, blends nodes that fall off a full list into the
+pixel's tail node, and drains every closed tile to the L2 fabric as packed blocks. The GPU carries eight
+units, one per render output partition.
+
+The unit is one top partition, ``oitc_top``, and four placed copies of one hardened slice,
+``oitc_slice`` (``u_slice0`` to ``u_slice3`` from west to east). The top holds the intake, the crossbar,
+the tile residency state and the drain path to the L2 fabric. Each slice holds four insertion lanes, one
+for each pixel of a quad, and a drain unit. ``NODE_SLOTS`` is 4, and the design also works at 3
+(Requirements, section 2). Throughput does not depend on it.
+
+The ports, beat formats and the behaviour seen at the ports are given in OIT fragment-list compressor:
+interface. Sizes that rest on counts rather than on a run are collected in `First-cut sizes`_.
+
+Design
+******
+
+A quad arrives on one of four fragment links with its tile coordinates, its quad position in the tile and
+four nodes. A node is a 24-bit depth, a premultiplied RGBA8 colour and an 8-bit coverage. A node with
+coverage 0 is not inserted.
+
+The top hashes the tile to one slice and looks it up in the slot table. A tile that is resident in an
+open slot of its slice gets that slot. A tile that is not resident takes a free slot, and its first quad
+opens the slot. The crossbar then sends the quad to its slice as a slice beat, at most one beat a slice a
+cycle. In the slice the four nodes go to the four lanes, and each lane reads the pixel's list, inserts
+the node and writes the list back, with the same-pixel hazards covered by forwarding. A node that falls
+off a full list is blended into the pixel's tail.
+
+When a slice has no free slot for a new tile, the top closes the least recently used open slot of that
+slice. The slice's drain unit reads the closed slot one quad at a time and sends one block for each of
+the tile's 16 quads through a credit interface to the top. The top merges the blocks of two slices into
+each of two drain channels, and each channel crosses to the L2 clock through a two-clock FIFO that
+releases only whole blocks.
+
+Configuration beats on the fragment links set the depth direction (``MODE``), drain every open tile and
+mark the point in the output (``FLUSH``), or also forget which tiles were drawn since the last clear
+(``CLEAR``).
+
+Clocks and modes
+****************
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - clock
+     - period
+     - logic
+   * - ``clk``
+     - 1111 ps
+     - intake, crossbar, tile residency, all slice logic, write side of both drain FIFOs
+   * - ``l2_clk``
+     - 909 ps
+     - read side of both drain FIFOs and the drain output registers
+
+The two clocks are asynchronous. The only crossings are the two drain FIFOs and the handshake of the L2
+reset. Every crossing is a two-stage synchronizer (``oitc_sync``) of a single bit or of a Gray-coded
+pointer that moves by at most one step an edge. The path into the first synchronizer stage is bounded by
+a maximum delay of one ``l2_clk`` period (909 ps) in both directions. There is no multicycle path and no
+false path inside either clock.
+
+The unit has two modes. In ``func`` both clocks run at their periods above. In ``shift`` both clocks
+come from the tester at 10 ns and ``scan_en`` is 1. Every flop is a mux-D scan flop. Clock gates are
+ASAP7 integrated clock-gate cells behind ``oitc_clock_gate``, whose test enable is tied to ``scan_en``.
+No port is on a divided clock.
+
+Fragment intake
+***************
+
+Each link has an input register with a two-entry skid buffer (E0). ``frag<i>_ready`` comes from a
+register, so a link's sender sees back-pressure one cycle late and the second entry takes the beat that
+was already on its way. A link delivers its beats in order. The top reads the head of each link, and a
+quad whose tile is not ready to take it (its slot closing, or no slot free) waits at the head and holds
+back the rest of that link. The other links go on.
+
+The intake decodes each head beat. A quad (kind 0) goes to the crossbar. A configuration beat (kind 1)
+is a barrier, described in `Configuration beats`_.
+
+Tile residency and ordering
+***************************
+
+Tile coordinates
+================
+
+A tile is 8x8 pixels, that is 4x4 quads. The GPU interleaves tiles over its eight units by tile
+``x[1:0]`` and ``y[0]``, so one unit only ever sees tiles with one fixed value of those three bits and
+ignores them. The unit's own tile index is 13 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - bits
+   * - unit tile index
+     - ``{y[7:1], x[7:2]}`` (8,192 tiles)
+   * - slice
+     - ``{x[3] ^ y[2], x[2] ^ y[1]}``
+   * - drain channel
+     - slice bit 1 (channel 0 drains slices 0 and 1, channel 1 slices 2 and 3)
+   * - header word
+     - index ``[12:5]``
+   * - header bit
+     - index ``[4:0]``
+
+The hash sends four neighbouring tiles of a row, and of a column, to four different slices. A tile always
+maps to the same slice and so to the same drain channel.
+
+Slot table
+==========
+
+A lane holds 64 lists, which is four tiles of 16 quads, so each slice has four slots. The slot table in
+the top holds 16 entries (four a slice) in flops, so all four links can look up their tiles in one cycle.
+An entry holds the tile index, the state (free, open or closing), the least recently used order within
+the slice, a flag that the header access is done, and the replace flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - quad's tile
+     - action at the crossbar
+   * - in an open slot
+     - sent with that slot
+   * - not resident, slice has a free slot
+     - slot allocated, quad sent with the open flag, header read-modify-write queued
+   * - not resident, no free slot, no slot of the slice closing
+     - the least recently used open slot whose header access is done is marked closing, and the quad
+       waits
+   * - not resident, no free slot, a slot of the slice closing
+     - waits
+   * - in a closing slot
+     - waits until the slot is free, then opens the tile again as a new tile
+
+A slot marked closing gets no more quads, and its ``CLOSE`` beat is sent in a later cycle in which the
+slice input is free, so ``CLOSE`` follows every quad that was sent to the slot. ``CLOSE`` carries the
+slot's replace flag. The slot becomes free when the slice reports it drained (``free_valid``). Every
+granted quad, hit or open, makes its slot the most recently used of its slice.
+
+Each slice input takes one beat a cycle. Where several beats want one slice in the same cycle, the order
+is ``MODE`` (sent to all four slices in one cycle), then ``DRAIN``, then ``CLOSE``, then ``QUAD``. Among
+the links with a quad for the same slice the grant is round-robin.
+
+Header bitmap
+=============
+
+The tile header SRAM (``fakeram7_256x32``, one access a cycle) holds one bit for each of the unit's 8,192
+tiles. A bit is 0 while the tile is fast-cleared and 1 once the tile has been opened since the last
+``CLEAR``, because the L2 fabric then holds, or will hold, earlier blocks of it. Every open queues a
+read-modify-write of the tile's word, which takes two cycles. The accesses are serialised, so two tiles
+of one word cannot lose an update. The bit read gives the tile's blocks their flag (0 gives replace, 1
+gives merge), which the slot table keeps until ``CLOSE`` carries it to the slice. No header entry is
+shared between tiles, so no quad waits on another tile's header.
+
+After a core reset, and during a ``CLEAR``, the top writes all 256 words to 0, one a cycle (256 cycles),
+with every ``frag<i>_ready`` low.
+
+Order of blocks
+===============
+
+A slice drains its closed slots in close order, and the 16 blocks of a slot in quad order 0 to 15. A tile
+always maps to one slice, so the L2 fabric receives the blocks of each pass over a tile in the order of
+the passes, the first pass after a ``CLEAR`` or a core reset with the replace flag and every later one with the merge
+flag. The two slices of a channel are merged a whole block at a time, and their relative order is free.
+
+Throughput is 16 fragments a cycle while every link's head hits an open slot and the four heads go to
+four different slices, including back-to-back fragments to one pixel (Requirements, section 1).
+
+Slice pipeline
+**************
+
+The slice has a fixed latency and never stalls. The top is the only point of flow control. Edges are
+counted from the top's input register (E0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - edge
+     - register loaded
+     - work in the cycle before it
+   * - E0
+     - top input register with skid buffer
+     - pin to register
+   * - E1
+     - crossbar output register, one a slice
+     - tile hash, slot-table lookup, grant, 4:1 beat mux
+   * - E2
+     - slice input register
+     - flight of up to 260 um in the north band
+   * - E3
+     - list SRAM read address sampled, stage register
+     - decode to the four lanes
+   * - E4
+     - read-data register (four nodes and count), tail SRAM read address sampled
+     - SRAM read, forwarding of the results 2 and 3 ahead
+   * - E5
+     - insertion result register and evicted node, tail read-data register with tail valid
+     - the loop (bypass mux, four depth compares, insert position, 256-bit shift), tail forwarding
+   * - E6
+     - list SRAM write, count flops, list copy register, tail result register
+     - overflow merge
+   * - E7
+     - tail SRAM write, tail-valid flops, tail copy register
+     -
+
+A fragment writes its list at E6 and its tail at E7, one edge inside the limit of E8 (Requirements,
+section 6). The loop (E4 to E5) has no multicycle path and no added cycle (Requirements, section 7).
+
+Forwarding
+==========
+
+The register files return the old data when an address is read at the edge that writes it. A list is
+read at E3 and written at E6, and a tail is read at E4 and written at E7, so a beat can miss the writes of
+the three beats ahead of it. Forwarding is per lane on a match of the address ``{slot, quad}``. Only
+``QUAD`` beats write, and every ``QUAD`` beat writes its list and its tail back even where they did not
+change, so a match of the address is all that is compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register or step
+     - source, highest priority first
+   * - read-data register (E4)
+     - result register (beat 2 ahead), list copy register (3 ahead), SRAM data with count flops
+   * - insertion (E4 to E5)
+     - result register (beat 1 ahead), read-data register
+   * - tail read-data register (E5)
+     - tail result register (2 ahead), tail copy register (3 ahead), SRAM data with tail-valid flops
+   * - overflow merge (E5 to E6)
+     - tail result register (1 ahead), tail read-data register
+
+The count and tail-valid bits are flops, read and written at the same edges as their SRAMs and forwarded
+with them. A ``QUAD`` beat with the open flag clears the count and tail-valid flops of all 16 quads of
+its slot in all four lanes before it reads them, sets the slot's base depth register to ``0xFFFFFF`` and
+loads the slot's tile index. A slot is opened only after it has been drained, so no write of its earlier
+tile is still in the pipeline.
+
+The result of any sequence of beats equals applying them one at a time in the order the slice received
+them. The same-pixel cases 1, 2, 3 and 4 beats apart are the ones that use each source.
+
+Mode register
+=============
+
+The slice's mode register holds the whole mode byte. It loads when a ``MODE`` beat reaches the insertion
+stage. The mode byte travels in node 0's coverage field through the same pipeline registers as a quad's
+nodes, so every fragment is inserted under the mode that was in force when it was sent.
+
+Insertion and overflow merge
+****************************
+
+Each lane handles the node of its pixel in every ``QUAD`` beat whose node has coverage other than 0. A
+list has a count ``c`` from 0 to ``S`` (``S`` is ``NODE_SLOTS``) and nodes ``n[0]`` to ``n[S-1]``, nearest
+first. For a new node ``N`` the rule below decides whether an old node ``o`` stays ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - revision
+     - direction 0 (smaller depth nearer)
+     - direction 1 (larger depth nearer)
+   * - base, or decal bit 0
+     - ``o.depth <= N.depth``
+     - ``o.depth >= N.depth``
+   * - decal revision, decal bit 1
+     - ``o.depth < N.depth``
+     - ``o.depth > N.depth``
+
+The insert position ``p`` is the number of ``k < c`` for which ``n[k]`` stays ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - result
+   * - ``c < S``
+     - ``N`` inserted at ``p``, ``n[p..c-1]`` shifted down one, ``c`` incremented, nothing evicted
+   * - ``c = S``, ``p = S``
+     - list unchanged, ``N`` evicted
+   * - ``c = S``, ``p < S``
+     - ``N`` inserted at ``p``, shifted, the old ``n[S-1]`` evicted
+
+An evicted node ``E`` is merged into the pixel's tail ``T``. If the tail is not valid, ``E`` becomes the
+tail and the tail becomes valid. Otherwise ``E`` is blended under ``T``. For each channel ``x`` of R, G,
+B and A::
+
+   t      = E.x * (255 - T.A)
+   mul255 = (t + 128 + ((t + 128) >> 8)) >> 8
+   out.x  = min(255, T.x + mul255)
+
+The result's coverage is ``T.coverage | E.coverage``. Its depth is the nearer of ``T`` and ``E`` in the
+current direction, and ``T``'s where they are equal. ``mul255`` is ``a * b / 255`` rounded to the nearest
+integer, exact for all 8-bit operands.
+
+Base depth
+==========
+
+Each slot has a base depth register, updated off the loop. It holds the numerically smallest depth of
+every node with coverage other than 0 inserted into the slot since it was opened, and ``0xFFFFFF`` if
+there was none. The base is the smallest value in both directions, so every depth in the tile's blocks
+is at or above it and an offset is never negative. A tail's depth is always one of the inserted depths,
+so the same holds for tails. The block header carries the direction, which tells the reader the order of
+each list.
+
+Drain unit and block format
+***************************
+
+``CLOSE`` travels down the lane pipeline like a quad, and its slot joins the slice's drain queue when it
+passes E7, after every earlier write to the slot has landed. For the slot at the head of the queue the
+drain unit takes quads 0 to 15 in turn. For each quad it pulses ``drain_req``, and the ``DRAIN`` beat
+that the top sends back reads all 20 SRAMs at ``{slot, quad}`` (lists at E3 and tails at E4, as a quad
+would), with the counts and tail-valid bits, into a 1,280-bit buffer. The drain unit builds one block
+from the buffer and sends it one word a cycle while it holds credits. ``free_valid`` reports the slot
+after the last word of its 16th block.
+
+Block header
+============
+
+A block is one header word and a body. It is sent header first, and ``drain_last`` (at the top,
+``l2_<c>_last``) marks its final word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - field
+   * - 63
+     - marker, 0 in a block
+   * - 62
+     - direction in which the lists are sorted (mode bit 0)
+   * - 61
+     - raw body
+   * - 60
+     - replace (1) or merge (0)
+   * - 59:48
+     - list counts, lane ``l`` at ``[48+3l+2:48+3l]``
+   * - 47:44
+     - tail valid, lane ``l`` at bit ``44+l``
+   * - 43:40
+     - quad in the tile
+   * - 39:37
+     - 0
+   * - 36:24
+     - unit tile index
+   * - 23:0
+     - base depth of the slot
+
+Body
+====
+
+The body lists lane 0's list nodes from nearest to farthest, then lane 0's tail if valid, then lanes 1, 2
+and 3 in the same way. ``n`` is the number of body nodes, at most 20 (16 at ``NODE_SLOTS`` = 3). The body
+is raw when some body node has ``depth - base`` above ``0xFFFF``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - form
+     - layout
+     - body words
+   * - packed (raw 0)
+     - node ``j`` as 56 bits ``{depth - base [15:0], RGBA [31:0], coverage [7:0]}`` at body bits
+       ``[56j+55:56j]``, word ``w`` holding body bits ``[64w+63:64w]`` and the last word padded with 0
+     - ``ceil(56n / 64)``, 0 to 18
+   * - raw (raw 1)
+     - word ``j`` is node ``j`` as received
+     - ``n``, 1 to 20
+
+A block is therefore 1 to 19 words packed and 2 to 21 raw, so 1 to 21 words. An empty quad gives a
+one-word block. The top regenerates ``last`` from the header (length ``1 + body words``), so the counts,
+tail-valid bits and raw flag fix the length.
+
+Marker block
+============
+
+A marker is one word with bit 63 set and bit 0 the clear flag. Every other bit is 0. A ``FLUSH`` marker
+has the clear flag 0, and a ``CLEAR`` marker has it 1.
+
+Drain path
+**********
+
+Each drain channel ``c`` serves slices ``2c`` and ``2c+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - part
+     - function
+   * - credit receiver
+     - one a slice, 8 words deep. A slice starts with 8 credits, and the receiver returns one credit for
+       each word it passes on or drops.
+   * - arbiter
+     - round-robin between the two receivers a whole block at a time. Once a block has started, words
+       are taken only from its receiver until its last word.
+   * - FIFO write side (``clk``)
+     - writes words into ``fakeregfile_128x64`` and stops while the FIFO is full. The committed pointer
+       moves to the end of a block at its last word. A published pointer follows the committed pointer
+       one step a ``clk`` cycle and crosses as Gray code.
+   * - FIFO read side (``l2_clk``)
+     - reads words up to the synchronized published pointer, returns its read pointer as Gray code and
+       drives ``l2_<c>_valid``, ``l2_<c>_data`` and ``l2_<c>_last`` from registers
+
+The read side only ever sees words of committed blocks, so the L2 fabric receives whole blocks. The
+published pointer steps one word a ``clk`` cycle, which is slower than the read side, so
+``l2_<c>_valid`` can drop between the words of one block.
+
+Configuration beats
+*******************
+
+A configuration beat is sent on all four links at the same point of each link's stream. The intake waits
+until the head of every link is a configuration beat, acts once on link 0's opcode and mode byte, and
+then consumes the beat on all four links. Quads ahead of the barrier on any link are handled first, and
+quads behind it wait until it is consumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - opcode
+     - action
+   * - ``MODE``
+     - If the direction bit differs from the current one, the unit first flushes as for ``FLUSH`` but
+       writes no marker. It then sends one ``MODE`` beat to all four slices in one cycle.
+   * - ``FLUSH``
+     - Every open slot is closed. When the condition below holds, one marker with the clear flag 0 is
+       written into each channel's FIFO, and the barrier is consumed.
+   * - ``CLEAR``
+     - As ``FLUSH``, but after the drain the 256 header words are written to 0, and the markers are
+       written after the header clear with the clear flag 1.
+   * - ``NOP``
+     - consumed without action
+
+A direction change flushes first because lists sorted in one direction are not valid in the other. It
+writes no marker, and the reader tells the two sides apart by the direction bit of each header. A
+``MODE`` beat that keeps the direction (a change of the decal bit, for example) does not flush.
+
+A channel's marker is written only when every slot of its two slices is free, both of its credit
+receivers are empty, and no block is half written into its FIFO. A slice reports a slot free no earlier
+than the cycle of the slot's last drain word, and the top sees the word and the report in the same
+cycle, so the marker follows every block of every fragment sent before the barrier. Every block of a
+fragment sent after it follows the marker. The two channels' markers can be written in the same cycle or
+apart.
+
+A ``CLEAR`` marker also tells the reader that every tile is empty from that point until a replace block
+for it arrives. The fast-clear state of the header bitmap is exported in no other way.
+
+Resets
+******
+
+``rst_n`` resets the ``clk`` domain and ``l2_rst_n`` the ``l2_clk`` domain. Both are active low and
+synchronous. Each is registered at its west pin and pipelined through the top, and the slices take
+their reset from a top register and register it again beside their pin. A port accepts no transfer while
+the logic behind it is in reset or while the header bitmap is being cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - ``clk`` domain
+     - ``l2_clk`` domain
+   * - ``rst_n`` alone
+     - Open tiles are abandoned. The slot table, the slices and the credit receivers are cleared. Each
+       FIFO's write pointer rolls back to its last committed block, while the committed and published
+       pointers are kept and publishing goes on through the reset. The header bitmap is then cleared
+       (256 cycles) with every ``frag<i>_ready`` low.
+     - Not reset. Committed blocks keep draining at the L2 rate, and the core never waits on
+       ``l2_<c>_ready``.
+   * - ``l2_rst_n`` alone
+     - On the handshake request both FIFO write sides clear every pointer, and a channel in the middle of
+       a block drops the rest of it as it arrives, returning its credits. The slices, the slot table and
+       the header bitmap are kept.
+     - Read pointers and output registers are cleared, and ``l2_<c>_valid`` is held low until the
+       handshake has completed.
+   * - both
+     - everything cleared, including the FIFO pointers
+     - everything cleared
+
+L2 reset handshake
+==================
+
+The read side raises a request when its reset arrives and holds it for the whole reset. The request
+crosses to ``clk`` through a synchronizer. While the request is seen, both write sides hold their
+pointers at 0, and once both read pointers have also arrived as 0 the write side raises an acknowledge,
+which crosses back through a synchronizer. After the reset has ended, the read side drops the request on
+the acknowledge, the write side drops the acknowledge, and the read side starts reading when the
+acknowledge has gone low. A reset shorter than the handshake is still completed, because the request is
+held until it is answered.
+
+The write side answers a request whether or not ``rst_n`` is asserted, so the two resets can overlap in
+any way. Clearing a pointer is the only change of a crossing pointer by more than one Gray step, and the
+read side ignores the pointer until the acknowledge has come and gone.
+
+Minimum reset length
+====================
+
+The minimum length of each reset is 32 cycles of its own clock. The longest chain that a reset must
+clear is the first half of the L2 reset handshake, from any start state of its flops, and 32 cycles is
+more than twice that chain. The derivation rests on the figures in the table below: the reset pipeline
+depths of the top and the slice, synchronizers of two stages plus one edge of capture uncertainty, one
+edge for each register step of the handshake, and the clock periods of 1111 and 909 ps. A change to any
+of them reopens the derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 14 16
+
+   * - step
+     - clock
+     - edges
+     - ``l2_clk`` cycles
+   * - ``l2_rst_n`` pin register and pipeline to the read side
+     - ``l2_clk``
+     - 3
+     - 3
+   * - request raised, read pointer cleared
+     - ``l2_clk``
+     - 1
+     - 1
+   * - request synchronizer, with capture uncertainty
+     - ``clk``
+     - 3
+     - 3.7
+   * - acknowledge raised (pointers held at 0)
+     - ``clk``
+     - 1
+     - 1.2
+   * - acknowledge synchronizer, with capture uncertainty
+     - ``l2_clk``
+     - 3
+     - 3
+   * - request raised to acknowledge seen
+     -
+     -
+     - 11.9
+
+A stale request or acknowledge left in a synchronizer by the start state is flushed within the same
+chain, so an L2 reset of 12 cycles already ends with the acknowledge of its own request. The core reset
+reaches the top's logic 3 edges after its pin and the slices' logic within 5. The last drain word that a
+slice launches before its reset arrives is captured in the top one edge later, so a core reset of 6
+cycles finds every flop of the domain in reset at once and drops every word in flight. The common figure
+of 32 cycles leaves room for two more pipeline stages on either reset path without a change at the
+ports.
+
+The second half of the handshake (request down, acknowledge down) starts when the reset has passed the
+read side's pipeline and takes the same steps, so it ends at most 12 ``l2_clk`` cycles after
+``l2_rst_n`` rises. ``l2_<c>_valid`` stays low until then.
+
+What the L2 reader must assume
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - event
+     - reader's view
+   * - ``rst_n`` alone
+     - Blocks keep arriving whole, but tiles that were open or partly drained are incomplete, and the
+       header bitmap has been cleared without a marker. The frame in progress is void. The user must
+       send ``CLEAR`` and redraw, and the reader ignores every block and marker until that ``CLEAR``'s
+       marker.
+   * - ``l2_rst_n`` alone
+     - The frame and any marker still pending are void. Header bits already set would mark the next pass
+       over a tile as a merge although its replace blocks were lost, so the user must send ``CLEAR`` and
+       redraw. The reader ignores every block and marker until a marker with the clear flag.
+   * - both
+     - The unit starts empty, with every tile fast-cleared.
+
+Decal revision
+**************
+
+In the decal revision a fragment whose depth equals an existing node's sorts ahead of it when the decal
+bit (mode bit 1) is set (Requirements, section 8). The slice gains one flop, loaded from mode bit 1 with
+the direction flop's enable, so it sits on the direction flop's clock leaf and joins its scan chain.
+Each of the 16 depth compares of a slice already computes both strict orders, ``o.depth < N.depth`` and
+``o.depth > N.depth``, and the mode register selects the rule of `Insertion and overflow merge`_, which
+keeps the selection off the compare. The change adds one select level to each compare, well under 150
+gates. The overflow merge, the base depth, the block format and the top are unchanged. The mode byte
+already reaches the insertion stage in the base revision, so the new flop sees exactly the ``MODE``
+beats that the direction flop sees.
+
+The decal revision is built as the levels ``oitc_slice_eco`` and ``oitc_top_eco``.
+
+Floorplan
+*********
+
+The unit is a strip between the shader export on the north side and the L2 fabric on the south side
+(Requirements, section 4). The slices sit in one row, and the top's own logic sits in a centre column
+and two bands. Positions are from the south-west corner of the core and are first-cut figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - item
+     - place (um)
+     - contents
+   * - ``u_slice0``
+     - x 0, y 14
+     - R0
+   * - ``u_slice1``
+     - x 154, y 14
+     - R0
+   * - centre column
+     - x 300 to 380
+     - intake, crossbar, slot table and header SRAM at the north end, drain arbiters and both FIFOs at
+       the south end
+   * - ``u_slice2``
+     - x 380, y 14
+     - R0
+   * - ``u_slice3``
+     - x 534, y 14
+     - R0
+   * - channels
+     - x 146 to 154, 526 to 534
+     - no logic
+   * - north band
+     - y 132.8 to 162.8
+     - slice beat buses east and west of the centre on M4 and M6, ``clk`` trunk
+   * - south band
+     - y 0 to 14
+     - drain buses back to the centre, ``l2_clk`` trunk
+
+The crossbar sits at the centre, so the longest flight, from the centre to ``u_slice0`` or ``u_slice3``,
+is about 260 um, and no link wire runs in the north band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - pins
+   * - top north
+     - all four fragment links over the centre column, link 0 westmost, on alternate M5 and M7 tracks
+   * - top south
+     - both drain channels, centred
+   * - top west
+     - ``clk``, ``l2_clk``, ``rst_n``, ``l2_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - slice north
+     - ``clk`` at the middle of the edge, ``rst_n``, ``scan_*``, ``in_*``, ``drain_req``, on M5
+   * - slice south
+     - ``drain_*`` except ``drain_req``, ``free_*``, on M5
+
+Slice
+=====
+
+The 20 register files of a slice form a grid of five columns by four rows, 112 um tall. Row ``l`` is
+lane ``l``, column ``k`` holds node slot ``k`` and column 4 the tails. A ``fakeregfile_64x64`` has its
+pins on its west edge on M4 and blocks M1 to M4 over its whole area. Columns 0 and 1 therefore face each
+other (column 0 mirrored) across a shared logic strip, as do columns 2 and 3, and the tail column has its
+own strip on its pin side. Wires cross a macro column only on M5 and M6, so each lane's logic stays in
+the strips beside its own macros. Every slice port is driven from, or captured in, a register beside its
+pin.
+
+Clock tree
+==========
+
+``clk`` enters at the west edge and runs on a trunk in the north band to the centre, and from there to
+the four slice clock pins with equal arrival and to the centre's registers, balanced against the slice's
+own insertion delay. The register-file clock pins hang on the register tree. ``l2_clk`` runs on a trunk
+in the south band to the south end of the centre column, about 340 um from its pin.
+
+Power
+=====
+
+Signals route on M1 to M6 in a slice and up to M7 in the top (Requirements, section 4). M8 and M9 carry
+the top's power mesh, fed at points on the M9 straps every 50 um in both directions. Each slice brings
+its supply up to straps on its top layer, and the top joins them through M7 from its M8 straps. The
+static IR drop limit of 3% a rail is shared out, 1.5% inside a slice from its pins and 1.5% in the top
+grid from its feed points, because the two drops add.
+
+The requirements assume 2 mW for each macro at full load. The analysis counts each SRAM at its Liberty
+power at the workload's activity and adds the difference where that is lower (``macro_mw`` in the
+sign-off configuration). The macro models give clock-pin energy only (1.345 pJ an edge, at 0.7 V and
+25 C), so a register file whose two clocks run every cycle at 900 MHz comes to about 4.8 mW, and one with
+gated clocks can fall below 2 mW. The models are typical-only, so every SRAM figure is an estimate.
+
+Scan
+****
+
+The top has 8 scan chains. Chain ``i`` runs from ``scan_in[i]`` through the top's ``clk`` flops of its
+segment, then through chain ``i`` of each slice from ``u_slice0`` to ``u_slice3`` (on the slice's own
+``scan_in[i]`` and ``scan_out[i]``), then through a lockup latch into the top's ``l2_clk`` flops of the
+segment, to ``scan_out[i]``. The chains are balanced to within 5% (Requirements, section 3). Because the
+slices are identical, balancing the slice's chains to within one flop and the top's segments to within
+one flop meets it. No chain ends on the first stage of a synchronizer. In the RTL the slice's
+``scan_out`` is tied to 0 and ``scan_in`` is unused, and the chains are stitched in the layout.
+
+Protocol models
+***************
+
+The residency protocol and the lane pipeline are model-checked before their RTL is relied on, for
+ownership, data, order and deadlock. The residency model has one slice, two slots, three tiles (two of
+them in one header word), two links and ``FLUSH`` barriers, and treats a message that a state does not
+expect as an error. The lane model follows the pipeline cycle by cycle with its forwarding and
+``CLOSE``. Their findings and the decisions they needed will be added to this section. Neither has been
+run yet.
+
+Sizes and margins
+*****************
+
+First-cut sizes
+===============
+
+Every figure in this table rests on the counts of the architecture plan and on the macro and cell
+dimensions of the kit, not on a run. The first synthesis replaces the cell and flop counts, and the
+derived figures follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - item
+     - first cut
+     - basis
+   * - slice cells
+     - 28,000
+     - 6,500 scan flops and 21,500 other cells
+   * - slice macro area
+     - 4,682 um2
+     - 20 x 8.36 x 28.0 um
+   * - slice flop area
+     - 2,080 um2
+     - 6,500 x 0.32 um2
+   * - slice other cell area
+     - 2,150 um2
+     - 21,500 x 0.10 um2
+   * - slice cells and macros
+     - 8,912 um2
+     - sum of the three above
+   * - slice core
+     - 17,345 um2
+     - 146 x 118.8 um (440 rows of 0.27 um)
+   * - slice utilisation
+     - 51.4%, 52.0% with taps
+     - tap and end cells about 100 um2 (0.108 x 0.27 um, about 8 a row)
+   * - top cells
+     - 14,000
+     - about 6,300 flops (below) and 7,700 other cells
+   * - top flops
+     - 6,300
+     - link registers 2,216, crossbar 1,112, credit receivers 2,080, slice port registers 280, slot
+       table 304, FIFO control and outputs 300
+   * - top cell area
+     - 2,786 um2
+     - 6,300 x 0.32 plus 7,700 x 0.10 um2
+   * - top macro area
+     - 913 um2
+     - 8.36 x 42.0 plus 2 x 8.36 x 33.6 um
+   * - top area
+     - 41,461 um2
+     - 680 x 163 um less four slices (centre column 13,040 um2)
+   * - strip
+     - 680 x 162.8 um, 4.2:1
+     - 4 x 146 + 2 x 8 + 80 wide, 30 + 118.8 + 14 tall
+   * - scan chain length
+     - 4,040 flops
+     - 6,300 / 8 top plus 4 x 6,500 / 8 slice, 40.4 us a load at 100 MHz
+
+Area and utilisation
+====================
+
+The slice is sized from its macro and cell area at the 52% utilisation of the requirements
+(Requirements, section 3). Cells and macros come to 8,912 um2, which needs 17,140 um2 of core at 52%.
+The register-file grid sets the height, four macros of 28.0 um (112 um) plus a row of halo above and
+below, so the slice is 440 rows (118.8 um) tall and 146 um wide. That gives 51.4% before tap and end
+cells and 52.0% with them. The top's cells and macros fill about 28% of the centre column, which leaves
+room for the repeaters of the north band flights.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - edge
+     - pins
+     - use
+   * - slice north
+     - 299
+     - ``in_data`` 278, ``in_valid``, ``drain_req``, ``clk``, ``rst_n``, ``scan_en``, 8 + 8 scan. Two M5
+       tracks apart they need 29 um of the 146 um edge, 20% of its tracks.
+   * - slice south
+     - 70
+     - ``drain_data`` 64, ``drain_valid``, ``drain_last``, ``drain_credit``, ``free_valid``, 2
+       ``free_slot``
+   * - top north
+     - 1,116
+     - four links of 277 + 2. On every second M5 track (96 nm) and every second M7 track (128 nm) they
+       need 61 um of the 80 um centre column.
+   * - top south
+     - 134
+     - two channels of 64 + 3, 7.4 um on the same tracks
+   * - top west
+     - 21
+     - two clocks, two resets, ``scan_en``, 8 + 8 scan
+
+Routing bands
+=============
+
+At the cut just west of the centre column, the north band carries the beat buses and slice control of
+``u_slice0`` and ``u_slice1``, about 600 wires. The band is 30 um tall, which holds 625 M4 tracks (48
+nm) and 468 M6 tracks (64 nm), 1,093 in all, so the wires use about 55% of them. At the same cut the
+south band carries the drain buses of two slices, 140 wires, on 509 tracks of its 14 um (28%). The
+channels between slices carry no signals and are 8 um, inside the limit of 12 um (Requirements, section
+3).
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - path
+     - budget inside
+     - derivation
+   * - fragment link inputs and ``frag<i>_ready``
+     - 628 ps
+     - 1111 ps less 450 ps outside (Requirements, section 3) and 33 ps setup uncertainty
+   * - drain channel outputs and ``l2_<c>_ready``
+     - 466 ps
+     - 909 ps less 410 ps outside (Requirements, section 3) and 33 ps, including the ``l2_clk`` insertion
+       delay of the output registers
+   * - top side of each slice port
+     - 650 ps
+     - clock to output and up to 260 um of buffered wire
+   * - slice side of each slice port
+     - 428 ps
+     - 1111 ps less 650 ps and 33 ps, so the slice keeps pin-to-register paths short
+
+The hold uncertainty is 8 ps. Both drain interface directions and the fragment interface directions use
+the same outside figure.
