@@ -1,0 +1,136 @@
+OIT fragment-list compressor: design review
+###########################################
+
+The architecture plan was reviewed against the requirements before design work started, by working
+concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found then, and the
+fixes are part of the plan and of OIT fragment-list compressor: specification. A second review of the
+plan found the four faults S1 to S4, whose fixes first appear in the specification. A test named
+``planned: <name>`` is a testbench run (``+test=<name>``) that has not been run yet, and no figure from a
+run exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Tiles A and B share one of 256 tagged header entries. After ``CLEAR``, A opens, drains and is
+       freed, B takes over the entry, and A opens again with no record and sends replace blocks that
+       overwrite its first pass in L2.
+     - high
+     - The header SRAM is a bitmap with one opened-since-clear bit for each of the unit's 8,192 tiles.
+       Residency stays in the slot table.
+     - planned: churn
+   * - R2
+     - Link 0 sends quads of A, then of B in the same header entry, then ``FLUSH``, and links 1 to 3 send
+       only ``FLUSH``. B waits for A, A closes only by LRU or ``FLUSH``, and the barrier waits for link 0,
+       so every link stops.
+     - high
+     - With the bitmap no quad waits on a header entry.
+     - planned: residency model, churn
+   * - R3
+     - The tail was read at E3 and written at E7. A fragment to the same full pixel four cycles behind
+       reads the tail at the edge that writes it and loses the earlier evicted node.
+     - high
+     - The tail address is sampled at E4 and its data registered at E5, so the tail has the list's
+       window one edge later.
+     - planned: lane model, overflow
+   * - R4
+     - A fragment 3 behind another to the same pixel needs the list written at the edge of its read, but
+       the result register by then holds the next fragment's list.
+     - medium
+     - A list copy register at E6 and a tail copy register at E7 are the sources for 3 behind.
+     - planned: lane model, overflow
+   * - R5
+     - A 19-word block committed at once moves the Gray write pointer by three bits on one edge, and the
+       ``l2_clk`` synchronizer can capture a pointer past the written words.
+     - high
+     - Every crossing pointer moves one Gray step an edge. The committed pointer is published one step
+       a ``clk`` cycle.
+     - planned: fifo_lengths
+   * - R6
+     - ``l2_0_ready`` is held low in mid-block and ``rst_n`` is asserted. The L2 side had to finish that
+       block before emptying the FIFOs, so blocks written after the reset were discarded and no reset
+       length bounded the wait.
+     - high
+     - A core reset alone rolls the write side back to its last committed block and keeps the pointers.
+       Only an L2 reset empties the FIFOs, by a handshake.
+     - planned: resets, reset_transfer
+   * - R7
+     - No pipeline flop carries the reserved mode bits to the insertion stage, so the decal revision
+       needs four flops, or loads one flop early and mis-sorts the two fragments in flight.
+     - high
+     - The mode byte travels in node 0's coverage field through the node pipeline registers, and the
+       revision adds one flop with the direction flop's enable.
+     - planned: modes on the decal revision, and its netlist difference (one flop)
+   * - R8
+     - ``CLOSE`` directly behind the last quad of a tile is answered so fast that the first ``DRAIN``
+       read samples the tail at the edge that writes that quad's tail.
+     - medium
+     - ``CLOSE`` passes down the lane pipeline, and the slot can be drained only after it has passed E7.
+     - planned: close_after_overflow
+   * - R9
+     - The drain unit writes the replace or merge flag into every header, but no slice port carried it,
+       and the header read completes after the opening quad has left.
+     - medium
+     - The slot table keeps the flag, and ``CLOSE`` carries it to the slice.
+     - planned: churn
+   * - R10
+     - Four stacked ``fakeregfile_64x64`` are 112.0 um tall, and the slice was 110 um.
+     - high
+     - The slice is 118.8 um (440 rows) tall.
+     - planned: floorplan check in CI
+   * - R11
+     - A cut just west of the centre column carried link 0, part of link 1 and the beat buses of two
+       slices, about 1,050 wires on 875 tracks of a 24 um band.
+     - high
+     - Every link pin sits over an 80 um centre column, and the 30 um north band carries only the beat
+       buses, about 55% of its M4 and M6 tracks.
+     - planned: global-route overflow of the top at the first full run
+   * - R12
+     - With every register-file column R0, the pins of one column face the back of the next, which is
+       blocked on M1 to M4, and 2,048 data wires would cross on 1,750 M6 tracks.
+     - high
+     - Columns are mirrored in pairs around shared logic strips, and the tail column has its own strip.
+     - planned: global-route overflow of the slice at the trial placement
+   * - R13
+     - The plan's own registers give about 6,500 scan flops a slice, which at 0.32 um2 each fill a
+       142 x 110 um slice to 57% against 52%.
+     - medium
+     - The slice is 146 x 118.8 um as a first cut, and the first synthesis replaces the counts.
+     - planned: utilisation check against 52% in CI
+   * - S1
+     - After ``CLEAR`` a tile that is not drawn again keeps its blocks of the previous frame in L2,
+       because the plan returned the headers to the fast-cleared state without exporting it.
+     - high
+     - ``CLEAR`` markers carry the clear flag, and the L2 reader treats every tile as empty after such a
+       marker until a replace block for it arrives.
+     - planned: modes
+   * - S2
+     - A slice reports its last slot free while the last words of that slot's final block still wait in
+       its credit receiver behind a block of the other slice, and a ``FLUSH`` marker written then enters
+       the FIFO ahead of them. The plan gave no condition for writing the marker.
+     - high
+     - A channel's marker is written only when every slot of its two slices is free, both credit
+       receivers are empty and no block is half written, and a slice reports a slot free no earlier than
+       its last drain word.
+     - planned: backpressure
+   * - S3
+     - An L2 reset alone empties a FIFO holding the replace blocks of tile A. A's header bit stays set,
+       so A's next pass carries the merge flag and is merged into content that the reader never
+       received. The plan did not say what an L2 reset leaves valid.
+     - high
+     - An L2 reset alone voids the frame and any pending marker, and the user sends ``CLEAR`` and
+       redraws. A core reset alone also voids the frame, and the same recovery applies.
+     - planned: resets
+   * - S4
+     - In direction 1 the plan's nearest depth is the largest, so every other node's offset is negative
+       and wraps in 16 bits, and the header did not say in which direction the lists are sorted.
+     - high
+     - The base depth is the numerically smallest depth in both directions, and header bit 62 carries
+       the direction.
+     - planned: modes
