@@ -107,7 +107,8 @@ ignores them. The unit's own tile index is 13 bits.
    * - header bit
      - index ``[4:0]``
 
-The hash sends four neighbouring tiles of a row, and of a column, to four different slices. A tile always
+The hash sends any four consecutive tiles of a row, or of a column, of the unit's tiles to four
+different slices. A tile always
 maps to the same slice and so to the same drain channel.
 
 Slot table
@@ -164,8 +165,8 @@ Order of blocks
 
 A slice drains its closed slots in close order, and the 16 blocks of a slot in quad order 0 to 15. A tile
 always maps to one slice, so the L2 fabric receives the blocks of each pass over a tile in the order of
-the passes, the first pass after a ``CLEAR`` or a core reset with the replace flag and every later one with the merge
-flag. The two slices of a channel are merged a whole block at a time, and their relative order is free.
+the passes. The first pass after a ``CLEAR`` or a core reset has the replace flag, and every later one
+has the merge flag. The two slices of a channel are merged a whole block at a time, and their relative order is free.
 
 Throughput is 16 fragments a cycle while every link's head hits an open slot and the four heads go to
 four different slices, including back-to-back fragments to one pixel (Requirements, section 1).
@@ -242,14 +243,16 @@ loads the slot's tile index. A slot is opened only after it has been drained, so
 tile is still in the pipeline.
 
 The result of any sequence of beats equals applying them one at a time in the order the slice received
-them. The same-pixel cases 1, 2, 3 and 4 beats apart are the ones that use each source.
+them. A beat to the same pixel 1, 2 or 3 beats behind another takes one of the forwarding sources, and 4
+behind is the first case that reads the written SRAM.
 
 Mode register
 =============
 
-The slice's mode register holds the whole mode byte. It loads when a ``MODE`` beat reaches the insertion
-stage. The mode byte travels in node 0's coverage field through the same pipeline registers as a quad's
-nodes, so every fragment is inserted under the mode that was in force when it was sent.
+The slice's mode register takes the mode byte when a ``MODE`` beat reaches the insertion stage. The mode
+byte travels there in node 0's coverage field through the same pipeline registers as a quad's nodes, so
+every fragment is inserted under the mode that was in force when it was sent. The base revision reads
+only bit 0 (the direction), so its netlist keeps only that flop of the register.
 
 Insertion and overflow merge
 ****************************
@@ -459,7 +462,7 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``l2_rst_n`` the ``l2_clk`` domain. Both are active low and
 synchronous. Each is registered at its west pin and pipelined through the top, and the slices take
-their reset from a top register and register it again beside their pin. A port accepts no transfer while
+their reset from a top register. A port accepts no transfer while
 the logic behind it is in reset or while the header bitmap is being cleared.
 
 .. list-table::
@@ -494,8 +497,9 @@ crosses to ``clk`` through a synchronizer. While the request is seen, both write
 pointers at 0, and once both read pointers have also arrived as 0 the write side raises an acknowledge,
 which crosses back through a synchronizer. After the reset has ended, the read side drops the request on
 the acknowledge, the write side drops the acknowledge, and the read side starts reading when the
-acknowledge has gone low. A reset shorter than the handshake is still completed, because the request is
-held until it is answered.
+acknowledge has gone low. From a settled state a reset shorter than the handshake is still completed,
+because the request is held until it is answered. From any other start state it needs the minimum
+length below.
 
 The write side answers a request whether or not ``rst_n`` is asserted, so the two resets can overlap in
 any way. Clearing a pointer is the only change of a crossing pointer by more than one Gray step, and the
@@ -585,8 +589,8 @@ bit (mode bit 1) is set (Requirements, section 8). The slice gains one flop, loa
 the direction flop's enable, so it sits on the direction flop's clock leaf and joins its scan chain.
 Each of the 16 depth compares of a slice already computes both strict orders, ``o.depth < N.depth`` and
 ``o.depth > N.depth``, and the mode register selects the rule of `Insertion and overflow merge`_, which
-keeps the selection off the compare. The change adds one select level to each compare, well under 150
-gates. The overflow merge, the base depth, the block format and the top are unchanged. The mode byte
+keeps the selection off the compare. The change adds one select level of about two gates to each
+compare, about 32 gates a slice against the limit of 150. The overflow merge, the base depth, the block format and the top are unchanged. The mode byte
 already reaches the insertion stage in the base revision, so the new flop sees exactly the ``MODE``
 beats that the direction flop sees.
 
@@ -676,7 +680,7 @@ Power
 
 Signals route on M1 to M6 in a slice and up to M7 in the top (Requirements, section 4). M8 and M9 carry
 the top's power mesh, fed at points on the M9 straps every 50 um in both directions. Each slice brings
-its supply up to straps on its top layer, and the top joins them through M7 from its M8 straps. The
+its supply up to straps on M6, its top layer, and the top joins them through M7 from its M8 straps. The
 static IR drop limit of 3% a rail is shared out, 1.5% inside a slice from its pins and 1.5% in the top
 grid from its feed points, because the two drops add.
 
@@ -704,8 +708,8 @@ The residency protocol and the lane pipeline are model-checked before their RTL 
 ownership, data, order and deadlock. The residency model has one slice, two slots, three tiles (two of
 them in one header word), two links and ``FLUSH`` barriers, and treats a message that a state does not
 expect as an error. The lane model follows the pipeline cycle by cycle with its forwarding and
-``CLOSE``. Their findings and the decisions they needed will be added to this section. Neither has been
-run yet.
+``CLOSE``. Their findings, and the decisions that their writing needed, are recorded in this section
+once the models have been run. None is recorded yet.
 
 Sizes and margins
 *****************
@@ -724,6 +728,9 @@ derived figures follow.
    * - item
      - first cut
      - basis
+   * - unit
+     - 126,000 cells, 83 macros
+     - four slices and the top (Requirements, section 2)
    * - slice cells
      - 28,000
      - 6,500 scan flops and 21,500 other cells
