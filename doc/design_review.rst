@@ -128,8 +128,9 @@ run exists yet.
        redraws. A core reset alone also voids the frame, and the same recovery applies.
      - planned: resets
    * - S4
-     - In direction 1 the plan's nearest depth is the largest, so every other node's offset is negative
-       and wraps in 16 bits, and the header did not say in which direction the lists are sorted.
+     - The plan made the base the nearest depth, which in direction 1 is the largest, so every other
+       node's offset is negative and wraps in 16 bits. Its header also did not say in which direction
+       the lists are sorted.
      - high
      - The base depth is the numerically smallest depth in both directions, and header bit 62 carries
        the direction.

@@ -433,6 +433,9 @@ Where requests meet
      - Their order is free. The lists are the same for every order when the depths differ and the list
        does not overflow. With equal depths or an overflow the result follows the order of the slice
        input, which is the order a checker must use.
+   * - quads of one tile that is not resident, on several links
+     - The tile is opened once, by the first quad granted, and the others are sent to the same slot
+       without the open flag.
    * - two tiles in one header word opened close together
      - The read-modify-writes are serialised, each tile's flag comes from its own bit, and neither
        tile's quads wait on the other's.
