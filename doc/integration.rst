@@ -59,12 +59,12 @@ asserted.
      - effect seen by the chip
    * - ``rst_n`` alone
      - Open tiles are abandoned. The fragment links stop taking beats, and take them again once the
-       tile headers have been cleared, 256 cycles after the reset has passed its pipeline. Blocks already committed to
-       the drain FIFOs keep flowing to the L2 fabric, and the core never waits on ``l2_<c>_ready``.
+       tile headers have been cleared, 256 cycles after the reset has passed its pipeline. Blocks
+       already committed to the drain FIFOs keep flowing to the L2 fabric, and the core never waits on
+       ``l2_<c>_ready``.
    * - ``l2_rst_n`` alone
      - Both drain FIFOs are emptied by a handshake between the clocks, and the drain channels stay quiet
-       until it has finished, shortly after the reset ends. The fragment links keep
-       working.
+       until it has finished, shortly after the reset ends. The fragment links keep working.
    * - both
      - The whole unit is cleared.
 
@@ -75,8 +75,8 @@ The L2 reader turns the blocks back into per-pixel lists. The block and marker f
 fragment-list compressor: specification, section Drain unit and block format.
 
 * A block with the replace flag replaces whatever the reader holds for that quad of the tile. A block
-  with the merge flag is merged into it. The first pass over a tile after a clear sends a replace block
-  for each of its 16 quads, and every later pass sends merge blocks.
+  with the merge flag is merged into it. The first pass over a tile after a ``CLEAR`` or a core reset sends a
+  replace block for each of its 16 quads, and every later pass sends merge blocks.
 * Each header carries the direction in which its lists are sorted. Blocks on the two sides of a
   direction change are told apart only by this bit, because a direction change writes no marker.
 * Depths are the header's base depth plus the node's offset in a packed body, and the full depth in a

@@ -413,6 +413,12 @@ Each drain channel ``c`` serves slices ``2c`` and ``2c+1``.
      - reads words up to the synchronized published pointer, returns its read pointer as Gray code and
        drives ``l2_<c>_valid``, ``l2_<c>_data`` and ``l2_<c>_last`` from registers
 
+A word's credit comes back six edges after the slice spent it (slice output register, top capture
+register, receiver entry, credit register, slice credit register, credit count), so 8 credits keep a
+slice sending a word every cycle while its channel has room. Each FIFO holds 128 words, six blocks of
+the longest length. Its read side runs faster than its write side, so it fills only while the L2 fabric
+holds ``l2_<c>_ready`` low.
+
 The read side only ever sees words of committed blocks, so the L2 fabric receives whole blocks. The
 published pointer steps one word a ``clk`` cycle, which is slower than the read side, so
 ``l2_<c>_valid`` can drop between the words of one block.
