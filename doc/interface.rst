@@ -220,9 +220,9 @@ Quad beat
    * - 276
      - kind, 0 for a quad
    * - 275:268
-     - tile x; bits 1:0 are fixed by the interleave and not read
+     - tile x (bits 1:0 are fixed by the interleave and not read)
    * - 267:260
-     - tile y; bit 0 is fixed by the interleave and not read
+     - tile y (bit 0 is fixed by the interleave and not read)
    * - 259:256
      - quad in the tile, ``{qy[1:0], qx[1:0]}``
    * - 255:0
@@ -247,7 +247,7 @@ A tile is 8x8 pixels, 4x4 quads. Node ``p`` is handled by lane ``p`` of the tile
    * - 15:8
      - alpha
    * - 7:0
-     - coverage; a node with coverage 0 is not inserted
+     - coverage (a node with coverage 0 is not inserted)
 
 Configuration beat
 ==================

@@ -772,8 +772,8 @@ derived figures follow.
      - 913 um2
      - 8.36 x 42.0 plus 2 x 8.36 x 33.6 um
    * - top area
-     - 41,461 um2
-     - 680 x 163 um less four slices (centre column 13,040 um2)
+     - 41,325 um2
+     - 680 x 162.8 um less four slices (centre column 13,024 um2)
    * - strip
      - 680 x 162.8 um, 4.2:1
      - 4 x 146 + 2 x 8 + 80 wide, 30 + 118.8 + 14 tall
@@ -854,5 +854,4 @@ Timing budgets
      - 428 ps
      - 1111 ps less 650 ps and 33 ps, so the slice keeps pin-to-register paths short
 
-The hold uncertainty is 8 ps. Both drain interface directions and the fragment interface directions use
-the same outside figure.
+The hold uncertainty is 8 ps. Each interface's outside figure applies to its inputs and outputs alike.
