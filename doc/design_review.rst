@@ -3,10 +3,10 @@ OIT fragment-list compressor: design review
 
 The architecture plan was reviewed against the requirements before design work started, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found then, and the
-fixes are part of the plan and of OIT fragment-list compressor: specification. A second review of the
-plan found the four faults S1 to S4, whose fixes first appear in the specification. A test named
-``planned: <name>`` is a testbench run (``+test=<name>``) that has not been run yet, and no figure from a
-run exists yet.
+fixes are part of the architecture plan and of OIT fragment-list compressor: specification. A second
+review of the architecture plan found the four faults S1 to S4, whose fixes first appear in the
+specification. A test named ``planned: <name>`` is a testbench run (``+test=<name>``) that has not been
+run yet, and no figure from a run exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -98,14 +98,14 @@ run exists yet.
      - Columns are mirrored in pairs around shared logic strips, and the tail column has its own strip.
      - planned: global-route overflow of the slice at the trial placement
    * - R13
-     - The plan's own registers give about 6,500 scan flops a slice, which at 0.32 um2 each fill a
-       142 x 110 um slice to 57% against 52%.
+     - The architecture plan's registers give about 6,500 scan flops a slice, which at 0.32 um2 each
+       fill a 142 x 110 um slice to 57% against 52%.
      - medium
      - The slice is 146 x 118.8 um as a first cut, and the first synthesis replaces the counts.
      - planned: utilisation check against 52% in CI
    * - S1
      - After ``CLEAR`` a tile that is not drawn again keeps its blocks of the previous frame in L2,
-       because the plan returned the headers to the fast-cleared state without exporting it.
+       because the architecture plan returned the headers to the fast-cleared state without exporting it.
      - high
      - ``CLEAR`` markers carry the clear flag, and the L2 reader treats every tile as empty after such a
        marker until a replace block for it arrives.
@@ -113,7 +113,7 @@ run exists yet.
    * - S2
      - A slice reports its last slot free while the last words of that slot's final block still wait in
        its credit receiver behind a block of the other slice, and a ``FLUSH`` marker written then enters
-       the FIFO ahead of them. The plan gave no condition for writing the marker.
+       the FIFO ahead of them. The architecture plan gave no condition for writing the marker.
      - high
      - A channel's marker is written only when every slot of its two slices is free, both credit
        receivers are empty and no block is half written, and a slice reports a slot free no earlier than
@@ -122,15 +122,15 @@ run exists yet.
    * - S3
      - An L2 reset alone empties a FIFO holding the replace blocks of tile A. A's header bit stays set,
        so A's next pass carries the merge flag and is merged into content that the reader never
-       received. The plan did not say what an L2 reset leaves valid.
+       received. The architecture plan did not say what an L2 reset leaves valid.
      - high
      - An L2 reset alone voids the frame and any pending marker, and the user sends ``CLEAR`` and
        redraws. A core reset alone also voids the frame, and the same recovery applies.
      - planned: resets
    * - S4
-     - The plan made the base the nearest depth, which in direction 1 is the largest, so every other
-       node's offset is negative and wraps in 16 bits. Its header also did not say in which direction
-       the lists are sorted.
+     - The architecture plan made the base the nearest depth, which in direction 1 is the largest, so
+       every other node's offset is negative and wraps in 16 bits. Its header also did not say in which
+       direction the lists are sorted.
      - high
      - The base depth is the numerically smallest depth in both directions, and header bit 62 carries
        the direction.
