@@ -166,7 +166,8 @@ Order of blocks
 A slice drains its closed slots in close order, and the 16 blocks of a slot in quad order 0 to 15. A tile
 always maps to one slice, so the L2 fabric receives the blocks of each pass over a tile in the order of
 the passes. The first pass after a ``CLEAR`` or a core reset has the replace flag, and every later one
-has the merge flag. The two slices of a channel are merged a whole block at a time, and their relative order is free.
+has the merge flag. The two slices of a channel are merged a whole block at a time, and their relative
+order is free.
 
 Throughput is 16 fragments a cycle while every link's head hits an open slot and the four heads go to
 four different slices, including back-to-back fragments to one pixel (Requirements, section 1).
@@ -596,9 +597,9 @@ the direction flop's enable, so it sits on the direction flop's clock leaf and j
 Each of the 16 depth compares of a slice already computes both strict orders, ``o.depth < N.depth`` and
 ``o.depth > N.depth``, and the mode register selects the rule of `Insertion and overflow merge`_, which
 keeps the selection off the compare. The change adds one select level of about two gates to each
-compare, about 32 gates a slice against the limit of 150. The overflow merge, the base depth, the block format and the top are unchanged. The mode byte
-already reaches the insertion stage in the base revision, so the new flop sees exactly the ``MODE``
-beats that the direction flop sees.
+compare, about 32 gates a slice against the limit of 150. The overflow merge, the base depth, the block
+format and the top are unchanged. The mode byte already reaches the insertion stage in the base
+revision, so the new flop sees exactly the ``MODE`` beats that the direction flop sees.
 
 The decal revision is built as the levels ``oitc_slice_eco`` and ``oitc_top_eco``.
 
