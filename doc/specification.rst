@@ -516,8 +516,8 @@ Minimum reset length
 ====================
 
 The minimum length of each reset is 32 cycles of its own clock. The longest chain that a reset must
-clear is the first half of the L2 reset handshake, from any start state of its flops, and 32 cycles is
-more than twice that chain. The derivation rests on the figures in the table below: the reset pipeline
+clear is the round trip of the L2 reset handshake (request out, acknowledge back) from any start state
+of its flops, and 32 cycles is more than twice that chain. The derivation rests on the figures in the table below: the reset pipeline
 depths of the top and the slice, synchronizers of two stages plus one edge of capture uncertainty, one
 edge for each register step of the handshake, and the clock periods of 1111 and 909 ps. A change to any
 of them reopens the derivation.
@@ -563,8 +563,8 @@ cycles finds every flop of the domain in reset at once and drops every word in f
 of 32 cycles leaves room for two more pipeline stages on either reset path without a change at the
 ports.
 
-The second half of the handshake (request down, acknowledge down) starts when the reset has passed the
-read side's pipeline and takes the same steps, so it ends at most 12 ``l2_clk`` cycles after
+The return of the handshake to idle (request down, acknowledge down) starts when the end of the reset
+has passed the read side's pipeline and takes the same steps, so it ends at most 12 ``l2_clk`` cycles after
 ``l2_rst_n`` rises. ``l2_<c>_valid`` stays low until then.
 
 What the L2 reader must assume
