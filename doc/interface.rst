@@ -396,7 +396,7 @@ Resets at the ports
        first two such edges are discarded with the rest of the work in flight.
      - ``frag<i>_ready`` stays 0 through the 256-cycle header clear and rises at most 264 cycles after
        the first edge that samples ``rst_n`` high. A beat offered in the first cycle is taken when
-       ``frag<i>_ready`` rises. The drain channels are not affected.
+       ``frag<i>_ready`` rises. The mode byte is 0 (direction 0). The drain channels are not affected.
    * - ``l2_rst_n``
      - 32 ``l2_clk``
      - ``l2_<c>_valid`` is 0 from the second edge that samples ``l2_rst_n`` low.

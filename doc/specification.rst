@@ -480,10 +480,11 @@ the logic behind it is in reset or while the header bitmap is being cleared.
      - ``clk`` domain
      - ``l2_clk`` domain
    * - ``rst_n`` alone
-     - Open tiles are abandoned. The slot table, the slices and the credit receivers are cleared. Each
-       FIFO's write pointer rolls back to its last committed block, while the committed and published
-       pointers are kept and publishing goes on through the reset. The header bitmap is then cleared
-       (256 cycles) with every ``frag<i>_ready`` low.
+     - Open tiles are abandoned. The slot table, the slices and the credit receivers are cleared, and
+       the mode byte returns to 0 (direction 0, decal bit 0). Each FIFO's write pointer rolls back to
+       its last committed block, while the committed and published pointers are kept and publishing
+       goes on through the reset. The header bitmap is then cleared (256 cycles) with every
+       ``frag<i>_ready`` low.
      - Not reset. Committed blocks keep draining at the L2 rate, and the core never waits on
        ``l2_<c>_ready``.
    * - ``l2_rst_n`` alone
