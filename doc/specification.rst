@@ -518,10 +518,10 @@ Minimum reset length
 
 The minimum length of each reset is 32 cycles of its own clock. The longest chain that a reset must
 clear is the round trip of the L2 reset handshake (request out, acknowledge back) from any start state
-of its flops, and 32 cycles is more than twice that chain. The derivation rests on the figures in the table below: the reset pipeline
-depths of the top and the slice, synchronizers of two stages plus one edge of capture uncertainty, one
-edge for each register step of the handshake, and the clock periods of 1111 and 909 ps. A change to any
-of them reopens the derivation.
+of its flops, and 32 cycles is more than twice that chain. The derivation rests on the figures in the
+table below: the reset pipeline depths of the top and the slice, synchronizers of two stages plus one
+edge of capture uncertainty, one edge for each register step of the handshake, and the clock periods of
+1111 and 909 ps. A change to any of them reopens the derivation.
 
 .. list-table::
    :header-rows: 1
