@@ -1,0 +1,166 @@
+SLICE_TOP := oitc_slice
+SLICE_NETLIST ?= $(BUILD)/oitc_slice/synth/synth.v
+SLICE_SDC ?= constraints/oitc_slice/func.sdc
+SLICE_FLOORPLAN := $(BUILD)/oitc_slice/floorplan
+SLICE_PLACE := $(BUILD)/oitc_slice/place
+SLICE_THREADS ?= 4
+
+# kit views: slow corner, the Vt flavours of synthesis
+SLICE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+SLICE_VTS ?= R L
+SLICE_MACRO := fakeregfile_64x64
+SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SLICE_VTS),$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(SLICE_PLATFORM)/lef/$(SLICE_MACRO).lef
+SLICE_LIBS := $(foreach vt,$(SLICE_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(SLICE_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+  $(SLICE_PLATFORM)/lib/NLDM/$(SLICE_MACRO).lib
+SLICE_RC_TCL := $(SLICE_PLATFORM)/setRC.tcl
+SLICE_TRACKS_TCL := $(SLICE_PLATFORM)/openRoad/make_tracks.tcl
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# floorplan: 440 rows hold four SRAMs of 28 um a column with a band above and below
+SLICE_ROWS := 440
+SLICE_UTILISATION := 0.52
+SLICE_STRIP_WEIGHTS := 2 2 1.5
+SLICE_MACRO_HALO := 0.54
+# 78 SRAM inputs with five BUFx2 (0.073 um2) each need 28 um2 beside a 28 um macro: 2.16 um at half density
+SLICE_HOLD_BAND := 2.16
+SLICE_HOLD_BAND_DENSITY := 0.5
+SLICE_SIGNAL_LAYERS := M2-M6
+SLICE_CLOCK_LAYERS := M4-M6
+
+# pins on the long edges, clear of the M5 straps
+SLICE_PIN_LAYER := M5
+SLICE_PIN_TRACK := 0.012 0.048
+SLICE_PIN_CORNER := 1.0
+SLICE_NORTH_PORTS := in_* clk rst_n scan_* drain_req
+SLICE_SOUTH_PORTS := drain_valid drain_last drain_data drain_credit free_*
+
+# taps and grid: offset, width, spacing, pitch in um
+SLICE_TAP_CELL := TAPCELL_ASAP7_75t_R
+SLICE_TAP_DISTANCE := 25
+SLICE_M5_STRAPS := 0.3 0.12 0.072 5.4
+SLICE_M6_STRAPS := 0.513 0.288 0.096 5.4
+
+# scan
+SLICE_SCAN_FROM := ^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$$
+SLICE_SCAN_TO := SDFHx\1_ASAP7_75t_\2
+SLICE_SCAN_CHAINS := 8
+SLICE_SCAN_BAND := 2.16
+SLICE_SCAN_END_BUFFER := BUFx2_ASAP7_75t_R
+SLICE_SCAN_END_INVERTER := INVx2_ASAP7_75t_R
+SLICE_SCAN_TREE_BUFFER := BUFx4_ASAP7_75t_R
+SLICE_SCAN_TREE_FANOUT := 24
+
+# placement
+SLICE_PLACE_DENSITY := 0.6
+SLICE_PICTURE_RESOLUTION := 0.1
+
+export SLICE_TOP SLICE_NETLIST SLICE_SDC SLICE_LEFS SLICE_LIBS SLICE_RC_TCL SLICE_TRACKS_TCL
+export SLICE_MACRO SLICE_DONT_USE SLICE_SIGNAL_LAYERS SLICE_CLOCK_LAYERS SLICE_MACRO_HALO
+export SLICE_TAP_CELL SLICE_TAP_DISTANCE SLICE_M5_STRAPS SLICE_M6_STRAPS
+export SLICE_SCAN_FROM SLICE_SCAN_TO SLICE_SCAN_CHAINS SLICE_SCAN_BAND SLICE_SCAN_END_BUFFER
+export SLICE_SCAN_END_INVERTER SLICE_SCAN_TREE_BUFFER SLICE_SCAN_TREE_FANOUT SLICE_PLACE_DENSITY
+export SLICE_PICTURE_RESOLUTION
+
+slice_settings = $(foreach name,$(filter SLICE_%,$(.VARIABLES)),$(name)=$($(name)))
+slice_design_args = --netlist $(SLICE_NETLIST) --top $(SLICE_TOP) $(addprefix --lef ,$(SLICE_LEFS))
+slice_run = $(PNR) -threads $(SLICE_THREADS) -exit
+
+# a stage reruns when its stamp changes: the stamp hashes the settings, the stage's files and the
+# stamp of the stage before, and is rewritten only when that hash differs
+define slice-stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(slice_settings)'; sha256sum $(filter-out %.stamp,$(1)); cat $(filter %.stamp,$(1)) /dev/null; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define slice-tools
+	@test -n "$(PNR)" -a -n "$(OPENROAD)" -a -n "$(PYTHON)" \
+	  || { echo "slice flow: PNR, OPENROAD and PYTHON must be set by the tool settings"; exit 1; }
+endef
+
+.PHONY: floorplan-slice place-slice ci-slice-place slice-stamps
+
+# floorplan, pins, taps and grid
+SLICE_FLOORPLAN_FILES := flow/slice/floorplan.py flow/slice/pins.py flow/slice/floorplan.tcl \
+  flow/slice/common.tcl $(SLICE_NETLIST) $(SLICE_SDC)
+
+$(SLICE_FLOORPLAN)/floorplan.stamp: $(SLICE_NETLIST) slice-stamps
+	$(call slice-stamp,$(SLICE_FLOORPLAN_FILES))
+
+$(SLICE_FLOORPLAN)/floorplan.odb: $(SLICE_FLOORPLAN)/floorplan.stamp
+	$(slice-tools)
+	@echo "slice: floorplan"
+	@$(OPENROAD) -python -exit flow/slice/floorplan.py $(slice_design_args) --macro $(SLICE_MACRO) \
+	  --rows $(SLICE_ROWS) --utilisation $(SLICE_UTILISATION) --strip-weights "$(SLICE_STRIP_WEIGHTS)" \
+	  --halo $(SLICE_MACRO_HALO) --hold-band $(SLICE_HOLD_BAND) \
+	  --hold-band-density $(SLICE_HOLD_BAND_DENSITY) --tap-distance $(SLICE_TAP_DISTANCE) \
+	  --tap-cell $(SLICE_TAP_CELL) --scan-from '$(SLICE_SCAN_FROM)' --scan-to '$(SLICE_SCAN_TO)' \
+	  --out-tcl $(SLICE_FLOORPLAN)/plan.tcl --out-json $(SLICE_FLOORPLAN)/plan.json \
+	  > $(SLICE_FLOORPLAN)/plan.log 2>&1 || { tail -5 $(SLICE_FLOORPLAN)/plan.log; exit 1; }
+	@$(OPENROAD) -python -exit flow/slice/pins.py $(slice_design_args) --plan $(SLICE_FLOORPLAN)/plan.json \
+	  --north "$(SLICE_NORTH_PORTS)" --south "$(SLICE_SOUTH_PORTS)" --layer $(SLICE_PIN_LAYER) \
+	  --track "$(SLICE_PIN_TRACK)" --straps "$(SLICE_M5_STRAPS)" --corner-keepout $(SLICE_PIN_CORNER) \
+	  --out-tcl $(SLICE_FLOORPLAN)/pins.tcl --out-json $(SLICE_FLOORPLAN)/pins.json \
+	  > $(SLICE_FLOORPLAN)/pins.log 2>&1 || { tail -5 $(SLICE_FLOORPLAN)/pins.log; exit 1; }
+	@SLICE_PLAN_TCL=$(SLICE_FLOORPLAN)/plan.tcl SLICE_PINS_TCL=$(SLICE_FLOORPLAN)/pins.tcl \
+	SLICE_STAGE_OUT=$(SLICE_FLOORPLAN)/floorplan \
+	  $(slice_run) flow/slice/floorplan.tcl > $(SLICE_FLOORPLAN)/floorplan.log 2>&1 \
+	  || { tail -5 $(SLICE_FLOORPLAN)/floorplan.log; exit 1; }
+
+# one session a stage, from the database of the stage before
+# $(1) folder, $(2) stage, $(3) script, $(4) stage before, $(5) further files, $(6) further settings
+define slice-stage
+$(1)/$(2).stamp: $(4).stamp slice-stamps
+	$$(call slice-stamp,flow/slice/$(3).tcl flow/slice/common.tcl $(5) $(4).stamp)
+
+$(1)/$(2).odb: $(1)/$(2).stamp $(4).odb
+	$$(slice-tools)
+	@echo "slice: $(2)"
+	@SLICE_STAGE_IN=$(4).odb SLICE_STAGE_OUT=$(1)/$(2) $(6) \
+	  $$(slice_run) flow/slice/$(3).tcl > $(1)/$(2).log 2>&1 || { tail -5 $(1)/$(2).log; exit 1; }
+endef
+
+$(eval $(call slice-stage,$(SLICE_FLOORPLAN),taps,taps,$(SLICE_FLOORPLAN)/floorplan))
+$(eval $(call slice-stage,$(SLICE_FLOORPLAN),pdn,pdn,$(SLICE_FLOORPLAN)/taps))
+
+# scan and placement
+$(eval $(call slice-stage,$(SLICE_PLACE),scan_swap,scan_swap,$(SLICE_FLOORPLAN)/pdn,flow/scan/swap.tcl))
+$(eval $(call slice-stage,$(SLICE_PLACE),global_seed,global_place,$(SLICE_PLACE)/scan_swap,\
+  flow/slice/place_checks.tcl,SLICE_GPL_PASS=seed))
+$(eval $(call slice-stage,$(SLICE_PLACE),stitch,stitch,$(SLICE_PLACE)/global_seed,\
+  flow/scan/swap.tcl flow/scan/stitch.tcl,SLICE_SCAN_REPORT=$(SLICE_PLACE)/scan_chains.txt))
+$(eval $(call slice-stage,$(SLICE_PLACE),global,global_place,$(SLICE_PLACE)/stitch,\
+  flow/slice/place_checks.tcl,SLICE_GPL_PASS=timing))
+$(eval $(call slice-stage,$(SLICE_PLACE),detailed_place,detailed_place,$(SLICE_PLACE)/global))
+
+$(SLICE_PLACE)/report.txt: $(SLICE_PLACE)/detailed_place.odb flow/slice/report.tcl
+	$(slice-tools)
+	@echo "slice: report"
+	@SLICE_STAGE_IN=$< SLICE_REPORT=$@ SLICE_CONGESTION_REPORT=$(SLICE_PLACE)/congestion.rpt \
+	  $(slice_run) flow/slice/report.tcl > $(SLICE_PLACE)/report.log 2>&1 \
+	  || { tail -5 $(SLICE_PLACE)/report.log; exit 1; }
+
+$(SLICE_PLACE)/slice.png: $(SLICE_PLACE)/detailed_place.odb flow/slice/picture.tcl
+	$(slice-tools)
+	@echo "slice: picture"
+	@QT_QPA_PLATFORM=offscreen SLICE_PICTURE_DEF=$(SLICE_PLACE)/detailed_place.def SLICE_PICTURE=$@ \
+	  $(OPENROAD) -exit flow/slice/picture.tcl > $(SLICE_PLACE)/picture.log 2>&1 \
+	  || { tail -5 $(SLICE_PLACE)/picture.log; exit 1; }
+
+floorplan-slice: $(SLICE_FLOORPLAN)/pdn.odb
+
+# floorplan and scan targets on the placed slice
+slice_check = $(PYTHON) checks/floorplan_check.py --plan $(SLICE_FLOORPLAN)/plan.json \
+  --chains $(SLICE_PLACE)/scan_chains.txt --settings flow/slice.mk $(addprefix --lef ,$(SLICE_LEFS))
+
+ci-slice-place: $(SLICE_PLACE)/global.odb
+	$(slice-tools)
+	$(slice_check) --def $(SLICE_PLACE)/global.def
+
+place-slice: $(SLICE_PLACE)/report.txt $(SLICE_PLACE)/slice.png
+	$(slice-tools)
+	$(slice_check) --def $(SLICE_PLACE)/detailed_place.def
