@@ -19,6 +19,7 @@ module oitc_slice
   output logic [1:0]             free_slot
 );
 
+  logic              local_rst_n;
   logic              gated_clk_input;
   logic              beat_valid;
   logic [IN_W-1:0]   beat;
@@ -66,6 +67,11 @@ module oitc_slice
   logic [SLOTS-1:0]              slot_replace;
   logic [DEPTH_W-1:0]            quad_nearest;
 
+  // reset register beside the pin, so the reset tree has a whole cycle
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // input register
   oitc_clock_gate u_gate_input (
     .clk         (clk),
@@ -79,7 +85,7 @@ module oitc_slice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       beat_valid <= 1'b0;
     else
       beat_valid <= in_valid;
@@ -100,7 +106,7 @@ module oitc_slice
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     oitc_lane u_lane (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (local_rst_n),
       .scan_en         (scan_en),
       .beat_valid      (beat_valid),
       .beat_type       (beat_type),
@@ -120,7 +126,7 @@ module oitc_slice
 
   // beat control beside the lanes
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       valid3 <= 1'b0;
       valid4 <= 1'b0;
       valid5 <= 1'b0;
@@ -148,7 +154,7 @@ module oitc_slice
 
   // mode register, loaded as the mode beat reaches the insertion stage
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!local_rst_n)
       mode <= '0;
     else if (valid4 && type4 == BEAT_MODE)
       mode <= insert_coverage[0];
@@ -213,7 +219,7 @@ module oitc_slice
 
   oitc_slice_drain u_drain (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
     .scan_en         (scan_en),
     .beat_drain      (beat_drain),
     .close_done      (valid6 && type6 == BEAT_CLOSE),
