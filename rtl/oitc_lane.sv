@@ -28,39 +28,22 @@ module oitc_lane
   logic              beat_carries_node;
   logic              open_clear;
 
-  logic              valid3;
-  logic [1:0]        type3;
-  logic [ADDR_W-1:0] addr3;
+  logic [6:3][3:0]        stage_kind;
+  logic [6:3][ADDR_W-1:0] stage_addr;
+  logic [6:3]             writes;
+  logic [5:3]             reads;
+
   logic [NODE_W-1:0] node3;
   logic              near1_3;
   logic              near2_3;
   logic              near3_3;
-  logic              writes3;
-  logic              reads3;
-
-  logic              valid4;
-  logic [1:0]        type4;
-  logic [ADDR_W-1:0] addr4;
   logic [NODE_W-1:0] node4;
   logic              active4;
   logic              bypass4;
   logic              bypass_order4;
   logic              tail_near2_4;
   logic              tail_near3_4;
-  logic              writes4;
-  logic              reads4;
-
-  logic              valid5;
-  logic [1:0]        type5;
-  logic [ADDR_W-1:0] addr5;
   logic              tail_bypass5;
-  logic              writes5;
-  logic              reads5;
-
-  logic              valid6;
-  logic [1:0]        type6;
-  logic [ADDR_W-1:0] addr6;
-  logic              writes6;
 
   logic [ENTRIES-1:0][COUNT_W-1:0] counts;
   logic [ENTRIES-1:0]              tail_flags;
@@ -114,52 +97,35 @@ module oitc_lane
   assign beat_carries_node = beat_valid && beat_type != BEAT_CLOSE;
   assign open_clear = beat_valid && beat_type == BEAT_QUAD && beat_open;
 
-  assign writes3 = valid3 && type3 == BEAT_QUAD;
-  assign reads3 = valid3 && (type3 == BEAT_QUAD || type3 == BEAT_DRAIN);
-  assign writes4 = valid4 && type4 == BEAT_QUAD;
-  assign reads4 = valid4 && (type4 == BEAT_QUAD || type4 == BEAT_DRAIN);
-  assign writes5 = valid5 && type5 == BEAT_QUAD;
-  assign reads5 = valid5 && (type5 == BEAT_QUAD || type5 == BEAT_DRAIN);
-  assign writes6 = valid6 && type6 == BEAT_QUAD;
+  for (genvar n = 3; n <= 6; n++) begin : g_stage
+    assign writes[n] = stage_kind[n][BEAT_QUAD];
+  end
 
-  // stage valids
+  for (genvar n = 3; n <= 5; n++) begin : g_read
+    assign reads[n] = stage_kind[n][BEAT_QUAD] || stage_kind[n][BEAT_DRAIN];
+  end
+
+  // beat kind down to E6, one-hot by type
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid3 <= 1'b0;
-      valid4 <= 1'b0;
-      valid5 <= 1'b0;
-      valid6 <= 1'b0;
-    end else begin
-      valid3 <= beat_valid;
-      valid4 <= valid3;
-      valid5 <= valid4;
-      valid6 <= valid5;
-    end
+    if (!rst_n)
+      stage_kind <= '0;
+    else
+      stage_kind <= {stage_kind[5:3], beat_valid ? 4'(1 << beat_type) : 4'd0};
   end
 
   // same-address matches are taken one cycle before they steer a mux. The bypass select is
   // held twice so that the compare select does not wait behind the fan-out of the list mux.
   always_ff @(posedge clk) begin
-    type3 <= beat_type;
-    addr3 <= beat_addr;
-    near1_3 <= writes3 && addr3 == beat_addr;
-    near2_3 <= writes4 && addr4 == beat_addr;
-    near3_3 <= writes5 && addr5 == beat_addr;
-
-    type4 <= type3;
-    addr4 <= addr3;
-    active4 <= writes3 && node3[7:0] != 8'd0;
+    stage_addr <= {stage_addr[5:3], beat_addr};
+    near1_3 <= writes[3] && stage_addr[3] == beat_addr;
+    near2_3 <= writes[4] && stage_addr[4] == beat_addr;
+    near3_3 <= writes[5] && stage_addr[5] == beat_addr;
+    active4 <= writes[3] && node3[7:0] != 8'd0;
     bypass4 <= near1_3;
     bypass_order4 <= near1_3;
     tail_near2_4 <= near2_3;
     tail_near3_4 <= near3_3;
-
-    type5 <= type4;
-    addr5 <= addr4;
     tail_bypass5 <= bypass4;
-
-    type6 <= type5;
-    addr6 <= addr5;
   end
 
   // node pipeline
@@ -181,19 +147,19 @@ module oitc_lane
       .ren   (beat_reads),
       .raddr (beat_addr),
       .rdata (list_data[k]),
-      .wen   (writes5),
-      .waddr (addr5),
+      .wen   (writes[5]),
+      .waddr (stage_addr[5]),
       .wdata (result_list[k])
     );
   end
 
   oitc_rf64 u_tail (
     .clk   (clk),
-    .ren   (reads3),
-    .raddr (addr3),
+    .ren   (reads[3]),
+    .raddr (stage_addr[3]),
     .rdata (tail_data),
-    .wen   (writes6),
-    .waddr (addr6),
+    .wen   (writes[6]),
+    .waddr (stage_addr[6]),
     .wdata (tail_result)
   );
 
@@ -203,10 +169,10 @@ module oitc_lane
       counts <= '0;
       tail_flags <= '0;
     end else begin
-      if (writes5)
-        counts[addr5] <= result_count;
-      if (writes6)
-        tail_flags[addr6] <= tail_result_valid;
+      if (writes[5])
+        counts[stage_addr[5]] <= result_count;
+      if (writes[6])
+        tail_flags[stage_addr[6]] <= tail_result_valid;
       if (open_clear) begin
         for (int q = 0; q < QUADS; q++) begin
           counts[{beat_slot, 4'(q)}] <= '0;
@@ -226,13 +192,13 @@ module oitc_lane
       read_count = copy_count_q;
     end else begin
       read_list = list_data;
-      read_count = counts[addr3];
+      read_count = counts[stage_addr[3]];
     end
   end
 
   oitc_clock_gate u_gate4 (
     .clk         (clk),
-    .enable      (valid3 && type3 != BEAT_CLOSE),
+    .enable      (stage_kind[3] != 4'd0 && !stage_kind[3][BEAT_CLOSE]),
     .test_enable (scan_en),
     .gated_clk   (gated_clk4)
   );
@@ -294,7 +260,7 @@ module oitc_lane
 
   oitc_clock_gate u_gate5 (
     .clk         (clk),
-    .enable      (reads4),
+    .enable      (reads[4]),
     .test_enable (scan_en),
     .gated_clk   (gated_clk5)
   );
@@ -310,7 +276,7 @@ module oitc_lane
       result_count <= '0;
       evicted_valid <= 1'b0;
       tail_read_valid_q <= 1'b0;
-    end else if (reads4) begin
+    end else if (reads[4]) begin
       result_count <= (active4 && !list_full) ? insert_count + 1'b1 : insert_count;
       evicted_valid <= active4 && list_full;
       tail_read_valid_q <= tail_read_valid;
@@ -327,7 +293,7 @@ module oitc_lane
       tail_read_valid = tail_copy_valid;
     end else begin
       tail_read_node = tail_data;
-      tail_read_valid = tail_flags[addr4];
+      tail_read_valid = tail_flags[stage_addr[4]];
     end
   end
 
@@ -347,7 +313,7 @@ module oitc_lane
 
   oitc_clock_gate u_gate6 (
     .clk         (clk),
-    .enable      (reads5),
+    .enable      (reads[5]),
     .test_enable (scan_en),
     .gated_clk   (gated_clk6)
   );
@@ -361,7 +327,7 @@ module oitc_lane
 
   oitc_clock_gate u_gate7 (
     .clk         (clk),
-    .enable      (writes6),
+    .enable      (writes[6]),
     .test_enable (scan_en),
     .gated_clk   (gated_clk7)
   );

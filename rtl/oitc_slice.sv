@@ -34,20 +34,10 @@ module oitc_slice
   logic [1:0]        read_slot;
   logic [3:0]        read_quad;
 
-  logic       valid3;
-  logic [1:0] type3;
-  logic [1:0] slot3;
-  logic       flag3;
-  logic       valid4;
-  logic [1:0] type4;
-  logic [1:0] slot4;
-  logic       flag4;
-  logic       valid5;
-  logic [1:0] type5;
-  logic [1:0] slot5;
-  logic       valid6;
-  logic [1:0] type6;
-  logic [1:0] slot6;
+  logic [3:0]      beat_kind;
+  logic [6:3][3:0] stage_kind;
+  logic [6:3][1:0] stage_slot;
+  logic [4:3]      stage_open;
 
   // the whole mode byte is held, though only the direction is read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -124,39 +114,26 @@ module oitc_slice
     );
   end
 
-  // beat control beside the lanes
+  // beat kind, slot and open flag down to E6, one-hot by beat type
+  assign beat_kind = beat_valid ? 4'(1 << beat_type) : 4'd0;
+
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
-      valid3 <= 1'b0;
-      valid4 <= 1'b0;
-      valid5 <= 1'b0;
-      valid6 <= 1'b0;
-    end else begin
-      valid3 <= beat_valid;
-      valid4 <= valid3;
-      valid5 <= valid4;
-      valid6 <= valid5;
-    end
+    if (!local_rst_n)
+      stage_kind <= '0;
+    else
+      stage_kind <= {stage_kind[5:3], beat_kind};
   end
 
   always_ff @(posedge clk) begin
-    type3 <= beat_type;
-    slot3 <= beat_slot;
-    flag3 <= beat_flag;
-    type4 <= type3;
-    slot4 <= slot3;
-    flag4 <= flag3;
-    type5 <= type4;
-    slot5 <= slot4;
-    type6 <= type5;
-    slot6 <= slot5;
+    stage_slot <= {stage_slot[5:3], beat_slot};
+    stage_open <= {stage_open[3], beat_flag};
   end
 
   // mode register, loaded as the mode beat reaches the insertion stage
   always_ff @(posedge clk) begin
     if (!local_rst_n)
       mode <= '0;
-    else if (valid4 && type4 == BEAT_MODE)
+    else if (stage_kind[4][BEAT_MODE])
       mode <= insert_coverage[0];
   end
 
@@ -172,7 +149,7 @@ module oitc_slice
     logic insert_here;
 
     assign open_here = beat_valid && beat_type == BEAT_QUAD && beat_flag && beat_slot == 2'(s);
-    assign insert_here = valid4 && type4 == BEAT_QUAD && slot4 == 2'(s);
+    assign insert_here = stage_kind[4][BEAT_QUAD] && stage_slot[4] == 2'(s);
 
     oitc_clock_gate u_gate_tile (
       .clk         (clk),
@@ -201,7 +178,7 @@ module oitc_slice
     );
 
     always_ff @(posedge gated_clk_base) begin
-      if (flag4 || quad_nearest < base)
+      if (stage_open[4] || quad_nearest < base)
         base <= quad_nearest;
     end
 
@@ -222,9 +199,9 @@ module oitc_slice
     .rst_n           (local_rst_n),
     .scan_en         (scan_en),
     .beat_drain      (beat_drain),
-    .close_done      (valid6 && type6 == BEAT_CLOSE),
-    .close_slot      (slot6),
-    .capture         (valid6 && type6 == BEAT_DRAIN),
+    .close_done      (stage_kind[6][BEAT_CLOSE]),
+    .close_slot      (stage_slot[6]),
+    .capture         (stage_kind[6][BEAT_DRAIN]),
     .lane_list       (lane_list),
     .lane_count      (lane_count),
     .lane_tail       (lane_tail),

@@ -180,10 +180,17 @@ module oitc_slice_drain
     buffer_nodes <= capture_nodes;
     buffer_counts <= lane_count;
     buffer_tails <= lane_tail_valid;
-    buffer_present <= capture_present;
     buffer_raw <= capture_raw;
     buffer_slot <= flight_slot;
     buffer_quad <= flight_quad;
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < NODE_SLOTS; k++)
+        buffer_present[l*PER_LANE + k] = buffer_counts[l] > COUNT_W'(k);
+      buffer_present[l*PER_LANE + NODE_SLOTS] = buffer_tails[l];
+    end
   end
 
   // header word
