@@ -1,0 +1,130 @@
+TOP_NETLIST ?= $(BUILD)/oitc_top/synth/synth.v
+TOP_SDC ?= constraints/oitc_top/func.sdc
+TOP_FLOORPLAN := $(BUILD)/oitc_top/floorplan
+TOP_PLACE := $(BUILD)/oitc_top/place
+TOP_ABSTRACT := $(BUILD)/oitc_top/abstract
+TOP_THREADS ?= 4
+
+# kit views: slow corner, the Vt flavours of synthesis
+TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+TOP_VTS ?= R L
+TOP_SRAMS := fakeram7_256x32 fakeregfile_128x64
+TOP_TECH_LEF := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
+TOP_CELL_LEFS := $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_LIBS := $(foreach vt,$(TOP_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+  $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lib/NLDM/$(sram).lib)
+TOP_RC_TCL := $(TOP_PLATFORM)/setRC.tcl
+TOP_TRACKS_TCL := $(TOP_PLATFORM)/openRoad/make_tracks.tcl
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# slice abstract, written from the slice's placed database, or given as a file
+TOP_SLICE_DB ?= $(BUILD)/oitc_slice/place/detailed_place.odb
+TOP_SLICE_VIEW_LEFS := $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef
+TOP_SLICE_LEF ?= $(TOP_ABSTRACT)/oitc_slice.lef
+TOP_MACRO_LEFS := $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lef/$(sram).lef) $(TOP_SLICE_LEF)
+
+# floorplan and pins: sizes, layers and grid in flow/top/settings.toml
+TOP_SETTINGS := flow/top/settings.toml
+TOP_GEOMETRY := $(TOP_FLOORPLAN)/geometry.tcl
+TOP_PINS := $(TOP_FLOORPLAN)/pins.tcl
+
+# placement
+TOP_PICTURE_WIDTH := 2400
+
+export TOP_NETLIST TOP_SDC TOP_TECH_LEF TOP_CELL_LEFS TOP_MACRO_LEFS TOP_LIBS TOP_RC_TCL TOP_TRACKS_TCL
+export TOP_DONT_USE TOP_GEOMETRY TOP_PINS
+
+top_settings = $(foreach name,$(sort $(filter TOP_%,$(.VARIABLES))),$(name)=$($(name)))
+top_run = $(PNR) -threads $(TOP_THREADS) -exit
+
+# A stage's stamp holds a hash of the settings, the content of the stage's files and the stamp of
+# the stage before. It is rewritten only when that hash changes, so a stage reruns on new content
+# and never on a new date alone.
+define top-stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(top_settings)'; sha256sum $(filter-out %.stamp,$(1)); cat $(filter %.stamp,$(1)) /dev/null; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define top-tools
+	@test -n "$(PNR)" -a -n "$(OPENROAD)" -a -n "$(PYTHON)" \
+	  || { echo "top flow: PNR, OPENROAD and PYTHON must be set by the tool settings"; exit 1; }
+endef
+
+.PHONY: floorplan-top place-top power-sources-top top-stamps
+
+# slice abstract
+$(TOP_ABSTRACT)/oitc_slice.lef: $(TOP_SLICE_DB) flow/top/abstract.tcl
+	$(top-tools)
+	@mkdir -p $(dir $@)
+	@echo "top: slice abstract"
+	@TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_SLICE_VIEW_LEFS="$(TOP_SLICE_VIEW_LEFS)" TOP_ABSTRACT_LEF=$@ \
+	  $(top_run) flow/top/abstract.tcl > $(TOP_ABSTRACT)/abstract.log 2>&1 \
+	  || { tail -5 $(TOP_ABSTRACT)/abstract.log; exit 1; }
+
+# floorplan: sizes from the macros' LEFs, pins from the netlist's ports
+TOP_FLOORPLAN_FILES := $(TOP_SETTINGS) flow/top/floorplan.py flow/top/pins.py flow/top/floorplan.tcl \
+  flow/top/common.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_MACRO_LEFS)
+
+$(TOP_FLOORPLAN)/floorplan.stamp: $(TOP_NETLIST) $(TOP_SLICE_LEF) top-stamps
+	$(call top-stamp,$(TOP_FLOORPLAN_FILES))
+
+$(TOP_FLOORPLAN)/floorplan.odb: $(TOP_FLOORPLAN)/floorplan.stamp
+	$(top-tools)
+	@echo "top: floorplan"
+	@$(PYTHON) flow/top/floorplan.py --settings $(TOP_SETTINGS) --lef $(TOP_MACRO_LEFS) --out $(TOP_FLOORPLAN)
+	@$(PYTHON) flow/top/pins.py --settings $(TOP_SETTINGS) --geometry $(TOP_FLOORPLAN)/geometry.json \
+	  --netlist $(TOP_NETLIST) --tracks $(TOP_TRACKS_TCL) --out $(TOP_PINS)
+	@TOP_STAGE_OUT=$(TOP_FLOORPLAN)/floorplan $(top_run) flow/top/floorplan.tcl \
+	  > $(TOP_FLOORPLAN)/floorplan.log 2>&1 || { tail -5 $(TOP_FLOORPLAN)/floorplan.log; exit 1; }
+
+# one session a stage, from the database of the stage before
+# $(1) folder, $(2) stage, $(3) stage before, $(4) further files
+define top-stage
+$(1)/$(2).stamp: $(3).stamp top-stamps
+	$$(call top-stamp,flow/top/$(2).tcl flow/top/common.tcl $(4) $(3).stamp)
+
+$(1)/$(2).odb: $(1)/$(2).stamp $(3).odb
+	$$(top-tools)
+	@echo "top: $(2)"
+	@TOP_STAGE_IN=$(3).odb TOP_STAGE_OUT=$(1)/$(2) TOP_REPORT=$(1)/report.txt \
+	  TOP_CONGESTION_REPORT=$(1)/congestion.rpt \
+	  $$(top_run) flow/top/$(2).tcl > $(1)/$(2).log 2>&1 || { tail -5 $(1)/$(2).log; exit 1; }
+endef
+
+$(eval $(call top-stage,$(TOP_FLOORPLAN),taps,$(TOP_FLOORPLAN)/floorplan))
+$(eval $(call top-stage,$(TOP_FLOORPLAN),pdn,$(TOP_FLOORPLAN)/taps))
+$(eval $(call top-stage,$(TOP_PLACE),place,$(TOP_FLOORPLAN)/pdn,flow/top/report.tcl))
+
+# feed points for the sign-off's power.sources, read off the grid
+$(TOP_FLOORPLAN)/power_sources.toml: $(TOP_FLOORPLAN)/pdn.odb flow/top/power_sources.py $(TOP_SETTINGS)
+	$(top-tools)
+	@$(PYTHON) flow/top/power_sources.py --settings $(TOP_SETTINGS) --def $(TOP_FLOORPLAN)/pdn.def --out $@
+
+power-sources-top: $(TOP_FLOORPLAN)/power_sources.toml
+	@cat $<
+
+# pictures
+top_picture = QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(1) TOP_PICTURE=$(2) TOP_PICTURE_SUPPLY=$(3) \
+  TOP_PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) $(OPENROAD) -exit flow/top/picture.tcl > $(2:.png=.log) 2>&1 \
+  || { tail -5 $(2:.png=.log); exit 1; }
+
+$(TOP_FLOORPLAN)/floorplan.png: $(TOP_FLOORPLAN)/pdn.odb flow/top/picture.tcl
+	$(top-tools)
+	@$(call top_picture,$(TOP_FLOORPLAN)/pdn.def,$@,true)
+
+$(TOP_PLACE)/top.png: $(TOP_PLACE)/place.odb flow/top/picture.tcl
+	$(top-tools)
+	@$(call top_picture,$(TOP_PLACE)/place.def,$@,false)
+
+# floorplan targets on the layout and the settings
+top_check = $(PYTHON) checks/top_floorplan_check.py --settings $(TOP_SETTINGS) \
+  $(addprefix --lef ,$(TOP_MACRO_LEFS))
+
+floorplan-top: $(TOP_FLOORPLAN)/pdn.odb $(TOP_FLOORPLAN)/power_sources.toml $(TOP_FLOORPLAN)/floorplan.png
+	$(top_check) --def $(TOP_FLOORPLAN)/pdn.def
+
+place-top: $(TOP_PLACE)/place.odb $(TOP_PLACE)/top.png
+	$(top_check) --def $(TOP_PLACE)/place.def

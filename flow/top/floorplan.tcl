@@ -1,0 +1,58 @@
+source flow/top/common.tcl
+read_views
+read_verilog $::env(TOP_NETLIST)
+link_design oitc_top
+read_sdc $::env(TOP_SDC)
+source $::env(TOP_GEOMETRY)
+
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+source $::env(TOP_TRACKS_TCL)
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc instances_of {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp -- $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc fix_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# slices west to east in the order of their index
+set slices [lsort -command {apply {{a b} {
+  regexp {(\d+)$} [$a getName] -> first
+  regexp {(\d+)$} [$b getName] -> second
+  expr {$first - $second}
+}}} [instances_of oitc_slice {.}]]
+if {[llength $slices] != [llength $slice_places]} {
+  error "found [llength $slices] slices for [llength $slice_places] places"
+}
+foreach inst $slices place $slice_places {
+  lassign $place x y orientation
+  fix_macro $inst $x $y $orientation
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max([lindex $die_area 0], [$box xMin] / double($dbu) - $slice_halo)}] \
+    [expr {max([lindex $die_area 1], [$box yMin] / double($dbu) - $slice_halo)}] \
+    [expr {min([lindex $die_area 2], [$box xMax] / double($dbu) + $slice_halo)}] \
+    [expr {min([lindex $die_area 3], [$box yMax] / double($dbu) + $slice_halo)}]]
+}
+
+# srams in the centre column
+dict for {role place} $sram_places {
+  set found [instances_of [dict get $place master] [dict get $place hierarchy]]
+  if {[llength $found] != 1} {
+    error "$role: [llength $found] instances of [dict get $place master] match [dict get $place hierarchy]"
+  }
+  fix_macro [lindex $found 0] [dict get $place x] [dict get $place y] [dict get $place orientation]
+}
+
+source $::env(TOP_PINS)
+report_design_area
+save_stage
