@@ -23,6 +23,7 @@ module oitc_credit_receiver
   logic [CREDITS-1:0][NODE_W:0]      entry;
   logic [POINTER_W:0]                write_pointer;
   logic [POINTER_W:0]                read_pointer;
+  logic [CREDITS-1:0]                read_select;
 
   // pin capture and credit return
   always_ff @(posedge clk) begin
@@ -64,7 +65,21 @@ module oitc_credit_receiver
   end
 
   assign head_valid = write_pointer != read_pointer;
-  assign {head_last, head_data} = entry[read_pointer[POINTER_W-1:0]];
+  // one-hot read select, to keep the head mux shallow
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= CREDITS'(1);
+    end else if (pop) begin
+      read_select <= {read_select[CREDITS-2:0], read_select[CREDITS-1]};
+    end
+  end
+
+  always_comb begin
+    {head_last, head_data} = '0;
+    for (int e = 0; e < CREDITS; e++) begin
+      {head_last, head_data} = {head_last, head_data} | ({(NODE_W + 1){read_select[e]}} & entry[e]);
+    end
+  end
   assign empty = ~capture_valid & ~head_valid;
 
 endmodule

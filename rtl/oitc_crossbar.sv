@@ -5,7 +5,7 @@ module oitc_crossbar
   input  logic                                   rst_n,
   input  logic [LINKS-1:0]                       quad_valid,
   input  logic [LINKS-1:0][TILE_W-1:0]           quad_tile,
-  input  logic [LINKS-1:0][1:0]                  quad_slice,
+  input  logic [LINKS-1:0][SLICES-1:0]           quad_target,
   input  logic [LINKS-1:0][3:0]                  quad_index,
   input  logic [LINKS-1:0][4*NODE_W-1:0]         quad_nodes,
   input  logic [SLICES*SLOTS-1:0][TILE_W-1:0]    slot_tile,
@@ -41,6 +41,8 @@ module oitc_crossbar
   logic [LINKS-1:0]                  hit_open;
   logic [LINKS-1:0][1:0]             hit_slot;
   logic [LINKS-1:0]                  link_request;
+  logic [LINKS-1:0]                  target_free;
+  logic [LINKS-1:0][1:0]             target_slot;
   logic [LINKS-1:0][1:0]             link_slot;
   logic [LINKS-1:0][IN_W-1:0]        link_beat;
   logic [SLICES-1:0]                 busy;
@@ -75,7 +77,7 @@ module oitc_crossbar
         link_match[i][k] = 1'b0;
         link_open[i][k] = 1'b0;
         for (int s = 0; s < SLICES; s++) begin
-          if (quad_slice[i] == 2'(s) && !slot_free[s*SLOTS+k] && slot_tile[s*SLOTS+k] == quad_tile[i]) begin
+          if (quad_target[i][s] && !slot_free[s*SLOTS+k] && slot_tile[s*SLOTS+k] == quad_tile[i]) begin
             link_match[i][k] = 1'b1;
             link_open[i][k] = slot_open[s*SLOTS+k];
           end
@@ -89,8 +91,13 @@ module oitc_crossbar
           hit_slot[i] = 2'(k);
         end
       end
-      link_slot[i] = hit_any[i] ? hit_slot[i] : free_slot[quad_slice[i]];
-      link_request[i] = quad_valid[i] & (hit_open[i] | (~hit_any[i] & free_avail[quad_slice[i]]));
+      target_free[i] = |(quad_target[i] & free_avail);
+      target_slot[i] = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        target_slot[i] = target_slot[i] | ({2{quad_target[i][s]}} & free_slot[s]);
+      end
+      link_slot[i] = hit_any[i] ? hit_slot[i] : target_slot[i];
+      link_request[i] = quad_valid[i] & (hit_open[i] | (~hit_any[i] & target_free[i]));
     end
   end
 
@@ -113,8 +120,8 @@ module oitc_crossbar
       busy[s] = mode_send | drain_pending[s] | close_avail[s];
       miss_blocked[s] = 1'b0;
       for (int i = 0; i < LINKS; i++) begin
-        slice_request[s][i] = link_request[i] & (quad_slice[i] == 2'(s)) & ~busy[s];
-        if (quad_valid[i] && quad_slice[i] == 2'(s) && !hit_any[i] && !free_avail[s]) begin
+        slice_request[s][i] = link_request[i] & quad_target[i][s] & ~busy[s];
+        if (quad_valid[i] && quad_target[i][s] && !hit_any[i] && !free_avail[s]) begin
           miss_blocked[s] = 1'b1;
         end
       end
@@ -155,10 +162,14 @@ module oitc_crossbar
     end
   end
 
-  // beat select: MODE, then DRAIN, then CLOSE, then QUAD
+  // Beat select: MODE, then DRAIN, then CLOSE, then QUAD. A busy slice grants no link, so the quad
+  // mux is all zeros under the other three and the node bits need no priority select.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       beat_next[s] = '0;
+      for (int i = 0; i < LINKS; i++) begin
+        beat_next[s] = beat_next[s] | ({IN_W{slice_grant[s][i]}} & link_beat[i]);
+      end
       if (mode_send) begin
         beat_next[s][IN_TYPE_LSB+:2] = BEAT_MODE;
         beat_next[s][7:0] = mode_byte;
@@ -169,10 +180,6 @@ module oitc_crossbar
         beat_next[s][IN_SLOT_LSB+:2] = close_slot[s];
         beat_next[s][IN_FLAG] = slot_replace[s*SLOTS+int'(close_slot[s])];
         beat_next[s][IN_TILE_LSB+:TILE_W] = slot_tile[s*SLOTS+int'(close_slot[s])];
-      end else begin
-        for (int i = 0; i < LINKS; i++) begin
-          beat_next[s] = beat_next[s] | ({IN_W{slice_grant[s][i]}} & link_beat[i]);
-        end
       end
       valid_next[s] = busy[s] | (|slice_grant[s]);
     end

@@ -35,6 +35,7 @@ module oitc_drain_channel
   logic              commit;
   logic              full;
   logic [7:0]        write_pointer;
+  logic [7:0]        write_next;
   logic [7:0]        committed;
   logic [7:0]        published;
   logic [7:0]        published_next;
@@ -102,6 +103,7 @@ module oitc_drain_channel
 
   // A core reset alone rolls the write pointer back to the last committed block and keeps the
   // committed and published pointers, so that committed blocks still drain.
+  assign write_next = write_pointer + 8'd1;
   assign published_next = clear ? '0 : published + 8'(published != committed);
 
   always_ff @(posedge clk) begin
@@ -111,13 +113,15 @@ module oitc_drain_channel
     end else if (!rst_n) begin
       write_pointer <= committed;
     end else begin
-      write_pointer <= write_pointer + 8'(write);
+      if (write) begin
+        write_pointer <= write_next;
+      end
       if (commit) begin
-        committed <= write_pointer + 8'd1;
+        committed <= write_next;
       end
     end
     published <= published_next;
-    write_gray <= published_next ^ (published_next >> 1);
+    write_gray <= published ^ (published >> 1);
   end
 
   assign idle = ~locked & (&source_empty);

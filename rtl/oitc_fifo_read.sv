@@ -4,6 +4,7 @@ module oitc_fifo_read
   input  logic              l2_clk,
   input  logic              rst_n,
   input  logic              port_rst_n,
+  input  logic              scan_en,
   input  logic              hold,
   input  logic [7:0]        write_gray,
   output logic [7:0]        read_gray,
@@ -24,11 +25,17 @@ module oitc_fifo_read
   logic                   issue;
   logic                   fire;
   logic                   read_valid;
-  logic [4:0]             remaining;
+  logic                   in_body;
+  logic [4:0]             body_index;
+  logic [4:0]             body_length;
+  logic                   header_raw;
+  logic [1:0][4:0]        partial;
+  logic [1:0][4:0]        partial_next;
+  logic                   single_node;
+  logic                   header_empty;
   logic [4:0]             node_count;
   logic [4:0]             body_words;
   logic                   word_last;
-  logic                   at_header;
   logic [1:0]             queue_count;
   logic                   queue_read;
   logic                   queue_write;
@@ -37,6 +44,10 @@ module oitc_fifo_read
   logic                   output_load;
   logic                   queue_push;
   logic                   queue_pop;
+  logic                   output_clk;
+  logic [1:0]             pop_if;
+  logic [1:0]             push_if;
+  logic [1:0][1:0]        count_if;
 
   // published write pointer from clk
   oitc_sync #(
@@ -57,7 +68,7 @@ module oitc_fifo_read
   // read latency at one word a cycle.
   assign fire = l2_valid & l2_ready;
   assign issue = rst_n & ~hold & (write_binary != read_pointer) & (outstanding != 2'd3);
-  assign read_next = read_pointer + 8'(issue);
+  assign read_next = read_pointer + 8'd1;
   assign fifo_ren = issue;
   assign fifo_raddr = read_pointer[6:0];
 
@@ -68,44 +79,81 @@ module oitc_fifo_read
       outstanding <= '0;
       read_valid <= 1'b0;
     end else begin
-      read_pointer <= read_next;
-      read_gray <= read_next ^ (read_next >> 1);
+      if (issue) begin
+        read_pointer <= read_next;
+      end
+      read_gray <= read_pointer ^ (read_pointer >> 1);
       outstanding <= outstanding + 2'(issue) - 2'(fire);
       read_valid <= issue;
     end
   end
 
-  // block length from the header word
-  assign at_header = remaining == '0;
+  // Block length from the header. Two partial node counts are registered with the header, and the
+  // length a cycle later for the second body word onwards, so that no long sum sits behind the macro's
+  // read data. The first body word is the last only for a single node.
+  assign header_empty = fifo_rdata[HDR_MARKER] | (fifo_rdata[HDR_COUNT_LSB+:LANES*COUNT_W] == '0 && fifo_rdata[HDR_TAIL_LSB+:LANES] == '0);
 
   always_comb begin
-    node_count = '0;
-    for (int l = 0; l < LANES; l++) begin
-      node_count = node_count + 5'(fifo_rdata[HDR_COUNT_LSB+COUNT_W*l+:COUNT_W]) + 5'(fifo_rdata[HDR_TAIL_LSB+l]);
+    for (int h = 0; h < 2; h++) begin
+      partial_next[h] = '0;
+      for (int l = 2 * h; l < 2 * h + 2; l++) begin
+        partial_next[h] = partial_next[h] + 5'(fifo_rdata[HDR_COUNT_LSB+COUNT_W*l+:COUNT_W]) + 5'(fifo_rdata[HDR_TAIL_LSB+l]);
+      end
     end
-    if (fifo_rdata[HDR_MARKER]) begin
-      body_words = '0;
-    end else if (fifo_rdata[HDR_RAW]) begin
+    node_count = partial[0] + partial[1];
+    single_node = (partial[0] == 5'd1 && partial[1] == '0) || (partial[0] == '0 && partial[1] == 5'd1);
+    // packed nodes take ceil(7n/8) words, which is n - floor(n/8)
+    if (header_raw) begin
       body_words = node_count;
     end else begin
-      body_words = 5'((8'(node_count) * 8'd7 + 8'd7) >> 3);
+      body_words = node_count - 5'(node_count[4:3]);
     end
-    word_last = at_header ? (body_words == '0) : (remaining == 5'd1);
+    if (!in_body) begin
+      word_last = header_empty;
+    end else if (body_index == 5'd1) begin
+      word_last = single_node;
+    end else begin
+      word_last = body_index == body_length;
+    end
   end
 
   always_ff @(posedge l2_clk) begin
     if (!rst_n) begin
-      remaining <= '0;
+      in_body <= 1'b0;
     end else if (read_valid) begin
-      remaining <= at_header ? body_words : remaining - 5'd1;
+      in_body <= ~word_last;
     end
   end
 
-  // two-entry queue ahead of the output register
+  always_ff @(posedge l2_clk) begin
+    if (read_valid) begin
+      if (in_body) begin
+        body_index <= body_index + 5'd1;
+      end else begin
+        body_index <= 5'd1;
+        header_raw <= fifo_rdata[HDR_RAW];
+        partial <= partial_next;
+      end
+    end
+    body_length <= body_words;
+  end
+
+  // Two-entry queue ahead of the output register. Every word read is written into the queue, and the
+  // queue pointers and the output register alone depend on l2_ready, which arrives late in the cycle.
+  // The next pointers are built for both values of fire and selected last.
   assign queue_any = queue_count != '0;
   assign output_load = ~l2_valid | fire;
-  assign queue_pop = output_load & queue_any;
-  assign queue_push = read_valid & ~(output_load & ~queue_any);
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      pop_if[f] = (~l2_valid | 1'(f)) & queue_any;
+      push_if[f] = read_valid & ~((~l2_valid | 1'(f)) & ~queue_any);
+      count_if[f] = queue_count + 2'(push_if[f]) - 2'(pop_if[f]);
+    end
+  end
+
+  assign queue_pop = pop_if[fire];
+  assign queue_push = push_if[fire];
 
   always_ff @(posedge l2_clk) begin
     if (!rst_n) begin
@@ -113,16 +161,28 @@ module oitc_fifo_read
       queue_read <= 1'b0;
       queue_write <= 1'b0;
     end else begin
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      queue_count <= count_if[fire];
       queue_read <= queue_read ^ queue_pop;
       queue_write <= queue_write ^ queue_push;
     end
   end
 
-  always_ff @(posedge l2_clk) begin
-    if (queue_push) begin
-      queue_entry[queue_write] <= {word_last, fifo_rdata};
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic            entry_clk;
+    logic [NODE_W:0] entry_word;
+
+    oitc_clock_gate u_entry_gate (
+      .clk         (l2_clk),
+      .enable      (read_valid & (queue_write == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= {word_last, fifo_rdata};
     end
+
+    assign queue_entry[e] = entry_word;
   end
 
   // output registers
@@ -134,10 +194,15 @@ module oitc_fifo_read
     end
   end
 
-  always_ff @(posedge l2_clk) begin
-    if (output_load) begin
-      {l2_last, l2_data} <= queue_any ? queue_entry[queue_read] : {word_last, fifo_rdata};
-    end
+  oitc_clock_gate u_output_gate (
+    .clk         (l2_clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    {l2_last, l2_data} <= queue_any ? queue_entry[queue_read] : {word_last, fifo_rdata};
   end
 
 endmodule

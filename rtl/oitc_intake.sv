@@ -13,7 +13,7 @@ module oitc_intake
   input  logic                             consume,
   output logic [LINKS-1:0]                 quad_valid,
   output logic [LINKS-1:0][TILE_W-1:0]     quad_tile,
-  output logic [LINKS-1:0][1:0]            quad_slice,
+  output logic [LINKS-1:0][SLICES-1:0]     quad_target,
   output logic [LINKS-1:0][3:0]            quad_index,
   output logic [LINKS-1:0][4*NODE_W-1:0]   quad_nodes,
   output logic                             barrier,
@@ -40,6 +40,7 @@ module oitc_intake
       .frag_data  (frag_data[i]),
       .head_valid (head_valid[i]),
       .head_data  (head_data[i]),
+      .head_target (quad_target[i]),
       .head_pop   (grant[i] | consume)
     );
 
@@ -50,7 +51,6 @@ module oitc_intake
     assign head_config[i] = head_data[i][FRAG_KIND];
     assign quad_valid[i] = head_valid[i] & ~head_config[i];
     assign quad_tile[i] = {tile_y, tile_x};
-    assign quad_slice[i] = {tile_x[3] ^ tile_y[2], tile_x[2] ^ tile_y[1]};
     assign quad_index[i] = head_data[i][FRAG_QUAD_LSB+:4];
     assign quad_nodes[i] = head_data[i][4*NODE_W-1:0];
   end

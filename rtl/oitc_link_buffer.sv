@@ -11,11 +11,15 @@ module oitc_link_buffer
   input  logic [FRAG_W-1:0] frag_data,
   output logic              head_valid,
   output logic [FRAG_W-1:0] head_data,
+  output logic [SLICES-1:0] head_target,
   input  logic              head_pop
 );
 
   logic              skid_valid;
   logic [FRAG_W-1:0] skid_data;
+  logic [SLICES-1:0] skid_target;
+  logic [SLICES-1:0] frag_target;
+  logic [1:0]        frag_slice;
   logic              push;
   logic              head_load;
   logic              skid_load;
@@ -25,10 +29,23 @@ module oitc_link_buffer
   logic              skid_clk;
 
   assign push = frag_valid & frag_ready;
-  assign head_load = (head_pop & skid_valid) | (push & (head_pop | ~head_valid));
+  // The head loads whenever it is free or popped and the skid takes every accepted beat, which is
+  // harmless because the skid is empty whenever ready is high. The gate enables then avoid most of
+  // the grant logic.
+  assign head_load = head_pop | ~head_valid;
   assign skid_load = push & head_valid & ~head_pop;
   assign head_valid_next = skid_valid | push | (head_valid & ~head_pop);
   assign skid_valid_next = skid_valid ? ~head_pop : skid_load;
+
+  // Target slice, decoded one-hot on the way in to keep the hash off the grant path. Slice =
+  // {x[3] ^ y[2], x[2] ^ y[1]}.
+  assign frag_slice[1] = frag_data[FRAG_X_LSB+3] ^ frag_data[FRAG_Y_LSB+2];
+  assign frag_slice[0] = frag_data[FRAG_X_LSB+2] ^ frag_data[FRAG_Y_LSB+1];
+
+  always_comb begin
+    frag_target = '0;
+    frag_target[frag_slice] = 1'b1;
+  end
 
   // occupancy and ready
   always_ff @(posedge clk) begin
@@ -61,17 +78,19 @@ module oitc_link_buffer
 
   oitc_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (push),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 
   always_ff @(posedge head_clk) begin
     head_data <= skid_valid ? skid_data : frag_data;
+    head_target <= skid_valid ? skid_target : frag_target;
   end
 
   always_ff @(posedge skid_clk) begin
     skid_data <= frag_data;
+    skid_target <= frag_target;
   end
 
 endmodule

@@ -41,6 +41,8 @@ module oitc_residency
   logic [ENTRIES-1:0]               header_done;
   logic [SLICES-1:0][SLOTS-1:0][SLOTS-1:0] recent;
   logic [SLICES-1:0]                free_valid_q;
+  logic [SLICES-1:0]                touch_valid_q;
+  logic [SLICES-1:0][1:0]           touch_slot_q;
   logic [SLICES-1:0][1:0]           free_slot_q;
   logic [SLICES-1:0]                closing_any;
   logic [SLICES-1:0][SLOTS-1:0]     eligible;
@@ -139,7 +141,17 @@ module oitc_residency
     free_slot_q <= free_slot;
   end
 
-  // recency order, one touch per slice and cycle
+  // Recency order, one touch per slice and cycle. The touch is applied a cycle late to keep it off
+  // the grant path, which only delays the choice of a slot to close.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touch_valid_q <= '0;
+    end else begin
+      touch_valid_q <= touch_valid;
+    end
+    touch_slot_q <= touch_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -151,11 +163,11 @@ module oitc_residency
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        if (touch_valid[s]) begin
+        if (touch_valid_q[s]) begin
           for (int j = 0; j < SLOTS; j++) begin
-            if (2'(j) != touch_slot[s]) begin
-              recent[s][touch_slot[s]][j] <= 1'b1;
-              recent[s][j][touch_slot[s]] <= 1'b0;
+            if (2'(j) != touch_slot_q[s]) begin
+              recent[s][touch_slot_q[s]][j] <= 1'b1;
+              recent[s][j][touch_slot_q[s]] <= 1'b0;
             end
           end
         end

@@ -43,7 +43,7 @@ module oitc_top
   logic [LINKS-1:0][FRAG_W-1:0]        frag_data;
   logic [LINKS-1:0]                    quad_valid;
   logic [LINKS-1:0][TILE_W-1:0]        quad_tile;
-  logic [LINKS-1:0][1:0]               quad_slice;
+  logic [LINKS-1:0][SLICES-1:0]        quad_target;
   logic [LINKS-1:0][3:0]               quad_index;
   logic [LINKS-1:0][4*NODE_W-1:0]      quad_nodes;
   logic [LINKS-1:0]                    grant;
@@ -141,7 +141,7 @@ module oitc_top
     .consume      (consume),
     .quad_valid   (quad_valid),
     .quad_tile    (quad_tile),
-    .quad_slice   (quad_slice),
+    .quad_target  (quad_target),
     .quad_index   (quad_index),
     .quad_nodes   (quad_nodes),
     .barrier      (barrier),
@@ -154,7 +154,7 @@ module oitc_top
     .rst_n            (core_rst_n),
     .quad_valid       (quad_valid),
     .quad_tile        (quad_tile),
-    .quad_slice       (quad_slice),
+    .quad_target      (quad_target),
     .quad_index       (quad_index),
     .quad_nodes       (quad_nodes),
     .slot_tile        (slot_tile),
@@ -288,6 +288,7 @@ module oitc_top
       .l2_clk     (l2_clk),
       .rst_n      (l2_core_rst_n),
       .port_rst_n (l2_port_rst_n),
+      .scan_en    (scan_en),
       .hold       (read_hold),
       .write_gray (write_gray),
       .read_gray  (read_gray),
