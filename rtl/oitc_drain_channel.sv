@@ -14,6 +14,7 @@ module oitc_drain_channel
   input  logic                   marker_clear,
   output logic                   marker_done,
   output logic                   idle,
+  output logic                   writing,
   output logic                   fifo_wen,
   output logic [6:0]             fifo_waddr,
   output logic [NODE_W-1:0]      fifo_wdata,
@@ -58,7 +59,7 @@ module oitc_drain_channel
     end
   end
 
-  assign full = (write_pointer ^ read_binary) == 8'h80;
+  assign full = (write_pointer ^ read_binary) == 8'(FIFO_DEPTH);
   assign read_zero = read_binary == '0;
 
   // block-granular arbiter
@@ -96,7 +97,11 @@ module oitc_drain_channel
   end
 
   // FIFO write port
-  assign marker_word = {1'b1, {(NODE_W - 2){1'b0}}, marker_clear};
+  always_comb begin
+    marker_word = '0;
+    marker_word[HDR_MARKER] = 1'b1;
+    marker_word[MARKER_CLEAR] = marker_clear;
+  end
   assign fifo_wen = write;
   assign fifo_waddr = write_pointer[6:0];
   assign fifo_wdata = marker_done ? marker_word : source_data[source];
@@ -125,5 +130,6 @@ module oitc_drain_channel
   end
 
   assign idle = ~locked & (&source_empty);
+  assign writing = locked;
 
 endmodule

@@ -3,7 +3,7 @@ module oitc_reset (
   input  logic l2_clk,
   input  logic rst_n,
   input  logic l2_rst_n,
-  input  logic read_zero,
+  input  logic clear_done,
   output logic core_port_rst_n,
   output logic core_rst_n,
   output logic slice_rst_n,
@@ -52,9 +52,10 @@ module oitc_reset (
     .q   (request_sync)
   );
 
-  // write side answers once both read pointers arrive as zero
+  // The write side answers once both read pointers arrive as zero and the rest of any block that was
+  // being written has been dropped.
   always_ff @(posedge clk) begin
-    handshake_ack <= request_sync & read_zero;
+    handshake_ack <= request_sync & clear_done;
   end
 
   oitc_sync u_ack_sync (

@@ -72,6 +72,7 @@ module oitc_top
   logic [CHANNELS-1:0]                 marker_done;
   logic [CHANNELS-1:0]                 channel_idle;
   logic [CHANNELS-1:0]                 read_zero;
+  logic [CHANNELS-1:0]                 writing;
   logic                                mode_send;
   logic [7:0]                          mode_byte;
   logic                                consume;
@@ -117,7 +118,7 @@ module oitc_top
     .l2_clk          (l2_clk),
     .rst_n           (rst_n),
     .l2_rst_n        (l2_rst_n),
-    .read_zero       (&read_zero),
+    .clear_done      (&(read_zero & ~writing)),
     .core_port_rst_n (core_port_rst_n),
     .core_rst_n      (core_rst_n),
     .slice_rst_n     (slice_rst_n),
@@ -265,6 +266,7 @@ module oitc_top
       .marker_clear (marker_clear),
       .marker_done  (marker_done[c]),
       .idle         (channel_idle[c]),
+      .writing      (writing[c]),
       .fifo_wen     (fifo_wen),
       .fifo_waddr   (fifo_waddr),
       .fifo_wdata   (fifo_wdata),
