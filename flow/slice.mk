@@ -19,8 +19,10 @@ SLICE_RC_TCL := $(SLICE_PLATFORM)/setRC.tcl
 SLICE_TRACKS_TCL := $(SLICE_PLATFORM)/openRoad/make_tracks.tcl
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
-# floorplan: 440 rows hold four SRAMs of 28 um a column with a band above and below
-SLICE_ROWS := 440
+# floorplan: four SRAMs of 28 um a column with channels between them; at 440 rows the wires that
+# cross the two middle columns overflowed M6, the only free horizontal layer over an SRAM
+SLICE_ROWS := 480
+SLICE_CORE_MARGIN := 0.54
 SLICE_UTILISATION := 0.52
 SLICE_STRIP_WEIGHTS := 2 2 1.5
 SLICE_MACRO_HALO := 0.54
@@ -96,7 +98,7 @@ $(SLICE_FLOORPLAN)/floorplan.odb: $(SLICE_FLOORPLAN)/floorplan.stamp
 	@echo "slice: floorplan"
 	@$(OPENROAD) -python -exit flow/slice/floorplan.py $(slice_design_args) --macro $(SLICE_MACRO) \
 	  --rows $(SLICE_ROWS) --utilisation $(SLICE_UTILISATION) --strip-weights "$(SLICE_STRIP_WEIGHTS)" \
-	  --halo $(SLICE_MACRO_HALO) --hold-band $(SLICE_HOLD_BAND) \
+	  --core-margin $(SLICE_CORE_MARGIN) --halo $(SLICE_MACRO_HALO) --hold-band $(SLICE_HOLD_BAND) \
 	  --hold-band-density $(SLICE_HOLD_BAND_DENSITY) --tap-distance $(SLICE_TAP_DISTANCE) \
 	  --tap-cell $(SLICE_TAP_CELL) --scan-from '$(SLICE_SCAN_FROM)' --scan-to '$(SLICE_SCAN_TO)' \
 	  --out-tcl $(SLICE_FLOORPLAN)/plan.tcl --out-json $(SLICE_FLOORPLAN)/plan.json \

@@ -23,7 +23,7 @@ def parse_args():
     parser.add_argument("--tap-cell", required=True)
     parser.add_argument("--scan-from", required=True)
     parser.add_argument("--scan-to", required=True)
-    parser.add_argument("--min-width", type=float, default=0.0)
+    parser.add_argument("--core-margin", type=float, required=True)
     parser.add_argument("--out-tcl", required=True)
     parser.add_argument("--out-json", required=True)
     return parser.parse_args()
@@ -141,7 +141,7 @@ def main():
         taps_per_row = math.ceil(width / args.tap_distance) / 2 + 2 * (len(groups) + 2)
         tap_total = args.rows * taps_per_row * tap_area
         needed = (cell_area + macro_area + tap_total) / args.utilisation / height
-        width = max(needed, args.min_width)
+        width = needed
     sites = math.ceil(width / site_width)
     width = sites * site_width
 
@@ -176,13 +176,25 @@ def main():
     placements[-1] = (last[0], width - macro_width, last[2])
     strips[-1]["x"][1] = width - macro_width
 
-    bottom_rows = round((height - stack) / 2 / row_height)
-    bottom = bottom_rows * row_height
+    # core coordinates from here on; the margin keeps the edge rails inside the die
+    margin = args.core_margin
+    placements = [(column, x + margin, orientation) for column, x, orientation in placements]
+    for strip in strips:
+        strip["x"] = [round(x + margin, 3) for x in strip["x"]]
+
+    # the spare height is shared out as channels between the lanes and bands at the edges, so that
+    # every lane row has channels of all layers next to it for the wires that cross the columns
+    gap_rows = int((height - stack) / row_height) // (len(lanes) + 1)
+    gap = gap_rows * row_height
+    pitch = macro_height + gap
+    bottom = (height - stack - (len(lanes) - 1) * gap) / 2
+    bottom = round(bottom / row_height) * row_height + margin
 
     plan = {
         "design": args.top,
         "netlist": args.netlist,
-        "die": [0.0, 0.0, round(width, 3), round(height, 3)],
+        "die": [0.0, 0.0, round(width + 2 * margin, 3), round(height + 2 * margin, 3)],
+        "core": [margin, margin, round(width + margin, 3), round(height + margin, 3)],
         "rows": args.rows,
         "sites": sites,
         "utilisation_target": args.utilisation,
@@ -197,14 +209,15 @@ def main():
         "macros": [],
     }
     lines = [
-        f"initialize_floorplan -die_area {{0 0 {width:.3f} {height:.3f}}}"
-        f" -core_area {{0 0 {width:.3f} {height:.3f}}} -site {site.getName()}",
+        f"initialize_floorplan -die_area {{0 0 {width + 2 * margin:.3f} {height + 2 * margin:.3f}}}"
+        f" -core_area {{{margin:.3f} {margin:.3f} {width + margin:.3f} {height + margin:.3f}}}"
+        f" -site {site.getName()}",
     ]
     for column, column_x, orientation in placements:
         pin_side = "east" if orientation == "MY" else "west"
         for lane in lanes:
             inst = macros[(lane, column)]
-            y = bottom + lane * macro_height
+            y = bottom + lane * pitch
             name = inst.getName()
             lines.append(
                 f"place_macro -macro_name {{{name}}} -location {{{column_x:.3f} {y:.3f}}}"
@@ -216,7 +229,7 @@ def main():
                 "orientation": orientation, "pin_side": pin_side,
             })
         # partial blockage beside the pins keeps room for the hold buffers of the macro inputs
-        top = bottom + stack
+        top = bottom + (len(lanes) - 1) * pitch + macro_height
         if pin_side == "east":
             x0 = column_x + macro_width + args.halo
             x1 = x0 + args.hold_band

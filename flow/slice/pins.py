@@ -56,8 +56,10 @@ def north_order(ports):
     return bits[:half] + others + bits[half:]
 
 
-def free_tracks(width, offset, pitch, straps, keep):
+def free_tracks(width, offset, pitch, straps, core_x, keep):
     strap_offset, strap_width, strap_spacing, strap_pitch = straps
+    # the grid's offset is the first strap's centre, counted from the core
+    strap_offset += core_x - strap_width / 2
     span = 2 * strap_width + strap_spacing
     tracks = []
     x = offset
@@ -82,6 +84,7 @@ def main():
     with open(args.plan) as handle:
         plan = json.load(handle)
     _, _, width, height = plan["die"]
+    core_x = plan["core"][0]
 
     tech = Tech()
     for lef in args.lef:
@@ -102,7 +105,7 @@ def main():
 
     offset, pitch = (float(v) for v in args.track.split())
     straps = [float(v) for v in args.straps.split()]
-    tracks = free_tracks(width, offset, pitch, straps, 0.1)
+    tracks = free_tracks(width, offset, pitch, straps, core_x, 0.1)
     low = args.corner_keepout
     high = width - args.corner_keepout
 
