@@ -45,6 +45,9 @@ RESET_L2 = 2
 RESET_BOTH = 3
 RESET_MIN = 32
 
+QUIET_EXACT = 64
+QUIET_LOOSE = 400
+
 KIND_BLOCK = 1
 KIND_MARKER = 2
 KIND_NODE = 3
@@ -119,6 +122,7 @@ class Case:
         else:
             self._add_events(phase, events, mode == MODE_EXACT)
         self.command(CMD_RUN, phase, mode, run_flags)
+        self.phase_mode = mode
         return phase
 
     def _add_nodes(self, phase, streams):
@@ -141,7 +145,14 @@ class Case:
                     self.expect.append(meta_word(KIND_NODE, phase, 0, True, channel, payload))
                     self.expect.append(node)
 
-    def finish_phase(self, quiet=64, timeout=200000):
+    def finish_phase(self, quiet=None, timeout=200000):
+        """Closes the phase once the outputs have been idle for a while.
+
+        A phase cut by a reset has nothing left to wait for, so it waits longer:
+        the L2 reset handshake can hold both channels idle for a while.
+        """
+        if quiet is None:
+            quiet = QUIET_LOOSE if self.phase_mode == MODE_LOOSE else QUIET_EXACT
         self.command(CMD_WAIT_DONE, timeout)
         self.command(CMD_CLOSE, quiet)
 
@@ -686,13 +697,17 @@ def big_tile_streams(case, rng, tile, link, quads=16):
 
 
 def traffic(case, rng, tiles, beats):
+    """Busy links, each over the tiles of its own slices, so that every slice sees one order."""
     streams = empty_streams()
+    gaps = empty_streams()
     for link in range(LINKS):
-        for _ in range(beats):
-            tile = rng.choice(tiles)
-            streams[link].append(case.beat(tile, rng.randrange(16), random_nodes(rng, depth_low=0x600000,
-                                                                                   depth_high=0x60FFFF)))
-    return streams
+        own = [tile for tile in tiles if om.tile_slice(tile) == link]
+        if own:
+            streams[link], gaps[link] = churn_stream(case, rng, [own], beats)
+    append_config(streams, om.OP_FLUSH)
+    for link in range(LINKS):
+        gaps[link].append(0)
+    return streams, gaps
 
 
 def make_reset_core(node_slots):
@@ -707,9 +722,8 @@ def make_reset_core(node_slots):
     # core reset in mid-traffic with channel 0 held, then an access in the first cycle after it
     case.command(CMD_READY, 0, READY_LOW, 0)
     busy = tiles_of_slice(0, 6, rng, tiles) + tiles_of_slice(1, 6, rng, tiles)
-    streams = traffic(case, rng, busy, 200)
-    append_config(streams, om.OP_FLUSH)
-    case.run_phase(streams, mode=MODE_LOOSE)
+    streams, gaps = traffic(case, rng, busy, 200)
+    case.run_phase(streams, mode=MODE_LOOSE, gaps=gaps)
     case.command(CMD_WAIT_CLK, 300)
     case.reset(RESET_CORE)
     fresh = [tiles_of_slice(s, 1, rng, tiles + busy)[0] for s in range(om.SLICES)]
@@ -761,9 +775,8 @@ def make_reset_l2(node_slots):
     case.exact(streams)
 
     # L2 reset while the links still send
-    streams = traffic(case, rng, tiles, 60)
-    append_config(streams, om.OP_FLUSH)
-    case.run_phase(streams, mode=MODE_LOOSE)
+    streams, gaps = traffic(case, rng, tiles, 60)
+    case.run_phase(streams, mode=MODE_LOOSE, gaps=gaps)
     case.command(CMD_WAIT_CLK, 30)
     case.reset(RESET_L2)
     case.finish_phase()
@@ -795,9 +808,8 @@ def make_reset_both(node_slots):
 
     # from a random state: random traffic cut by both resets together
     for trial in range(3):
-        streams = traffic(case, rng, flat, 80)
-        append_config(streams, om.OP_FLUSH)
-        case.run_phase(streams, mode=MODE_LOOSE)
+        streams, gaps = traffic(case, rng, flat, 80)
+        case.run_phase(streams, mode=MODE_LOOSE, gaps=gaps)
         case.command(CMD_WAIT_CLK, rng.randrange(20, 400))
         case.reset(RESET_BOTH, l2_delay=rng.randrange(0, 6))
         case.finish_phase()
