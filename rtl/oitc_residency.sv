@@ -73,10 +73,11 @@ module oitc_residency
     assign slot_close_ready[e] = (slot_state[e] == SLOT_CLOSING) & header_done[e];
     assign tile_load[e] = alloc_valid[e/SLOTS] & (alloc_slot[e/SLOTS] == 2'(e % SLOTS));
 
-    // tile index of the slot
+    // The tile index follows the allocating link while the slot is free, so that its gate waits on
+    // the slot state alone and not on the grant. A free slot's index is never compared.
     oitc_clock_gate u_tile_gate (
       .clk         (clk),
-      .enable      (tile_load[e]),
+      .enable      (slot_free[e]),
       .test_enable (scan_en),
       .gated_clk   (tile_clk)
     );
