@@ -52,7 +52,7 @@ module oitc_slice_drain
 
   logic [POSITIONS-1:0][NODE_W-1:0] capture_nodes;
   logic [POSITIONS-1:0]             capture_present;
-  logic [DEPTH_W-1:0]               capture_base;
+  logic [DEPTH_W:0]                 far_limit;
   logic                             capture_raw;
 
   logic                             gated_clk_buffer;
@@ -139,22 +139,20 @@ module oitc_slice_drain
     end
   end
 
+  // a node is too far for a 16-bit offset at or above this depth
   always_ff @(posedge clk) begin
     if (arrival) begin
       flight_slot <= read_slot;
       flight_quad <= read_quad;
+      far_limit <= {1'b0, slot_base[read_slot]} + (DEPTH_W+1)'(1 << OFFSET_W);
     end
   end
 
   // capture view: list nodes then the tail, lane by lane
-  assign capture_base = slot_base[flight_slot];
-
   always_comb begin
     capture_raw = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < PER_LANE; k++) begin
-        logic [DEPTH_W-1:0] distance;
-
         if (k < NODE_SLOTS) begin
           capture_nodes[l*PER_LANE + k] = lane_list[l][k];
           capture_present[l*PER_LANE + k] = lane_count[l] > COUNT_W'(k);
@@ -162,8 +160,7 @@ module oitc_slice_drain
           capture_nodes[l*PER_LANE + k] = lane_tail[l];
           capture_present[l*PER_LANE + k] = lane_tail_valid[l];
         end
-        distance = capture_nodes[l*PER_LANE + k][DEPTH_LSB +: DEPTH_W] - capture_base;
-        if (capture_present[l*PER_LANE + k] && distance > DEPTH_W'({OFFSET_W{1'b1}}))
+        if (capture_present[l*PER_LANE + k] && {1'b0, capture_nodes[l*PER_LANE + k][DEPTH_LSB +: DEPTH_W]} >= far_limit)
           capture_raw = 1'b1;
       end
     end
