@@ -1,8 +1,8 @@
 module oitc_top_tb;
-  import oitc_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import oitc_pkg::*;
 
   localparam int STIM_SIZE = 16384;
   localparam int EXPECT_SIZE = 65536;
@@ -144,7 +144,9 @@ module oitc_top_tb;
   int errors = 0;
   bit verbose = 1'b0;
 
+  // $finish ends the run only after the current time step, so later errors in that step are dropped
   function automatic void fail(string message);
+    if (errors >= MAX_ERRORS) return;
     $display("BENCH FAIL %s at %0t: %s", test_name, $time, message);
     errors++;
     if (errors >= MAX_ERRORS) begin
@@ -608,13 +610,13 @@ module oitc_top_tb;
     end
     if (phase_mode == MODE_LOOSE) begin
       int found = -1;
-      foreach (marker_items[channel][k])
+      for (int k = 0; k < marker_items[channel].size(); k++)
         if (found < 0 && item_length[marker_items[channel][k]] == int'(clear)) found = k;
       if (found >= 0) begin
         marker_items[channel].delete(found);
         return;
       end
-      foreach (leftover_markers[channel][k])
+      for (int k = 0; k < leftover_markers[channel].size(); k++)
         if (found < 0 && item_length[leftover_markers[channel][k]] == int'(clear)) found = k;
       if (found >= 0) leftover_markers[channel].delete(found);
       else fail($sformatf("unexpected marker (clear %0d) on channel %0d", clear, channel));
