@@ -107,17 +107,17 @@ power-sources-top: $(TOP_FLOORPLAN)/power_sources.toml
 	@cat $<
 
 # pictures
-top_picture = QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(1) TOP_PICTURE=$(2) TOP_PICTURE_SUPPLY=$(3) \
-  TOP_PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) $(OPENROAD) -exit flow/top/picture.tcl > $(2:.png=.log) 2>&1 \
+top_picture = QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(1) TOP_PICTURE=$(2) TOP_PICTURE_VIEW=$(3) \
+  TOP_PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) $(OPENROAD) -no_splash -gui -exit flow/top/picture.tcl > $(2:.png=.log) 2>&1 \
   || { tail -5 $(2:.png=.log); exit 1; }
 
 $(TOP_FLOORPLAN)/floorplan.png: $(TOP_FLOORPLAN)/pdn.odb flow/top/picture.tcl
 	$(top-tools)
-	@$(call top_picture,$(TOP_FLOORPLAN)/pdn.def,$@,true)
+	@$(call top_picture,$(TOP_FLOORPLAN)/pdn.def,$@,grid)
 
 $(TOP_PLACE)/top.png: $(TOP_PLACE)/place.odb flow/top/picture.tcl
 	$(top-tools)
-	@$(call top_picture,$(TOP_PLACE)/place.def,$@,false)
+	@$(call top_picture,$(TOP_PLACE)/place.def,$@,density)
 
 # floorplan targets on the layout and the settings
 top_check = $(PYTHON) checks/top_floorplan_check.py --settings $(TOP_SETTINGS) \

@@ -123,6 +123,8 @@ def main():
     bands = [[core[0], north[0], column[0], core[3]], [column[1], north[0], core[2], core[3]],
              [core[0], core[1], column[0], south[1]], [column[1], core[1], core[2], south[1]]]
     lines.append("set band_boxes {" + " ".join("{" + " ".join(f"{v:g}" for v in box) + "}" for box in bands) + "}")
+    channel_boxes = [[x[0] + slice_w, slice_y, x[1], slice_y + slice_h], [x[2] + slice_w, slice_y, x[3], slice_y + slice_h]]
+    lines.append("set channel_boxes {" + " ".join("{" + " ".join(f"{v:g}" for v in box) + "}" for box in channel_boxes) + "}")
     cuts = [(x[0] + slice_w + x[1]) / 2, column[0], column[1], (x[2] + slice_w + x[3]) / 2]
     lines.append("set band_cuts {" + " ".join(f"{v:g}" for v in cuts) + "}")
     lines.append(f"set north_band {{{north[0]:g} {core[3]:g}}}")

@@ -9,6 +9,40 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $::env(TOP_TRACKS_TCL)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# The channels are left without rows: a cell there reaches the column only over a slice,
+# where the top has no horizontal layer.
+proc cut_rows {box} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap v $box {expr {round($v * $dbu)}}] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] >= $y1 || [$bounds yMax] <= $y0 || [$bounds xMin] >= $x1 || [$bounds xMax] <= $x0} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set pieces [list [list [$bounds xMin] [expr {($x0 - [$bounds xMin]) / $step}]]]
+    set right [expr {[$bounds xMin] + (($x1 - [$bounds xMin] + $step - 1) / $step) * $step}]
+    lappend pieces [list $right [expr {([$bounds xMax] - $right) / $step}]]
+    set orientation [$row getOrient]
+    set direction [$row getDirection]
+    set y [$bounds yMin]
+    odb::dbRow_destroy $row
+    foreach piece $pieces suffix {a b} {
+      lassign $piece x sites
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$suffix $site $x $y $orientation $direction $sites $step
+      }
+    }
+  }
+}
+
+foreach box $channel_boxes {
+  cut_rows $box
+}
+
 proc instances_of {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
