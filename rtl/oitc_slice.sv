@@ -145,8 +145,8 @@ module oitc_slice
     logic               gated_clk_base;
     logic [TILE_W-1:0]  tile;
     logic [DEPTH_W-1:0] base;
-    logic open_here;
-    logic insert_here;
+    logic               open_here;
+    logic               insert_here;
 
     assign open_here = beat_valid && beat_type == BEAT_QUAD && beat_flag && beat_slot == 2'(s);
     assign insert_here = stage_kind[4][BEAT_QUAD] && stage_slot[4] == 2'(s);
