@@ -59,7 +59,7 @@ WINDOW_END = 2
 
 
 class Case:
-    def __init__(self, name, node_slots, seed, decal=False):
+    def __init__(self, name, node_slots, seed, watchdog, decal=False):
         self.name = name
         self.node_slots = node_slots
         self.rng = random.Random(seed)
@@ -70,6 +70,8 @@ class Case:
         self.phase = 0
         self.x_low = self.rng.randrange(4)
         self.y_low = self.rng.randrange(2)
+        self.command(CMD_WATCHDOG, watchdog)
+        self.reset(RESET_BOTH, 40, 40)
 
     # stimulus
 
@@ -159,6 +161,25 @@ class Case:
     def exact(self, streams, **options):
         self.run_phase(streams, **options)
         self.finish_phase()
+
+    def cut_by_reset(self, streams, waits, which, gaps=None, close=True, **reset_options):
+        """A phase whose blocks are optional, because a reset ends it after the given waits."""
+        append_config(streams, om.OP_FLUSH)
+        for entries in gaps or []:
+            entries.append(0)
+        self.run_phase(streams, mode=MODE_LOOSE, gaps=gaps)
+        for wait in waits:
+            self.command(*wait)
+        self.reset(which, **reset_options)
+        if close:
+            self.finish_phase()
+
+    def flushed(self, streams, **options):
+        append_config(streams, om.OP_FLUSH)
+        for name in ("gaps", "flags"):
+            for entries in options.get(name) or []:
+                entries.append(0)
+        self.exact(streams, **options)
 
     def reset(self, which, core_len=RESET_MIN, l2_len=RESET_MIN, l2_delay=0, ready_after=0):
         if which & RESET_CORE:
@@ -263,17 +284,11 @@ def empty_streams():
     return [[] for _ in range(LINKS)]
 
 
-def start(case, watchdog):
-    case.command(CMD_WATCHDOG, watchdog)
-    case.reset(RESET_BOTH, 40, 40)
-
-
 # runs
 
 def make_workload(node_slots):
-    case = Case("workload", node_slots, 11)
+    case = Case("workload", node_slots, 11, 40000)
     rng = case.rng
-    start(case, 40000)
     tiles = []
     for link in range(LINKS):
         chosen = tiles_of_slice(link, 3, rng)
@@ -303,11 +318,7 @@ def make_workload(node_slots):
             gaps[link].append(48 if j == 0 else 0)
             flags[link].append(WINDOW_START if j == 0 else WINDOW_END if j == window - 1 else 0)
             previous = (tile, quad)
-    append_config(streams, om.OP_FLUSH)
-    for link in range(LINKS):
-        gaps[link].append(0)
-        flags[link].append(0)
-    case.exact(streams, gaps=gaps, flags=flags)
+    case.flushed(streams, gaps=gaps, flags=flags)
     case.command(CMD_FIGURE)
     return case
 
@@ -339,9 +350,8 @@ def pattern_stream(case, rng, tile, distance, count, with_gaps, zero_coverage=0.
 
 
 def make_overflow(node_slots):
-    case = Case("overflow", node_slots, 12)
+    case = Case("overflow", node_slots, 12, 30000)
     rng = case.rng
-    start(case, 30000)
     for direction in (0, 1):
         if direction:
             streams = empty_streams()
@@ -357,10 +367,7 @@ def make_overflow(node_slots):
                                                   ties=(link + direction) % 2 == 0)
                 streams[link] = beats
                 gaps[link] = beat_gaps
-            append_config(streams, om.OP_FLUSH)
-            for link in range(LINKS):
-                gaps[link].append(0)
-            case.exact(streams, gaps=gaps)
+            case.flushed(streams, gaps=gaps)
 
         # close right behind an overflowing quad 0, the first quad drained
         streams = empty_streams()
@@ -372,8 +379,7 @@ def make_overflow(node_slots):
             for _ in range(node_slots + 2):
                 nodes = random_nodes(rng, depth_low=base, depth_high=base + 0x100)
                 streams[link].append(case.beat(tile, 0, nodes))
-        append_config(streams, om.OP_FLUSH)
-        case.exact(streams)
+        case.flushed(streams)
     streams = empty_streams()
     append_config(streams, om.OP_MODE, 0)
     case.exact(streams)
@@ -408,9 +414,8 @@ def churn_stream(case, rng, tile_sets, beats, locality=0.6):
 
 
 def make_churn(node_slots):
-    case = Case("churn", node_slots, 13)
+    case = Case("churn", node_slots, 13, 40000)
     rng = case.rng
-    start(case, 40000)
 
     # six tiles on slice 1 and five on slice 2, pairs of them in one header word
     slice_one = tiles_of_slice(1, 3, rng)
@@ -423,10 +428,7 @@ def make_churn(node_slots):
         streams = empty_streams()
         gaps = [[] for _ in range(LINKS)]
         streams[0], gaps[0] = churn_stream(case, rng, [slice_one, slice_two], 160)
-        append_config(streams, om.OP_FLUSH)
-        for link in range(LINKS):
-            gaps[link].append(0)
-        case.exact(streams, gaps=gaps)
+        case.flushed(streams, gaps=gaps)
     assert case.unit.evictions > 20
 
     # a tile reopened after its header-word partner took its slot
@@ -439,10 +441,7 @@ def make_churn(node_slots):
     for tile in sequence:
         streams[0].append(case.beat(tile, rng.randrange(16), random_nodes(rng, depth_low=0x10000, depth_high=0x18000)))
         gaps[0].append(12)
-    append_config(streams, om.OP_FLUSH)
-    for link in range(LINKS):
-        gaps[link].append(0)
-    case.exact(streams, gaps=gaps)
+    case.flushed(streams, gaps=gaps)
 
     # two tiles of one header word back to back, then the barrier, on one link only
     for same_slice in (True, False):
@@ -458,8 +457,7 @@ def make_churn(node_slots):
         for _ in range(3):
             streams[0].append(case.beat(partner, rng.randrange(16), random_nodes(rng, depth_low=0x500000,
                                                                                    depth_high=0x500FFF)))
-        append_config(streams, om.OP_FLUSH)
-        case.exact(streams)
+        case.flushed(streams)
     return case
 
 
@@ -474,9 +472,8 @@ def draw(case, rng, tiles, beats_per_tile, depth_low=0x100000, depth_high=0x10FF
 
 
 def make_config(node_slots, decal=False):
-    case = Case("config_decal" if decal else "config", node_slots, 14, decal=decal)
+    case = Case("config_decal" if decal else "config", node_slots, 14, 30000, decal=decal)
     rng = case.rng
-    start(case, 30000)
 
     # a frame after CLEAR that never touches tile T
     target = tiles_of_slice(0, 1, rng)[0]
@@ -487,8 +484,7 @@ def make_config(node_slots, decal=False):
     more = draw(case, rng, frame, 3)
     for link in range(LINKS):
         streams[link] += more[link]
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
 
     # CLEAR with tiles open, then a redraw
     streams = draw(case, rng, frame, 2)
@@ -500,8 +496,7 @@ def make_config(node_slots, decal=False):
     more = draw(case, rng, frame[:2], 2)
     for link in range(LINKS):
         streams[link] += more[link]
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
 
     # a MODE beat right behind fragments of equal depth
     tile = tiles_of_slice(2, 1, rng, frame)[0]
@@ -514,8 +509,7 @@ def make_config(node_slots, decal=False):
         streams[2].append(case.beat(tile, 5, [random_node(rng, depth=depth) for _ in range(om.LANES)]))
         streams[2].append(case.beat(tile, 6, [random_node(rng, depth=depth) for _ in range(om.LANES)]))
         streams[2].append(case.beat(tile, 5, [random_node(rng, depth=depth) for _ in range(om.LANES)]))
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
 
     # a direction change flushes open tiles without a marker
     reversed_tile = tiles_of_slice(3, 1, rng, frame)[0]
@@ -533,20 +527,17 @@ def make_config(node_slots, decal=False):
     more = draw(case, rng, frame[:2], 2, depth_low=0x700000, depth_high=0x7FFFFF)
     for link in range(LINKS):
         streams[link] += more[link]
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
 
     streams = draw(case, rng, frame, 2, depth_low=0x000000, depth_high=0x00FFFF)
     append_config(streams, om.OP_MODE, 0x00)
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
     return case
 
 
 def make_fourlinks(node_slots):
-    case = Case("fourlinks", node_slots, 15)
+    case = Case("fourlinks", node_slots, 15, 40000)
     rng = case.rng
-    start(case, 40000)
 
     # every link into slice 2: distinct depths and at most one eviction per pixel
     tiles = tiles_of_slice(2, 4, rng)
@@ -569,8 +560,7 @@ def make_fourlinks(node_slots):
     streams = empty_streams()
     for j, beat in enumerate(quads):
         streams[j % LINKS].append(beat)
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams, orders=3)
+    case.flushed(streams, orders=3)
 
     # every link over twelve tiles of two slices: evictions race, so only properties are checked
     streams = empty_streams()
@@ -638,9 +628,8 @@ def sized_tile(case, rng, tile, sizes, node_slots):
 
 
 def make_backpressure(node_slots):
-    case = Case("backpressure", node_slots, 16)
+    case = Case("backpressure", node_slots, 16, 60000)
     rng = case.rng
-    start(case, 60000)
     most = om.LANES * (node_slots + 1)
 
     # blocks of every length, packed and raw, under random ready
@@ -651,10 +640,9 @@ def make_backpressure(node_slots):
     for index in range(4):
         tile = tiles_of_slice(index, 1, rng)[0]
         streams[index] = sized_tile(case, rng, tile, shapes[16 * index:16 * index + 16], node_slots)
-    append_config(streams, om.OP_FLUSH)
     for channel in range(om.CHANNELS):
         case.command(CMD_READY, channel, READY_RANDOM, 128)
-    case.exact(streams)
+    case.flushed(streams)
     lengths = {len(words) for kind, _, _, _, _, words in case.last_blocks}
     assert lengths == set(range(1, most + 2)), sorted(lengths)
 
@@ -679,8 +667,7 @@ def make_backpressure(node_slots):
         case.command(CMD_READY, channel, READY_RANDOM, 40)
     tiles = [tiles_of_slice(s, 1, rng)[0] for s in range(om.SLICES)]
     streams = draw(case, rng, tiles, 20, depth_low=0x100000, depth_high=0x1FFFFF)
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
     for channel in range(om.CHANNELS):
         case.command(CMD_READY, channel, READY_HIGH, 0)
     return case
@@ -704,28 +691,21 @@ def traffic(case, rng, tiles, beats):
         own = [tile for tile in tiles if om.tile_slice(tile) == link]
         if own:
             streams[link], gaps[link] = churn_stream(case, rng, [own], beats)
-    append_config(streams, om.OP_FLUSH)
-    for link in range(LINKS):
-        gaps[link].append(0)
     return streams, gaps
 
 
 def make_reset_core(node_slots):
-    case = Case("reset_core", node_slots, 17)
+    case = Case("reset_core", node_slots, 17, 90000)
     rng = case.rng
-    start(case, 90000)
     tiles = [tiles_of_slice(s, 1, rng)[0] for s in range(om.SLICES)]
     streams = draw(case, rng, tiles, 4)
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
 
     # core reset in mid-traffic with channel 0 held, then an access in the first cycle after it
     case.command(CMD_READY, 0, READY_LOW, 0)
     busy = tiles_of_slice(0, 6, rng, tiles) + tiles_of_slice(1, 6, rng, tiles)
     streams, gaps = traffic(case, rng, busy, 200)
-    case.run_phase(streams, mode=MODE_LOOSE, gaps=gaps)
-    case.command(CMD_WAIT_CLK, 300)
-    case.reset(RESET_CORE)
+    case.cut_by_reset(streams, [(CMD_WAIT_CLK, 300)], RESET_CORE, gaps=gaps, close=False)
     fresh = [tiles_of_slice(s, 1, rng, tiles + busy)[0] for s in range(om.SLICES)]
     streams = draw(case, rng, fresh, 4)
     append_config(streams, om.OP_FLUSH)
@@ -738,100 +718,69 @@ def make_reset_core(node_slots):
     for delay in range(40):
         tile = tiles_of_slice(0, 1, rng)[0]
         streams = big_tile_streams(case, rng, tile, 0, quads=4)
-        append_config(streams, om.OP_FLUSH)
-        case.run_phase(streams, mode=MODE_LOOSE)
-        case.command(CMD_WAIT_LINKS, 20000)
-        case.command(CMD_WAIT_CLK, delay)
-        case.reset(RESET_CORE)
-        case.finish_phase()
+        case.cut_by_reset(streams, [(CMD_WAIT_LINKS, 20000), (CMD_WAIT_CLK, delay)], RESET_CORE)
 
     streams = draw(case, rng, tiles, 4)
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
     return case
 
 
 def make_reset_l2(node_slots):
-    case = Case("reset_l2", node_slots, 18)
+    case = Case("reset_l2", node_slots, 18, 90000)
     rng = case.rng
-    start(case, 90000)
     tiles = [tiles_of_slice(s, 1, rng)[0] for s in range(om.SLICES)]
     streams = draw(case, rng, tiles, 4)
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
 
     # replace blocks and markers waiting in both FIFOs when the L2 reset comes
     for channel in range(om.CHANNELS):
         case.command(CMD_READY, channel, READY_LOW, 0)
     streams = draw(case, rng, tiles, 2)
-    append_config(streams, om.OP_FLUSH)
-    case.run_phase(streams, mode=MODE_LOOSE)
-    case.command(CMD_WAIT_CLK, 600)
-    case.reset(RESET_L2, ready_after=1)
-    case.finish_phase()
+    case.cut_by_reset(streams, [(CMD_WAIT_CLK, 600)], RESET_L2, ready_after=1)
     streams = draw(case, rng, tiles, 4)
     streams = [[config_all(om.OP_CLEAR)] + stream for stream in streams]
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
 
     # L2 reset while the links still send
     streams, gaps = traffic(case, rng, tiles, 60)
-    case.run_phase(streams, mode=MODE_LOOSE, gaps=gaps)
-    case.command(CMD_WAIT_CLK, 30)
-    case.reset(RESET_L2)
-    case.finish_phase()
+    case.cut_by_reset(streams, [(CMD_WAIT_CLK, 30)], RESET_L2, gaps=gaps)
 
     # assertion swept over the words of a 21-word block on channel 0
     for delay in range(24):
         tile = tiles[0]
         streams = big_tile_streams(case, rng, tile, 0, quads=3)
-        append_config(streams, om.OP_FLUSH)
-        case.run_phase(streams, mode=MODE_LOOSE)
-        case.command(CMD_WAIT_HEADER, 0)
-        case.command(CMD_WAIT_L2CLK, delay)
-        case.reset(RESET_L2)
-        case.finish_phase()
+        case.cut_by_reset(streams, [(CMD_WAIT_HEADER, 0), (CMD_WAIT_L2CLK, delay)], RESET_L2)
 
     streams = draw(case, rng, tiles, 4)
     streams = [[config_all(om.OP_CLEAR)] + stream for stream in streams]
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
     return case
 
 
 def make_reset_both(node_slots):
-    case = Case("reset_both", node_slots, 19)
+    case = Case("reset_both", node_slots, 19, 90000)
     rng = case.rng
-    start(case, 90000)
     tiles = [tiles_of_slice(s, 2, rng) for s in range(om.SLICES)]
     flat = [tile for group in tiles for tile in group]
 
     # from a random state: random traffic cut by both resets together
     for trial in range(3):
         streams, gaps = traffic(case, rng, flat, 80)
-        case.run_phase(streams, mode=MODE_LOOSE, gaps=gaps)
-        case.command(CMD_WAIT_CLK, rng.randrange(20, 400))
-        case.reset(RESET_BOTH, l2_delay=rng.randrange(0, 6))
-        case.finish_phase()
+        case.cut_by_reset(streams, [(CMD_WAIT_CLK, rng.randrange(20, 400))], RESET_BOTH, gaps=gaps,
+                          l2_delay=rng.randrange(0, 6))
         streams = draw(case, rng, flat[:4], 3)
-        append_config(streams, om.OP_FLUSH)
-        case.exact(streams)
+        case.flushed(streams)
 
     # both resets swept over the words of a block transfer
     for delay in range(22):
         streams = big_tile_streams(case, rng, tiles[0][0], 0, quads=2)
         more = big_tile_streams(case, rng, tiles[3][0], 3, quads=2)
         streams[3] = more[3]
-        append_config(streams, om.OP_FLUSH)
-        case.run_phase(streams, mode=MODE_LOOSE)
-        case.command(CMD_WAIT_HEADER, delay % 2)
-        case.command(CMD_WAIT_L2CLK, delay)
-        case.reset(RESET_BOTH, l2_delay=delay % 3)
-        case.finish_phase()
+        case.cut_by_reset(streams, [(CMD_WAIT_HEADER, delay % 2), (CMD_WAIT_L2CLK, delay)], RESET_BOTH,
+                          l2_delay=delay % 3)
 
     streams = draw(case, rng, flat, 3)
-    append_config(streams, om.OP_FLUSH)
-    case.exact(streams)
+    case.flushed(streams)
     return case
 
 
