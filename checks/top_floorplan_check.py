@@ -17,6 +17,7 @@ SUPPLY_LAYERS = ["M8", "M9"]
 PIN_SIDES = [("north", r"^frag\d+_"), ("south", r"^l2_\d+_"), ("west", r"^(clk|l2_clk|rst_n|l2_rst_n|scan_)")]
 ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 EDGE_TOLERANCE = 1.0
+STRAP_CLEARANCE = 0.04
 
 failures = []
 passes = []
@@ -170,6 +171,18 @@ def check_pins(layout, column):
             order = [groups[k] for k in sorted(groups)]
             check(all(max(order[k]) < min(order[k + 1]) for k in range(len(order) - 1)),
                   f"pins: {side} groups apart, group 0 westmost")
+    # a pin on a strap's track has no way into the core on its own layer
+    blocked = []
+    for name, pin in signal.items():
+        if "x" not in pin:
+            continue
+        vertical = not edges["west"](pin)
+        for net in ("VDD", "VSS"):
+            for strap in layout.straps(net, pin["layer"], vertical=vertical):
+                distance = abs(strap[0] - pin["x"]) if vertical else abs(strap[1] - pin["y"])
+                if distance < strap[4] / 2 + STRAP_CLEARANCE:
+                    blocked.append(name)
+    check(not blocked, f"pins: {len(blocked)} on a strap's track {blocked[:3]}")
     stray = sorted(set(signal) - sided)
     check(not stray, f"pins: {len(stray)} without a side {stray[:3]}")
     high = [n for n, p in signal.items() if layer_index(p["layer"]) > layer_index(SIGNAL_TOP)]

@@ -3,7 +3,6 @@ TOP_SDC ?= constraints/oitc_top/func.sdc
 TOP_FLOORPLAN := $(BUILD)/oitc_top/floorplan
 TOP_PLACE := $(BUILD)/oitc_top/place
 TOP_ABSTRACT := $(BUILD)/oitc_top/abstract
-TOP_THREADS ?= 4
 
 # kit views: slow corner, the Vt flavours of synthesis
 TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -36,7 +35,7 @@ export TOP_NETLIST TOP_SDC TOP_TECH_LEF TOP_CELL_LEFS TOP_MACRO_LEFS TOP_LIBS TO
 export TOP_DONT_USE TOP_GEOMETRY TOP_PINS
 
 top_settings = $(foreach name,$(sort $(filter TOP_%,$(.VARIABLES))),$(name)=$($(name)))
-top_run = $(PNR) -threads $(TOP_THREADS) -exit
+top_run = $(PNR)
 
 # A stage's stamp holds a hash of the settings, the content of the stage's files and the stamp of
 # the stage before. It is rewritten only when that hash changes, so a stage reruns on new content

@@ -48,13 +48,14 @@ def strap_spans(power, layer, origin, length):
     if layer not in power:
         return []
     strap = power[layer]
+    # the offset places the first strap's centre line, as the grid generator does
     spans = []
-    start = origin + strap["offset"]
-    while start < origin + length:
-        first = (start, start + strap["width"])
-        second_start = start + strap["width"] + strap["spacing"]
-        spans.extend([first, (second_start, second_start + strap["width"])])
-        start += strap["pitch"]
+    half = strap["width"] / 2
+    centre = origin + strap["offset"]
+    while centre < origin + length:
+        second = centre + strap["width"] + strap["spacing"]
+        spans.extend([(centre - half, centre + half), (second - half, second + half)])
+        centre += strap["pitch"]
     return spans
 
 
