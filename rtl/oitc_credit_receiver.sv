@@ -47,21 +47,15 @@ module oitc_credit_receiver
 
   // The slice never has more than CREDITS words outstanding, so an entry is never overwritten unread.
   for (genvar e = 0; e < CREDITS; e++) begin : g_entry
-    logic            entry_clk;
-    logic [NODE_W:0] entry_word;
-
-    oitc_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (capture_valid & (write_pointer[POINTER_W-1:0] == POINTER_W'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+    oitc_gated_register #(
+      .WIDTH (NODE_W + 1)
+    ) u_entry (
+      .clk     (clk),
+      .enable  (capture_valid & (write_pointer[POINTER_W-1:0] == POINTER_W'(e))),
+      .scan_en (scan_en),
+      .d       ({capture_last, capture_data}),
+      .q       (entry[e])
     );
-
-    always_ff @(posedge entry_clk) begin
-      entry_word <= {capture_last, capture_data};
-    end
-
-    assign entry[e] = entry_word;
   end
 
   assign head_valid = write_pointer != read_pointer;

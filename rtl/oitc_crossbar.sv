@@ -31,7 +31,7 @@ module oitc_crossbar
 
   logic [SLICES-1:0]                 drain_req_q;
   logic [SLICES-1:0]                 drain_pending;
-  logic [SLICES-1:0][1:0]            round_robin;
+  logic [SLICES-1:0][LINKS-1:0][LINKS-1:0] ahead;
   logic [SLICES-1:0]                 free_avail;
   logic [SLICES-1:0][1:0]            free_slot;
   logic [SLICES-1:0]                 close_avail;
@@ -114,7 +114,7 @@ module oitc_crossbar
     end
   end
 
-  // per-slice round-robin grant
+  // per-slice grant
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       busy[s] = mode_send | drain_pending[s] | close_avail[s];
@@ -125,11 +125,13 @@ module oitc_crossbar
           miss_blocked[s] = 1'b1;
         end
       end
-      slice_grant[s] = '0;
-      for (int offset = LINKS - 1; offset >= 0; offset--) begin
-        if (slice_request[s][2'(round_robin[s] + 2'(offset))]) begin
-          slice_grant[s] = '0;
-          slice_grant[s][2'(round_robin[s] + 2'(offset))] = 1'b1;
+      // matrix arbiter: a link is granted when no requesting link stands ahead of it
+      for (int i = 0; i < LINKS; i++) begin
+        slice_grant[s][i] = slice_request[s][i];
+        for (int j = 0; j < LINKS; j++) begin
+          if (j != i && slice_request[s][j] && ahead[s][j][i]) begin
+            slice_grant[s][i] = 1'b0;
+          end
         end
       end
     end
@@ -185,19 +187,30 @@ module oitc_crossbar
     end
   end
 
-  // drain requests and grant pointers
+  // drain requests, and the grant order: a granted link goes behind every other
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_req_q <= '0;
       drain_pending <= '0;
-      round_robin <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int j = 0; j < LINKS; j++) begin
+          for (int i = 0; i < LINKS; i++) begin
+            ahead[s][j][i] <= j < i;
+          end
+        end
+      end
     end else begin
       drain_req_q <= drain_req;
       drain_pending <= (drain_pending & ~drain_sent) | drain_req_q;
       for (int s = 0; s < SLICES; s++) begin
         for (int i = 0; i < LINKS; i++) begin
           if (slice_grant[s][i]) begin
-            round_robin[s] <= 2'(i + 1);
+            for (int j = 0; j < LINKS; j++) begin
+              if (j != i) begin
+                ahead[s][i][j] <= 1'b0;
+                ahead[s][j][i] <= 1'b1;
+              end
+            end
           end
         end
       end

@@ -40,24 +40,15 @@ module oitc_drain_channel
   logic [7:0]        committed;
   logic [7:0]        published;
   logic [7:0]        published_next;
-  logic [7:0]        read_sync;
   logic [7:0]        read_binary;
   logic [NODE_W-1:0] marker_word;
 
   // read pointer from l2_clk
-  oitc_sync #(
-    .WIDTH (8)
-  ) u_read_sync (
-    .clk (clk),
-    .d   (read_gray),
-    .q   (read_sync)
+  oitc_pointer_sync u_read_sync (
+    .clk    (clk),
+    .gray   (read_gray),
+    .binary (read_binary)
   );
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      read_binary[b] <= ^(read_sync >> b);
-    end
-  end
 
   assign full = (write_pointer ^ read_binary) == 8'(FIFO_DEPTH);
   assign read_zero = read_binary == '0;

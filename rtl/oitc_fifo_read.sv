@@ -17,7 +17,6 @@ module oitc_fifo_read
   output logic [NODE_W-1:0] l2_data
 );
 
-  logic [7:0]             write_sync;
   logic [7:0]             write_binary;
   logic [7:0]             read_pointer;
   logic [7:0]             read_next;
@@ -32,6 +31,7 @@ module oitc_fifo_read
   logic [1:0][4:0]        partial;
   logic [1:0][4:0]        partial_next;
   logic                   single_node;
+  logic                   two_nodes;
   logic                   header_empty;
   logic [4:0]             node_count;
   logic [4:0]             body_words;
@@ -44,25 +44,16 @@ module oitc_fifo_read
   logic                   output_load;
   logic                   queue_push;
   logic                   queue_pop;
-  logic                   output_clk;
   logic [1:0]             pop_if;
   logic [1:0]             push_if;
   logic [1:0][1:0]        count_if;
 
   // published write pointer from clk
-  oitc_sync #(
-    .WIDTH (8)
-  ) u_write_sync (
-    .clk (l2_clk),
-    .d   (write_gray),
-    .q   (write_sync)
+  oitc_pointer_sync u_write_sync (
+    .clk    (l2_clk),
+    .gray   (write_gray),
+    .binary (write_binary)
   );
-
-  always_ff @(posedge l2_clk) begin
-    for (int b = 0; b < 8; b++) begin
-      write_binary[b] <= ^(write_sync >> b);
-    end
-  end
 
   // Up to three words are in the macro, the queue or the output register, which covers the two-edge
   // read latency at one word a cycle.
@@ -88,9 +79,10 @@ module oitc_fifo_read
     end
   end
 
-  // Block length from the header. Two partial node counts are registered with the header, and the
-  // length a cycle later for the second body word onwards, so that no long sum sits behind the macro's
-  // read data. The first body word is the last only for a single node.
+  // Block length from the header. Two partial node counts are registered with the header, their sum
+  // a cycle later and the length another cycle later, so that no long sum sits in one cycle. The
+  // first and second body words are tested against node counts of one and two, which give one and two
+  // words in both packings.
   assign header_empty = fifo_rdata[HDR_MARKER] | (fifo_rdata[HDR_COUNT_LSB+:LANES*COUNT_W] == '0 && fifo_rdata[HDR_TAIL_LSB+:LANES] == '0);
 
   always_comb begin
@@ -100,8 +92,8 @@ module oitc_fifo_read
         partial_next[h] = partial_next[h] + 5'(fifo_rdata[HDR_COUNT_LSB+COUNT_W*l+:COUNT_W]) + 5'(fifo_rdata[HDR_TAIL_LSB+l]);
       end
     end
-    node_count = partial[0] + partial[1];
     single_node = (partial[0] == 5'd1 && partial[1] == '0) || (partial[0] == '0 && partial[1] == 5'd1);
+    two_nodes = (partial[0] == 5'd2 && partial[1] == '0) || (partial[0] == 5'd1 && partial[1] == 5'd1) || (partial[0] == '0 && partial[1] == 5'd2);
     // packed nodes take ceil(7n/8) words, which is n - floor(n/8)
     if (header_raw) begin
       body_words = node_count;
@@ -112,6 +104,8 @@ module oitc_fifo_read
       word_last = header_empty;
     end else if (body_index == 5'd1) begin
       word_last = single_node;
+    end else if (body_index == 5'd2) begin
+      word_last = two_nodes;
     end else begin
       word_last = body_index == body_length;
     end
@@ -135,6 +129,7 @@ module oitc_fifo_read
         partial <= partial_next;
       end
     end
+    node_count <= partial[0] + partial[1];
     body_length <= body_words;
   end
 
@@ -168,21 +163,15 @@ module oitc_fifo_read
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_queue
-    logic            entry_clk;
-    logic [NODE_W:0] entry_word;
-
-    oitc_clock_gate u_entry_gate (
-      .clk         (l2_clk),
-      .enable      (read_valid & (queue_write == 1'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+    oitc_gated_register #(
+      .WIDTH (NODE_W + 1)
+    ) u_entry (
+      .clk     (l2_clk),
+      .enable  (read_valid & (queue_write == 1'(e))),
+      .scan_en (scan_en),
+      .d       ({word_last, fifo_rdata}),
+      .q       (queue_entry[e])
     );
-
-    always_ff @(posedge entry_clk) begin
-      entry_word <= {word_last, fifo_rdata};
-    end
-
-    assign queue_entry[e] = entry_word;
   end
 
   // output registers
@@ -194,15 +183,14 @@ module oitc_fifo_read
     end
   end
 
-  oitc_clock_gate u_output_gate (
-    .clk         (l2_clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
+  oitc_gated_register #(
+    .WIDTH (NODE_W + 1)
+  ) u_output (
+    .clk     (l2_clk),
+    .enable  (output_load),
+    .scan_en (scan_en),
+    .d       (queue_any ? queue_entry[queue_read] : {word_last, fifo_rdata}),
+    .q       ({l2_last, l2_data})
   );
-
-  always_ff @(posedge output_clk) begin
-    {l2_last, l2_data} <= queue_any ? queue_entry[queue_read] : {word_last, fifo_rdata};
-  end
 
 endmodule

@@ -25,13 +25,11 @@ module oitc_link_buffer
   logic              skid_load;
   logic              head_valid_next;
   logic              skid_valid_next;
-  logic              head_clk;
-  logic              skid_clk;
 
   assign push = frag_valid & frag_ready;
-  // The head loads whenever it is free or popped and the skid takes every accepted beat, which is
-  // harmless because the skid is empty whenever ready is high. The gate enables then avoid most of
-  // the grant logic.
+
+  // A free or popped head loads whatever is offered, and the skid takes every accepted beat because it
+  // is empty whenever ready is high. The clock gates then see little of the grant logic.
   assign head_load = head_pop | ~head_valid;
   assign skid_load = push & head_valid & ~head_pop;
   assign head_valid_next = skid_valid | push | (head_valid & ~head_pop);
@@ -69,28 +67,24 @@ module oitc_link_buffer
   end
 
   // head and skid entries
-  oitc_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
+  oitc_gated_register #(
+    .WIDTH (SLICES + FRAG_W)
+  ) u_head (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .d       (skid_valid ? {skid_target, skid_data} : {frag_target, frag_data}),
+    .q       ({head_target, head_data})
   );
 
-  oitc_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (push),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
+  oitc_gated_register #(
+    .WIDTH (SLICES + FRAG_W)
+  ) u_skid (
+    .clk     (clk),
+    .enable  (push),
+    .scan_en (scan_en),
+    .d       ({frag_target, frag_data}),
+    .q       ({skid_target, skid_data})
   );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= skid_valid ? skid_data : frag_data;
-    head_target <= skid_valid ? skid_target : frag_target;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= frag_data;
-    skid_target <= frag_target;
-  end
 
 endmodule

@@ -65,9 +65,6 @@ module oitc_residency
   logic [31:0]                      bit_mask;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic              tile_clk;
-    logic [TILE_W-1:0] tile_index;
-
     assign slot_free[e] = slot_state[e] == SLOT_FREE;
     assign slot_open[e] = slot_state[e] == SLOT_OPEN;
     assign slot_close_ready[e] = (slot_state[e] == SLOT_CLOSING) & header_done[e];
@@ -75,18 +72,15 @@ module oitc_residency
 
     // The tile index follows the allocating link while the slot is free, so that its gate waits on
     // the slot state alone and not on the grant. A free slot's index is never compared.
-    oitc_clock_gate u_tile_gate (
-      .clk         (clk),
-      .enable      (slot_free[e]),
-      .test_enable (scan_en),
-      .gated_clk   (tile_clk)
+    oitc_gated_register #(
+      .WIDTH (TILE_W)
+    ) u_tile (
+      .clk     (clk),
+      .enable  (slot_free[e]),
+      .scan_en (scan_en),
+      .d       (alloc_tile[e/SLOTS]),
+      .q       (slot_tile[e])
     );
-
-    always_ff @(posedge tile_clk) begin
-      tile_index <= alloc_tile[e/SLOTS];
-    end
-
-    assign slot_tile[e] = tile_index;
   end
 
   // close the least recently used open slot whose header is done
