@@ -6,7 +6,7 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "top"))
-from layout import Layout
+from layout import Layout, macro_sizes
 
 # targets of the specification's floorplan
 CHANNEL_MAX = 12.0
@@ -32,20 +32,6 @@ def layer_index(name):
     if not found:
         raise ValueError(f"unknown layer {name}")
     return int(found.group(1))
-
-
-def macro_sizes(lef_files):
-    sizes = {}
-    for lef in lef_files:
-        current = None
-        for line in Path(lef).read_text().splitlines():
-            found = re.match(r"^\s*MACRO\s+(\S+)", line)
-            if found:
-                current = found.group(1)
-            found = re.match(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-            if found and current:
-                sizes[current] = (float(found.group(1)), float(found.group(2)))
-    return sizes
 
 
 def box_of(component, sizes):

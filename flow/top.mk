@@ -64,7 +64,7 @@ $(TOP_ABSTRACT)/oitc_slice.lef: $(TOP_SLICE_DB) flow/top/abstract.tcl
 	  || { tail -5 $(TOP_ABSTRACT)/abstract.log; exit 1; }
 
 # floorplan: sizes from the macros' LEFs, pins from the netlist's ports
-TOP_FLOORPLAN_FILES := $(TOP_SETTINGS) flow/top/floorplan.py flow/top/pins.py flow/top/floorplan.tcl \
+TOP_FLOORPLAN_FILES := $(TOP_SETTINGS) flow/top/floorplan.py flow/top/pins.py flow/top/layout.py flow/top/floorplan.tcl \
   flow/top/common.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_MACRO_LEFS)
 
 $(TOP_FLOORPLAN)/floorplan.stamp: $(TOP_NETLIST) $(TOP_SLICE_LEF) top-stamps
@@ -98,7 +98,7 @@ $(eval $(call top-stage,$(TOP_FLOORPLAN),pdn,$(TOP_FLOORPLAN)/taps))
 $(eval $(call top-stage,$(TOP_PLACE),place,$(TOP_FLOORPLAN)/pdn,flow/top/report.tcl))
 
 # feed points for the sign-off's power.sources, read off the grid
-$(TOP_FLOORPLAN)/power_sources.toml: $(TOP_FLOORPLAN)/pdn.odb flow/top/power_sources.py $(TOP_SETTINGS)
+$(TOP_FLOORPLAN)/power_sources.toml: $(TOP_FLOORPLAN)/pdn.odb flow/top/power_sources.py flow/top/layout.py $(TOP_SETTINGS)
 	$(top-tools)
 	@$(PYTHON) flow/top/power_sources.py --settings $(TOP_SETTINGS) --def $(TOP_FLOORPLAN)/pdn.def --out $@
 

@@ -2,26 +2,18 @@
 import argparse
 import json
 import math
-import re
 import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout import macro_sizes
 
-def macro_size(lef_files, master):
-    pattern = re.compile(r"^\s*MACRO\s+(\S+)")
-    size = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)")
-    for lef in lef_files:
-        current = None
-        for line in Path(lef).read_text().splitlines():
-            found = pattern.match(line)
-            if found:
-                current = found.group(1)
-                continue
-            found = size.match(line)
-            if found and current == master:
-                return float(found.group(1)), float(found.group(2))
-    sys.exit(f"floorplan: no SIZE for {master} in {' '.join(lef_files)}")
+
+def macro_size(sizes, master, lef_files):
+    if master not in sizes:
+        sys.exit(f"floorplan: no SIZE for {master} in {' '.join(lef_files)}")
+    return sizes[master]
 
 
 def snap_up(value, grid):
@@ -46,7 +38,8 @@ def main():
     grid = plan["macro_grid"]
     margin_x, margin_y = plan["core_margin"]
 
-    slice_w, slice_h = macro_size(args.lef, "oitc_slice")
+    sizes = macro_sizes(args.lef)
+    slice_w, slice_h = macro_size(sizes, "oitc_slice", args.lef)
 
     # slices in one row, channels and centre column snapped to the macro grid
     slice_y = snap_up(plan["south_band"], row)
@@ -73,7 +66,7 @@ def main():
     gap = plan["slice_halo"] + plan["sram_halo"]
     for role in ("header", "fifo0", "fifo1"):
         item = plan[role]
-        width, height = macro_size(args.lef, item["master"])
+        width, height = macro_size(sizes, item["master"], args.lef)
         if item["side"] == "east":
             sram_x = snap(column[1] - gap - width, site)
         else:

@@ -80,3 +80,17 @@ class Layout:
     def straps(self, net, layer, vertical):
         return [w for w in self.special.get(net, {}).get(layer, [])
                 if (w[0] == w[2]) == vertical and (w[1] != w[3] or w[0] != w[2])]
+
+
+def macro_sizes(lef_files):
+    sizes = {}
+    for lef in lef_files:
+        current = None
+        for line in Path(lef).read_text().splitlines():
+            found = re.match(r"^\s*MACRO\s+(\S+)", line)
+            if found:
+                current = found.group(1)
+            found = re.match(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if found and current:
+                sizes[current] = (float(found.group(1)), float(found.group(2)))
+    return sizes
