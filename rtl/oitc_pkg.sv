@@ -1,7 +1,7 @@
 package oitc_pkg;
 
-  // list size: 4 planned, 3 or 4 accepted
-  parameter int NODE_SLOTS = 4;
+  // list size: 3 or 4 accepted; 3 brings the slice nearest its planned 28,000 cells
+  parameter int NODE_SLOTS = 3;
 
   parameter int LANES = 4;
   parameter int SLICES = 4;
