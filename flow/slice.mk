@@ -3,7 +3,6 @@ SLICE_NETLIST ?= $(BUILD)/oitc_slice/synth/synth.v
 SLICE_SDC ?= constraints/oitc_slice/func.sdc
 SLICE_FLOORPLAN := $(BUILD)/oitc_slice/floorplan
 SLICE_PLACE := $(BUILD)/oitc_slice/place
-SLICE_THREADS ?= 4
 
 # kit views: slow corner, the Vt flavours of synthesis
 SLICE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -66,31 +65,27 @@ export SLICE_SCAN_FROM SLICE_SCAN_TO SLICE_SCAN_CHAINS SLICE_SCAN_BAND SLICE_SCA
 export SLICE_SCAN_END_INVERTER SLICE_SCAN_TREE_BUFFER SLICE_SCAN_TREE_FANOUT SLICE_PLACE_DENSITY
 export SLICE_PICTURE_RESOLUTION
 
-slice_settings = $(foreach name,$(filter SLICE_%,$(.VARIABLES)),$(name)=$($(name)))
+slice_settings = $(foreach name,$(sort $(filter SLICE_%,$(.VARIABLES))),$(name)=$($(name)))
 slice_design_args = --netlist $(SLICE_NETLIST) --top $(SLICE_TOP) $(addprefix --lef ,$(SLICE_LEFS))
-slice_run = $(PNR) -threads $(SLICE_THREADS) -exit
+slice_run = $(PNR)
 
-# a stage reruns when its stamp changes: the stamp hashes the settings, the stage's files and the
-# stamp of the stage before, and is rewritten only when that hash differs
+# a stage's stamp covers the settings, the stage's files and the stamp of the stage before
 define slice-stamp
-	@mkdir -p $(dir $@)
-	@{ echo '$(slice_settings)'; sha256sum $(filter-out %.stamp,$(1)); cat $(filter %.stamp,$(1)) /dev/null; } \
-	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(STAMP) $@ --text '$(slice_settings)' $(1)
 endef
 
 define slice-tools
-	@test -n "$(PNR)" -a -n "$(OPENROAD)" -a -n "$(PYTHON)" \
-	  || { echo "slice flow: PNR, OPENROAD and PYTHON must be set by the tool settings"; exit 1; }
+	@test -n "$(PNR)" -a -n "$(OPENROAD)" -a -n "$(PYTHON)" -a -n "$(STAMP)" \
+	  || { echo "slice flow: PNR, OPENROAD, PYTHON and STAMP must be set by the tool settings"; exit 1; }
 endef
 
-.PHONY: floorplan-slice place-slice ci-slice-place slice-stamps
+.PHONY: floorplan-slice place-slice ci-slice-place
 
 # floorplan, pins, taps and grid
 SLICE_FLOORPLAN_FILES := flow/slice/floorplan.py flow/slice/pins.py flow/slice/floorplan.tcl \
   flow/slice/common.tcl $(SLICE_NETLIST) $(SLICE_SDC)
 
-$(SLICE_FLOORPLAN)/floorplan.stamp: $(SLICE_NETLIST) slice-stamps
+$(SLICE_FLOORPLAN)/floorplan.stamp: $(SLICE_NETLIST) FORCE
 	$(call slice-stamp,$(SLICE_FLOORPLAN_FILES))
 
 $(SLICE_FLOORPLAN)/floorplan.odb: $(SLICE_FLOORPLAN)/floorplan.stamp
@@ -116,7 +111,7 @@ $(SLICE_FLOORPLAN)/floorplan.odb: $(SLICE_FLOORPLAN)/floorplan.stamp
 # one session a stage, from the database of the stage before
 # $(1) folder, $(2) stage, $(3) script, $(4) stage before, $(5) further files, $(6) further settings
 define slice-stage
-$(1)/$(2).stamp: $(4).stamp slice-stamps
+$(1)/$(2).stamp: $(4).stamp FORCE
 	$$(call slice-stamp,flow/slice/$(3).tcl flow/slice/common.tcl $(5) $(4).stamp)
 
 $(1)/$(2).odb: $(1)/$(2).stamp $(4).odb
