@@ -125,7 +125,7 @@ module oitc_crossbar
           miss_blocked[s] = 1'b1;
         end
       end
-      // matrix arbiter: a link is granted when no requesting link stands ahead of it
+      // a link wins when no requesting link stands ahead of it
       for (int i = 0; i < LINKS; i++) begin
         slice_grant[s][i] = slice_request[s][i];
         for (int j = 0; j < LINKS; j++) begin
@@ -164,8 +164,8 @@ module oitc_crossbar
     end
   end
 
-  // Beat select: MODE, then DRAIN, then CLOSE, then QUAD. A busy slice grants no link, so the quad
-  // mux is all zeros under the other three and the node bits need no priority select.
+  // MODE goes first, then DRAIN, CLOSE and QUAD. A busy slice grants no link, so the quad mux gives
+  // zeros under the other three and the node bits need no priority select.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       beat_next[s] = '0;
@@ -187,7 +187,7 @@ module oitc_crossbar
     end
   end
 
-  // drain requests, and the grant order: a granted link goes behind every other
+  // drain requests and grant order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_req_q <= '0;

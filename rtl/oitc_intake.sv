@@ -44,8 +44,7 @@ module oitc_intake
       .head_pop   (grant[i] | consume)
     );
 
-    // beat decode
-    // the interleave fixes x[1:0] and y[0], so they are not read
+    // beat decode, without the x[1:0] and y[0] that the interleave fixes
     assign tile_x = head_data[i][FRAG_X_LSB+2+:6];
     assign tile_y = head_data[i][FRAG_Y_LSB+1+:7];
     assign head_config[i] = head_data[i][FRAG_KIND];

@@ -241,7 +241,7 @@ module oitc_top
     );
   end
 
-  // drain channels: write side, FIFO, read side
+  // drain channels
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic              fifo_wen;
     logic [6:0]        fifo_waddr;
@@ -304,7 +304,7 @@ module oitc_top
     );
   end
 
-  // slices, west to east; the scan chains run through them in order
+  // slices west to east, chained for scan
   oitc_slice u_slice0 (
     .clk          (clk),
     .rst_n        (slice_rst_n),
