@@ -99,11 +99,12 @@ class Case:
                 _, channel, epoch, clear = event
                 self.expect.append(meta_word(KIND_MARKER, phase, epoch, required, channel, int(clear)))
 
-    def run_phase(self, streams, mode=MODE_EXACT, gaps=None, flags=None, orders=0, run_flags=0):
+    def run_phase(self, streams, mode=MODE_EXACT, gaps=None, flags=None, orders=0, run_flags=0, void=False):
         """Adds one phase: the beats, the expected output and the RUN command.
 
         With orders > 0 the phase is also modelled in that many random
         interleavings of the links, and must give the same blocks in each.
+        A void phase expects no output at all.
         """
         phase = self.phase
         self.phase += 1
@@ -118,7 +119,9 @@ class Case:
             if canonical(other.take_events()) != canonical(events):
                 raise RuntimeError(f"{self.name}: phase {phase} depends on link order")
         self._add_links(streams, gaps, flags)
-        if mode == MODE_PROPERTY:
+        if void:
+            pass
+        elif mode == MODE_PROPERTY:
             self._add_nodes(phase, streams)
             self._add_events(phase, [e for e in events if e[0] == "marker"], True)
         else:
@@ -147,7 +150,7 @@ class Case:
                     self.expect.append(meta_word(KIND_NODE, phase, 0, True, channel, payload))
                     self.expect.append(node)
 
-    def finish_phase(self, quiet=None, timeout=200000):
+    def finish_phase(self, quiet=None, timeout=200000, leftover_blocks=0):
         """Closes the phase once the outputs have been idle for a while.
 
         A phase cut by a reset has nothing left to wait for, so it waits longer:
@@ -156,18 +159,22 @@ class Case:
         if quiet is None:
             quiet = QUIET_LOOSE if self.phase_mode == MODE_LOOSE else QUIET_EXACT
         self.command(CMD_WAIT_DONE, timeout)
-        self.command(CMD_CLOSE, quiet)
+        self.command(CMD_CLOSE, quiet, leftover_blocks)
 
     def exact(self, streams, **options):
         self.run_phase(streams, **options)
         self.finish_phase()
 
-    def cut_by_reset(self, streams, waits, which, gaps=None, close=True, **reset_options):
-        """A phase whose blocks are optional, because a reset ends it after the given waits."""
+    def cut_by_reset(self, streams, waits, which, gaps=None, close=True, void=False, **reset_options):
+        """A phase whose blocks are optional, because a reset ends it after the given waits.
+
+        In a void phase every block is still in a FIFO that the reset empties,
+        so none may appear.
+        """
         append_config(streams, om.OP_FLUSH)
         for entries in gaps or []:
             entries.append(0)
-        self.run_phase(streams, mode=MODE_LOOSE, gaps=gaps)
+        self.run_phase(streams, mode=MODE_EXACT if void else MODE_LOOSE, gaps=gaps, void=void)
         for wait in waits:
             self.command(*wait)
         self.reset(which, **reset_options)
@@ -712,7 +719,7 @@ def make_reset_core(node_slots):
     case.run_phase(streams)
     case.command(CMD_WAIT_CLK, 700)
     case.command(CMD_READY, 0, READY_HIGH, 0)
-    case.finish_phase()
+    case.finish_phase(leftover_blocks=16)
 
     # assertion swept over the cycles after a FLUSH, across the drain of the first blocks
     for delay in range(40):
@@ -736,7 +743,7 @@ def make_reset_l2(node_slots):
     for channel in range(om.CHANNELS):
         case.command(CMD_READY, channel, READY_LOW, 0)
     streams = draw(case, rng, tiles, 2)
-    case.cut_by_reset(streams, [(CMD_WAIT_CLK, 600)], RESET_L2, ready_after=1)
+    case.cut_by_reset(streams, [(CMD_WAIT_CLK, 600)], RESET_L2, void=True, ready_after=1)
     streams = draw(case, rng, tiles, 4)
     streams = [[config_all(om.OP_CLEAR)] + stream for stream in streams]
     case.flushed(streams)
@@ -770,6 +777,14 @@ def make_reset_both(node_slots):
                           l2_delay=rng.randrange(0, 6))
         streams = draw(case, rng, flat[:4], 3)
         case.flushed(streams)
+
+    # both resets empty the FIFOs
+    for channel in range(om.CHANNELS):
+        case.command(CMD_READY, channel, READY_LOW, 0)
+    streams = draw(case, rng, flat, 2)
+    case.cut_by_reset(streams, [(CMD_WAIT_CLK, 600)], RESET_BOTH, void=True, ready_after=1)
+    streams = draw(case, rng, flat[:4], 3)
+    case.flushed(streams)
 
     # both resets swept over the words of a block transfer
     for delay in range(22):

@@ -409,6 +409,7 @@ module oitc_top_tb;
   int phase_flags = 0;
   bit phase_reset = 1'b0;
   int leftover = -1;
+  int leftover_matched = 0;
   int block_head [int];
   int leftover_head [int];
   int marker_items [CHANNELS][$];
@@ -508,6 +509,7 @@ module oitc_top_tb;
     if (phase >= 0) begin
       if (phase_mode != MODE_LOOSE) fail($sformatf("phase %0d started while phase %0d is open", number, phase));
       leftover = phase;
+      leftover_matched = 0;
       leftover_head = block_head;
       for (int c = 0; c < CHANNELS; c++) leftover_markers[c] = marker_items[c];
     end
@@ -748,7 +750,10 @@ module oitc_top_tb;
       item = take_block(1'b0, key, first, length);
       if (item < 0 && leftover >= 0) begin
         item = take_block(1'b1, key, first, length);
-        if (item >= 0) return;
+        if (item >= 0) begin
+          leftover_matched++;
+          return;
+        end
       end
       if (item < 0) report_mismatch(key, first, length, channel);
       else if (item_required[item]) begin
@@ -851,7 +856,8 @@ module oitc_top_tb;
       $display("  missing %0d nodes", nodes_left_channel[0] + nodes_left_channel[1]);
   endfunction
 
-  task automatic close_phase(int quiet);
+  // committed blocks of a phase cut by a core reset still drain, so some of them must appear
+  task automatic close_phase(int quiet, int leftover_least);
     longint limit = cycle + 100000;
     while ((cycle - last_active_cycle < quiet || !links_idle()) && cycle < limit) tick();
     if (cycle >= limit) fail("no quiet interval to close the phase");
@@ -860,6 +866,9 @@ module oitc_top_tb;
       for (int c = 0; c < CHANNELS; c++)
         if (open_passes[c] != 0) fail($sformatf("phase %0d ends with %0d open passes on channel %0d", phase,
                                                open_passes[c], c));
+    if (leftover_least > 0 && leftover_matched < leftover_least)
+      fail($sformatf("%0d blocks committed before the reset drained, expected at least %0d", leftover_matched,
+                     leftover_least));
     if (phase_mode == MODE_LOOSE || phase_reset) clear_passes();
     phase = -1;
     leftover = -1;
@@ -958,7 +967,7 @@ module oitc_top_tb;
           if (!links_idle()) fail("links did not finish");
         end
         CMD_WAIT_DONE: wait_done(a0);
-        CMD_CLOSE: close_phase(a0);
+        CMD_CLOSE: close_phase(a0, a1);
         CMD_WAIT_CLK: for (int k = 0; k < a0; k++) tick();
         CMD_READY: begin
           @(negedge l2_clk);
