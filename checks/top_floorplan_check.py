@@ -18,6 +18,7 @@ PIN_SIDES = [("north", r"^frag\d+_"), ("south", r"^l2_\d+_"), ("west", r"^(clk|l
 ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 EDGE_TOLERANCE = 1.0
 STRAP_CLEARANCE = 0.04
+STRAP_REACH = 2.0
 
 failures = []
 passes = []
@@ -157,7 +158,7 @@ def check_pins(layout, column):
             order = [groups[k] for k in sorted(groups)]
             check(all(max(order[k]) < min(order[k + 1]) for k in range(len(order) - 1)),
                   f"pins: {side} groups apart, group 0 westmost")
-    # a pin on a strap's track has no way into the core on its own layer
+    # a pin on the track of a strap that runs out to its edge has no way into the core on its own layer
     blocked = []
     for name, pin in signal.items():
         if "x" not in pin:
@@ -165,8 +166,13 @@ def check_pins(layout, column):
         vertical = not edges["west"](pin)
         for net in ("VDD", "VSS"):
             for strap in layout.straps(net, pin["layer"], vertical=vertical):
-                distance = abs(strap[0] - pin["x"]) if vertical else abs(strap[1] - pin["y"])
-                if distance < strap[4] / 2 + STRAP_CLEARANCE:
+                if vertical:
+                    distance = abs(strap[0] - pin["x"])
+                    reach = min(abs(strap[1] - pin["y"]), abs(strap[3] - pin["y"]))
+                else:
+                    distance = abs(strap[1] - pin["y"])
+                    reach = min(abs(strap[0] - pin["x"]), abs(strap[2] - pin["x"]))
+                if distance < strap[4] / 2 + STRAP_CLEARANCE and reach < STRAP_REACH:
                     blocked.append(name)
     check(not blocked, f"pins: {len(blocked)} on a strap's track {blocked[:3]}")
     stray = sorted(set(signal) - sided)

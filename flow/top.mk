@@ -100,10 +100,22 @@ $(eval $(call top-stage,$(TOP_PLACE),place,$(TOP_FLOORPLAN)/pdn,flow/top/report.
 # feed points for the sign-off's power.sources, read off the grid
 $(TOP_FLOORPLAN)/power_sources.toml: $(TOP_FLOORPLAN)/pdn.odb flow/top/power_sources.py flow/top/layout.py $(TOP_SETTINGS)
 	$(top-tools)
-	@$(PYTHON) flow/top/power_sources.py --settings $(TOP_SETTINGS) --def $(TOP_FLOORPLAN)/pdn.def --out $@
+	@$(PYTHON) flow/top/power_sources.py --settings $(TOP_SETTINGS) --def $(TOP_FLOORPLAN)/pdn.def --out $@ \
+	  --vsrc-dir $(TOP_FLOORPLAN)
 
 power-sources-top: $(TOP_FLOORPLAN)/power_sources.toml
 	@cat $<
+
+# static drop of the placed top at assumed slice and SRAM powers, an estimate for the grid's design
+$(TOP_PLACE)/grid_estimate.txt: $(TOP_PLACE)/place.odb $(TOP_FLOORPLAN)/power_sources.toml flow/top/grid_estimate.tcl
+	$(top-tools)
+	@echo "top: grid estimate"
+	@TOP_STAGE_IN=$(TOP_PLACE)/place.odb TOP_VSRC_DIR=$(TOP_FLOORPLAN) $(top_run) flow/top/grid_estimate.tcl \
+	  > $(TOP_PLACE)/grid_estimate.log 2>&1 || { tail -5 $(TOP_PLACE)/grid_estimate.log; exit 1; }
+	@grep -E "^(Net|Worstcase IR drop|Percentage drop) *:" $(TOP_PLACE)/grid_estimate.log > $@.new
+	@test $$(grep -c "Percentage drop" $@.new) -eq 2 || { echo "top: grid estimate incomplete"; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 # pictures
 top_picture = QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(1) TOP_PICTURE=$(2) TOP_PICTURE_VIEW=$(3) \
@@ -125,5 +137,5 @@ top_check = $(PYTHON) checks/top_floorplan_check.py --settings $(TOP_SETTINGS) \
 floorplan-top: $(TOP_FLOORPLAN)/pdn.odb $(TOP_FLOORPLAN)/power_sources.toml $(TOP_FLOORPLAN)/floorplan.png
 	$(top_check) --def $(TOP_FLOORPLAN)/pdn.def
 
-place-top: $(TOP_PLACE)/place.odb $(TOP_PLACE)/top.png
+place-top: $(TOP_PLACE)/place.odb $(TOP_PLACE)/top.png $(TOP_PLACE)/grid_estimate.txt
 	$(top_check) --def $(TOP_PLACE)/place.def

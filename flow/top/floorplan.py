@@ -124,12 +124,16 @@ def main():
     lines.append(f"set south_band {{{core[1]:g} {south[1]:g}}}")
     lines.append(f"set band_density {settings['place']['band_density']:g}")
     lines.append(f"set place_density {settings['place']['density']:g}")
+    lines.append("set sram_masters {" + " ".join(sorted({item["master"] for item in srams.values()})) + "}")
+    lines.append(f"set estimate_slice_w {power['estimate_slice_w']:g}")
+    lines.append(f"set estimate_sram_w {power['estimate_sram_w']:g}")
     lines.append(f"set signal_layers {{{' '.join(routing['signal_layers'])}}}")
     lines.append(f"set supply_layers {{{' '.join(routing['supply_layers'])}}}")
     lines.append(f"set rail_width {power['rail_width']:g}")
     for layer in ("M5", "M6", "M7", "M8", "M9"):
         strap = power[layer]
-        lines.append(f"set strap({layer}) {{{strap['width']:g} {strap['spacing']:g} {strap['pitch']:g} {strap['offset']:g}}}")
+        lines.append(f"set strap({layer}) {{{strap['width']:g} {strap['spacing']:g} {strap['pitch']:g} "
+                     f"{strap['offset']:g} {strap['first']}}}")
     for layer, pitch in power["cut_pitch"].items():
         lines.append(f"set cut_pitch({layer}) {pitch:g}")
     (out / "geometry.tcl").write_text("\n".join(lines) + "\n")

@@ -11,9 +11,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins [lindex $supply_layers en
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach layer {M5 M6 M7 M8 M9} {
-  lassign $strap($layer) width spacing pitch offset
+  lassign $strap($layer) width spacing pitch offset first
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
-    -starts_with POWER
+    -starts_with $first
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -27,12 +27,10 @@ define_pdn_grid -name slices -macro -cells {oitc_slice} -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch(M6)
 
 # srams bring theirs on M4
-set sram_masters {}
-dict for {role place} $sram_places {
-  lappend sram_masters [dict get $place master]
-}
-define_pdn_grid -name srams -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE
+define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 save_stage

@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--vsrc-dir", required=True)
     args = parser.parse_args()
 
     settings = tomllib.loads(Path(args.settings).read_text())
@@ -48,6 +49,9 @@ def main():
         points = sorted(set(points))
         if not points:
             sys.exit(f"power sources: no {layer} strap of {net} lies under a bump")
+        volts = power["estimate_volts"] if net == power["nets"][0] else 0.0
+        vsrc = [f"{px:.3f}, {py:.3f}, {straps[0][4]:g}, {volts:g}" for px, py in points]
+        (Path(args.vsrc_dir) / f"{net}.vsrc").write_text("\n".join(vsrc) + "\n")
         body = ", ".join(f'["{layer}", {px:.3f}, {py:.3f}]' for px, py in points)
         lines.append(f"# {net}: {bumps} bumps, {len(points)} points")
         lines.append(f"sources.{net} = [{body}]")
