@@ -39,7 +39,6 @@ def read_settings(path):
 
 def read_lef_sizes(paths):
     sizes = {}
-    row_height = None
     for path in paths:
         macro = None
         with open(path) as handle:
@@ -47,12 +46,9 @@ def read_lef_sizes(paths):
                 words = line.split()
                 if words[:1] in (["MACRO"], ["SITE"]):
                     macro = words[1] if words[0] == "MACRO" else None
-                elif words[:1] == ["SIZE"]:
-                    if macro:
-                        sizes[macro] = (float(words[1]), float(words[3]))
-                    else:
-                        row_height = float(words[3])
-    return sizes, row_height
+                elif words[:1] == ["SIZE"] and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
 
 
 def section(text, name):
@@ -67,7 +63,6 @@ def read_def(path):
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
-    rows = re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)
     components = []
     for entry in section(text, "COMPONENTS"):
         words = entry.split()
@@ -90,7 +85,7 @@ def read_def(path):
             raise ValueError(f"pin {name} has no layer or place")
         pins[name] = (layer.group(1), float(place.group(1)) / units, float(place.group(2)) / units)
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", text.split("SPECIALNETS", 1)[-1]))
-    return units, die, rows, components, pins, special_layers
+    return die, components, pins, special_layers
 
 
 def layer_number(name):
@@ -106,14 +101,13 @@ def main():
     settings = read_settings(args.settings)
     with open(args.plan) as handle:
         plan = json.load(handle)
-    units, die, rows, components, pins, special_layers = read_def(args.def_file)
-    sizes, row_height = read_lef_sizes(args.lef)
+    die, components, pins, special_layers = read_def(args.def_file)
+    sizes = read_lef_sizes(args.lef)
 
-    # utilisation: cells, taps and macros over the core, the rows' outline before the macros cut them
-    core_x0 = min(float(x) for x, _, _, _ in rows) / units
-    core_y0 = min(float(y) for _, y, _, _ in rows) / units
-    core_x1 = max((float(x) + int(n) * int(step)) / units for x, _, n, step in rows)
-    core_y1 = max(float(y) for _, y, _, _ in rows) / units + row_height
+    # utilisation: cells, taps and macros over the core
+    if any(abs(a - b) > 1e-3 for a, b in zip(die, plan["die"])):
+        failures.append(f"die {die} is not the floorplan's {plan['die']}")
+    core_x0, core_y0, core_x1, core_y1 = plan["core"]
     core = (core_x1 - core_x0) * (core_y1 - core_y0)
     used = 0.0
     for component in components:

@@ -18,9 +18,9 @@ SLICE_RC_TCL := $(SLICE_PLATFORM)/setRC.tcl
 SLICE_TRACKS_TCL := $(SLICE_PLATFORM)/openRoad/make_tracks.tcl
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
-# floorplan: four SRAMs of 28 um a column with channels between them; at 440 rows the wires that
-# cross the two middle columns overflowed M6, the only free horizontal layer over an SRAM
-SLICE_ROWS := 480
+# floorplan: four SRAMs of 28 um a column with channels between them; with four node slots the
+# wires across the two middle columns overflowed M6 at 440 rows (480 routed), with three they route
+SLICE_ROWS := 440
 SLICE_CORE_MARGIN := 0.54
 SLICE_UTILISATION := 0.52
 SLICE_STRIP_WEIGHTS := 2 2 1.5
