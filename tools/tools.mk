@@ -1,0 +1,14 @@
+# synthesis: the script's words are key=value settings, then the sources
+SYNTH := gatesyn tools/synth.tcl
+SYNTH_INPUTS := tools/synth.tcl
+
+# equivalence of a synthesized netlist with its RTL
+EQUIV := python3 tools/equiv.py threads=4 budget=3600
+EQUIV_INPUTS := tools/equiv.py
+
+# place and route, with OpenROAD's command line
+PNR := laypnr -no_init -no_splash -threads 4 -exit
+
+# simulation
+SIM := poppy sim
+SIM_VERILATE := poppy verilate
