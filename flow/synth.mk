@@ -1,0 +1,72 @@
+# Stages rerun when the content of their inputs changes, never for a date alone: each rule depends on
+# a stamp that flow/stamp.py rewrites only when the hash of the inputs and settings differs.
+STAMP := python3 flow/stamp.py
+
+.PHONY: FORCE synth synth-slice synth-top equiv-slice
+FORCE:
+
+synth: synth-slice synth-top
+
+# slow-corner Liberty, unpacked for the run
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIB := $(BUILD)/synth/lib
+SYNTH_LIB_NAMES := $(foreach vt,RVT LVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120 asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 \
+  asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123) \
+  fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32
+SYNTH_LIBS := $(SYNTH_LIB_NAMES:%=$(SYNTH_LIB)/%.lib)
+
+$(SYNTH_LIB)/%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(SYNTH_KIT_LIB)/$*.lib.gz ]; then gunzip -c $(SYNTH_KIT_LIB)/$*.lib.gz > $@.partial; else cp $(SYNTH_KIT_LIB)/$*.lib $@.partial; fi
+	mv $@.partial $@
+
+# slice, flat
+SYNTH_SLICE_OWN_RTL := rtl/oitc_rf64.sv $(sort $(wildcard rtl/oitc_slice*.sv rtl/oitc_lane*.sv))
+SYNTH_SLICE_RTL := rtl/oitc_pkg.sv rtl/oitc_clock_gate.sv rtl/oitc_sync.sv $(SYNTH_SLICE_OWN_RTL)
+SYNTH_SLICE_OUT := $(BUILD)/oitc_slice/synth
+SYNTH_SLICE_SETTINGS := top=oitc_slice out=$(SYNTH_SLICE_OUT) libs=$(SYNTH_LIB) sdc=constraints/oitc_slice/func.sdc resets=rst_n
+
+synth-slice: $(SYNTH_SLICE_OUT)/synth.v
+
+$(SYNTH_SLICE_OUT)/inputs.stamp: FORCE
+	@$(STAMP) $@ --text "$(SYNTH) $(SYNTH_SLICE_SETTINGS)" $(SYNTH_SLICE_RTL) constraints/oitc_slice/func.sdc $(SYNTH_INPUTS)
+
+$(SYNTH_SLICE_OUT)/synth.v: $(SYNTH_SLICE_OUT)/inputs.stamp | $(SYNTH_LIBS)
+	rm -f $@
+	$(SYNTH) $(SYNTH_SLICE_SETTINGS) $(SYNTH_SLICE_RTL) > $(SYNTH_SLICE_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_SLICE_OUT)/synth.log; exit 1; }
+	cp constraints/oitc_slice/func.sdc $(SYNTH_SLICE_OUT)/synth.sdc
+	cat $(SYNTH_SLICE_OUT)/counts.txt
+
+# top, with the four slices as black boxes
+SYNTH_TOP_RTL := rtl/oitc_pkg.sv $(filter-out rtl/oitc_pkg.sv $(SYNTH_SLICE_OWN_RTL),$(sort $(wildcard rtl/*.sv))) rtl/oitc_slice.sv
+SYNTH_TOP_OUT := $(BUILD)/oitc_top/synth
+SYNTH_TOP_SETTINGS := top=oitc_top out=$(SYNTH_TOP_OUT) libs=$(SYNTH_LIB) sdc=constraints/oitc_top/func.sdc \
+  resets=rst_n,l2_rst_n boxes=oitc_slice
+
+synth-top: $(SYNTH_TOP_OUT)/synth.v
+
+$(SYNTH_TOP_OUT)/inputs.stamp: FORCE
+	@$(STAMP) $@ --text "$(SYNTH) $(SYNTH_TOP_SETTINGS)" $(SYNTH_TOP_RTL) constraints/oitc_top/func.sdc $(SYNTH_INPUTS)
+
+$(SYNTH_TOP_OUT)/synth.v: $(SYNTH_TOP_OUT)/inputs.stamp | $(SYNTH_LIBS)
+	rm -f $@
+	$(SYNTH) $(SYNTH_TOP_SETTINGS) $(SYNTH_TOP_RTL) > $(SYNTH_TOP_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_TOP_OUT)/synth.log; exit 1; }
+	cp constraints/oitc_top/func.sdc $(SYNTH_TOP_OUT)/synth.sdc
+	cat $(SYNTH_TOP_OUT)/counts.txt
+
+# equivalence of the slice netlist with its RTL
+# The local reset register needs two edges of rst_n before the slice is in its reset state.
+EQUIV_SLICE_OUT := $(BUILD)/oitc_slice/equiv
+EQUIV_SLICE_SETTINGS := top=oitc_slice netlist=$(SYNTH_SLICE_OUT)/synth.v hints=$(SYNTH_SLICE_OUT)/hints \
+  work=$(EQUIV_SLICE_OUT) libs=$(SYNTH_LIB) clocks=clk resets=rst_n reset_cycles=3
+
+equiv-slice: $(EQUIV_SLICE_OUT)/passed
+
+$(EQUIV_SLICE_OUT)/inputs.stamp: $(SYNTH_SLICE_OUT)/synth.v FORCE
+	@$(STAMP) $@ --text "$(EQUIV) $(EQUIV_SLICE_SETTINGS)" $(SYNTH_SLICE_RTL) $(SYNTH_SLICE_OUT)/synth.v $(SYNTH_SLICE_OUT)/hints $(EQUIV_INPUTS)
+
+$(EQUIV_SLICE_OUT)/passed: $(EQUIV_SLICE_OUT)/inputs.stamp | $(SYNTH_LIBS)
+	rm -f $@
+	$(EQUIV) $(EQUIV_SLICE_SETTINGS) $(SYNTH_SLICE_RTL)
+	touch $@
