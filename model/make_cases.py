@@ -393,7 +393,7 @@ def make_overflow(node_slots):
     return case
 
 
-def churn_stream(case, rng, tile_sets, beats, locality=0.6):
+def churn_stream(case, rng, tile_sets, beats, locality=0.6, quads=16):
     """One link over more tiles than slots, so that tiles are evicted and reopened.
 
     A beat that misses gets a gap, so the header access of every older slot
@@ -414,7 +414,7 @@ def churn_stream(case, rng, tile_sets, beats, locality=0.6):
             resident[slice_number].pop(0)
         resident[slice_number].append(current)
         base = 0x400000 + (current << 8)
-        stream.append(case.beat(current, rng.randrange(16), random_nodes(rng, depth_low=base, depth_high=base + 0x3000,
+        stream.append(case.beat(current, rng.randrange(quads), random_nodes(rng, depth_low=base, depth_high=base + 0x3000,
                                                                         zero_coverage=0.2)))
         gaps.append(0 if hit else 12)
     return stream, gaps
@@ -465,6 +465,11 @@ def make_churn(node_slots):
             streams[0].append(case.beat(partner, rng.randrange(16), random_nodes(rng, depth_low=0x500000,
                                                                                    depth_high=0x500FFF)))
         case.flushed(streams)
+
+    # every slot of every slice reused by tiles whose lists overflow into tails
+    tiles = [tile for s in range(om.SLICES) for tile in tiles_of_slice(s, 6, rng)]
+    streams, gaps = traffic(case, rng, tiles, 200, quads=2)
+    case.flushed(streams, gaps=gaps)
     return case
 
 
@@ -690,14 +695,14 @@ def big_tile_streams(case, rng, tile, link, quads=16):
     return streams
 
 
-def traffic(case, rng, tiles, beats):
+def traffic(case, rng, tiles, beats, quads=16):
     """Busy links, each over the tiles of its own slices, so that every slice sees one order."""
     streams = empty_streams()
     gaps = empty_streams()
     for link in range(LINKS):
         own = [tile for tile in tiles if om.tile_slice(tile) == link]
         if own:
-            streams[link], gaps[link] = churn_stream(case, rng, [own], beats)
+            streams[link], gaps[link] = churn_stream(case, rng, [own], beats, quads=quads)
     return streams, gaps
 
 

@@ -295,6 +295,7 @@ module oitc_top_tb;
   int rx_length [CHANNELS];
   int header_seen [CHANNELS];
   bit l2_active = 1'b0;
+  bit l2_armed = 1'b0;
 
   // received blocks, checked at the falling clk edge
   logic [63:0] done_words [$];
@@ -346,9 +347,12 @@ module oitc_top_tb;
       end
     end
 
+    // outputs before the first L2 reset has acted come from the power-up state and are not judged
+    if (l2_assert_cycle >= 0 && l2_cycle - l2_assert_cycle > RESET_SETTLE) l2_armed = 1'b1;
+
     for (int c = 0; c < CHANNELS; c++) begin
-      if (l2_valid[c]) l2_active = 1'b1;
-      if (!l2_rst_n) begin
+      if (l2_valid[c] && l2_armed) l2_active = 1'b1;
+      if (!l2_rst_n || !l2_armed) begin
         if (l2_assert_cycle >= 0 && l2_cycle - l2_assert_cycle > RESET_SETTLE && l2_valid[c])
           fail($sformatf("l2_%0d_valid high while l2_rst_n is low", c));
         hold_valid[c] = 1'b0;
