@@ -37,22 +37,12 @@ export TOP_DONT_USE TOP_GEOMETRY TOP_PINS
 top_settings = $(foreach name,$(sort $(filter TOP_%,$(.VARIABLES))),$(name)=$($(name)))
 top_run = $(PNR)
 
-# A stage's stamp holds a hash of the settings, the content of the stage's files and the stamp of
-# the stage before. It is rewritten only when that hash changes, so a stage reruns on new content
-# and never on a new date alone.
-define top-stamp
-	@mkdir -p $(dir $@)
-	@{ echo '$(top_settings)'; sha256sum $(filter-out %.stamp,$(1)); cat $(filter %.stamp,$(1)) /dev/null; } \
-	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
 define top-tools
 	@test -n "$(PNR)" -a -n "$(OPENROAD)" -a -n "$(PYTHON)" \
 	  || { echo "top flow: PNR, OPENROAD and PYTHON must be set by the tool settings"; exit 1; }
 endef
 
-.PHONY: floorplan-top place-top power-sources-top top-stamps
+.PHONY: floorplan-top place-top power-sources-top
 
 # slice abstract
 $(TOP_ABSTRACT)/oitc_slice.lef: $(TOP_SLICE_DB) flow/top/abstract.tcl
@@ -67,8 +57,8 @@ $(TOP_ABSTRACT)/oitc_slice.lef: $(TOP_SLICE_DB) flow/top/abstract.tcl
 TOP_FLOORPLAN_FILES := $(TOP_SETTINGS) flow/top/floorplan.py flow/top/pins.py flow/top/layout.py flow/top/floorplan.tcl \
   flow/top/common.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_MACRO_LEFS)
 
-$(TOP_FLOORPLAN)/floorplan.stamp: $(TOP_NETLIST) $(TOP_SLICE_LEF) top-stamps
-	$(call top-stamp,$(TOP_FLOORPLAN_FILES))
+$(TOP_FLOORPLAN)/floorplan.stamp: $(TOP_NETLIST) $(TOP_SLICE_LEF) FORCE
+	@$(STAMP) $@ --text "$(top_settings)" $(TOP_FLOORPLAN_FILES)
 
 $(TOP_FLOORPLAN)/floorplan.odb: $(TOP_FLOORPLAN)/floorplan.stamp
 	$(top-tools)
@@ -82,8 +72,8 @@ $(TOP_FLOORPLAN)/floorplan.odb: $(TOP_FLOORPLAN)/floorplan.stamp
 # one session a stage, from the database of the stage before
 # $(1) folder, $(2) stage, $(3) stage before, $(4) further files
 define top-stage
-$(1)/$(2).stamp: $(3).stamp top-stamps
-	$$(call top-stamp,flow/top/$(2).tcl flow/top/common.tcl $(4) $(3).stamp)
+$(1)/$(2).stamp: $(3).stamp FORCE
+	@$$(STAMP) $$@ --text "$$(top_settings)" flow/top/$(2).tcl flow/top/common.tcl $(4) $(3).stamp
 
 $(1)/$(2).odb: $(1)/$(2).stamp $(3).odb
 	$$(top-tools)

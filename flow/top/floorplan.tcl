@@ -9,8 +9,8 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $::env(TOP_TRACKS_TCL)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The channels are left without rows: a cell there reaches the column only over a slice,
-# where the top has no horizontal layer.
+# The channels are left without rows and blocked: a cell there reaches the column only
+# over a slice, where the top has no horizontal layer.
 proc cut_rows {box} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -41,6 +41,7 @@ proc cut_rows {box} {
 
 foreach box $channel_boxes {
   cut_rows $box
+  create_blockage -region $box
 }
 
 proc instances_of {master pattern} {
