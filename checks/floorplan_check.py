@@ -24,6 +24,7 @@ def parse_args():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--legal", action="store_true", help="cells are legalised, so each is held to the keep-outs")
     return parser.parse_args()
 
 
@@ -63,6 +64,8 @@ def read_def(path):
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = [(float(x) / units, float(y) / units, int(n) * float(step) / units)
+            for x, y, n, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
     components = []
     for entry in section(text, "COMPONENTS"):
         words = entry.split()
@@ -85,7 +88,7 @@ def read_def(path):
             raise ValueError(f"pin {name} has no layer or place")
         pins[name] = (layer.group(1), float(place.group(1)) / units, float(place.group(2)) / units)
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", text.split("SPECIALNETS", 1)[-1]))
-    return die, components, pins, special_layers
+    return die, rows, components, pins, special_layers
 
 
 def layer_number(name):
@@ -101,7 +104,7 @@ def main():
     settings = read_settings(args.settings)
     with open(args.plan) as handle:
         plan = json.load(handle)
-    die, components, pins, special_layers = read_def(args.def_file)
+    die, rows, components, pins, special_layers = read_def(args.def_file)
     sizes = read_lef_sizes(args.lef)
 
     # utilisation: cells, taps and macros over the core
@@ -173,24 +176,29 @@ def main():
 
     print("strips " + " ".join(f"{gap:.2f}" for gap in strips) + " um")
 
-    # keep-outs: no standard cell within the halo of a macro
+    # keep-outs: no row, and once legalised no cell, within the halo of a macro
     halo = float(settings["SLICE_MACRO_HALO"])
     boxes = [(m["x"] - halo, m["y"] - halo, m["x"] + macro_width + halo, m["y"] + macro_height + halo)
              for m in macros.values()]
-    intruders = 0
-    for component in components:
-        width, height = sizes[component["master"]]
-        if (width, height) == (macro_width, macro_height):
-            continue
-        x0, y0 = component["x"], component["y"]
-        x1, y1 = x0 + width, y0 + height
-        for bx0, by0, bx1, by1 in boxes:
-            if x0 < bx1 - 1e-6 and bx0 < x1 - 1e-6 and y0 < by1 - 1e-6 and by0 < y1 - 1e-6:
-                if component["status"] != "FIXED":
-                    intruders += 1
-                break
-    if intruders:
-        failures.append(f"{intruders} cells inside the macro keep-outs")
+
+    def in_keepout(x0, y0, x1, y1):
+        return any(x0 < bx1 - 1e-6 and bx0 < x1 - 1e-6 and y0 < by1 - 1e-6 and by0 < y1 - 1e-6
+                   for bx0, by0, bx1, by1 in boxes)
+
+    row_height = min(h for w, h in sizes.values() if h > 0)
+    rows_inside = sum(1 for x, y, length in rows if in_keepout(x, y, x + length, y + row_height))
+    if rows_inside:
+        failures.append(f"{rows_inside} rows inside the macro keep-outs")
+    if args.legal:
+        intruders = 0
+        for component in components:
+            width, height = sizes[component["master"]]
+            if component["status"] == "FIXED":
+                continue
+            if in_keepout(component["x"], component["y"], component["x"] + width, component["y"] + height):
+                intruders += 1
+        if intruders:
+            failures.append(f"{intruders} cells inside the macro keep-outs")
 
     # room for hold buffers: cell density in the band beside each column's pins
     band = float(settings["SLICE_HOLD_BAND"])

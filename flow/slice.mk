@@ -53,6 +53,8 @@ SLICE_SCAN_END_BUFFER := BUFx2_ASAP7_75t_R
 SLICE_SCAN_END_INVERTER := INVx2_ASAP7_75t_R
 SLICE_SCAN_TREE_BUFFER := BUFx4_ASAP7_75t_R
 SLICE_SCAN_TREE_FANOUT := 24
+SLICE_BUFFER_CELLS := ^(BUF|HB)
+SLICE_INVERTER_CELLS := ^INV
 
 # placement
 SLICE_PLACE_DENSITY := 0.6
@@ -63,6 +65,7 @@ export SLICE_MACRO SLICE_DONT_USE SLICE_SIGNAL_LAYERS SLICE_CLOCK_LAYERS SLICE_M
 export SLICE_TAP_CELL SLICE_TAP_DISTANCE SLICE_M5_STRAPS SLICE_M6_STRAPS
 export SLICE_SCAN_FROM SLICE_SCAN_TO SLICE_SCAN_CHAINS SLICE_SCAN_BAND SLICE_SCAN_END_BUFFER
 export SLICE_SCAN_END_INVERTER SLICE_SCAN_TREE_BUFFER SLICE_SCAN_TREE_FANOUT SLICE_PLACE_DENSITY
+export SLICE_BUFFER_CELLS SLICE_INVERTER_CELLS
 export SLICE_PICTURE_RESOLUTION
 
 slice_settings = $(foreach name,$(sort $(filter SLICE_%,$(.VARIABLES))),$(name)=$($(name)))
@@ -134,7 +137,7 @@ $(eval $(call slice-stage,$(SLICE_PLACE),global,global_place,$(SLICE_PLACE)/stit
   flow/slice/place_checks.tcl,SLICE_GPL_PASS=timing))
 $(eval $(call slice-stage,$(SLICE_PLACE),detailed_place,detailed_place,$(SLICE_PLACE)/global))
 
-$(SLICE_PLACE)/report.txt: $(SLICE_PLACE)/detailed_place.odb flow/slice/report.tcl
+$(SLICE_PLACE)/report.txt: $(SLICE_PLACE)/detailed_place.odb flow/slice/report.tcl flow/scan/trace.tcl
 	$(slice-tools)
 	@echo "slice: report"
 	@SLICE_STAGE_IN=$< SLICE_REPORT=$@ SLICE_CONGESTION_REPORT=$(SLICE_PLACE)/congestion.rpt \
@@ -160,4 +163,4 @@ ci-slice-place: $(SLICE_PLACE)/global.odb
 
 place-slice: $(SLICE_PLACE)/report.txt $(SLICE_PLACE)/slice.png
 	$(slice-tools)
-	$(slice_check) --def $(SLICE_PLACE)/detailed_place.def
+	$(slice_check) --def $(SLICE_PLACE)/detailed_place.def --legal

@@ -3,9 +3,10 @@ proc scan_inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# split items {object x y} in halves across their wider extent until each part holds at most limit
+# split items {object x y} across their wider extent into the fewest parts of at most limit each
 proc scan_split {items limit} {
-  if {[llength $items] <= $limit} {
+  set parts [expr {([llength $items] + $limit - 1) / $limit}]
+  if {$parts <= 1} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 1}]
@@ -14,8 +15,8 @@ proc scan_split {items limit} {
   set yspan [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$xspan >= $yspan ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [scan_split [lrange $sorted 0 $half-1] $limit] [scan_split [lrange $sorted $half end] $limit]]
+  set cut [expr {[llength $sorted] * ($parts / 2) / $parts}]
+  return [concat [scan_split [lrange $sorted 0 $cut-1] $limit] [scan_split [lrange $sorted $cut end] $limit]]
 }
 
 # serpentine through bands of the given height, north to south or back
