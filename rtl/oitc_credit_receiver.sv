@@ -17,55 +17,45 @@ module oitc_credit_receiver
 
   localparam int POINTER_W = 3;
 
-  logic                              capture_valid;
-  logic                              capture_last;
-  logic [NODE_W-1:0]                 capture_data;
-  logic [CREDITS-1:0][NODE_W:0]      entry;
-  logic [POINTER_W:0]                write_pointer;
-  logic [POINTER_W:0]                read_pointer;
-  logic [CREDITS-1:0]                read_select;
+  logic [CREDITS-1:0][NODE_W:0] entry;
+  logic [POINTER_W:0]           write_pointer;
+  logic [POINTER_W:0]           read_pointer;
+  logic [CREDITS-1:0]           write_select;
+  logic [CREDITS-1:0]           read_select;
 
-  // pin capture and credit return
+  // pointers and credit return, with one-hot copies for the entry gates and the head mux
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_valid <= 1'b0;
       drain_credit <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
+      write_select <= CREDITS'(1);
+      read_select <= CREDITS'(1);
     end else begin
-      capture_valid <= drain_valid;
       drain_credit <= pop;
-      write_pointer <= write_pointer + (POINTER_W + 1)'(capture_valid);
-      read_pointer <= read_pointer + (POINTER_W + 1)'(pop);
+      if (drain_valid) begin
+        write_pointer <= write_pointer + (POINTER_W + 1)'(1);
+        write_select <= {write_select[CREDITS-2:0], write_select[CREDITS-1]};
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + (POINTER_W + 1)'(1);
+        read_select <= {read_select[CREDITS-2:0], read_select[CREDITS-1]};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    capture_last <= drain_last;
-    capture_data <= drain_data;
-  end
-
-  // The slice never has more than CREDITS words outstanding, so an entry is never overwritten unread.
+  // Words are written straight from the slice's output register into the entries. The slice never
+  // has more than CREDITS words outstanding, so an entry is never overwritten unread.
   for (genvar e = 0; e < CREDITS; e++) begin : g_entry
     oitc_gated_register #(
       .WIDTH (NODE_W + 1)
     ) u_entry (
       .clk     (clk),
-      .enable  (capture_valid & (write_pointer[POINTER_W-1:0] == POINTER_W'(e))),
+      .enable  (drain_valid & write_select[e]),
       .scan_en (scan_en),
-      .d       ({capture_last, capture_data}),
+      .d       ({drain_last, drain_data}),
       .q       (entry[e])
     );
-  end
-
-  assign head_valid = write_pointer != read_pointer;
-  // one-hot read select, to keep the head mux shallow
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_select <= CREDITS'(1);
-    end else if (pop) begin
-      read_select <= {read_select[CREDITS-2:0], read_select[CREDITS-1]};
-    end
   end
 
   always_comb begin
@@ -74,6 +64,8 @@ module oitc_credit_receiver
       {head_last, head_data} = {head_last, head_data} | ({(NODE_W + 1){read_select[e]}} & entry[e]);
     end
   end
-  assign empty = ~capture_valid & ~head_valid;
+
+  assign head_valid = write_pointer != read_pointer;
+  assign empty = ~head_valid;
 
 endmodule

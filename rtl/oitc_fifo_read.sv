@@ -174,23 +174,25 @@ module oitc_fifo_read
     );
   end
 
-  // output registers
+  // Output registers. The last flag has a reset of its own so that no port is unknown after reset.
   always_ff @(posedge l2_clk) begin
     if (!rst_n || !port_rst_n) begin
       l2_valid <= 1'b0;
+      l2_last <= 1'b0;
     end else if (output_load) begin
       l2_valid <= queue_any | read_valid;
+      l2_last <= queue_any ? queue_entry[queue_read][NODE_W] : word_last;
     end
   end
 
   oitc_gated_register #(
-    .WIDTH (NODE_W + 1)
+    .WIDTH (NODE_W)
   ) u_output (
     .clk     (l2_clk),
     .enable  (output_load),
     .scan_en (scan_en),
-    .d       (queue_any ? queue_entry[queue_read] : {word_last, fifo_rdata}),
-    .q       ({l2_last, l2_data})
+    .d       (queue_any ? queue_entry[queue_read][NODE_W-1:0] : fifo_rdata),
+    .q       (l2_data)
   );
 
 endmodule
