@@ -30,6 +30,13 @@ timeout 300 "$out/$name" > "$out/$name.log" 2>&1 || status=$?
 elapsed="$(( $(date +%s) - start )) s wall"
 explored=$(grep -E '^[[:space:]]+[0-9]+ states, ' "$out/$name.log" | tr -s ' \t' ' ' || true)
 
+first_error() {
+    {
+        grep -A2 'error trace for' "$out/$name.log" | tail -1
+        grep -E 'liveness property .* violated|cover .* not hit' "$out/$name.log"
+    } | sed 's/^[[:space:]]*//; /^$/d' | head -1
+}
+
 if [ "$status" = 124 ]; then
     echo "FAIL $name: stopped after 300 s"
     exit 1
@@ -44,11 +51,11 @@ if [ "$variant" = 0 ]; then
         echo "PASS $name:$explored ($elapsed)"
         exit 0
     fi
-    echo "FAIL $name: $(grep -A2 'error trace for' "$out/$name.log" | tail -1 | sed 's/^[[:space:]]*//')"
+    echo "FAIL $name: $(first_error)"
     exit 1
 fi
 
-found=$(grep -A2 'error trace for' "$out/$name.log" | tail -1 | sed 's/^[[:space:]]*//')
+found=$(first_error)
 if [ "$status" != 0 ] && printf '%s\n' "$found" | grep -qF -- "$expected"; then
     echo "PASS $name fails as expected: $found;$explored ($elapsed)"
     exit 0
