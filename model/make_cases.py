@@ -450,6 +450,18 @@ def make_churn(node_slots):
         gaps[0].append(12)
     case.flushed(streams, gaps=gaps)
 
+    # a hit granted just before a miss, both queued behind a quad that waits for its slot to drain
+    lru_tiles = tiles_of_slice(1, 6, rng, slice_one)
+    first, second, third, fourth, fifth, sixth = lru_tiles
+    sequence = [first, second, third, fourth, fifth, second, sixth, second, third]
+    streams = empty_streams()
+    gaps = empty_streams()
+    for position, tile in enumerate(sequence):
+        resident = tile in sequence[:position] and tile != third
+        streams[0].append(case.beat(tile, rng.randrange(16), random_nodes(rng, depth_low=0x20000, depth_high=0x2FFFF)))
+        gaps[0].append(0 if resident else 12)
+    case.flushed(streams, gaps=gaps)
+
     # two tiles of one header word back to back, then the barrier, on one link only
     for same_slice in (True, False):
         tile = tiles_of_slice(3, 1, rng)[0]

@@ -664,6 +664,7 @@ module oitc_top_tb;
     int item;
     bit strict;
 
+    if (verbose) $display("channel %0d at %0t: %h, %0d words", channel, $time, header, length);
     if (header[HDR_MARKER]) begin
       if (length != 1) fail($sformatf("marker block of %0d words on channel %0d", length, channel));
       check_marker(channel, header);
