@@ -86,7 +86,7 @@ endef
 .PHONY: floorplan-slice place-slice ci-slice-place
 
 # floorplan, pins, taps and grid
-SLICE_FLOORPLAN_FILES := flow/slice/floorplan.py flow/slice/pins.py flow/slice/floorplan.tcl \
+SLICE_FLOORPLAN_FILES := flow/slice/floorplan.py flow/slice/pins.py flow/slice/design.py flow/slice/floorplan.tcl \
   flow/slice/common.tcl $(SLICE_NETLIST) $(SLICE_SDC)
 
 $(SLICE_FLOORPLAN)/floorplan.stamp: $(SLICE_NETLIST) FORCE

@@ -1,17 +1,18 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
-from openroad import Design, Tech
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from design import add_common_arguments, load
+from design import fail as stop
 
 
 def parse_args():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--lef", action="append", required=True)
+    add_common_arguments(parser)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--rows", type=int, required=True)
     parser.add_argument("--utilisation", type=float, required=True)
@@ -24,24 +25,11 @@ def parse_args():
     parser.add_argument("--scan-from", required=True)
     parser.add_argument("--scan-to", required=True)
     parser.add_argument("--core-margin", type=float, required=True)
-    parser.add_argument("--out-tcl", required=True)
-    parser.add_argument("--out-json", required=True)
     return parser.parse_args()
 
 
 def fail(message):
-    print(f"floorplan: {message}", file=sys.stderr)
-    sys.exit(1)
-
-
-def load(args):
-    tech = Tech()
-    for lef in args.lef:
-        tech.readLef(lef)
-    design = Design(tech)
-    design.readVerilog(args.netlist)
-    design.link(args.top)
-    return tech, design.getBlock()
+    stop("floorplan", message)
 
 
 def role(name):

@@ -1,17 +1,18 @@
 import argparse
 import fnmatch
 import json
+import os
 import re
 import sys
 
-from openroad import Design, Tech
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from design import add_common_arguments, load
+from design import fail as stop
 
 
 def parse_args():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--lef", action="append", required=True)
+    add_common_arguments(parser)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--north", required=True)
     parser.add_argument("--south", required=True)
@@ -19,14 +20,11 @@ def parse_args():
     parser.add_argument("--track", required=True)
     parser.add_argument("--straps", required=True)
     parser.add_argument("--corner-keepout", type=float, required=True)
-    parser.add_argument("--out-tcl", required=True)
-    parser.add_argument("--out-json", required=True)
     return parser.parse_args()
 
 
 def fail(message):
-    print(f"pins: {message}", file=sys.stderr)
-    sys.exit(1)
+    stop("pins", message)
 
 
 def bit_key(name):
@@ -86,13 +84,8 @@ def main():
     _, _, width, height = plan["die"]
     core_x = plan["core"][0]
 
-    tech = Tech()
-    for lef in args.lef:
-        tech.readLef(lef)
-    design = Design(tech)
-    design.readVerilog(args.netlist)
-    design.link(args.top)
-    names = [bterm.getName() for bterm in design.getBlock().getBTerms()]
+    _, block = load(args)
+    names = [bterm.getName() for bterm in block.getBTerms()]
 
     north = north_order(ports_by_pattern(names, args.north.split()))
     south = ports_by_pattern(names, args.south.split())
