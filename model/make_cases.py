@@ -670,18 +670,30 @@ def make_backpressure(node_slots):
     lengths = {len(words) for kind, _, _, _, _, words in case.last_blocks}
     assert lengths == set(range(1, most + 2)), sorted(lengths)
 
-    # channel 0 held until its FIFO is full, then the last slot of slice 0 is closed
+    # channel 0 held low: the 128 words of an evicted tile fill FIFO 0 while link 0 goes on to FLUSH,
+    # which closes the last slots of slice 0 behind them
     case.command(CMD_READY, 0, READY_LOW, 0)
     streams = empty_streams()
-    tiles = tiles_of_slice(0, 6, rng)
-    for tile in tiles:
-        base = rng.randrange(0x100000, 0xE00000)
-        for quad in range(16):
-            streams[0].append(case.beat(tile, quad, [om.make_node(base + 0x20000 * k, 9, 9, 9, 9, 1 + k)
-                                                     for k in range(om.LANES)]))
-    streams[1] = draw(case, rng, tiles_of_slice(1, 2, rng), 6)[1]
+    gaps = empty_streams()
+    filler, *others = tiles_of_slice(0, 5, rng)
+    base = rng.randrange(0x100000, 0xE00000)
+    for quad in range(16):
+        for nodes in sized_quad(rng, 7, True, base, node_slots):
+            streams[0].append(case.beat(filler, quad, nodes))
+    for tile in others:
+        streams[0].append(case.beat(tile, rng.randrange(16), random_nodes(rng, depth_low=0x300000,
+                                                                            depth_high=0x30FFFF)))
+        streams[0] += draw(case, rng, [tile], 3, link_of=lambda tile: 0)[0]
+    gaps[0] = [12 if om.decode_beat(beat)[1] != om.decode_beat(streams[0][j - 1])[1] and j else 0
+               for j, beat in enumerate(streams[0])]
+    streams[2] = draw(case, rng, tiles_of_slice(2, 2, rng), 6)[2]
+    gaps[2] = [0] * len(streams[2])
     append_config(streams, om.OP_FLUSH)
-    case.run_phase(streams)
+    for entries in gaps:
+        entries.append(0)
+    case.run_phase(streams, gaps=gaps)
+    filled = sum(len(words) for kind, _, _, tile, _, words in case.last_blocks if tile == filler)
+    assert filled == 128, filled
     case.command(CMD_WAIT_CLK, 1500)
     case.command(CMD_READY, 0, READY_HIGH, 0)
     case.finish_phase()
