@@ -83,7 +83,7 @@ define slice-tools
 	  || { echo "slice flow: PNR, OPENROAD, PYTHON and STAMP must be set by the tool settings"; exit 1; }
 endef
 
-.PHONY: floorplan-slice place-slice ci-slice-place
+.PHONY: place floorplan-slice place-slice ci-slice-place
 
 # floorplan, pins, taps and grid
 SLICE_FLOORPLAN_FILES := flow/slice/floorplan.py flow/slice/pins.py flow/slice/design.py flow/slice/floorplan.tcl \
@@ -161,6 +161,8 @@ slice_check = $(PYTHON) checks/floorplan_check.py --plan $(SLICE_FLOORPLAN)/plan
 ci-slice-place: $(SLICE_PLACE)/global.odb
 	$(slice-tools)
 	$(slice_check) --def $(SLICE_PLACE)/global.def
+
+place: place-slice
 
 place-slice: $(SLICE_PLACE)/report.txt $(SLICE_PLACE)/slice.png
 	$(slice-tools)
