@@ -391,7 +391,6 @@ module oitc_top_tb;
   end
 
   // expected items
-  int item_total = 0;
   int item_kind [];
   int item_phase [];
   int item_epoch [];
@@ -399,6 +398,7 @@ module oitc_top_tb;
   int item_channel [];
   int item_start [];
   int item_length [];
+  bit item_clear [];
   int item_tile [];
   int item_quad [];
   int item_lane [];
@@ -468,6 +468,7 @@ module oitc_top_tb;
     item_channel = new[count];
     item_start = new[count];
     item_length = new[count];
+    item_clear = new[count];
     item_tile = new[count];
     item_quad = new[count];
     item_lane = new[count];
@@ -498,11 +499,11 @@ module oitc_top_tb;
         item_word[i] = index + 1;
         index += 2;
       end else begin
-        item_length[i] = int'(meta[0]);
+        item_length[i] = 1;
+        item_clear[i] = meta[0];
         index += 1;
       end
     end
-    item_total = count;
   endfunction
 
   function automatic string node_key(int tile, int quad, int lane, logic [63:0] node);
@@ -608,7 +609,7 @@ module oitc_top_tb;
 
   function automatic void check_marker(int channel, logic [63:0] word);
     bit clear = word[MARKER_CLEAR];
-    int item = -1;
+    int item;
     if (word[62:1] != '0) fail($sformatf("marker on channel %0d has stray bits: %h", channel, word));
     if (phase < 0) begin
       fail($sformatf("marker on channel %0d outside any phase", channel));
@@ -617,13 +618,13 @@ module oitc_top_tb;
     if (phase_mode == MODE_LOOSE) begin
       int found = -1;
       for (int k = 0; k < marker_items[channel].size(); k++)
-        if (found < 0 && item_length[marker_items[channel][k]] == int'(clear)) found = k;
+        if (found < 0 && item_clear[marker_items[channel][k]] == clear) found = k;
       if (found >= 0) begin
         marker_items[channel].delete(found);
         return;
       end
       for (int k = 0; k < leftover_markers[channel].size(); k++)
-        if (found < 0 && item_length[leftover_markers[channel][k]] == int'(clear)) found = k;
+        if (found < 0 && item_clear[leftover_markers[channel][k]] == clear) found = k;
       if (found >= 0) leftover_markers[channel].delete(found);
       else fail($sformatf("unexpected marker (clear %0d) on channel %0d", clear, channel));
       return;
@@ -634,8 +635,8 @@ module oitc_top_tb;
     end
     item = marker_items[channel].pop_front();
     required_left--;
-    if (item_length[item] != int'(clear))
-      fail($sformatf("marker on channel %0d has clear flag %0d, expected %0d", channel, clear, item_length[item]));
+    if (item_clear[item] != clear)
+      fail($sformatf("marker on channel %0d has clear flag %0d, expected %0d", channel, clear, item_clear[item]));
     if (open_passes[channel] != 0)
       fail($sformatf("marker on channel %0d overtook blocks: %0d tile passes still open", channel,
                      open_passes[channel]));
