@@ -33,7 +33,7 @@ def fail(message):
 
 
 def role(name):
-    # lane and node slot come from the wrapper hierarchy, e.g. g_lane[2].u_lane.g_slot[1].u_slot.u_macro
+    # lane and node slot come from the wrapper hierarchy, e.g. g_lane[2].u_lane.g_slot[1].u_list.u_macro
     plain = name.replace("\\", "")
     lane = re.search(r"lane\D{0,3}(\d+)", plain)
     if lane is None:
@@ -128,8 +128,7 @@ def main():
     for _ in range(3):
         taps_per_row = math.ceil(width / args.tap_distance) / 2 + 2 * (len(groups) + 2)
         tap_total = args.rows * taps_per_row * tap_area
-        needed = (cell_area + macro_area + tap_total) / args.utilisation / height
-        width = needed
+        width = (cell_area + macro_area + tap_total) / args.utilisation / height
     sites = math.ceil(width / site_width)
     width = sites * site_width
 
