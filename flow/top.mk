@@ -28,7 +28,7 @@ TOP_SETTINGS := flow/top/settings.toml
 TOP_GEOMETRY := $(TOP_FLOORPLAN)/geometry.tcl
 TOP_PINS := $(TOP_FLOORPLAN)/pins.tcl
 
-# placement
+# pictures
 TOP_PICTURE_WIDTH := 2400
 
 export TOP_NETLIST TOP_SDC TOP_TECH_LEF TOP_CELL_LEFS TOP_MACRO_LEFS TOP_LIBS TOP_RC_TCL TOP_TRACKS_TCL
@@ -45,9 +45,11 @@ endef
 .PHONY: floorplan-top place-top power-sources-top
 
 # slice abstract
-$(TOP_ABSTRACT)/oitc_slice.lef: $(TOP_SLICE_DB) flow/top/abstract.tcl
+$(TOP_ABSTRACT)/abstract.stamp: $(TOP_SLICE_DB) FORCE
+	@$(STAMP) $@ --text "$(TOP_SLICE_VIEW_LEFS)" $(TOP_SLICE_DB) flow/top/abstract.tcl
+
+$(TOP_ABSTRACT)/oitc_slice.lef: $(TOP_ABSTRACT)/abstract.stamp
 	$(top-tools)
-	@mkdir -p $(dir $@)
 	@echo "top: slice abstract"
 	@TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_SLICE_VIEW_LEFS="$(TOP_SLICE_VIEW_LEFS)" TOP_ABSTRACT_LEF=$@ \
 	  $(top_run) flow/top/abstract.tcl > $(TOP_ABSTRACT)/abstract.log 2>&1 \
