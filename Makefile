@@ -1,6 +1,11 @@
 BUILD := build
 export BUILD
 
+# open tools of the layout flow
+OPENROAD ?= openroad
+PYTHON ?= python3
+export QT_QPA_PLATFORM := offscreen
+
 .PHONY: all help
 all: place
 
