@@ -73,7 +73,7 @@ def free_tracks(offset, pitch, low, high, spans, clearance):
 
 
 def link_key(port):
-    name, base, bit = port
+    _, base, bit = port
     group = re.search(r"(\d+)", base)
     order = ["valid", "ready", "last", "data"]
     field = next((i for i, f in enumerate(order) if base.endswith(f)), len(order))
@@ -126,7 +126,7 @@ def main():
     for side, band in (("west_north", geometry["north_band"]), ("west_south", geometry["south_band"])):
         rule = settings["pins"][side]
         members = [p for p in ports if re.search(rule["ports"], p[0])]
-        order = [alternative for alternative in rule["ports"].strip("^()").split("|")]
+        order = rule["ports"].strip("^()").split("|")
         members.sort(key=lambda p: (next(i for i, a in enumerate(order) if p[1] == a), p[2]))
         centre = (band[0] + band[1]) / 2
         start = centre + rule["pitch"] * (len(members) - 1) / 2
