@@ -21,6 +21,8 @@ module oitc_fifo_read
   logic [7:0]             read_pointer;
   logic [7:0]             read_next;
   logic [1:0]             outstanding;
+  logic [1:0]             outstanding_up;
+  logic [1:0]             outstanding_down;
   logic                   issue;
   logic                   fire;
   logic                   read_valid;
@@ -60,6 +62,8 @@ module oitc_fifo_read
   assign fire = l2_valid & l2_ready;
   assign issue = rst_n & ~hold & (write_binary != read_pointer) & (outstanding != 2'd3);
   assign read_next = read_pointer + 8'd1;
+  assign outstanding_up = outstanding + 2'd1 - 2'(fire);
+  assign outstanding_down = outstanding - 2'(fire);
   assign fifo_ren = issue;
   assign fifo_raddr = read_pointer[6:0];
 
@@ -74,7 +78,7 @@ module oitc_fifo_read
         read_pointer <= read_next;
       end
       read_gray <= read_pointer ^ (read_pointer >> 1);
-      outstanding <= outstanding + 2'(issue) - 2'(fire);
+      outstanding <= issue ? outstanding_up : outstanding_down;
       read_valid <= issue;
     end
   end

@@ -96,6 +96,7 @@ module oitc_flush
       clear_start <= 1'b0;
       mode_send <= 1'b0;
       consume <= 1'b0;
+      marker_req <= '0;
     end else begin
       state <= state_next;
       close_all <= state_next == CLOSE;
@@ -106,6 +107,13 @@ module oitc_flush
         marker_written <= marker_written | marker_done;
       end else begin
         marker_written <= '0;
+      end
+      if (state_next != MARKER) begin
+        marker_req <= '0;
+      end else if (state == MARKER) begin
+        marker_req <= ~(marker_written | marker_done);
+      end else begin
+        marker_req <= '1;
       end
       if (state == MODE) begin
         direction <= mode_byte[0];
@@ -120,7 +128,6 @@ module oitc_flush
     end
   end
 
-  assign marker_req = (state == MARKER) ? ~marker_written : '0;
   assign marker_clear = op == OP_CLEAR;
 
 endmodule

@@ -40,6 +40,7 @@ module oitc_residency
   logic [ENTRIES-1:0]               header_pending;
   logic [ENTRIES-1:0]               header_done;
   logic [SLICES-1:0][SLOTS-1:0][SLOTS-1:0] recent;
+  logic [SLICES-1:0][SLOTS-1:0][SLOTS-1:0] recent_now;
   logic [SLICES-1:0]                free_valid_q;
   logic [SLICES-1:0]                touch_valid_q;
   logic [SLICES-1:0][1:0]           touch_slot_q;
@@ -92,10 +93,19 @@ module oitc_residency
         closing_any[s] = closing_any[s] | slot_state[s*SLOTS+k][1];
         eligible[s][k] = (slot_state[s*SLOTS+k] == SLOT_OPEN) & header_done[s*SLOTS+k];
       end
+      recent_now[s] = recent[s];
+      if (touch_valid_q[s]) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          if (2'(j) != touch_slot_q[s]) begin
+            recent_now[s][touch_slot_q[s]][j] = 1'b1;
+            recent_now[s][j][touch_slot_q[s]] = 1'b0;
+          end
+        end
+      end
       for (int k = 0; k < SLOTS; k++) begin
         least_recent[s][k] = eligible[s][k];
         for (int j = 0; j < SLOTS; j++) begin
-          if (j != k && eligible[s][j] && !recent[s][j][k]) begin
+          if (j != k && eligible[s][j] && !recent_now[s][j][k]) begin
             least_recent[s][k] = 1'b0;
           end
         end
@@ -136,8 +146,9 @@ module oitc_residency
     free_slot_q <= free_slot;
   end
 
-  // Recency order, one touch per slice and cycle. The touch is applied a cycle late to keep it off
-  // the grant path, which only delays the choice of a slot to close.
+  // Recency order, one touch per slice and cycle. The touch is registered first to keep it off the
+  // grant path, and the choice of a slot to close above sees it through a bypass, so that a miss right
+  // behind a hit still finds the exact order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       touch_valid_q <= '0;
