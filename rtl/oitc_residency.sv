@@ -168,16 +168,7 @@ module oitc_residency
         end
       end
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (touch_valid_q[s]) begin
-          for (int j = 0; j < SLOTS; j++) begin
-            if (2'(j) != touch_slot_q[s]) begin
-              recent[s][touch_slot_q[s]][j] <= 1'b1;
-              recent[s][j][touch_slot_q[s]] <= 1'b0;
-            end
-          end
-        end
-      end
+      recent <= recent_now;
     end
   end
 
