@@ -50,12 +50,9 @@ type
     s7: beat_t;
 
     -- read ports: macro output registers and the flops sampled with them
-    list_out: nodes_t;
-    count_out: count_t;
-    tail_out: history_t;
-    tail_valid_out: boolean;
-    tail_early: history_t;
-    tail_valid_early: boolean;
+    list_out: list_t;
+    tail_out: tail_t;
+    tail_early: tail_t;
 
     -- datapath registers
     read_data: list_t;
@@ -66,11 +63,9 @@ type
     tail_result: tail_t;
     tail_copy: tail_t;
 
-    -- memories and flops
-    list_ram: array [address_t] of nodes_t;
-    counts: array [address_t] of count_t;
-    tail_ram: array [address_t] of history_t;
-    tail_valid: array [address_t] of boolean;
+    -- SRAM words with their count and tail-valid flops
+    lists: array [address_t] of list_t;
+    tails: array [address_t] of tail_t;
   end;
 
 var
@@ -151,57 +146,27 @@ end;
 
 -- read ports without forwarding, with nodes past the count and an invalid tail left undefined
 
-function list_read(nodes: nodes_t; count: count_t): list_t;
+function list_read(port: list_t): list_t;
 var out: list_t;
 begin
   undefine out;
-  if isundefined(count) then return out; end;
-  out.count := count;
+  if isundefined(port.count) then return out; end;
+  out.count := port.count;
   for k: position_t do
-    if k < count then
-      if !isundefined(nodes[k]) then out.nodes[k] := nodes[k]; end;
+    if k < port.count then
+      if !isundefined(port.nodes[k]) then out.nodes[k] := port.nodes[k]; end;
     end;
   end;
   return out;
 end;
 
-function tail_read(history: history_t; valid: boolean): tail_t;
+function tail_read(port: tail_t): tail_t;
 var out: tail_t;
 begin
-  undefine out;
-  if isundefined(valid) then return out; end;
-  out.valid := valid;
-  if valid then
-    if !isundefined(history) then out.history := history; end;
-  end;
+  out := port;
+  if isundefined(port.valid) then return out; end;
+  if !port.valid then undefine out.history; end;
   return out;
-end;
-
-procedure copy_history(var target: history_t; source: history_t);
-begin
-  if isundefined(source) then
-    undefine target;
-  else
-    target := source;
-  end;
-end;
-
-procedure copy_count(var target: count_t; source: count_t);
-begin
-  if isundefined(source) then
-    undefine target;
-  else
-    target := source;
-  end;
-end;
-
-procedure copy_valid(var target: boolean; source: boolean);
-begin
-  if isundefined(source) then
-    undefine target;
-  else
-    target := source;
-  end;
 end;
 
 function hit(b: beat_t; a: address_t): boolean;
@@ -243,8 +208,7 @@ ruleset kind: kind_t; a: address_t; covered: boolean; d: depth_t do
     undefine lane.tail_copy;
     if old.s6.kind = QUAD then
       alias a6: old.s6.address do
-        copy_history(lane.tail_ram[a6], old.tail_result.history);
-        lane.tail_valid[a6] := old.tail_result.valid;
+        lane.tails[a6] := old.tail_result;
         lane.tail_copy := old.tail_result;
       end;
     end;
@@ -258,8 +222,7 @@ ruleset kind: kind_t; a: address_t; covered: boolean; d: depth_t do
     undefine lane.tail_result;
     if old.s5.kind = QUAD then
       alias a5: old.s5.address do
-        lane.list_ram[a5] := old.result.nodes;
-        lane.counts[a5] := old.result.count;
+        lane.lists[a5] := old.result;
         lane.list_copy := old.result;
 
         cover hit(old.s6, a5) & old.tail_result.valid & old.evicted "tail from the tail result, 1 back";
@@ -317,22 +280,20 @@ ruleset kind: kind_t; a: address_t; covered: boolean; d: depth_t do
         elsif hit(old.s7, a4) then
           lane.tail_read_data := old.tail_copy;
         else
-          lane.tail_read_data := tail_read(old.tail_out, old.tail_valid_out);
+          lane.tail_read_data := tail_read(old.tail_out);
         end;
       end;
     end;
     if old.s4.kind = DRAIN then
       alias a4: old.s4.address do
         assert same_list(old.read_data, golden_list[a4]) "drain read misses a list write";
-        assert same_tail(tail_read(old.tail_out, old.tail_valid_out), golden_tail[a4])
+        assert same_tail(tail_read(old.tail_out), golden_tail[a4])
           "drain read misses a tail write";
         slots[a4] := FREE;
         undefine golden_list[a4];
         undefine golden_tail[a4];
-        undefine lane.list_ram[a4];
-        undefine lane.counts[a4];
-        undefine lane.tail_ram[a4];
-        undefine lane.tail_valid[a4];
+        undefine lane.lists[a4];
+        undefine lane.tails[a4];
       end;
     end;
 
@@ -340,7 +301,6 @@ ruleset kind: kind_t; a: address_t; covered: boolean; d: depth_t do
     lane.s4 := old.s3;
     undefine lane.read_data;
     undefine lane.tail_out;
-    undefine lane.tail_valid_out;
     if old.s3.kind = QUAD | old.s3.kind = DRAIN then
       alias a3: old.s3.address do
         cover old.s3.kind = QUAD & hit(old.s5, a3) & !hit(old.s4, a3) & old.s5.covered
@@ -350,20 +310,18 @@ ruleset kind: kind_t; a: address_t; covered: boolean; d: depth_t do
         cover old.s3.kind = QUAD & hit(old.s7, a3) & !hit(old.s6, a3) & !hit(old.s5, a3) & !hit(old.s4, a3)
           & old.s7.covered "list from the SRAM, 4 back";
         cover old.s3.kind = QUAD & hit(old.s7, a3) & !hit(old.s6, a3) & !hit(old.s5, a3) & !hit(old.s4, a3)
-          & old.tail_valid[a3] "tail from the SRAM, 4 back";
+          & old.tails[a3].valid "tail from the SRAM, 4 back";
         if old.s3.kind = QUAD & hit(old.s5, a3) then
           lane.read_data := old.result;
         elsif old.s3.kind = QUAD & hit(old.s6, a3) & VARIANT != 4 then
           lane.read_data := old.list_copy;
         else
-          lane.read_data := list_read(old.list_out, old.count_out);
+          lane.read_data := list_read(old.list_out);
         end;
         if VARIANT = 3 then
-          copy_history(lane.tail_out, old.tail_early);
-          copy_valid(lane.tail_valid_out, old.tail_valid_early);
+          lane.tail_out := old.tail_early;
         else
-          copy_history(lane.tail_out, old.tail_ram[a3]);
-          copy_valid(lane.tail_valid_out, old.tail_valid[a3]);
+          lane.tail_out := old.tails[a3];
         end;
       end;
     end;
@@ -371,22 +329,18 @@ ruleset kind: kind_t; a: address_t; covered: boolean; d: depth_t do
     -- E3: list read address, and an open quad clears its slot's count and tail-valid flops
     lane.s3 := old.s2;
     undefine lane.list_out;
-    undefine lane.count_out;
     undefine lane.tail_early;
-    undefine lane.tail_valid_early;
     if old.s2.kind = QUAD | old.s2.kind = DRAIN then
       alias a2: old.s2.address do
-        lane.list_out := old.list_ram[a2];
-        copy_count(lane.count_out, old.counts[a2]);
+        lane.list_out := old.lists[a2];
         if VARIANT = 3 then
-          copy_history(lane.tail_early, old.tail_ram[a2]);
-          copy_valid(lane.tail_valid_early, old.tail_valid[a2]);
+          lane.tail_early := old.tails[a2];
         end;
         if old.s2.kind = QUAD & old.s2.open then
-          lane.count_out := 0;
-          if VARIANT = 3 then lane.tail_valid_early := false; end;
-          lane.counts[a2] := 0;
-          lane.tail_valid[a2] := false;
+          lane.list_out.count := 0;
+          if VARIANT = 3 then lane.tail_early.valid := false; end;
+          lane.lists[a2].count := 0;
+          lane.tails[a2].valid := false;
         end;
       end;
     end;
