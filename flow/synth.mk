@@ -21,39 +21,37 @@ $(SYNTH_LIB)/%.lib:
 	if [ -f $(SYNTH_KIT_LIB)/$*.lib.gz ]; then gunzip -c $(SYNTH_KIT_LIB)/$*.lib.gz > $@.partial; else cp $(SYNTH_KIT_LIB)/$*.lib $@.partial; fi
 	mv $@.partial $@
 
+# one level from its prefix: _OUT folder, _SDC, _RTL and the script's _SETTINGS
+define synthesis
+$$($(1)_OUT)/inputs.stamp: FORCE
+	@$$(STAMP) $$@ --text "$$(SYNTH) $$($(1)_SETTINGS)" $$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_INPUTS)
+
+$$($(1)_OUT)/synth.v: $$($(1)_OUT)/inputs.stamp | $$(SYNTH_LIBS)
+	rm -f $$@
+	$$(SYNTH) $$($(1)_SETTINGS) $$($(1)_RTL) > $$($(1)_OUT)/synth.log 2>&1 || { tail -20 $$($(1)_OUT)/synth.log; exit 1; }
+	cp $$($(1)_SDC) $$($(1)_OUT)/synth.sdc
+	cat $$($(1)_OUT)/counts.txt
+endef
+
 # slice, flat
 SYNTH_SLICE_OWN_RTL := rtl/oitc_rf64.sv $(sort $(wildcard rtl/oitc_slice*.sv rtl/oitc_lane*.sv))
 SYNTH_SLICE_RTL := rtl/oitc_pkg.sv rtl/oitc_clock_gate.sv rtl/oitc_sync.sv $(SYNTH_SLICE_OWN_RTL)
 SYNTH_SLICE_OUT := $(BUILD)/oitc_slice/synth
-SYNTH_SLICE_SETTINGS := top=oitc_slice out=$(SYNTH_SLICE_OUT) libs=$(SYNTH_LIB) sdc=constraints/oitc_slice/func.sdc resets=rst_n
+SYNTH_SLICE_SDC := constraints/oitc_slice/func.sdc
+SYNTH_SLICE_SETTINGS := top=oitc_slice out=$(SYNTH_SLICE_OUT) libs=$(SYNTH_LIB) sdc=$(SYNTH_SLICE_SDC) resets=rst_n
 
 synth-slice: $(SYNTH_SLICE_OUT)/synth.v
-
-$(SYNTH_SLICE_OUT)/inputs.stamp: FORCE
-	@$(STAMP) $@ --text "$(SYNTH) $(SYNTH_SLICE_SETTINGS)" $(SYNTH_SLICE_RTL) constraints/oitc_slice/func.sdc $(SYNTH_INPUTS)
-
-$(SYNTH_SLICE_OUT)/synth.v: $(SYNTH_SLICE_OUT)/inputs.stamp | $(SYNTH_LIBS)
-	rm -f $@
-	$(SYNTH) $(SYNTH_SLICE_SETTINGS) $(SYNTH_SLICE_RTL) > $(SYNTH_SLICE_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_SLICE_OUT)/synth.log; exit 1; }
-	cp constraints/oitc_slice/func.sdc $(SYNTH_SLICE_OUT)/synth.sdc
-	cat $(SYNTH_SLICE_OUT)/counts.txt
+$(eval $(call synthesis,SYNTH_SLICE))
 
 # top, with the four slices as black boxes
 SYNTH_TOP_RTL := rtl/oitc_pkg.sv $(filter-out rtl/oitc_pkg.sv $(SYNTH_SLICE_OWN_RTL),$(sort $(wildcard rtl/*.sv))) rtl/oitc_slice.sv
 SYNTH_TOP_OUT := $(BUILD)/oitc_top/synth
-SYNTH_TOP_SETTINGS := top=oitc_top out=$(SYNTH_TOP_OUT) libs=$(SYNTH_LIB) sdc=constraints/oitc_top/func.sdc \
+SYNTH_TOP_SDC := constraints/oitc_top/func.sdc
+SYNTH_TOP_SETTINGS := top=oitc_top out=$(SYNTH_TOP_OUT) libs=$(SYNTH_LIB) sdc=$(SYNTH_TOP_SDC) \
   resets=rst_n,l2_rst_n boxes=oitc_slice
 
 synth-top: $(SYNTH_TOP_OUT)/synth.v
-
-$(SYNTH_TOP_OUT)/inputs.stamp: FORCE
-	@$(STAMP) $@ --text "$(SYNTH) $(SYNTH_TOP_SETTINGS)" $(SYNTH_TOP_RTL) constraints/oitc_top/func.sdc $(SYNTH_INPUTS)
-
-$(SYNTH_TOP_OUT)/synth.v: $(SYNTH_TOP_OUT)/inputs.stamp | $(SYNTH_LIBS)
-	rm -f $@
-	$(SYNTH) $(SYNTH_TOP_SETTINGS) $(SYNTH_TOP_RTL) > $(SYNTH_TOP_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_TOP_OUT)/synth.log; exit 1; }
-	cp constraints/oitc_top/func.sdc $(SYNTH_TOP_OUT)/synth.sdc
-	cat $(SYNTH_TOP_OUT)/counts.txt
+$(eval $(call synthesis,SYNTH_TOP))
 
 # equivalence of the slice netlist with its RTL
 # The local reset register needs two edges of rst_n before the slice is in its reset state.
