@@ -1,15 +1,14 @@
 Top placement, run 1
 ====================
 
-The first placement of the top netlist from synthesis (19,894 cells, 6,901
-registers, three SRAMs, the four slices as black boxes) with the slice abstract
-written from the slice's placed database of Slice placement, run 1 (138.78 x
-119.88 um). It was run with ``make place-top floorplan-top`` at commit 03cf2b1,
-with ``-o build/oitc_slice/place/detailed_place.odb`` so that the slice's
-database was taken as it stood, and with the command variables for OpenROAD
-and Python given on the command line, since the tool settings do not define
-them yet. It reached global routing, the report, the picture and the floorplan
-check (59 items passed).
+The first placement of the top netlist from synthesis (RTL at commit 3d2511b:
+19,483 cells, 6,671 registers, three SRAMs, the four slices as black boxes)
+with the slice abstract written from the slice's placed database of Slice
+placement, run 1 (138.78 x 119.88 um). It was run with ``make place-top
+floorplan-top`` at the same commit, with ``-o
+build/oitc_slice/place/detailed_place.odb`` so that the slice's database was
+taken as it stood. It reached global routing, the report, the picture and the
+floorplan check (59 items passed).
 
 Floorplan
 ---------
@@ -38,12 +37,12 @@ Results
 ============================== ======================================================
 item                           result
 ============================== ======================================================
-cells                          21,755 placed (289 buffers from repair), 3,741 taps
-cell area                      3,363.8 um2; 67.1% of the core with macros
-legalisation                   average move 0.2 um, largest 19.6 um
-setup at SS, ideal clocks      WNS +0.112 ns, TNS 0 (placement estimate)
-global route                   no overflow on any layer; M4 15.4%, M6 16.6% used
-tightest place                 119% of what detailed routing can fill, at the north-west corner of ``u_slice2``; 2.5% of the die over 100%
+cells                          21,972 placed (389 buffers from repair), 3,741 taps
+cell area                      3,382.4 um2; 67.1% of the core with macros
+legalisation                   average move 0.2 um, largest 26.1 um
+setup at SS, ideal clocks      WNS +0.122 ns, TNS 0 (placement estimate)
+global route                   no overflow on any layer; M4 15.7%, M6 17.0% used
+tightest place                 118% of what detailed routing can fill, at the north-west corner of ``u_slice1``; 2.2% of the die over 100%
 static drop (estimate)         VDD 1.16%, VSS 1.29% of 0.63 V
 early sign-off                 PARTIAL: lock, placement (taps), sdc, constrained and exceptions passed
 run time                       about 30 s from netlist to picture
@@ -53,17 +52,17 @@ Nets that cross the bands, from ``build/oitc_top/place/report.txt``, counted
 from the global route's guides at the channels and at the column's edges
 against the tracks of each horizontal layer within the band::
 
-    north band at x 287.4 M2: 221 nets on 810 tracks, 27.3%
-    north band at x 287.4 M4: 233 nets on 607 tracks, 38.4%
-    north band at x 287.4 M6: 165 nets on 455 tracks, 36.3%
-    north band at x 368.1 M2: 248 nets on 810 tracks, 30.6%
-    north band at x 368.1 M4: 266 nets on 607 tracks, 43.8%
-    north band at x 368.1 M6: 181 nets on 455 tracks, 39.8%
-    south band at x 287.4 M4: 88 nets on 270 tracks, 32.6%
-    south band at x 368.1 M6: 62 nets on 202 tracks, 30.7%
+    north band at x 287.4 M2: 226 nets on 810 tracks, 27.9%
+    north band at x 287.4 M4: 219 nets on 607 tracks, 36.1%
+    north band at x 287.4 M6: 170 nets on 455 tracks, 37.4%
+    north band at x 368.1 M2: 247 nets on 810 tracks, 30.5%
+    north band at x 368.1 M4: 286 nets on 607 tracks, 47.1%
+    north band at x 368.1 M6: 189 nets on 455 tracks, 41.5%
+    south band at x 287.4 M4: 81 nets on 270 tracks, 30.0%
+    south band at x 368.1 M6: 66 nets on 202 tracks, 32.7%
 
-At the channels (x 144.6 and 510.9 um) the north band is below 18% on every
-layer. The beat buses therefore use about 40% of M4 and M6 at the column's
+At the channels (x 144.6 and 510.9 um) the north band is below 20% on every
+layer. The beat buses therefore use 36% to 47% of M4 and M6 at the column's
 edges, below the plan's 55%, since M2 takes a share of them.
 
 What was learned
@@ -72,8 +71,8 @@ What was learned
 Three trial passes came before this run: one with an earlier synthesis trial
 of the top (18,716 cells) and a stand-in slice abstract of 146 x 118.8 um, one
 with that netlist and an abstract of a trial slice database with four node
-slots (164.05 x 118.8 um), and one with this run's netlist and that trial
-abstract.
+slots (164.05 x 118.8 um), and one with the first synthesis of the top RTL
+(19,894 cells) and that trial abstract.
 
 Cells in the channels reach the column only across a slice, where the top has
 no horizontal layer. The first pass placed credit receiver registers there
@@ -123,7 +122,7 @@ Not checked
 -----------
 
 - The slice has no timing view yet, so no path to or from a slice pin was
-  timed, and repair left 66 slice outputs (``u_slice0/drain_data[0]`` first)
+  timed, and repair left 61 slice outputs (``u_slice0/drain_data[0]`` first)
   above the slew limit for want of a driver model.
 - The drop estimate rests on an assumed 80 mW a slice and uses the analysis
   of the place and route tool, not sign-off's; the slices' own drop is not in
