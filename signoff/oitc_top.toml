@@ -26,6 +26,11 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.v"]
 
+# the hardened slice, four copies
+[[macro]]
+name = "oitc_slice"
+lef = "build/oitc_top/abstract/oitc_slice.lef"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
