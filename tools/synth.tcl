@@ -54,6 +54,9 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $setting(sdc)
 
+# Synthesis aims at a late derate 5% above the layout's, to leave room for what placement loses.
+set_timing_derate -late -cell_delay 1.10
+
 synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist $out/synth.v
