@@ -31,6 +31,7 @@ CMD_WAIT_HEADER = 8
 CMD_WAIT_L2CLK = 9
 CMD_FIGURE = 10
 CMD_WATCHDOG = 11
+CMD_SPREAD = 12
 
 MODE_EXACT = 0
 MODE_LOOSE = 1
@@ -44,6 +45,9 @@ RESET_CORE = 1
 RESET_L2 = 2
 RESET_BOTH = 3
 RESET_MIN = 32
+
+# four links into one slice, round robin: cycles between the links' last quads
+GRANT_SPREAD = 24
 
 QUIET_EXACT = 64
 QUIET_LOOSE = 400
@@ -364,17 +368,19 @@ def make_overflow(node_slots):
             streams = empty_streams()
             append_config(streams, om.OP_MODE, 1)
             case.exact(streams)
-        for with_gaps in (False, True):
+        for with_gaps, rotation in [(False, r) for r in range(LINKS)] + [(True, r) for r in range(LINKS)]:
             streams = empty_streams()
             gaps = [[] for _ in range(LINKS)]
             for link in range(LINKS):
-                distance = link + 1
+                distance = (link + rotation) % LINKS + 1
                 tile = tiles_of_slice(link, 1, rng)[0]
                 beats, beat_gaps = pattern_stream(case, rng, tile, distance, 6 * distance + 8, with_gaps,
                                                   ties=(link + direction) % 2 == 0)
                 streams[link] = beats
                 gaps[link] = beat_gaps
             case.flushed(streams, gaps=gaps)
+
+        case.flushed(raw_position_streams(case, rng, node_slots))
 
         # close right behind an overflowing quad 0, the first quad drained
         streams = empty_streams()
@@ -391,6 +397,30 @@ def make_overflow(node_slots):
     append_config(streams, om.OP_MODE, 0)
     case.exact(streams)
     return case
+
+
+def raw_position_streams(case, rng, node_slots):
+    """In every slice, one far node in each lane at each list position and as the tail.
+
+    The far node is the only one whose offset exceeds 0xFFFF, so each of these
+    blocks is raw only if the drain sees that one position.
+    """
+    streams = empty_streams()
+    shapes = [(lane, count) for lane in range(om.LANES) for count in range(1, node_slots + 2)]
+    for link in range(LINKS):
+        tiles = tiles_of_slice(link, (len(shapes) + 15) // 16, rng)
+        for index, (lane, count) in enumerate(shapes):
+            tile, quad = tiles[index // 16], index % 16
+            base = 0x400000 + (tile << 4)
+            depths = [base + 1 + rng.randrange(0xFF00) for _ in range(count - 1)]
+            depths.insert(rng.randrange(count), base + 0x20000 + rng.randrange(0x100))
+            for step, depth in enumerate(depths):
+                nodes = [0] * om.LANES
+                nodes[lane] = random_node(rng, depth=depth)
+                if step == 0:
+                    nodes[(lane + 1) % om.LANES] = random_node(rng, depth=base)
+                streams[link].append(case.beat(tile, quad, nodes))
+    return streams
 
 
 def churn_stream(case, rng, tile_sets, beats, locality=0.6, quads=16):
@@ -584,7 +614,11 @@ def make_fourlinks(node_slots):
     streams = empty_streams()
     for j, beat in enumerate(quads):
         streams[j % LINKS].append(beat)
-    case.flushed(streams, orders=3)
+    append_config(streams, om.OP_FLUSH)
+    case.run_phase(streams, orders=3)
+    case.command(CMD_WAIT_LINKS, 20000)
+    case.command(CMD_SPREAD, GRANT_SPREAD)
+    case.finish_phase()
 
     # every link over twelve tiles of two slices: evictions race, so only properties are checked
     streams = empty_streams()

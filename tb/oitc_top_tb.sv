@@ -31,6 +31,7 @@ module oitc_top_tb;
   localparam int CMD_WAIT_L2CLK = 9;
   localparam int CMD_FIGURE = 10;
   localparam int CMD_WATCHDOG = 11;
+  localparam int CMD_SPREAD = 12;
 
   localparam int MODE_EXACT = 0;
   localparam int MODE_LOOSE = 1;
@@ -167,6 +168,7 @@ module oitc_top_tb;
   bit link_release [LINKS];
   longint window_start [LINKS];
   longint window_end [LINKS];
+  longint last_quad [LINKS];
   int frags_at [longint];
 
   // core reset
@@ -260,6 +262,7 @@ module oitc_top_tb;
       if (core_reset_left > 0) continue;
       if (link_state[link] == LINK_SHOW && frag_ready[link]) begin
         frags_at[cycle] += beat_frags(frag_data[link]);
+        if (!frag_data[link][FRAG_KIND]) last_quad[link] = cycle;
         if (stim[link_ptr[link]][293]) window_start[link] = cycle;
         if (stim[link_ptr[link]][294]) window_end[link] = cycle;
         link_ptr[link]++;
@@ -900,6 +903,18 @@ module oitc_top_tb;
     while ((which & 1) && (core_reset_request > 0 || core_reset_left > 1) || (which & 2) && !l2_reset_done) tick();
   endtask
 
+  // links that all send quads to one slice are served round robin, so their last quads are close
+  function automatic void check_spread(int bound);
+    longint first = -1;
+    longint last = -1;
+    for (int link = 0; link < LINKS; link++) begin
+      if (first < 0 || last_quad[link] < first) first = last_quad[link];
+      if (last_quad[link] > last) last = last_quad[link];
+    end
+    if (first < 0 || last - first > bound)
+      fail($sformatf("last quads of the links %0d cycles apart, at most %0d expected", last - first, bound));
+  endfunction
+
   task automatic report_window();
     longint first = -1;
     longint last = -1;
@@ -964,7 +979,10 @@ module oitc_top_tb;
         CMD_WATCHDOG: watchdog_cycles = cycle + a0;
         CMD_RUN: begin
           start_phase(a0, a1, a2);
-          for (int link = 0; link < LINKS; link++) link_release[link] = 1'b1;
+          for (int link = 0; link < LINKS; link++) begin
+            link_release[link] = 1'b1;
+            last_quad[link] = -1;
+          end
         end
         CMD_WAIT_LINKS: begin
           limit = cycle + a0;
@@ -989,6 +1007,7 @@ module oitc_top_tb;
         end
         CMD_WAIT_L2CLK: for (int k = 0; k < a0; k++) @(negedge l2_clk);
         CMD_FIGURE: report_window();
+        CMD_SPREAD: check_spread(a0);
         default: fail($sformatf("unknown script opcode %0d", opcode));
       endcase
     end
