@@ -123,12 +123,10 @@ class Case:
             if canonical(other.take_events()) != canonical(events):
                 raise RuntimeError(f"{self.name}: phase {phase} depends on link order")
         self._add_links(streams, gaps, flags)
-        if void:
-            pass
-        elif mode == MODE_PROPERTY:
+        if mode == MODE_PROPERTY:
             self._add_nodes(phase, streams)
             self._add_events(phase, [e for e in events if e[0] == "marker"], True)
-        else:
+        elif not void:
             self._add_events(phase, events, mode == MODE_EXACT)
         self.command(CMD_RUN, phase, mode, run_flags)
         self.phase_mode = mode
