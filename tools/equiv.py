@@ -3,6 +3,7 @@
 
 import glob
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -12,7 +13,8 @@ FREE_VALUE_KINDS = {"x", "undriven", "full_case", "parallel_case"}
 
 
 def parse(words):
-    settings = {"clocks": "", "resets": "", "reset_cycles": "2", "threads": "4", "budget": "3600"}
+    settings = {"clocks": "", "resets": "", "reset_cycles": "2", "threads": "4", "budget": "3600",
+                "constants": "", "remove_outputs": ""}
     sources = []
     for word in words:
         key, sep, value = word.partition("=")
@@ -21,6 +23,32 @@ def parse(words):
         else:
             sources.append(word)
     return settings, sources
+
+
+def listed(text):
+    return [item for item in text.split(",") if item]
+
+
+# an output that the reference drops becomes a plain wire of the netlist copy, so that its drivers stay
+def remove_outputs(text, top, names):
+    if not names:
+        return text
+    header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        raise ValueError(f"no header of module {top}")
+    ports = [port.strip() for port in header.group(1).split(",")]
+    end = text.find("endmodule", header.end())
+    body = text[header.end():end]
+    for name in names:
+        if name not in ports:
+            raise ValueError(f"{name} is not a port of {top}")
+        ports.remove(name)
+        declaration = re.compile(r"^(\s*)output\s+(\[[^\]]*\]\s*)?" + re.escape(name) + r"\s*;", re.M)
+        if len(declaration.findall(body)) != 1:
+            raise ValueError(f"{name} is not declared once as an output of {top}")
+        body = declaration.sub(lambda match: f"{match.group(1)}wire {match.group(2) or ''}{name};", body)
+    start = text[:header.start(1)] + ", ".join(ports)
+    return start + text[header.end(1):header.end()] + body + text[end:]
 
 
 def quoted(names):
@@ -44,12 +72,23 @@ def main():
         return 5
 
     # the reference, the netlist and the hints lie one folder below the working folder
-    shutil.copyfile(settings["netlist"], os.path.join(inputs, "net.v"))
+    outputs = listed(settings["remove_outputs"])
+    with open(settings["netlist"]) as handle:
+        netlist = handle.read()
+    try:
+        netlist = remove_outputs(netlist, top, outputs)
+    except ValueError as error:
+        print(f"equiv: the netlist copy could not be written: {error}", file=sys.stderr)
+        return 5
+    with open(os.path.join(inputs, "net.v"), "w") as handle:
+        handle.write(netlist)
     shutil.copytree(settings["hints"], os.path.join(inputs, "hints"))
     reference = ["gatesyn", "ref", "--top", top, "--threads", settings["threads"],
                  "-o", os.path.join(inputs, "ref.v"), "--findings", os.path.join(inputs, "ref.findings")]
     for library in libraries:
         reference += ["--lib", library]
+    for name in outputs:
+        reference += ["--remove-port", name]
     run = subprocess.run(reference + sources, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(os.path.join(work, "reference.log"), "w") as log:
         log.write(run.stdout)
@@ -64,8 +103,9 @@ def main():
     if kinds:
         print(f"equiv: the RTL leaves values open ({', '.join(kinds)}), so golden_x is dont_care")
 
-    clocks = settings["clocks"].split(",") if settings["clocks"] else []
-    resets = settings["resets"].split(",") if settings["resets"] else []
+    clocks = listed(settings["clocks"])
+    resets = listed(settings["resets"])
+    constants = [item.partition(":") for item in listed(settings["constants"])]
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -86,6 +126,8 @@ def main():
     if resets:
         job.append("reset: {" + ", ".join(f"{name}: 0" for name in resets) + "}")
         job.append(f"reset_cycles: {settings['reset_cycles']}")
+    if constants:
+        job.append("constants: {" + ", ".join(f"{name}: {value}" for name, _, value in constants) + "}")
     if len(clocks) > 1:
         job.append("control_rule: off")
     with open(os.path.join(work, "job.yaml"), "w") as handle:
