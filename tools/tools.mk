@@ -1,3 +1,6 @@
+# commands that the steps below call
+TOOL_COMMANDS := gatesyn eqcheck laypnr poppy
+
 # synthesis: the script's words are key=value settings, then the sources
 SYNTH := gatesyn tools/synth.tcl
 SYNTH_INPUTS := tools/synth.tcl
