@@ -152,6 +152,14 @@ $(SLICE_PLACE)/slice.png: $(SLICE_PLACE)/detailed_place.odb flow/slice/picture.t
 	  $(OPENROAD) -exit flow/slice/picture.tcl > $(SLICE_PLACE)/picture.log 2>&1 \
 	  || { tail -5 $(SLICE_PLACE)/picture.log; exit 1; }
 
+# netlist of the stitched and placed slice, for equivalence
+$(SLICE_PLACE)/global.v: $(SLICE_PLACE)/global.odb flow/slice/netlist.tcl flow/slice/common.tcl
+	$(slice-tools)
+	@echo "slice: netlist"
+	@SLICE_STAGE_IN=$< SLICE_NETLIST_OUT=$@.partial $(slice_run) flow/slice/netlist.tcl > $(SLICE_PLACE)/netlist.log 2>&1 \
+	  || { tail -5 $(SLICE_PLACE)/netlist.log; exit 1; }
+	@mv $@.partial $@
+
 floorplan-slice: $(SLICE_FLOORPLAN)/pdn.odb
 
 # floorplan and scan targets on the placed slice

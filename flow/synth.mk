@@ -2,7 +2,7 @@
 # a stamp that flow/stamp.py rewrites only when the hash of the inputs and settings differs.
 STAMP := python3 flow/stamp.py
 
-.PHONY: FORCE synth synth-slice synth-top equiv-slice
+.PHONY: FORCE synth synth-slice synth-top equiv-slice equiv-slice-place
 FORCE:
 
 synth: synth-slice synth-top
@@ -53,18 +53,33 @@ SYNTH_TOP_SETTINGS := top=oitc_top out=$(SYNTH_TOP_OUT) libs=$(SYNTH_LIB) sdc=$(
 synth-top: $(SYNTH_TOP_OUT)/synth.v
 $(eval $(call synthesis,SYNTH_TOP))
 
-# equivalence of the slice netlist with its RTL
+# equivalence of a slice netlist with its RTL, from the prefix: _OUT folder, _NETLIST and the _SETTINGS
 # The local reset register needs two edges of rst_n before the slice is in its reset state.
+EQUIV_SLICE_COMMON := top=oitc_slice hints=$(SYNTH_SLICE_OUT)/hints libs=$(SYNTH_LIB) clocks=clk resets=rst_n reset_cycles=3
+
+define equivalence
+$$($(1)_OUT)/inputs.stamp: $$($(1)_NETLIST) FORCE
+	@$$(STAMP) $$@ --text "$$(EQUIV) $$($(1)_SETTINGS)" $$(SYNTH_SLICE_RTL) $$($(1)_NETLIST) $$(SYNTH_SLICE_OUT)/hints $$(EQUIV_INPUTS)
+
+$$($(1)_OUT)/passed: $$($(1)_OUT)/inputs.stamp | $$(SYNTH_LIBS)
+	rm -f $$@
+	$$(EQUIV) $$($(1)_SETTINGS) $$(SYNTH_SLICE_RTL)
+	touch $$@
+endef
+
+# synthesized
+EQUIV_SLICE_NETLIST := $(SYNTH_SLICE_OUT)/synth.v
 EQUIV_SLICE_OUT := $(BUILD)/oitc_slice/equiv
-EQUIV_SLICE_SETTINGS := top=oitc_slice netlist=$(SYNTH_SLICE_OUT)/synth.v hints=$(SYNTH_SLICE_OUT)/hints \
-  work=$(EQUIV_SLICE_OUT) libs=$(SYNTH_LIB) clocks=clk resets=rst_n reset_cycles=3
+EQUIV_SLICE_SETTINGS := $(EQUIV_SLICE_COMMON) netlist=$(EQUIV_SLICE_NETLIST) work=$(EQUIV_SLICE_OUT)
 
 equiv-slice: $(EQUIV_SLICE_OUT)/passed
+$(eval $(call equivalence,EQUIV_SLICE))
 
-$(EQUIV_SLICE_OUT)/inputs.stamp: $(SYNTH_SLICE_OUT)/synth.v FORCE
-	@$(STAMP) $@ --text "$(EQUIV) $(EQUIV_SLICE_SETTINGS)" $(SYNTH_SLICE_RTL) $(SYNTH_SLICE_OUT)/synth.v $(SYNTH_SLICE_OUT)/hints $(EQUIV_INPUTS)
+# stitched and placed, in functional mode: scan_en held at 0 and scan_out compared on neither side
+EQUIV_PLACE_NETLIST := $(BUILD)/oitc_slice/place/global.v
+EQUIV_PLACE_OUT := $(BUILD)/oitc_slice/equiv_place
+EQUIV_PLACE_SETTINGS := $(EQUIV_SLICE_COMMON) netlist=$(EQUIV_PLACE_NETLIST) work=$(EQUIV_PLACE_OUT) \
+  constants=scan_en:0 remove_outputs=scan_out
 
-$(EQUIV_SLICE_OUT)/passed: $(EQUIV_SLICE_OUT)/inputs.stamp | $(SYNTH_LIBS)
-	rm -f $@
-	$(EQUIV) $(EQUIV_SLICE_SETTINGS) $(SYNTH_SLICE_RTL)
-	touch $@
+equiv-slice-place: $(EQUIV_PLACE_OUT)/passed
+$(eval $(call equivalence,EQUIV_PLACE))
