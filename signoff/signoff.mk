@@ -2,21 +2,44 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test check-top check-slice early-top early-slice signoff-top signoff-slice
+.PHONY: test test-steps test-commands check-top check-slice early-top early-slice signoff-top signoff-slice
+
+# the verdict must be $(2) and no check may have failed, pending or not
+# $(1) configuration, $(2) verdict, $(3) out folder, $(4) further options
+define signoff-run
+	@mkdir -p $(CI_OUT)
+	@$(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) $(4) --out $(3) > $(3).log 2>&1; status=$$?; cat $(3).log; \
+	  test $$status -eq 0 || { echo "signoff: exit $$status"; exit 1; }; \
+	  tail -n 1 $(3).log | grep -q '^SIGNOFF $(2) ' || { echo "signoff: the verdict is not $(2)"; exit 1; }; \
+	  ! grep -q '^FAIL ' $(3).log || { echo "signoff: a check failed"; exit 1; }
+endef
 
 # function checks of each level
+CHECK_GROUPS := --only lock,design,bench,mutants
+
 check-top:
-	$(SIGNOFF) run signoff/oitc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/top
+	$(call signoff-run,signoff/oitc_top.toml,PARTIAL,$(CI_OUT)/top,$(CHECK_GROUPS))
 
 check-slice:
-	$(SIGNOFF) run signoff/oitc_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/slice
+	$(call signoff-run,signoff/oitc_slice.toml,PARTIAL,$(CI_OUT)/slice,$(CHECK_GROUPS))
 
-# constraints before routing
-early-top: synth-top
-	$(SIGNOFF) run signoff/oitc_top.toml -j $(SIGNOFF_CORES) --early $(BUILD)/oitc_top/synth/synth.v --out $(CI_OUT)/top_early
+# constraints before routing: the top on its netlist, the slice once stitched and placed
+early-top: $(SYNTH_TOP_OUT)/synth.v
+	$(call signoff-run,signoff/oitc_top.toml,PARTIAL,$(CI_OUT)/top_early,--early $<)
 
-early-slice: ci-slice-place
-	$(SIGNOFF) run signoff/oitc_slice.toml -j $(SIGNOFF_CORES) --early $(BUILD)/oitc_slice/place/global.def --out $(CI_OUT)/slice_early
+early-slice: $(SLICE_PLACE)/global.odb
+	$(call signoff-run,signoff/oitc_slice.toml,PARTIAL,$(CI_OUT)/slice_early,--early $(SLICE_PLACE)/global.def)
+
+# what CI runs, in this order
+TEST_STEPS := check-top check-slice ci-slice-place equiv-slice-place early-slice early-top place-top
+
+test: $(TEST_STEPS)
+
+test-steps:
+	@echo $(TEST_STEPS)
+
+test-commands:
+	@echo $(TOOL_COMMANDS) $(OPENROAD) $(PYTHON) $(SIGNOFF) verilator
 
 # whole runs, outside CI
 signoff-slice:
@@ -24,5 +47,3 @@ signoff-slice:
 
 signoff-top:
 	$(SIGNOFF) run signoff/oitc_top.toml -j $(SIGNOFF_CORES)
-
-test: check-top check-slice
