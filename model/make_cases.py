@@ -587,12 +587,9 @@ def make_config(node_slots, decal=False):
     return case
 
 
-def make_fourlinks(node_slots):
-    case = Case("fourlinks", node_slots, 15, 40000)
-    rng = case.rng
-
-    # every link into slice 2: distinct depths and at most one eviction per pixel
-    tiles = tiles_of_slice(2, 4, rng)
+def one_slice_phase(case, rng, target, beats, node_slots):
+    """All links into the tiles of one slice, with distinct depths and at most one eviction a pixel."""
+    tiles = tiles_of_slice(target, 4, rng)
     quads = []
     used = set()
     for tile in tiles:
@@ -608,15 +605,28 @@ def make_fourlinks(node_slots):
                     nodes.append(random_node(rng, depth=depth, zero_coverage=0.1))
                 quads.append(case.beat(tile, quad, nodes))
     rng.shuffle(quads)
-    quads = quads[:240]
     streams = empty_streams()
-    for j, beat in enumerate(quads):
+    for j, beat in enumerate(quads[:beats]):
         streams[j % LINKS].append(beat)
     append_config(streams, om.OP_FLUSH)
     case.run_phase(streams, orders=3)
     case.command(CMD_WAIT_LINKS, 20000)
     case.command(CMD_SPREAD, GRANT_SPREAD)
     case.finish_phase()
+
+
+def make_fourlinks(node_slots):
+    case = Case("fourlinks", node_slots, 15, 40000)
+    rng = case.rng
+
+    # every link into one slice, for slice 2 and then each other slice
+    for target, beats in ((2, 240), (0, 80), (1, 80), (3, 80)):
+        one_slice_phase(case, rng, target, beats, node_slots)
+
+    # every link into every slice, one link a slice at a time
+    for rotation in range(1, LINKS):
+        tiles = [tiles_of_slice((link + rotation) % LINKS, 1, rng)[0] for link in range(LINKS)]
+        case.flushed(draw(case, rng, tiles, 8, link_of=lambda tile: (om.tile_slice(tile) - rotation) % LINKS))
 
     # every link over twelve tiles of two slices: evictions race, so only properties are checked
     streams = empty_streams()
