@@ -10,11 +10,13 @@ units, one per render output partition.
 The unit is one top partition, ``oitc_top``, and four placed copies of one hardened slice,
 ``oitc_slice`` (``u_slice0`` to ``u_slice3`` from west to east). The top holds the intake, the crossbar,
 the tile residency state and the drain path to the L2 fabric. Each slice holds four insertion lanes, one
-for each pixel of a quad, and a drain unit. ``NODE_SLOTS`` is 4, and the design also works at 3
-(Requirements, section 2). Throughput does not depend on it.
+for each pixel of a quad, and a drain unit. ``NODE_SLOTS`` is 3. The design also works at 4
+(Requirements, section 2), but the first synthesis at commit fd1c2ff gave 31,559 cells a slice at four
+node slots and 28,106 at three, against the planned 28,000. Throughput does not depend on it.
 
 The ports, beat formats and the behaviour seen at the ports are given in OIT fragment-list compressor:
-interface. Sizes that rest on counts rather than on a run are collected in `First-cut sizes`_.
+interface. The two single-cycle loops of a lane are described in OIT fragment-list compressor: insertion
+and merge loops. Sizes, each with the run that gave it, are collected in `Sizes and margins`_.
 
 Design
 ******
@@ -137,10 +139,16 @@ the slice, a flag that the header access is done, and the replace flag.
    * - in a closing slot
      - waits until the slot is free, then opens the tile again as a new tile
 
+If the header access of every open slot of the slice is still pending, no slot is marked and the quad
+waits. The accesses are serialised and always complete, so the wait ends.
+
 A slot marked closing gets no more quads, and its ``CLOSE`` beat is sent in a later cycle in which the
 slice input is free, so ``CLOSE`` follows every quad that was sent to the slot. ``CLOSE`` carries the
-slot's replace flag. The slot becomes free when the slice reports it drained (``free_valid``). Every
-granted quad, hit or open, makes its slot the most recently used of its slice.
+slot's replace flag and is therefore held until the slot's header access is done. The slot becomes free
+when the slice reports it drained (``free_valid``). Every granted quad, hit or open, makes its slot the
+most recently used of its slice. The choice of a slot to close sees every earlier grant, including a
+grant in the cycle just before, because a miss directly behind a hit of the same slice would otherwise
+close the slot that was just used.
 
 Each slice input takes one beat a cycle. Where several beats want one slice in the same cycle, the order
 is ``MODE`` (sent to all four slices in one cycle), then ``DRAIN``, then ``CLOSE``, then ``QUAD``. Among
@@ -199,28 +207,30 @@ counted from the top's input register (E0).
      - decode to the four lanes
    * - E4
      - read-data register (four nodes and count), tail SRAM read address sampled
-     - SRAM read, forwarding of the results 2 and 3 ahead
+     - SRAM read, forwarding of the results 2 and 3 ahead, depth compares against the read data
    * - E5
      - insertion result register and evicted node, tail read-data register with tail valid
-     - the loop (bypass mux, four depth compares, insert position, 256-bit shift), tail forwarding
+     - the insertion loop (bypass mux, depth compares against the result register, insert position,
+       192-bit shift), tail forwarding
    * - E6
      - list SRAM write, count flops, list copy register, tail result register
-     - overflow merge
+     - overflow merge (the merge loop)
    * - E7
      - tail SRAM write, tail-valid flops, tail copy register
      -
 
 A fragment writes its list at E6 and its tail at E7, one edge inside the limit of E8 (Requirements,
-section 6). The loop (E4 to E5) has no multicycle path and no added cycle (Requirements, section 7).
+section 6). Neither loop (E4 to E5 and E5 to E6) has a multicycle path or an added cycle (Requirements,
+section 7).
 
 Forwarding
 ==========
 
-The register files return the old data when an address is read at the edge that writes it. A list is
-read at E3 and written at E6, and a tail is read at E4 and written at E7, so a beat can miss the writes of
-the three beats ahead of it. Forwarding is per lane on a match of the address ``{slot, quad}``. Only
-``QUAD`` beats write, and every ``QUAD`` beat writes its list and its tail back even where they did not
-change, so a match of the address is all that is compared.
+The register files return the old data when an address is read at the edge that writes it. A list is read
+at E3 and written at E6, and a tail is read at E4 and written at E7, so a beat can miss the writes of the
+three beats ahead of it. Forwarding is per lane on a match of the address ``{slot, quad}``. Only ``QUAD``
+beats write, and every ``QUAD`` beat writes its list and its tail back even where they did not change, so
+a match of the address is all that is compared.
 
 .. list-table::
    :header-rows: 1
@@ -239,9 +249,15 @@ change, so a match of the address is all that is compared.
 
 The count and tail-valid bits are flops, read and written at the same edges as their SRAMs and forwarded
 with them. A ``QUAD`` beat with the open flag clears the count and tail-valid flops of all 16 quads of
-its slot in all four lanes before it reads them, sets the slot's base depth register to ``0xFFFFFF`` and
-loads the slot's tile index. A slot is opened only after it has been drained, so no write of its earlier
-tile is still in the pipeline.
+its slot in all four lanes at E3, sets the slot's base depth register to ``0xFFFFFF`` and loads the
+slot's tile index. The open quad's own read must give a count of 0 and a tail-valid bit of 0. The count
+flops are read in the cycle after E3 and the tail-valid flops in the cycle after E4, so both reads see
+the clear. A count sampled at E3 itself would still hold the earlier tile's value and would have to be
+forced to 0. A slot is opened only after it has been drained, so no write of its earlier tile is still
+in the pipeline.
+
+A ``DRAIN`` read needs no forwarding. No ``QUAD`` to a closed slot is in the pipeline once its ``CLOSE``
+has passed E7, so no forwarding source can match it.
 
 The result of any sequence of beats equals applying them one at a time in the order the slice received
 them. A beat to the same pixel 1, 2 or 3 beats behind another takes one of the forwarding sources, and 4
@@ -259,8 +275,8 @@ Insertion and overflow merge
 ****************************
 
 Each lane handles the node of its pixel in every ``QUAD`` beat whose node has coverage other than 0. A
-list has a count ``c`` from 0 to ``S`` (``S`` is ``NODE_SLOTS``) and nodes ``n[0]`` to ``n[S-1]``, nearest
-first. For a new node ``N`` the rule below decides whether an old node ``o`` stays ahead of it.
+list has a count ``c`` from 0 to ``S`` (``S`` is ``NODE_SLOTS``) and nodes ``n[0]`` to ``n[S-1]``,
+nearest first. For a new node ``N`` the rule below decides whether an old node ``o`` stays ahead of it.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +335,8 @@ Drain unit and block format
 ``CLOSE`` travels down the lane pipeline like a quad, and its slot joins the slice's drain queue when it
 passes E7, after every earlier write to the slot has landed. For the slot at the head of the queue the
 drain unit takes quads 0 to 15 in turn. For each quad it pulses ``drain_req``, and the ``DRAIN`` beat
-that the top sends back reads all 20 SRAMs at ``{slot, quad}`` (lists at E3 and tails at E4, as a quad
-would), with the counts and tail-valid bits, into a 1,280-bit buffer. The drain unit builds one block
+that the top sends back reads all 16 SRAMs at ``{slot, quad}`` (lists at E3 and tails at E4, as a quad
+would), with the counts and tail-valid bits, into a 1,024-bit buffer. The drain unit builds one block
 from the buffer and sends it one word a cycle while it holds credits. ``free_valid`` reports the slot
 after the last word of its 16th block.
 
@@ -361,7 +377,7 @@ Body
 ====
 
 The body lists lane 0's list nodes from nearest to farthest, then lane 0's tail if valid, then lanes 1, 2
-and 3 in the same way. ``n`` is the number of body nodes, at most 20 (16 at ``NODE_SLOTS`` = 3). The body
+and 3 in the same way. ``n`` is the number of body nodes, at most 4 x (``NODE_SLOTS`` + 1) = 16. The body
 is raw when some body node has ``depth - base`` above ``0xFFFF``.
 
 .. list-table::
@@ -374,12 +390,12 @@ is raw when some body node has ``depth - base`` above ``0xFFFF``.
    * - packed (raw 0)
      - node ``j`` as 56 bits ``{depth - base [15:0], RGBA [31:0], coverage [7:0]}`` at body bits
        ``[56j+55:56j]``, word ``w`` holding body bits ``[64w+63:64w]`` and the last word padded with 0
-     - ``ceil(56n / 64)``, 0 to 18
+     - ``ceil(56n / 64)``, 0 to 14
    * - raw (raw 1)
      - word ``j`` is node ``j`` as received
-     - ``n``, 1 to 20
+     - ``n``, 1 to 16
 
-A block is therefore 1 to 19 words packed and 2 to 21 raw, so 1 to 21 words. An empty quad gives a
+A block is therefore 1 to 15 words packed and 2 to 17 raw, so 1 to 17 words. An empty quad gives a
 one-word block. The top regenerates ``last`` from the header (length ``1 + body words``), so the counts,
 tail-valid bits and raw flag fix the length.
 
@@ -414,11 +430,11 @@ Each drain channel ``c`` serves slices ``2c`` and ``2c+1``.
      - reads words up to the synchronized published pointer, returns its read pointer as Gray code and
        drives ``l2_<c>_valid``, ``l2_<c>_data`` and ``l2_<c>_last`` from registers
 
-A word's credit comes back six edges after the slice spent it (slice output register, top capture
-register, receiver entry, credit register, slice credit register, credit count), so 8 credits keep a
-slice sending a word every cycle while its channel has room. Each FIFO holds 128 words, six blocks of
-the longest length. Its read side runs faster than its write side, so it fills only while the L2 fabric
-holds ``l2_<c>_ready`` low.
+A word's credit comes back five edges after the slice spent it (slice output register, receiver entry,
+credit register, slice credit register, credit count), so 8 credits keep a slice sending a word every
+cycle while its channel has room. The receiver's entries are written straight from the slice's output
+register. Each FIFO holds 128 words, seven blocks of the longest length (17 words). Its read side runs
+faster than its write side, so it fills only while the L2 fabric holds ``l2_<c>_ready`` low.
 
 The read side only ever sees words of committed blocks, so the L2 fabric receives whole blocks. The
 published pointer steps one word a ``clk`` cycle, which is slower than the read side, so
@@ -442,8 +458,9 @@ quads behind it wait until it is consumed.
      - If the direction bit differs from the current one, the unit first flushes as for ``FLUSH`` but
        writes no marker. It then sends one ``MODE`` beat to all four slices in one cycle.
    * - ``FLUSH``
-     - Every open slot is closed. When the condition below holds, one marker with the clear flag 0 is
-       written into each channel's FIFO, and the barrier is consumed.
+     - Every open slot is marked closing at once, and each ``CLOSE`` is sent once its slot's header
+       access is done. When the condition below holds, one marker with the clear flag 0 is written into
+       each channel's FIFO, and the barrier is consumed.
    * - ``CLEAR``
      - As ``FLUSH``, but after the drain the 256 header words are written to 0, and the markers are
        written after the header clear with the clear flag 1.
@@ -455,11 +472,12 @@ writes no marker, and the reader tells the two sides apart by the direction bit 
 ``MODE`` beat that keeps the direction (a change of the decal bit, for example) does not flush.
 
 A channel's marker is written only when every slot of its two slices is free, both of its credit
-receivers are empty, and no block is half written into its FIFO. A slice reports a slot free no earlier
-than the cycle of the slot's last drain word, and the top sees the word and the report in the same
-cycle, so the marker follows every block of every fragment sent before the barrier. Every block of a
-fragment sent after it follows the marker. The two channels' markers can be written in the same cycle or
-apart.
+receivers are empty, and no block is half written into its FIFO. Free slots alone are not enough, because
+``free_valid`` can reach the top while the slot's last block still waits in its credit receiver (behind a
+full FIFO, or while the arbiter serves the other slice). A slice reports a slot free no earlier than the
+cycle of the slot's last drain word, and the top sees the word and the report in the same cycle, so the
+marker follows every block of every fragment sent before the barrier. Every block of a fragment sent
+after it follows the marker. The two channels' markers can be written in the same cycle or apart.
 
 A ``CLEAR`` marker also tells the reader that every tile is empty from that point until a replace block
 for it arrives. The fast-clear state of the header bitmap is exported in no other way.
@@ -564,8 +582,8 @@ cycles finds every flop of the domain in reset at once and drops every word in f
 of 32 cycles leaves room for two more pipeline stages on either reset path without a change at the
 ports.
 
-The return of the handshake to idle (request down, acknowledge down) starts when the end of the reset
-has passed the read side's pipeline and takes the same steps, so it ends at most 12 ``l2_clk`` cycles after
+The return of the handshake to idle (request down, acknowledge down) starts when the end of the reset has
+passed the read side's pipeline and takes the same steps, so it ends at most 12 ``l2_clk`` cycles after
 ``l2_rst_n`` rises. ``l2_<c>_valid`` stays low until then.
 
 What the L2 reader must assume
@@ -595,12 +613,13 @@ Decal revision
 In the decal revision a fragment whose depth equals an existing node's sorts ahead of it when the decal
 bit (mode bit 1) is set (Requirements, section 8). The slice gains one flop, loaded from mode bit 1 with
 the direction flop's enable, so it sits on the direction flop's clock leaf and joins its scan chain.
-Each of the 16 depth compares of a slice already computes both strict orders, ``o.depth < N.depth`` and
-``o.depth > N.depth``, and the mode register selects the rule of `Insertion and overflow merge`_, which
-keeps the selection off the compare. The change adds one select level of about two gates to each
-compare, about 32 gates a slice against the limit of 150. The overflow merge, the base depth, the block
-format and the top are unchanged. The mode byte already reaches the insertion stage in the base
-revision, so the new flop sees exactly the ``MODE`` beats that the direction flop sees.
+Every depth compare of a lane already computes both strict orders, ``o.depth < N.depth`` and ``o.depth >
+N.depth``, and the rule of `Insertion and overflow merge`_ is selected after the compares, in the three
+insert-position selects of each lane (12 a slice). The change widens each of these selects from two
+orders to four, about two gates each, about 24 gates a slice against the limit of 150. The overflow
+merge, the base depth, the block format and the top are unchanged. The mode byte already reaches the
+insertion stage in the base revision, so the new flop sees exactly the ``MODE`` beats that the direction
+flop sees.
 
 The decal revision is built as the levels ``oitc_slice_eco`` and ``oitc_top_eco``.
 
@@ -609,43 +628,44 @@ Floorplan
 
 The unit is a strip between the shader export on the north side and the L2 fabric on the south side
 (Requirements, section 4). The slices sit in one row, and the top's own logic sits in a centre column
-and two bands. Positions are from the south-west corner of the core and are first-cut figures.
+and two bands. Positions are from the south-west corner of the die, as placed in Top placement, run 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 54
+   :widths: 26 24 50
 
    * - item
      - place (um)
      - contents
    * - ``u_slice0``
-     - x 0, y 14
+     - x 1.728, y 14.04
      - R0
    * - ``u_slice1``
-     - x 154, y 14
+     - x 148.608, y 14.04
      - R0
    * - centre column
-     - x 300 to 380
-     - intake, crossbar, slot table and header SRAM at the north end, drain arbiters and both FIFOs at
-       the south end
+     - x 287.4 to 368.1
+     - intake, crossbar, slot table and header SRAM (east side, north end), drain arbiters and both FIFOs
+       (channel 0 mirrored on the west side, channel 1 on the east side, south end)
    * - ``u_slice2``
-     - x 380, y 14
+     - x 368.064, y 14.04
      - R0
    * - ``u_slice3``
-     - x 534, y 14
+     - x 514.944, y 14.04
      - R0
    * - channels
-     - x 146 to 154, 526 to 534
-     - no logic
+     - x 140.5 to 148.6, 506.8 to 514.9
+     - no rows and a placement blockage
    * - north band
-     - y 132.8 to 162.8
-     - slice beat buses east and west of the centre on M4 and M6, ``clk`` trunk
+     - y 133.9 to 164.2
+     - slice beat buses east and west of the centre, ``clk`` trunk
    * - south band
-     - y 0 to 14
+     - y 0 to 14.04
      - drain buses back to the centre, ``l2_clk`` trunk
 
-The crossbar sits at the centre, so the longest flight, from the centre to ``u_slice0`` or ``u_slice3``,
-is about 260 um, and no link wire runs in the north band.
+The channels have no rows because a cell placed there reaches the column only across a slice, where the
+top has no horizontal layer. The crossbar sits at the centre, so the longest flight, from the centre to
+``u_slice0`` or ``u_slice3``, is about 260 um, and no link wire runs in the north band.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +678,8 @@ is about 260 um, and no link wire runs in the north band.
    * - top south
      - both drain channels, centred
    * - top west
-     - ``clk``, ``l2_clk``, ``rst_n``, ``l2_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` beside the north band, ``l2_clk`` and
+       ``l2_rst_n`` beside the south band
    * - slice north
      - ``clk`` at the middle of the edge, ``rst_n``, ``scan_*``, ``in_*``, ``drain_req``, on M5
    * - slice south
@@ -667,30 +688,57 @@ is about 260 um, and no link wire runs in the north band.
 Slice
 =====
 
-The 20 register files of a slice form a grid of five columns by four rows, 112 um tall. Row ``l`` is
-lane ``l``, column ``k`` holds node slot ``k`` and column 4 the tails. A ``fakeregfile_64x64`` has its
-pins on its west edge on M4 and blocks M1 to M4 over its whole area. Columns 0 and 1 therefore face each
-other (column 0 mirrored) across a shared logic strip, as do columns 2 and 3, and the tail column has its
-own strip on its pin side. Wires cross a macro column only on M5 and M6, so each lane's logic stays in
-the strips beside its own macros. Every slice port is driven from, or captured in, a register beside its
-pin.
+The 16 register files of a slice form a grid of four columns by four rows. Row ``l`` is lane ``l``.
+Column ``k`` holds node slot ``k`` for ``k`` from 0 to 2, and column 3 holds the tails. A
+``fakeregfile_64x64`` has its pins on its west edge on M4 and blocks M1 to M4 over its whole area. The
+columns are placed as follows, west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - column
+     - orientation
+     - logic strip
+   * - 0 (slot 0)
+     - MY
+     - pins east, facing column 1 across a shared strip of 37.9 um
+   * - 1 (slot 1)
+     - R0
+     - pins west, on the same strip
+   * - 2 (slot 2)
+     - R0
+     - pins west, on a strip of its own (37.9 um)
+   * - 3 (tails)
+     - R0
+     - pins west, on a strip of its own (28.4 um), against the east edge
+
+The strip widths are from Slice placement, run 1. The four rows are 28.0 um tall with channels of
+1.35 um between them and at the top and bottom edges, 118.8 um in all. The channels carry wires only.
+Wires that cross a register-file column run on M6, because the register files block M1 to M4 and M5
+runs vertically, so each lane's logic stays in the strips beside its own macros. Every slice port is
+driven from, or captured in, a register beside its pin.
 
 Clock tree
 ==========
 
-``clk`` enters at the west edge and runs on a trunk in the north band to the centre, and from there to
-the four slice clock pins with equal arrival and to the centre's registers, balanced against the slice's
-own insertion delay. The register-file clock pins hang on the register tree. ``l2_clk`` runs on a trunk
-in the south band to the south end of the centre column, about 340 um from its pin.
+``clk`` enters at the west edge and runs on a trunk in the north band to a root over the middle of the
+centre column. From there it branches west and east to the four slice clock pins with equal arrival
+(114 and 106 um to the inner slices, 261 and 252 um to the outer ones) and to the centre's registers,
+balanced against the slice's own insertion delay. The register-file clock pins hang on the register
+tree. ``l2_clk`` runs on a trunk in the south band to the south end of the centre column, about 325 um
+from its pin.
 
 Power
 =====
 
 Signals route on M1 to M6 in a slice and up to M7 in the top (Requirements, section 4). M8 and M9 carry
-the top's power mesh, fed at points on the M9 straps every 50 um in both directions. Each slice brings
-its supply up to straps on M6, its top layer, and the top joins them through M7 from its M8 straps. The
-static IR drop limit of 3% a rail is shared out, 1.5% inside a slice from its pins and 1.5% in the top
-grid from its feed points, because the two drops add.
+the top's power mesh, fed at points on the M9 straps every 50 um in both directions, with the VDD and
+VSS points in a checkerboard that continues across the die's edges. Each slice brings its supply up to
+straps on M6, its top layer, and the top joins them through M7 from its M8 straps. The static IR drop
+limit of 3% a rail is shared out, 1.5% inside a slice from its pins and 1.5% in the top grid from its
+feed points, because the two drops add. The slice needs M5 straps every 2.7 um to stay within its share
+(Slice placement, run 1).
 
 The requirements assume 2 mW for each macro at full load. The analysis counts each SRAM at its Liberty
 power at the workload's activity and adds the difference where that is lower (``macro_mw`` in the
@@ -706,92 +754,185 @@ segment, then through chain ``i`` of each slice from ``u_slice0`` to ``u_slice3`
 ``scan_in[i]`` and ``scan_out[i]``), then through a lockup latch into the top's ``l2_clk`` flops of the
 segment, to ``scan_out[i]``. The chains are balanced to within 5% (Requirements, section 3). Because the
 slices are identical, balancing the slice's chains to within one flop and the top's segments to within
-one flop meets it. No chain ends on the first stage of a synchronizer. In the RTL the slice's
-``scan_out`` is tied to 0 and ``scan_in`` is unused, and the chains are stitched in the layout.
+one flop meets it. The placed slice has chains of 861 and 862 flops (Slice placement, run 1). No chain
+ends on the first stage of a synchronizer. In the RTL the slice's ``scan_out`` is tied to 0 and
+``scan_in`` is unused, and the chains are stitched in the layout.
 
 Protocol models
 ***************
 
-The residency protocol and the lane pipeline are model-checked before their RTL is relied on, for
-ownership, data, order and deadlock. The residency model has one slice, two slots, three tiles (two of
-them in one header word), two links and ``FLUSH`` barriers, and treats a message that a state does not
-expect as an error. The lane model follows the pipeline cycle by cycle with its forwarding and
-``CLOSE``. Their findings, and the decisions that their writing needed, are recorded in this section
-once the models have been run. None is recorded yet.
+The residency protocol and the lane pipeline are model-checked for ownership, data, order and deadlock.
+The residency model has one slice with two slots, three tiles (two of them in one header word), two
+links and ``FLUSH`` and ``CLEAR`` barriers, and treats a message that a state does not expect as an
+error. The lane model follows one lane cycle by cycle with its forwarding, ``CLOSE`` and ``DRAIN``, at
+two node slots. Each model also runs the known-bad designs of OIT fragment-list compressor: design
+review, which it must reject. Sizes, omissions and counterexamples are given in Protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - result at commit 3d2511b (Protocol models, section Results)
+   * - residency
+     - no error, every cover hit, liveness holds (1,634,191 states)
+   * - residency, overlapping header updates
+     - fails: a later block of a tile carries replace
+   * - residency, ``CLOSE`` ahead of the header read
+     - fails: the first block after the clear carries merge
+   * - residency, tagged header
+     - fails: deadlock
+   * - residency, marker on free slots alone
+     - fails: marker ahead of a block
+   * - lane
+     - no error, every cover hit (6,941,366 states)
+   * - lane, tail read at E3
+     - fails: a fragment's tail misses an earlier write
+   * - lane, no list copy register
+     - fails: a fragment's list misses an earlier write
+   * - lane, ``DRAIN`` allowed at E2
+     - fails: the drain read misses a list write
+
+The models gave these rules, which are stated in their sections above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - rule
+     - section
+   * - With the header access of every open slot pending, a miss marks no slot and waits.
+     - `Slot table`_
+   * - ``FLUSH`` marks every open slot closing at once, and a ``CLOSE`` waits for its slot's header
+       access.
+     - `Slot table`_, `Configuration beats`_
+   * - A marker waits for both credit receivers of its channel to be empty, not only for free slots.
+     - `Configuration beats`_
+   * - An open quad reads a count of 0 and a tail-valid bit of 0 at its own address.
+     - `Forwarding`_
+   * - A ``DRAIN`` read takes no forwarding.
+     - `Forwarding`_
+
+The tagged header of the design review (finding R2) also deadlocks without any barrier. Link 0 sends a
+quad of tile A and then one of tile B in the same header entry, and link 1 sends B. B waits for A's
+entry, A is never closed, and the unit stops. With the bitmap, B opens a free slot at once.
 
 Sizes and margins
 *****************
 
-First-cut sizes
-===============
+Sizes
+=====
 
-Every figure in this table rests on the counts of the architecture plan and on the macro and cell
-dimensions of the kit, not on a run. The first synthesis replaces the cell and flop counts, and the
-derived figures follow.
+The planned figures rest on the counts of the architecture plan, at four node slots, and on the macro
+and cell dimensions of the kit. Each other figure names the run that gave it. The two syntheses are of
+the RTL at commit c46f7e3 with the synthesis script of commit ecda8c2, at the slow corner with a 10%
+late cell derate. The placement runs used earlier netlists, so their cell counts differ slightly
+(27,279 cells for the slice, 19,483 for the top).
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 18 46
+   :widths: 24 22 26 28
 
    * - item
-     - first cut
-     - basis
-   * - unit
-     - 126,000 cells, 83 macros
-     - four slices and the top (Requirements, section 2)
+     - planned
+     - from a run
+     - run
    * - slice cells
      - 28,000
-     - 6,500 scan flops and 21,500 other cells
-   * - slice macro area
-     - 4,682 um2
-     - 20 x 8.36 x 28.0 um
-   * - slice flop area
-     - 2,080 um2
-     - 6,500 x 0.32 um2
-   * - slice other cell area
-     - 2,150 um2
-     - 21,500 x 0.10 um2
-   * - slice cells and macros
-     - 8,912 um2
-     - sum of the three above
-   * - slice core
-     - 17,345 um2
-     - 146 x 118.8 um (440 rows of 0.27 um)
+     - 27,723
+     - slice synthesis
+   * - slice flops
+     - 6,500
+     - 6,895
+     - slice synthesis
+   * - slice area, cells and macros
+     - 8,912 um2 (20 register files)
+     - 7,793.9 um2 (macros 3,669.2)
+     - slice synthesis
+   * - slice die
+     - 146 x 118.8 um core
+     - 138.78 x 119.88 um, core 137.7 x 118.8 um (440 rows)
+     - Slice placement, run 1
    * - slice utilisation
-     - 51.4%, 52.0% with taps
-     - tap and end cells about 100 um2 (0.108 x 0.27 um, about 8 a row)
+     - 52.0% with taps
+     - 52.7%
+     - Slice placement, run 1
+   * - slice scan chains
+     - 813 flops
+     - 861 and 862 flops
+     - Slice placement, run 1
+   * - slice static drop
+     - 1.5% limit
+     - VDD 1.41%, VSS 1.48% (estimate)
+     - Slice placement, run 1
    * - top cells
-     - 14,000
-     - about 6,300 flops (below) and 7,700 other cells
+     - 14,000 (corrected below)
+     - 19,524
+     - top synthesis
    * - top flops
      - 6,300
-     - link registers 2,216, crossbar 1,112, credit receivers 2,080, slice port registers 280, slot
-       table 304, FIFO control and outputs 300
-   * - top cell area
-     - 2,786 um2
-     - 6,300 x 0.32 plus 7,700 x 0.10 um2
-   * - top macro area
-     - 913 um2
-     - 8.36 x 42.0 plus 2 x 8.36 x 33.6 um
-   * - top area
-     - 41,325 um2
-     - 680 x 162.8 um less four slices (centre column 13,024 um2)
+     - 6,671
+     - top synthesis
+   * - top area, cells and macros
+     - 3,699 um2
+     - 4,054.6 um2 (macros 894.4)
+     - top synthesis
    * - strip
      - 680 x 162.8 um, 4.2:1
-     - 4 x 146 + 2 x 8 + 80 wide, 30 + 118.8 + 14 tall
+     - 655.5 x 164.2 um, 4.0:1
+     - Top placement, run 1
+   * - channels, centre column
+     - 8 um, 80 um
+     - 8.1 um, 80.7 um
+     - Top placement, run 1
+   * - north band use
+     - 55% of M4 and M6
+     - 36% to 47% of M4 and M6 at the column's edges
+     - Top placement, run 1
+   * - top static drop
+     - 1.5% limit
+     - VDD 1.16%, VSS 1.29% (estimate, each slice at an assumed 80 mW)
+     - Top placement, run 1
+   * - unit
+     - 126,000 cells, 83 macros
+     - 130,416 cells, 67 macros
+     - both syntheses (4 slices and the top)
    * - scan chain length
      - 4,040 flops
-     - 6,300 / 8 top plus 4 x 6,500 / 8 slice, 40.4 us a load at 100 MHz
+     - about 4,280 flops (estimate, 4 x 862 + 6,671 / 8)
+     - Slice placement, run 1, and top synthesis
+
+Every drop figure is an estimate by the placement tool's analysis, not sign-off's, and every SRAM
+figure rests on typical-only models.
+
+Top size
+========
+
+The top's planned 14,000 cells were low, and the plan's figure is corrected here to the synthesized
+19,524. The design was not changed to meet either figure. The flops came out close to the plan (6,671
+against 6,300), and the difference is in the other cells, 12,853 against 7,700. The cell report of the
+top synthesis counts 4,981 inverters and 5,385 AND-OR and OR-AND cells. The plan left out the following:
+
+* Synthesis keeps every register in its RTL polarity, and the only flop with a scan twin has an
+  inverting output alone, so most flops bring an inverter.
+* The selects of the wide registers, which the plan counted as few cells: the skid buffers (2 x 277 bits
+  for each of 4 links), the 8-word credit receivers (4 of them) with their head selects, and the
+  crossbar output registers (4 x 278 bits) behind their 4:1 beat muxes.
 
 Area and utilisation
 ====================
 
-The slice is sized from its macro and cell area at the 52% utilisation of the requirements
-(Requirements, section 3). Cells and macros come to 8,912 um2, which needs 17,140 um2 of core at 52%.
-The register-file grid sets the height, four macros of 28.0 um (112 um) plus a row of halo above and
-below, so the slice is 440 rows (118.8 um) tall and 146 um wide. That gives 51.4% before tap and end
-cells and 52.0% with them. The top's cells and macros fill about 28% of the centre column, which leaves
-room for the repeaters of the north band flights.
+The register-file grid sets the slice's height, four macros of 28.0 um with channels of 1.35 um between
+and around them, so the slice is 440 rows (118.8 um) tall. The floorplan takes the width from the
+netlist's cell area (flops at their scan twin), the register files and the tap cells at 52% over those
+rows (Requirements, section 3). With 27,279 cells this gave a core 137.7 um wide at 52.7% after
+placement, narrower than the planned 146 um because three node slots need 16 register files instead of
+20 (Slice placement, run 1). With four node slots the same rule gave a wider slice whose global route
+overflowed over its middle columns until it grew to 480 rows.
+
+The top's cells come to 3,382.4 um2 after repair at placement (Top placement, run 1), and its three
+SRAMs to 894.4 um2. Both fit the centre column and the bands, which keep room for the repeaters of the
+north band flights (cell density held to 25% in the bands during global placement).
 
 Pins
 ====
@@ -806,18 +947,19 @@ Pins
    * - slice north
      - 299
      - ``in_data`` 278, ``in_valid``, ``drain_req``, ``clk``, ``rst_n``, ``scan_en``, 8 + 8 scan. Two M5
-       tracks apart they need 29 um of the 146 um edge, 20% of its tracks.
+       tracks apart they need 29 um of the 137.7 um edge, 21% of its tracks.
    * - slice south
      - 70
      - ``drain_data`` 64, ``drain_valid``, ``drain_last``, ``drain_credit``, ``free_valid``, 2
        ``free_slot``
    * - top north
      - 1,116
-     - four links of 277 + 2. On every second M5 track (96 nm) and every second M7 track (128 nm) they
-       need 61 um of the 80 um centre column.
+     - four links of 277 + 2, on every second M5 track (96 nm) and every second M7 track (128 nm). They
+       need 61 um, and as placed they span 69.1 um of the 80.7 um centre column (x 293.2 to 362.4 um),
+       because they keep off the power straps' tracks (Top placement, run 1).
    * - top south
      - 134
-     - two channels of 64 + 3, 7.4 um on the same tracks
+     - two channels of 64 + 3 on the same tracks, x 323.6 to 332.0 um
    * - top west
      - 21
      - two clocks, two resets, ``scan_en``, 8 + 8 scan
@@ -825,12 +967,39 @@ Pins
 Routing bands
 =============
 
-At the cut just west of the centre column, the north band carries the beat buses and slice control of
-``u_slice0`` and ``u_slice1``, about 600 wires. The band is 30 um tall, which holds 625 M4 tracks (48
-nm) and 468 M6 tracks (64 nm), 1,093 in all, so the wires use about 55% of them. At the same cut the
-south band carries the drain buses of two slices, 140 wires, on 509 tracks of its 14 um (28%). The
-channels between slices carry no signals and are 8 um, inside the limit of 12 um (Requirements, section
-3).
+The north band carries the beat buses and slice control of two slices on each side of the centre
+column. The planned figure was about 600 wires at the column's west edge, 55% of the band's 1,093 M4
+and M6 tracks. The global route of Top placement, run 1 (no overflow on any layer) counts the nets that
+cross each band against the tracks of each horizontal layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - cut
+     - M2
+     - M4
+     - M6
+   * - north band, column's west edge
+     - 27.9%
+     - 36.1%
+     - 37.4%
+   * - north band, column's east edge
+     - 30.5%
+     - 47.1%
+     - 41.5%
+   * - south band, column's west edge
+     -
+     - 30.0%
+     -
+   * - south band, column's east edge
+     -
+     -
+     - 32.7%
+
+M2 takes a share of the beat buses, so M4 and M6 stay below the planned 55%. At the channels the north
+band is below 20% on every layer. The channels between slices carry no signals and are 8.1 um, inside
+the limit of 12 um (Requirements, section 3).
 
 Timing budgets
 ==============
