@@ -2,8 +2,8 @@ OIT fragment-list compressor: integration notes
 ###############################################
 
 The unit is delivered as one hard block, ``oitc_top``, with its four slices placed inside it. It is a
-strip of about 680 x 163 um that abuts the shader export on its north edge and the L2 fabric on its
-south edge. The GPU carries eight of them, one in each render output partition, and each unit sees only
+strip of 655.5 x 164.2 um (Top placement, run 1) that abuts the shader export on its north edge and the
+L2 fabric on its south edge. The GPU carries eight of them, one in each render output partition, and each unit sees only
 the tiles of its own interleave slot (fixed tile ``x[1:0]`` and ``y[0]``). Port tables and timing at the
 ports are in OIT fragment-list compressor: interface. Nothing in these notes rests on a sign-off run yet.
 
@@ -108,19 +108,21 @@ Pins
      - placement
    * - north
      - 1,116
-     - ``frag0_`` to ``frag3_``, all over the centre of the strip within about 61 um, link 0 westmost, on
-       alternate M5 and M7 tracks
+     - ``frag0_`` to ``frag3_``, all over the centre of the strip, x 293.2 to 362.4 um from the west
+       edge, link 0 westmost, on alternate M5 and M7 tracks
    * - south
      - 134
-     - ``l2_0_`` and ``l2_1_``, centred
+     - ``l2_0_`` and ``l2_1_``, centred, x 323.6 to 332.0 um
    * - west
      - 21
-     - ``clk``, ``l2_clk``, ``rst_n``, ``l2_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` beside the north band,
+       ``l2_clk`` and ``l2_rst_n`` beside the south band
    * - east
      - 0
      -
 
-The pin order for each of the two neighbours is part of the hand-off.
+The pin places are those of Top placement, run 1. The pin order for each of the two neighbours is
+part of the hand-off.
 
 Scan
 ****
@@ -128,18 +130,21 @@ Scan
 The unit has 8 mux-D scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, enabled by ``scan_en``. In
 shift both clocks are pulsed from the tester at 10 ns. Each chain starts on ``clk`` flops and ends on
 ``l2_clk`` flops behind a lockup latch, so ``scan_in`` is captured on ``clk`` and ``scan_out`` launched
-on ``l2_clk``. The chains are balanced to within 5%. The first-cut length is about 4,040 flops a chain,
-which the first synthesis will replace. Clock gates are transparent while ``scan_en`` is 1.
+on ``l2_clk``. The chains are balanced to within 5%. Each chain will hold about 4,280 flops, an estimate
+from the slice's placed chains of 861 and 862 flops (Slice placement, run 1) and an eighth of the top's
+6,671 flops (top synthesis). The top's chains are not stitched yet. Clock gates are transparent while
+``scan_en`` is 1.
 
 Power
 *****
 
 The unit's power mesh is on M8 and M9 and takes its supply at points on its M9 straps every 50 um in
-both directions. The chip's grid above the unit must connect at those points. The static IR drop limit
+both directions, with the VDD and VSS points in a checkerboard. The chip's grid above the unit must
+connect at those points. The static IR drop limit
 inside the unit is 3% of the supply on each rail, measured from the feed points and shared equally
 between the top grid and the slices. Any drop in the chip's grid above the feed points comes on top of
-that and belongs to the chip's own budget. The analysis assumes 2 mW for each of the 83 macros at full
-load, 166 mW of macro power in all.
+that and belongs to the chip's own budget. The analysis assumes 2 mW for each of the 67 macros at full
+load, 134 mW of macro power in all.
 
 Hand-off views
 **************

@@ -290,7 +290,7 @@ Blocks and markers
 ==================
 
 A channel carries blocks and markers one after the other, never interleaved, and every block or marker
-that appears is complete. A block is a header word followed by 0 to 20 body words, 1 to 21 words in all,
+that appears is complete. A block is a header word followed by 0 to 16 body words, 1 to 17 words in all,
 and ``l2_<c>_last`` is 1 on its final word. A marker is a single word with ``l2_<c>_last`` 1, bit 63 set,
 bit 0 the clear flag and every other bit 0. The header fields, the body packing and the block length
 rule are given in OIT fragment-list compressor: specification, section Drain unit and block format.
