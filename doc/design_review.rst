@@ -5,8 +5,14 @@ The architecture plan was reviewed against the requirements before design work s
 concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found then, and the
 fixes are part of the architecture plan and of OIT fragment-list compressor: specification. A second
 review of the architecture plan found the four faults S1 to S4, whose fixes first appear in the
-specification. A test named ``planned: <name>`` is a testbench run (``+test=<name>``) that has not been
-run yet, and no figure from a run exists yet.
+specification. Rows M1 to M4 are faults found later by the protocol models and the testbench.
+
+The last column names what covers each fix as the design now stands. A testbench run is named by its
+``+test`` name (Top-level testbench, section Runs). A model is the residency or the lane model of
+Protocol models, with the known-bad variant that it must reject. A pass is stated with its commit only
+where a committed record shows it. The models' results are those of Protocol models, section Results,
+at commit 3d2511b, where each model passed and each variant failed as required. No testbench result is
+recorded yet, so the runs are named without one. ``planned`` marks a fix that nothing covers yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,34 +30,38 @@ run yet, and no figure from a run exists yet.
      - high
      - The header SRAM is a bitmap with one opened-since-clear bit for each of the unit's 8,192 tiles.
        Residency stays in the slot table.
-     - planned: churn
+     - residency model with variant 1 (overlapping header updates), at commit 3d2511b. Run ``churn``
+       (the R1 sequence).
    * - R2
      - Link 0 sends quads of A, then of B in the same header entry, then ``FLUSH``, and links 1 to 3 send
        only ``FLUSH``. B waits for A, A closes only by LRU or ``FLUSH``, and the barrier waits for link 0,
        so every link stops.
      - high
      - With the bitmap no quad waits on a header entry.
-     - planned: residency model, churn
+     - residency model with variant 3 (tagged header), at commit 3d2511b. Run ``churn`` (the R2
+       sequence, partner tile in the same and in another slice).
    * - R3
      - The tail was read at E3 and written at E7. A fragment to the same full pixel four cycles behind
        reads the tail at the edge that writes it and loses the earlier evicted node.
      - high
      - The tail address is sampled at E4 and its data registered at E5, so the tail has the list's
        window one edge later.
-     - planned: lane model, overflow
+     - lane model with variant 3 (tail read at E3), at commit 3d2511b. Run ``overflow``
+       (same-pixel fragments 1 to 4 cycles apart, overflowing).
    * - R4
      - A fragment 3 behind another to the same pixel needs the list written at the edge of its read, but
        the result register by then holds the next fragment's list.
      - medium
      - A list copy register at E6 and a tail copy register at E7 are the sources for 3 behind.
-     - planned: lane model, overflow
+     - lane model with variant 4 (no list copy register), at commit 3d2511b. Run ``overflow``.
    * - R5
      - A 19-word block committed at once moves the Gray write pointer by three bits on one edge, and the
        ``l2_clk`` synchronizer can capture a pointer past the written words.
      - high
      - Every crossing pointer moves one Gray step an edge. The committed pointer is published one step
        a ``clk`` cycle.
-     - planned: fifo_lengths
+     - Run ``backpressure`` (every block length through the FIFO, with the clock phase drifting). A
+       check of the crossing with each pointer bit delayed on its own: planned.
    * - R6
      - ``l2_0_ready`` is held low in mid-block and ``rst_n`` is asserted. The L2 side had to finish that
        block before emptying the FIFOs, so blocks written after the reset were discarded and no reset
@@ -59,57 +69,67 @@ run yet, and no figure from a run exists yet.
      - high
      - A core reset alone rolls the write side back to its last committed block and keeps the pointers.
        Only an L2 reset empties the FIFOs, by a handshake.
-     - planned: resets, reset_transfer
+     - runs ``reset_core``, ``reset_l2`` and ``reset_both`` (resets swept over block transfers)
    * - R7
      - No pipeline flop carries the reserved mode bits to the insertion stage, so the decal revision
        needs four flops, or loads one flop early and mis-sorts the two fragments in flight.
      - high
      - The mode byte travels in node 0's coverage field through the node pipeline registers, and the
        revision adds one flop with the direction flop's enable.
-     - planned: modes on the decal revision, and its netlist difference (one flop)
+     - Run ``config`` on the base revision (``MODE`` beats directly behind equal depths). Run
+       ``config_decal`` on the decal revision and its one-flop netlist difference: planned, because
+       the decal revision is not built yet.
    * - R8
      - ``CLOSE`` directly behind the last quad of a tile is answered so fast that the first ``DRAIN``
        read samples the tail at the edge that writes that quad's tail.
      - medium
      - ``CLOSE`` passes down the lane pipeline, and the slot can be drained only after it has passed E7.
-     - planned: close_after_overflow
+     - lane model with variant 8 (``DRAIN`` allowed at E2), at commit 3d2511b. Run ``overflow`` (an
+       overflowing quad 0 directly in front of ``FLUSH``).
    * - R9
      - The drain unit writes the replace or merge flag into every header, but no slice port carried it,
        and the header read completes after the opening quad has left.
      - medium
      - The slot table keeps the flag, and ``CLOSE`` carries it to the slice.
-     - planned: churn
+     - residency model with variant 2 (``CLOSE`` ahead of the header read), at commit 3d2511b. Run
+       ``churn`` (the flag checked on every block).
    * - R10
      - Four stacked ``fakeregfile_64x64`` are 112.0 um tall, and the slice was 110 um.
      - high
      - The slice is 118.8 um (440 rows) tall.
-     - planned: floorplan check in CI
+     - Slice placement, run 1, at commit 7ade9da (four register files in 440 rows). The slice
+       floorplan check in CI.
    * - R11
      - A cut just west of the centre column carried link 0, part of link 1 and the beat buses of two
        slices, about 1,050 wires on 875 tracks of a 24 um band.
      - high
      - Every link pin sits over an 80 um centre column, and the 30 um north band carries only the beat
        buses, about 55% of its M4 and M6 tracks.
-     - planned: global-route overflow of the top at the first full run
+     - Top placement, run 1, at commit 3d2511b: global route without overflow, 36% to 47% of M4 and M6
+       used at the column's edges, floorplan check passed (59 items). The top floorplan check in CI.
    * - R12
      - With every register-file column R0, the pins of one column face the back of the next, which is
        blocked on M1 to M4, and 2,048 data wires would cross on 1,750 M6 tracks.
      - high
      - Columns are mirrored in pairs around shared logic strips, and the tail column has its own strip.
-     - planned: global-route overflow of the slice at the trial placement
+     - Slice placement, run 1, at commit 7ade9da: global route without a gcell over capacity. The
+       slice floorplan check in CI holds each column's orientation.
    * - R13
      - The architecture plan's registers give about 6,500 scan flops a slice, which at 0.32 um2 each
        fill a 142 x 110 um slice to 57% against 52%.
      - medium
-     - The slice is 146 x 118.8 um as a first cut, and the first synthesis replaces the counts.
-     - planned: utilisation check against 52% in CI
+     - The slice was 146 x 118.8 um as a first cut. Its width now follows from the synthesized cell
+       area, and three node slots bring it to 137.7 um.
+     - The slice floorplan check in CI (52% within 3 points). Slice placement, run 1, at commit
+       7ade9da: 52.7%.
    * - S1
      - After ``CLEAR`` a tile that is not drawn again keeps its blocks of the previous frame in L2,
        because the architecture plan returned the headers to the fast-cleared state without exporting it.
      - high
      - ``CLEAR`` markers carry the clear flag, and the L2 reader treats every tile as empty after such a
        marker until a replace block for it arrives.
-     - planned: modes
+     - Run ``config`` (a frame after ``CLEAR`` that never touches one tile). The reader's side is not
+       tested in the unit.
    * - S2
      - A slice reports its last slot free while the last words of that slot's final block still wait in
        its credit receiver behind a block of the other slice, and a ``FLUSH`` marker written then enters
@@ -118,7 +138,8 @@ run yet, and no figure from a run exists yet.
      - A channel's marker is written only when every slot of its two slices is free, both credit
        receivers are empty and no block is half written, and a slice reports a slot free no earlier than
        its last drain word.
-     - planned: backpressure
+     - residency model with variant 4 (marker on free slots alone), at commit 3d2511b. Run
+       ``backpressure`` (FIFO 0 full when ``FLUSH`` closes the last slots of slice 0).
    * - S3
      - An L2 reset alone empties a FIFO holding the replace blocks of tile A. A's header bit stays set,
        so A's next pass carries the merge flag and is merged into content that the reader never
@@ -126,7 +147,8 @@ run yet, and no figure from a run exists yet.
      - high
      - An L2 reset alone voids the frame and any pending marker, and the user sends ``CLEAR`` and
        redraws. A core reset alone also voids the frame, and the same recovery applies.
-     - planned: resets
+     - runs ``reset_l2`` (L2 reset with replace blocks waiting, then ``CLEAR`` and a redraw) and
+       ``reset_both``
    * - S4
      - The architecture plan made the base the nearest depth, which in direction 1 is the largest, so
        every other node's offset is negative and wraps in 16 bits. Its header also did not say in which
@@ -134,4 +156,36 @@ run yet, and no figure from a run exists yet.
      - high
      - The base depth is the numerically smallest depth in both directions, and header bit 62 carries
        the direction.
-     - planned: modes
+     - Run ``config`` (a direction change, then depths 0x900000 and 0x8FFF00 in direction 1). Every
+       run checks each block's depths against its base and the direction of its lists.
+   * - M1
+     - Link 0 sends a quad of tile A, then one of tile B in the same tagged header entry, and link 1
+       sends B. No barrier is needed for R2's deadlock: B waits for A's entry, and A is never closed.
+     - high
+     - As R2, the bitmap. No quad waits on a header entry.
+     - residency model with variant 3 (tagged header), at commit 3d2511b
+   * - M2
+     - ``free_valid`` for a slot reaches the top while the slot's last block still waits in the credit
+       receiver, behind a full FIFO or a block of the other slice. A marker written on free slots alone
+       overtakes the block. This is S2's case, found again by the model.
+     - high
+     - As S2, the marker also waits for both credit receivers to be empty.
+     - residency model with variant 4 (marker on free slots alone), at commit 3d2511b. Run
+       ``backpressure``.
+   * - M3
+     - The open quad's clear of the count flops and its own read of them meet at E3. A count sampled at
+       that edge is the earlier tile's, and the open quad inserts into a stale list.
+     - high
+     - The count flops are read in the cycle after E3 and the tail-valid flops in the cycle after E4,
+       so the open quad reads a count of 0 and a tail-valid bit of 0.
+     - lane model, which fails with the clear left out of the open quad's read (Protocol models,
+       section Checks seen to fail, not part of the model's regular run). Run ``churn`` (every slot of
+       every slice reused by tiles with overflowing lists).
+   * - M4
+     - A miss directly behind a hit of the same slice chose the slot to close before the hit's recency
+       update was registered, so it closed the slot just used and moved a quad into the tile's next
+       pass.
+     - medium
+     - The choice of a slot to close applies the pending recency update (commits 152c7b7 and c46f7e3).
+     - Run ``churn`` (a hit and then a miss queued behind a quad that waits for its slot), which showed
+       the fault before the fix
