@@ -1,0 +1,172 @@
+OIT fragment-list compressor: insertion and merge loops
+#######################################################
+
+Each lane of a slice has two paths that feed a register back into itself within one ``clk`` cycle. The
+insertion loop runs from the insertion result register through the next fragment's insertion back into
+that register (E4 to E5). The merge loop runs from the tail result register through the next overflow
+merge back into it (E5 to E6). A fragment to the same pixel directly behind another needs the earlier
+result in the next cycle, and the slice never stalls, so neither loop can be given a second cycle
+(Requirements, section 7). The stages, forwarding and insertion rule are given in OIT fragment-list
+compressor: specification, sections Slice pipeline and Insertion and overflow merge.
+
+Insertion loop
+**************
+
+The loop takes the list from the result register when the fragment one ahead wrote the same address,
+and from the read-data register otherwise. Only the first case needs the result in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - step
+     - logic
+     - inputs
+   * - list select
+     - list and count from the result register if ``bypass4``, else from the read-data register
+     - ``result_list``, ``result_count``, ``read_list_q``, ``read_count_q``
+   * - compares
+     - for each node slot ``k``, ``less`` and ``greater`` of ``result_list[k]`` against the new depth if
+       ``bypass_order4``, else the registered ``read_less_q[k]`` and ``read_greater_q[k]``
+     - ``node4``
+   * - order
+     - ``old_first = direction ? !less : !greater``
+     - mode register
+   * - position
+     - ``keep[k] = !active4 || (old_first && count > k)``
+     - ``active4`` (a covered node)
+   * - shift
+     - slot ``j`` keeps its node if ``keep[j]``, takes the new node if ``j`` is 0 or ``keep[j-1]``, and
+       otherwise takes slot ``j-1``
+     -
+   * - eviction and count
+     - evicted node is the new node if ``keep[S-1]``, else slot ``S-1``. It is valid for a covered node
+       into a full list. The count grows by one for a covered node into a list that is not full.
+     -
+
+The result register (``result_list``, ``result_count``) and the evicted node register (``evicted``,
+``evicted_valid``) load at E5. A ``QUAD`` whose node is not covered keeps every slot and writes its list
+back unchanged.
+
+Merge loop
+**********
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - step
+     - logic
+     - inputs
+   * - tail select
+     - tail and tail-valid bit from the tail result register if ``tail_bypass5``, else from the tail
+       read-data register
+     - ``tail_result``, ``tail_read_node_q``
+   * - depth
+     - the nearer of tail and evicted node in the current direction, the tail's when equal
+     - ``evicted``, mode register
+   * - colour
+     - for each of R, G, B and A, ``t = E.x * (255 - T.A)``, divided by 255 with rounding, added to
+       ``T.x`` and saturated at 255
+     -
+   * - coverage
+     - ``T.coverage | E.coverage``
+     -
+   * - result
+     - the tail if nothing was evicted, the evicted node if the tail is not valid, else the blend
+     - ``evicted_valid``
+
+The tail result register (``tail_result``, ``tail_result_valid``) loads at E6. The colour step, a
+multiply of 8 by 8 bits followed by two additions, is the longest part of either loop.
+
+Work kept out of the loops
+**************************
+
+Every restructuring below is part of the first version of the lane (commit 5a8d5a3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - restructuring
+     - loop
+     - how
+   * - same-address match a cycle early
+     - both
+     - The match of the fragment one ahead (``near1_3``) is compared at E3 from the stage addresses and
+       registered, so no select in either loop waits for an address compare. ``tail_bypass5`` is the
+       same match one stage later.
+   * - compares against the read data a cycle early
+     - insertion
+     - The read-data list is known in the cycle before E4, after forwarding of the results 2 and 3 ahead.
+       Its compares against the new depth are made then and registered as ``read_less_q`` and
+       ``read_greater_q``. Only the compares against the result register stay in the loop.
+   * - bypass select held in two flops
+     - insertion
+     - ``bypass4`` steers the 192-bit list and count select, and ``bypass_order4``, a copy, steers the
+       compare select. The compare select does not wait behind the fan-out of the list select.
+   * - direction select after the compares
+     - insertion
+     - Each compare gives both strict orders, and the direction picks one after the compare select.
+       The direction is off the compare itself, and the decal revision adds its choice at the same
+       place (OIT fragment-list compressor: specification, section Decal revision).
+
+Slack
+*****
+
+No slack was measured before any of these restructurings, because each was part of the first version
+and no synthesis of the loop without it was run. The figures after them are from two runs at the slow
+corner with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - loop
+     - before
+     - slice synthesis estimate, 1111 ps, 10% late cell derate
+     - Slice placement, run 1, 1111 ps
+   * - insertion
+     - not measured
+     - not among the four latest register paths, so at least +7.0 ps
+     - not among the worst paths reported
+   * - merge
+     - not measured
+     - +4.0 ps (``tail_bypass5`` to ``tail_result``, lanes 0 and 1), +7.0 ps (lane 2)
+     - +29.9 ps, the worst endpoint of the slice (``tail_result[22]`` of lane 2)
+
+The synthesis figures are from the RTL at commit c46f7e3 with the synthesis script of commit ecda8c2.
+Its four latest register paths all end in ``tail_result``. The third, +6.9 ps, starts at the evicted
+node register. The placement figure is from the netlist of commit fd1c2ff, placed at commit 7ade9da,
+with placement parasitics and no clock tree. Neither run had routing or extraction.
+
+Revisions and their checks
+**************************
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - commit
+     - change
+     - loop datapath
+   * - 5a8d5a3
+     - first version of the lane with the restructurings above
+     - first version
+   * - e02b3fb
+     - stage control held as one-hot beat kinds with shifted addresses
+     - unchanged. The stage signals that feed ``active4`` and the matches were recoded.
+
+No revision of either loop has been proven equivalent to a previous one, because the loop datapath has
+not been revised since its first version. The recoding of the stage control in commit e02b3fb was not
+checked against its predecessor by equivalence either. The lane model (Protocol models) checks the
+forwarding sources of both loops, including the result register one fragment back, and fails when the
+insertion bypass is left out.
+
+A later revision of a loop is checked in one of two ways before it is committed:
+
+* by the equivalence job of the slice, with the revised RTL as the reference against the netlist of the
+  previous revision, where the registers of the two revisions correspond
+* by the nine testbench runs (Top-level testbench, section Runs), with every block compared with the
+  reference model and the slice's drain ports compared cycle by cycle with those of the previous
+  revision, where a register is moved, added or removed
