@@ -206,7 +206,7 @@ counted from the top's input register (E0).
      - list SRAM read address sampled, stage register
      - decode to the four lanes
    * - E4
-     - read-data register (four nodes and count), tail SRAM read address sampled
+     - read-data register (list, count and compare results), tail SRAM read address sampled
      - SRAM read, forwarding of the results 2 and 3 ahead, depth compares against the read data
    * - E5
      - insertion result register and evicted node, tail read-data register with tail valid
