@@ -421,7 +421,7 @@ def raw_position_streams(case, rng, node_slots):
     return streams
 
 
-def churn_stream(case, rng, tile_sets, beats, locality=0.6, quads=16):
+def churn_stream(case, rng, tile_sets, beats, locality=0.6, quads=None):
     """One link over more tiles than slots, so that tiles are evicted and reopened.
 
     A beat that misses gets a gap, so the header access of every older slot
@@ -442,7 +442,8 @@ def churn_stream(case, rng, tile_sets, beats, locality=0.6, quads=16):
             resident[slice_number].pop(0)
         resident[slice_number].append(current)
         base = 0x400000 + (current << 8)
-        stream.append(case.beat(current, rng.randrange(quads), random_nodes(rng, depth_low=base, depth_high=base + 0x3000,
+        quad = rng.choice(quads[current]) if quads else rng.randrange(16)
+        stream.append(case.beat(current, quad, random_nodes(rng, depth_low=base, depth_high=base + 0x3000,
                                                                         zero_coverage=0.2)))
         gaps.append(0 if hit else 12)
     return stream, gaps
@@ -506,9 +507,11 @@ def make_churn(node_slots):
                                                                                    depth_high=0x500FFF)))
         case.flushed(streams)
 
-    # every slot of every slice reused by tiles whose lists overflow into tails
+    # every slot of every slice reused by tiles whose lists overflow into tails, each tile in a few
+    # quads of its own, so a tail left behind shows in a quad that the next tile does not touch
     tiles = [tile for s in range(om.SLICES) for tile in tiles_of_slice(s, 6, rng)]
-    streams, gaps = traffic(case, rng, tiles, 200, quads=2)
+    quads = {tile: [(3 * (index % 6) + j) % 16 for j in range(3)] for index, tile in enumerate(tiles)}
+    streams, gaps = traffic(case, rng, tiles, 320, quads=quads)
     case.flushed(streams, gaps=gaps)
     return case
 
@@ -761,7 +764,7 @@ def big_tile_streams(case, rng, tile, link, quads=16):
     return streams
 
 
-def traffic(case, rng, tiles, beats, quads=16):
+def traffic(case, rng, tiles, beats, quads=None):
     """Busy links, each over the tiles of its own slices, so that every slice sees one order."""
     streams = empty_streams()
     gaps = empty_streams()
