@@ -31,10 +31,86 @@ TOP_PINS := $(TOP_FLOORPLAN)/pins.tcl
 # pictures
 TOP_PICTURE_WIDTH := 2400
 
+# scan: mux-D registers after the floorplan, stitched by location into the slices' chains after a
+# seed placement; the slices' chain lengths come from the slice's stitching report
+TOP_SCAN := $(BUILD)/oitc_top/scan
+TOP_SLICE_CHAINS ?= $(BUILD)/oitc_slice/place/scan_chains.txt
+TOP_SCAN_REPORT := $(TOP_SCAN)/scan_chains.txt
+TOP_SCAN_SDC := flow/top/func_scan.sdc
+TOP_SCAN_FROM := ^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$$
+TOP_SCAN_TO := SDFHx\1_ASAP7_75t_\2
+TOP_SCAN_CHAINS := 8
+TOP_SCAN_BAND := 2.16
+TOP_SCAN_LOCKUP := DLLx1_ASAP7_75t_R
+TOP_SCAN_END_BUFFER := BUFx2_ASAP7_75t_R
+TOP_SCAN_END_INVERTER := INVx2_ASAP7_75t_R
+TOP_SCAN_TREE_BUFFER := BUFx4_ASAP7_75t_R
+TOP_SCAN_TREE_FANOUT := 24
+TOP_BUFFER_CELLS := ^(BUF|HB)
+TOP_INVERTER_CELLS := ^INV
+
+# corners after placement: setup at SS, hold at FF; the slice's timing views once it has them
+TOP_FAST_LIBS := $(foreach vt,$(TOP_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*.lib*))) \
+  $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lib/NLDM/$(sram).lib)
+TOP_SLICE_VIEWS ?= $(BUILD)/oitc_slice/views
+TOP_SLICE_LIB_SLOW ?= $(wildcard $(TOP_SLICE_VIEWS)/oitc_slice_ss.lib)
+TOP_SLICE_LIB_FAST ?= $(wildcard $(TOP_SLICE_VIEWS)/oitc_slice_ff.lib)
+TOP_SLICE_LIB_TIME_SCALE := 1
+
+# clock trees: own trunks and slice branches of BUFx16f every 160 um, the tree builder below them;
+# until the slice has a timing view its insertion delay is taken as 200 ps
+TOP_CTS := $(BUILD)/oitc_top/cts
+TOP_CTS_WIRE_LAYER := M5
+TOP_CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_R
+TOP_CTS_TRUNK_STEP := 160
+TOP_CTS_BRANCH_SIZES := BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+  BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+TOP_CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
+TOP_CTS_TOLERANCE := 3
+TOP_CTS_DELAY_STEP := 25
+TOP_CTS_BALANCE_TOLERANCE := 12
+TOP_CTS_SLICE_INSERTION := 200
+TOP_CTS_MAX_SKEW := 30
+TOP_CTS_CLUSTER_SIZE := 20
+TOP_CTS_CLUSTER_DIAMETER := 40
+TOP_CTS_SETUP_MARGIN := 0
+TOP_CTS_HOLD_MARGIN := 10
+TOP_CTS_HOLD_BUFFER_PERCENT := 100
+
+# global route and its repair; the stage report carries the demand across the bands
+TOP_ROUTE := $(BUILD)/oitc_top/route
+TOP_ROUTE_SETUP_MARGIN := 0
+TOP_ROUTE_HOLD_MARGIN := 5
+TOP_ROUTE_ITERATIONS := 64
+
+# every row filled: decaps where they fit, the half-site filler elsewhere
+TOP_FINAL := $(BUILD)/oitc_top/final
+TOP_FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# Every input port needs hold delay: port delays refer to one register's clock pin, and the derates
+# apply to the whole tree on both sides with no common path credited. The kit's hold buffers, barred
+# with the other fractional cells, do that in fewer cells.
+TOP_HOLD_CELLS := HB*xp67_ASAP7_75t_*
+
 export TOP_NETLIST TOP_SDC TOP_TECH_LEF TOP_CELL_LEFS TOP_MACRO_LEFS TOP_LIBS TOP_RC_TCL TOP_TRACKS_TCL
 export TOP_DONT_USE TOP_GEOMETRY TOP_PINS
+export TOP_SLICE_CHAINS TOP_SCAN_REPORT TOP_SCAN_SDC TOP_SCAN_FROM TOP_SCAN_TO TOP_SCAN_CHAINS TOP_SCAN_BAND TOP_SCAN_LOCKUP
+export TOP_SCAN_END_BUFFER TOP_SCAN_END_INVERTER TOP_SCAN_TREE_BUFFER TOP_SCAN_TREE_FANOUT
+export TOP_BUFFER_CELLS TOP_INVERTER_CELLS
+export TOP_FAST_LIBS TOP_SLICE_LIB_SLOW TOP_SLICE_LIB_FAST TOP_SLICE_LIB_TIME_SCALE
+export TOP_CTS_WIRE_LAYER TOP_CTS_TRUNK_BUFFER TOP_CTS_TRUNK_STEP TOP_CTS_BRANCH_SIZES TOP_CTS_DELAY_BUFFER
+export TOP_CTS_TOLERANCE TOP_CTS_DELAY_STEP TOP_CTS_BALANCE_TOLERANCE TOP_CTS_SLICE_INSERTION TOP_CTS_MAX_SKEW TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER
+export TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_FILL_CELLS
+export TOP_CTS_SETUP_MARGIN TOP_CTS_HOLD_MARGIN TOP_CTS_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS
 
-top_settings = $(foreach name,$(sort $(filter TOP_%,$(.VARIABLES))),$(name)=$($(name)))
+# stages after placement stamp their own settings on top of these, so that a change there leaves
+# the floorplan and placement as they are
+TOP_LATER_SETTINGS := TOP_LATER_SETTINGS TOP_CORNER_FILES TOP_SCAN_% TOP_SLICE_CHAINS TOP_BUFFER_CELLS TOP_INVERTER_CELLS TOP_FAST_LIBS \
+  TOP_SLICE_VIEWS TOP_SLICE_LIB_% TOP_HOLD_CELLS TOP_CTS% TOP_ROUTE% TOP_FILL_CELLS TOP_FINAL% TOP_VIEWS% TOP_GDS%
+top_settings = $(foreach name,$(sort $(filter-out $(TOP_LATER_SETTINGS),$(filter TOP_%,$(.VARIABLES)))),$(name)=$($(name)))
+top_settings_with = $(top_settings) $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
 top_run = $(PNR)
 
 define top-tools
@@ -131,3 +207,42 @@ floorplan-top: $(TOP_FLOORPLAN)/pdn.odb $(TOP_FLOORPLAN)/power_sources.toml $(TO
 
 place-top: $(TOP_PLACE)/place.odb $(TOP_PLACE)/top.png $(TOP_PLACE)/grid_estimate.txt
 	$(top_check) --def $(TOP_PLACE)/place.def
+
+# stages after placement
+# $(1) folder, $(2) stage, $(3) stage before, $(4) further files, $(5) settings that count
+define top-late-stage
+$(1)/$(2).stamp: $(3).stamp FORCE
+	@$$(STAMP) $$@ --text "$$(call top_settings_with,$(5))" flow/top/$(2).tcl flow/top/common.tcl $(4) $(3).stamp
+
+$(1)/$(2).odb: $(1)/$(2).stamp $(3).odb
+	$$(top-tools)
+	@echo "top: $(2)"
+	@TOP_STAGE_IN=$(3).odb TOP_STAGE_OUT=$(1)/$(2) TOP_REPORT=$(1)/$(2).txt \
+	  TOP_CONGESTION_REPORT=$(1)/$(2)_congestion.rpt $$(top_run) flow/top/$(2).tcl > $(1)/$(2).log 2>&1 || { tail -5 $(1)/$(2).log; exit 1; }
+endef
+
+TOP_SCAN_SETTINGS := TOP_SCAN_% TOP_SLICE_CHAINS TOP_BUFFER_CELLS TOP_INVERTER_CELLS
+$(eval $(call top-late-stage,$(TOP_SCAN),scan,$(TOP_FLOORPLAN)/pdn,flow/scan/swap.tcl flow/scan/stitch.tcl \
+  flow/scan/blocks.tcl $(TOP_SLICE_CHAINS) $(TOP_SCAN_SDC),$(TOP_SCAN_SETTINGS)))
+
+.PHONY: scan cts-top route-top
+scan: $(TOP_SCAN)/scan.odb
+
+TOP_CTS_SETTINGS := $(TOP_SCAN_SETTINGS) TOP_CTS% TOP_FAST_LIBS TOP_SLICE_LIB_% TOP_HOLD_CELLS
+TOP_CORNER_FILES := flow/top/corners.tcl $(TOP_SCAN_SDC) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+$(eval $(call top-late-stage,$(TOP_CTS),cts,$(TOP_SCAN)/scan,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
+  flow/top/clock_report.tcl,$(TOP_CTS_SETTINGS)))
+
+cts-top: $(TOP_CTS)/cts.odb
+	@cat $(TOP_CTS)/clocks.txt
+
+TOP_ROUTE_SETTINGS := $(TOP_CTS_SETTINGS) TOP_ROUTE%
+$(eval $(call top-late-stage,$(TOP_ROUTE),global_route,$(TOP_CTS)/cts,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
+  flow/top/clock_report.tcl flow/top/report.tcl,$(TOP_ROUTE_SETTINGS)))
+$(eval $(call top-late-stage,$(TOP_ROUTE),detailed_route,$(TOP_ROUTE)/global_route,$(TOP_CORNER_FILES),$(TOP_ROUTE_SETTINGS)))
+
+TOP_FINAL_SETTINGS := $(TOP_ROUTE_SETTINGS) TOP_FILL_CELLS
+$(eval $(call top-late-stage,$(TOP_FINAL),final,$(TOP_ROUTE)/detailed_route,$(TOP_CORNER_FILES),$(TOP_FINAL_SETTINGS)))
+
+route-top: $(TOP_FINAL)/final.odb
+	@cat $(TOP_ROUTE)/global_route.txt $(TOP_ROUTE)/detailed_route.txt

@@ -1,0 +1,45 @@
+# the slice's own clock insertion, from the clock tree path of its slow view, else the assumed value
+proc slice_insertion {} {
+  set lib $::env(TOP_SLICE_LIB_SLOW)
+  if {$lib eq ""} {
+    return $::env(TOP_CTS_SLICE_INSERTION)
+  }
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;.*?values\s*\(\s*"([^"]*)"} $text -> row]} {
+    error "clock: no max_clock_tree_path in $lib"
+  }
+  set values [split [string map {" " ""} $row] ,]
+  return [expr {[lindex $values [expr {[llength $values] / 2}]] * $::env(TOP_SLICE_LIB_TIME_SCALE)}]
+}
+
+proc clock_stats {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list [llength $values] $low $high [clock_mean $values] [expr {$high - $low}]]
+}
+
+# Arrivals at every register and macro clock pin of each clock, late at the slow corner and early at
+# the fast one, and at the slices' clock pins against the registers less the slice's own insertion.
+proc clock_report {file slice_pins insertion} {
+  set handle [open $file w]
+  foreach clock {clk l2_clk} {
+    set pins [clock_sink_pins $clock]
+    foreach {side property} {late arrival_max_rise early arrival_min_rise} {
+      lassign [clock_stats [lmap pin $pins {get_property [get_pins $pin] $property}]] count low high mean spread
+      puts $handle [format "%s %s sinks %d insertion_ps min %.1f max %.1f mean %.1f skew_ps %.1f" \
+        $clock $side $count $low $high $mean $spread]
+    }
+  }
+  set arrivals [lmap pin $slice_pins {clock_arrival $pin}]
+  foreach pin $slice_pins arrival $arrivals {
+    puts $handle [format "slice_pin %s late_ps %.1f" $pin $arrival]
+  }
+  lassign [clock_stats $arrivals] count low high mean spread
+  set registers [clock_mean [clock_sink_arrivals clk]]
+  puts $handle [format "slice_pins spread_ps %.1f mean_ps %.1f" $spread $mean]
+  puts $handle [format "slice_insertion_ps %.1f registers_mean_ps %.1f balance_ps %.1f" $insertion $registers \
+    [expr {$registers - $mean - $insertion}]]
+  close $handle
+}

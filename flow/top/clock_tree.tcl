@@ -1,0 +1,186 @@
+proc clock_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc clock_pin_center {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# a buffer centred on a point in microns, driving a clock net of its own name
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $output
+  set master [$cell getMaster]
+  $cell setLocation [expr {[clock_dbu $x] - [$master getWidth] / 2}] [expr {[clock_dbu $y] - [$master getHeight] / 2}]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# count buffers evenly on a straight run; with from_start the first stands at the start, else the
+# run is split into count equal steps and the last stands at the end
+proc clock_run {name master input start end count from_start} {
+  lassign $start x0 y0
+  lassign $end x1 y1
+  set cells {}
+  set net $input
+  for {set i 0} {$i < $count} {incr i} {
+    set share [expr {$from_start ? ($count > 1 ? double($i) / ($count - 1) : 0.0) : double($i + 1) / $count}]
+    set cell [clock_buffer ${name}_$i $master [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $net]
+    lappend cells $cell
+    set net [[$cell findITerm Y] getNet]
+  }
+  return $cells
+}
+
+proc clock_output_net {cell} {
+  return [[$cell findITerm Y] getNet]
+}
+
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# clock pins of the registers and macros that a clock reaches, without the slices
+proc clock_sink_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match u_slice* [get_full_name $pin]]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+proc clock_sink_arrivals {clock} {
+  return [lmap pin [clock_sink_pins $clock] {clock_arrival $pin}]
+}
+
+proc clock_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# a buffer in front of one input pin, beside its cell
+proc clock_delay_before {iterm master name} {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name $name -net_name $name \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+  return [[ord::get_db_block] findInst [get_full_name $cell]]
+}
+
+# Brings every branch up to the latest one: a branch late by more than a delay cell's step gets one
+# in front of its first buffer; in a nearer one each buffer in turn takes the size that comes closest.
+proc clock_equalize {branches pins sizes delay_cell step tolerance rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [lmap pin $pins {clock_arrival $pin}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts "clock: branch arrivals [lmap arrival $arrivals {format %.1f $arrival}]"
+    set changed 0
+    foreach name [dict keys $branches] pin $pins arrival $arrivals {
+      set gap [expr {$latest - $arrival}]
+      set cells [dict get $branches $name]
+      if {$gap > $step} {
+        set cell [clock_delay_before [[lindex $cells 0] findITerm A] $delay_cell "${name}_delay_$round"]
+        dict set branches $name [linsert $cells 0 $cell]
+        set changed 1
+      } elseif {$gap > $tolerance} {
+        set best_gap $gap
+        foreach cell $cells {
+          set best [[$cell getMaster] getName]
+          if {[lsearch $sizes $best] < 0} {
+            continue
+          }
+          foreach size $sizes {
+            $cell swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set trial [expr {abs($latest - [clock_arrival $pin])}]
+            if {$trial < $best_gap} {
+              set best $size
+              set best_gap $trial
+            }
+          }
+          $cell swapMaster [[ord::get_db] findMaster $best]
+        }
+        set changed [expr {$changed || $best_gap < $gap}]
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $branches
+}
+
+proc clock_hold_cells {cells hold} {
+  foreach cell $cells {
+    set nets [get_nets [[clock_output_net $cell] getName]]
+    if {$hold} {
+      set_dont_touch [get_cells [$cell getName]]
+      set_dont_touch $nets
+    } else {
+      unset_dont_touch [get_cells [$cell getName]]
+      unset_dont_touch $nets
+    }
+  }
+}
+
+# the head cell that a sink's clock comes through, or gated if a clock gate comes first
+proc clock_root_of {pin heads} {
+  set block [ord::get_db_block]
+  set net [[$block findITerm $pin] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return gated
+    }
+    if {[lsearch $heads [$driver getName]] >= 0} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Groups of clock pins, each behind a head cell of its own, are brought to one arrival: the mean of
+# a group plus its offset is the group's arrival, and every group short of the latest gets a delay
+# cell in front of its head.
+proc clock_balance {groups delay_cell tolerance rounds} {
+  set added {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach {name head pins offset} $groups {
+      lappend arrivals [expr {[clock_mean [lmap pin $pins {clock_arrival $pin}]] + $offset}]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts "clock: group arrivals [lmap {name head pins offset} $groups arrival $arrivals {format %s=%.1f $name $arrival}]"
+    set changed 0
+    foreach {name head pins offset} $groups arrival $arrivals {
+      if {$latest - $arrival > $tolerance} {
+        lappend added [clock_delay_before [$head findITerm A] $delay_cell "[$head getName]_delay_$round"]
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $added
+}

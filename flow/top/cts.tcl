@@ -1,0 +1,162 @@
+source flow/top/corners.tcl
+source flow/top/clock_tree.tcl
+source flow/top/clock_report.tcl
+open_corner_stage
+set block [ord::get_db_block]
+set trunk_master $::env(TOP_CTS_TRUNK_BUFFER)
+set step $::env(TOP_CTS_TRUNK_STEP)
+set centre [expr {([lindex $band_cuts 1] + [lindex $band_cuts 2]) / 2.0}]
+set north_y [expr {([lindex $north_band 0] + [lindex $north_band 1]) / 2.0}]
+set south_y [expr {([lindex $south_band 0] + [lindex $south_band 1]) / 2.0}]
+set slices [lmap index {0 1 2 3} {$block findInst u_slice$index}]
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked apart from the
+# registers: their clock pins are taken off now and hung on the register tree's leaves later.
+set sram_pins {}
+foreach clock {clk l2_clk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[lsearch $sram_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
+      lappend sram_pins [list $iterm $clock]
+      $iterm disconnect
+    }
+  }
+}
+
+# Trunks run from the west edge to the centre column, in the north band for clk and in the south band
+# for l2_clk. At the end of each, one head drives the clock gates and another the registers, so that
+# the gated registers can be balanced against the others.
+proc clock_trunk {clock y step master centre} {
+  set port [[ord::get_db_block] findBTerm $clock]
+  set net [$port getNet]
+  set sinks [$net getITerms]
+  set count [expr {int(ceil($centre / $step)) + 1}]
+  set trunk [clock_run ${clock}_trunk $master $net [list 2.0 $y] [list $centre $y] $count 1]
+  set root [clock_output_net [lindex $trunk end]]
+  set registers [clock_buffer ${clock}_register_head $master $centre $y $root]
+  set gates [clock_buffer ${clock}_gate_head $master $centre $y $root]
+  foreach iterm $sinks {
+    set head [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? $gates : $registers}]
+    $iterm disconnect
+    $iterm connect [clock_output_net $head]
+  }
+  return [concat $trunk [list $registers $gates]]
+}
+set clock_cells [clock_trunk clk $north_y $step $trunk_master $centre]
+set root [clock_output_net [lindex $clock_cells end-2]]
+lappend clock_cells {*}[clock_trunk l2_clk $south_y $step $trunk_master $centre]
+
+# slice branches from the root, one string of buffers each with the same number of stages
+set slice_head [clock_buffer clk_slice_head $trunk_master $centre $north_y $root]
+lappend clock_cells $slice_head
+set longest 0.0
+foreach slice $slices {
+  lassign [clock_pin_center [$slice findITerm clk]] x y
+  set longest [expr {max($longest, abs($x - $centre) + abs($north_y - $y))}]
+}
+set stages [expr {int(ceil($longest / $step))}]
+set branches [dict create]
+set slice_pins {}
+foreach slice $slices {
+  set pin [$slice findITerm clk]
+  lassign [clock_pin_center $pin] x y
+  $pin disconnect
+  set cells [clock_run clk_[$slice getName] $trunk_master [clock_output_net $slice_head] \
+    [list $centre $north_y] [list $x [expr {[lindex $north_band 0] + 1.5}]] $stages 0]
+  $pin connect [clock_output_net [lindex $cells end]]
+  dict set branches clk_[$slice getName] $cells
+  lappend slice_pins [$slice getName]/clk
+}
+detailed_placement
+
+# The tree builder works from the clocks' sources through the clock gates, so that gated registers
+# are balanced against the others; the trunks and slice branches are held as they stand.
+set held [lmap cell [concat $clock_cells {*}[dict values $branches]] {
+  expr {[string match *_head [$cell getName]] ? [continue] : $cell}
+}]
+clock_hold_cells $held 1
+clock_tree_synthesis -max_skew $::env(TOP_CTS_MAX_SKEW) \
+  -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER)
+clock_hold_cells $held 0
+
+# SRAM clock pins on the nearest ungated leaf of their clock's tree
+foreach item $sram_pins {
+  lassign $item iterm clock
+  lassign [clock_pin_center $iterm] px py
+  set best ""
+  set distance 1e9
+  foreach pin [clock_sink_pins $clock] {
+    set net [[$block findITerm $pin] getNet]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal] || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [clock_pin_center $driver] dx dy
+      if {abs($dx - $px) + abs($dy - $py) < $distance} {
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        set best $net
+      }
+    }
+  }
+  $iterm connect $best
+  puts [format "clock: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] $distance]
+}
+
+# equal arrival at the four slice pins, then the slices' registers balanced against the top's
+set sizes $::env(TOP_CTS_BRANCH_SIZES)
+set delay_cell $::env(TOP_CTS_DELAY_BUFFER)
+set tolerance $::env(TOP_CTS_TOLERANCE)
+set delay_step $::env(TOP_CTS_DELAY_STEP)
+set branches [clock_equalize $branches $slice_pins $sizes $delay_cell $delay_step $tolerance 16]
+set insertion [slice_insertion]
+set heads {clk_register_head clk_gate_head l2_clk_register_head l2_clk_gate_head}
+foreach clock {clk l2_clk} {
+  foreach kind {register gated} {
+    set members($clock,$kind) {}
+  }
+  foreach pin [clock_sink_pins $clock] {
+    set root [clock_root_of $pin $heads]
+    if {$root eq "${clock}_register_head"} {
+      lappend members($clock,register) $pin
+    } elseif {$root eq "gated"} {
+      lappend members($clock,gated) $pin
+    } else {
+      error "clock: $pin is reached from [expr {$root eq {} ? {no head} : $root}]"
+    }
+  }
+}
+set balance_tolerance $::env(TOP_CTS_BALANCE_TOLERANCE)
+lappend clock_cells {*}[clock_balance [list \
+  registers [$block findInst clk_register_head] $members(clk,register) 0.0 \
+  gated [$block findInst clk_gate_head] $members(clk,gated) 0.0 \
+  slices $slice_head $slice_pins $insertion] $delay_cell $balance_tolerance 24]
+lappend clock_cells {*}[clock_balance [list \
+  registers [$block findInst l2_clk_register_head] $members(l2_clk,register) 0.0 \
+  gated [$block findInst l2_clk_gate_head] $members(l2_clk,gated) 0.0] $delay_cell $balance_tolerance 24]
+set branches [clock_equalize $branches $slice_pins $sizes $delay_cell $delay_step $tolerance 16]
+dict for {name cells} $branches {
+  lappend clock_cells {*}$cells
+}
+detailed_placement
+foreach cell $clock_cells {
+  $cell setPlacementStatus FIRM
+}
+clock_hold_cells $clock_cells 1
+
+# repair with the tree's latencies: the port delays follow the tree once it is built
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin $::env(TOP_CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+clock_report [file join [file dirname $::env(TOP_STAGE_OUT)] clocks.txt] $slice_pins $insertion
+file delete -force $::env(TOP_REPORT)
+report_corner_timing $::env(TOP_REPORT)
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5
+report_design_area
+save_stage
