@@ -76,7 +76,8 @@
  "macros": [
   "fakeregfile_64x64",
   "fakeregfile_128x64",
-  "fakeram7_256x32"
+  "fakeram7_256x32",
+  "oitc_slice"
  ],
  "platform": "asap7",
  "flow": {
