@@ -50,9 +50,7 @@ TOP_BUFFER_CELLS := ^(BUF|HB)
 TOP_INVERTER_CELLS := ^INV
 
 # corners after placement: setup at SS, hold at FF; the slice's timing views once it has them
-TOP_FAST_LIBS := $(foreach vt,$(TOP_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
-  $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_FF_nldm_*.lib*))) \
-  $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lib/NLDM/$(sram).lib)
+TOP_FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(TOP_LIBS))
 TOP_SLICE_VIEWS ?= $(BUILD)/oitc_slice/views
 TOP_SLICE_LIB_SLOW ?= $(wildcard $(TOP_SLICE_VIEWS)/oitc_slice_ss.lib)
 TOP_SLICE_LIB_FAST ?= $(wildcard $(TOP_SLICE_VIEWS)/oitc_slice_ff.lib)
@@ -69,7 +67,6 @@ TOP_CTS_BRANCH_SIZES := BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_
 TOP_CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_R
 TOP_CTS_TOLERANCE := 3
 TOP_CTS_DELAY_STEP := 25
-TOP_CTS_BALANCE_TOLERANCE := 12
 TOP_CTS_SLICE_INSERTION := 200
 TOP_CTS_MAX_SKEW := 30
 TOP_CTS_CLUSTER_SIZE := 20
@@ -84,10 +81,23 @@ TOP_ROUTE_SETUP_MARGIN := 0
 TOP_ROUTE_HOLD_MARGIN := 5
 TOP_ROUTE_ITERATIONS := 64
 
-# every row filled: decaps where they fit, the half-site filler elsewhere
+# GDS: every cell and block from its own layout, the slice's once it has one; the SRAMs have none.
+# Pins stream on datatype 251 alone, and are copied to the drawn datatype that the deck traces.
+TOP_SLICE_GDS ?= $(wildcard $(BUILD)/oitc_slice/final/oitc_slice.gds)
+TOP_GDS_LAYOUTS := $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)
+TOP_GDS_TECH := $(TOP_PLATFORM)/KLayout/asap7.lyt
+TOP_GDS_EMPTY := ^(fakeram7_|fakeregfile_)$(if $(TOP_SLICE_GDS),,|^oitc_slice$$)
+TOP_GDS_PIN_COPY := 251 0
+
+# hand-off views of the routed top
+TOP_VIEWS := $(BUILD)/oitc_top/views
+TOP_RCX_RULES := $(TOP_PLATFORM)/rcx_patterns.rules
+TOP_PHYSICAL_CELLS := TAPCELL* DECAP* FILLER*
+
+# every row filled, in each Vt's own cells: decaps where they fit, the half-site filler elsewhere
 TOP_FINAL := $(BUILD)/oitc_top/final
-TOP_FILL_CELLS := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+TOP_FILL_CELLS := $(foreach vt,$(TOP_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5, \
+  $(cell)_ASAP7_75t_$(vt)))
 
 # Every input port needs hold delay: port delays refer to one register's clock pin, and the derates
 # apply to the whole tree on both sides with no common path credited. The kit's hold buffers, barred
@@ -101,14 +111,15 @@ export TOP_SCAN_END_BUFFER TOP_SCAN_END_INVERTER TOP_SCAN_TREE_BUFFER TOP_SCAN_T
 export TOP_BUFFER_CELLS TOP_INVERTER_CELLS
 export TOP_FAST_LIBS TOP_SLICE_LIB_SLOW TOP_SLICE_LIB_FAST TOP_SLICE_LIB_TIME_SCALE
 export TOP_CTS_WIRE_LAYER TOP_CTS_TRUNK_BUFFER TOP_CTS_TRUNK_STEP TOP_CTS_BRANCH_SIZES TOP_CTS_DELAY_BUFFER
-export TOP_CTS_TOLERANCE TOP_CTS_DELAY_STEP TOP_CTS_BALANCE_TOLERANCE TOP_CTS_SLICE_INSERTION TOP_CTS_MAX_SKEW TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER
-export TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_FILL_CELLS
+export TOP_CTS_TOLERANCE TOP_CTS_DELAY_STEP TOP_CTS_SLICE_INSERTION TOP_CTS_MAX_SKEW TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER
+export TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_FILL_CELLS TOP_RCX_RULES TOP_PHYSICAL_CELLS
 export TOP_CTS_SETUP_MARGIN TOP_CTS_HOLD_MARGIN TOP_CTS_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS
 
 # stages after placement stamp their own settings on top of these, so that a change there leaves
 # the floorplan and placement as they are
 TOP_LATER_SETTINGS := TOP_LATER_SETTINGS TOP_CORNER_FILES TOP_SCAN_% TOP_SLICE_CHAINS TOP_BUFFER_CELLS TOP_INVERTER_CELLS TOP_FAST_LIBS \
-  TOP_SLICE_VIEWS TOP_SLICE_LIB_% TOP_HOLD_CELLS TOP_CTS% TOP_ROUTE% TOP_FILL_CELLS TOP_FINAL% TOP_VIEWS% TOP_GDS%
+  TOP_SLICE_VIEWS TOP_SLICE_LIB_% TOP_HOLD_CELLS TOP_CTS% TOP_ROUTE% TOP_FILL_CELLS TOP_FINAL% TOP_VIEWS% TOP_GDS% \
+  TOP_SLICE_GDS TOP_RCX_RULES TOP_PHYSICAL_CELLS
 top_settings = $(foreach name,$(sort $(filter-out $(TOP_LATER_SETTINGS),$(filter TOP_%,$(.VARIABLES)))),$(name)=$($(name)))
 top_settings_with = $(top_settings) $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
 top_run = $(PNR)
@@ -225,7 +236,7 @@ TOP_SCAN_SETTINGS := TOP_SCAN_% TOP_SLICE_CHAINS TOP_BUFFER_CELLS TOP_INVERTER_C
 $(eval $(call top-late-stage,$(TOP_SCAN),scan,$(TOP_FLOORPLAN)/pdn,flow/scan/swap.tcl flow/scan/stitch.tcl \
   flow/scan/blocks.tcl $(TOP_SLICE_CHAINS) $(TOP_SCAN_SDC),$(TOP_SCAN_SETTINGS)))
 
-.PHONY: scan cts-top route-top
+.PHONY: scan cts-top route-top gds-top views-top top
 scan: $(TOP_SCAN)/scan.odb
 
 TOP_CTS_SETTINGS := $(TOP_SCAN_SETTINGS) TOP_CTS% TOP_FAST_LIBS TOP_SLICE_LIB_% TOP_HOLD_CELLS
@@ -242,7 +253,32 @@ $(eval $(call top-late-stage,$(TOP_ROUTE),global_route,$(TOP_CTS)/cts,$(TOP_CORN
 $(eval $(call top-late-stage,$(TOP_ROUTE),detailed_route,$(TOP_ROUTE)/global_route,$(TOP_CORNER_FILES),$(TOP_ROUTE_SETTINGS)))
 
 TOP_FINAL_SETTINGS := $(TOP_ROUTE_SETTINGS) TOP_FILL_CELLS
-$(eval $(call top-late-stage,$(TOP_FINAL),final,$(TOP_ROUTE)/detailed_route,$(TOP_CORNER_FILES),$(TOP_FINAL_SETTINGS)))
+$(eval $(call top-late-stage,$(TOP_FINAL),final,$(TOP_ROUTE)/detailed_route,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
+  flow/top/clock_report.tcl,$(TOP_FINAL_SETTINGS)))
 
 route-top: $(TOP_FINAL)/final.odb
-	@cat $(TOP_ROUTE)/global_route.txt $(TOP_ROUTE)/detailed_route.txt
+	@cat $(TOP_ROUTE)/global_route.txt $(TOP_ROUTE)/detailed_route.txt $(TOP_FINAL)/final.txt $(TOP_FINAL)/clocks.txt
+
+$(TOP_FINAL)/final.gds: $(TOP_FINAL)/final.odb flow/top/gds.py $(TOP_GDS_LAYOUTS)
+	$(top-tools)
+	@echo "top: gds"
+	@$(PYTHON) flow/top/gds.py --def $(TOP_FINAL)/final.def --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS) \
+	  --layouts $(TOP_GDS_LAYOUTS) --technology $(TOP_GDS_TECH) --top oitc_top --blocks oitc_slice \
+	  --pin-copy $(TOP_GDS_PIN_COPY) --allow-empty '$(TOP_GDS_EMPTY)' --out $@.partial > $(TOP_FINAL)/gds.log 2>&1 \
+	  || { tail -5 $(TOP_FINAL)/gds.log; exit 1; }
+	@mv $@.partial $@
+	@tail -1 $(TOP_FINAL)/gds.log
+
+$(TOP_VIEWS)/oitc_top.spef: $(TOP_FINAL)/final.odb flow/top/views.tcl $(TOP_CORNER_FILES)
+	$(top-tools)
+	@echo "top: views"
+	@mkdir -p $(TOP_VIEWS)
+	@TOP_STAGE_IN=$(TOP_FINAL)/final.odb TOP_VIEWS_DIR=$(TOP_VIEWS) $(top_run) flow/top/views.tcl \
+	  > $(TOP_VIEWS)/views.log 2>&1 || { tail -5 $(TOP_VIEWS)/views.log; exit 1; }
+
+gds-top: $(TOP_FINAL)/final.gds
+
+views-top: $(TOP_VIEWS)/oitc_top.spef
+
+top: gds-top views-top
+	$(top_check) --def $(TOP_FINAL)/final.def

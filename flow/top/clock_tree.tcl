@@ -78,9 +78,9 @@ proc clock_delay_before {iterm master name} {
 
 # Brings every branch up to the latest one: a branch late by more than a delay cell's step gets one
 # in front of its first buffer; in a nearer one each buffer in turn takes the size that comes closest.
-proc clock_equalize {branches pins sizes delay_cell step tolerance rounds} {
+proc clock_equalize {branches pins sizes delay_cell step tolerance rounds estimate} {
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$estimate
     set arrivals [lmap pin $pins {clock_arrival $pin}]
     set latest [tcl::mathfunc::max {*}$arrivals]
     puts "clock: branch arrivals [lmap arrival $arrivals {format %.1f $arrival}]"
@@ -89,7 +89,7 @@ proc clock_equalize {branches pins sizes delay_cell step tolerance rounds} {
       set gap [expr {$latest - $arrival}]
       set cells [dict get $branches $name]
       if {$gap > $step} {
-        set cell [clock_delay_before [[lindex $cells 0] findITerm A] $delay_cell "${name}_delay_$round"]
+        set cell [clock_delay_before [[lindex $cells 0] findITerm A] $delay_cell "${name}_delay_${estimate}_$round"]
         dict set branches $name [linsert $cells 0 $cell]
         set changed 1
       } elseif {$gap > $tolerance} {
@@ -101,7 +101,7 @@ proc clock_equalize {branches pins sizes delay_cell step tolerance rounds} {
           }
           foreach size $sizes {
             $cell swapMaster [[ord::get_db] findMaster $size]
-            estimate_parasitics -placement
+            estimate_parasitics -$estimate
             set trial [expr {abs($latest - [clock_arrival $pin])}]
             if {$trial < $best_gap} {
               set best $size
@@ -158,29 +158,112 @@ proc clock_root_of {pin heads} {
   return ""
 }
 
+# a buffer taken out again, its loads back on its input net
+proc clock_remove_buffer {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [clock_output_net $cell]
+  odb::dbInst_destroy $cell
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc clock_group_arrivals {groups estimate} {
+  estimate_parasitics -$estimate
+  set arrivals {}
+  foreach {name head pins offset} $groups {
+    lappend arrivals [expr {[clock_mean [lmap pin $pins {clock_arrival $pin}]] + $offset}]
+  }
+  puts "clock: group arrivals [lmap {name head pins offset} $groups arrival $arrivals {format %s=%.1f $name $arrival}]"
+  return $arrivals
+}
+
 # Groups of clock pins, each behind a head cell of its own, are brought to one arrival: the mean of
-# a group plus its offset is the group's arrival, and every group short of the latest gets a delay
-# cell in front of its head.
-proc clock_balance {groups delay_cell tolerance rounds} {
+# a group plus its offset is the group's arrival. The earliest group gets a delay cell in front of
+# its head, which stays only if the spread of the groups narrows.
+proc clock_balance {groups delay_cell rounds estimate} {
   set added {}
+  set arrivals [clock_group_arrivals $groups $estimate]
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach {name head pins offset} $groups {
-      lappend arrivals [expr {[clock_mean [lmap pin $pins {clock_arrival $pin}]] + $offset}]
-    }
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    puts "clock: group arrivals [lmap {name head pins offset} $groups arrival $arrivals {format %s=%.1f $name $arrival}]"
-    set changed 0
-    foreach {name head pins offset} $groups arrival $arrivals {
-      if {$latest - $arrival > $tolerance} {
-        lappend added [clock_delay_before [$head findITerm A] $delay_cell "[$head getName]_delay_$round"]
-        set changed 1
-      }
-    }
-    if {!$changed} {
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set index [lsearch -exact $arrivals [tcl::mathfunc::min {*}$arrivals]]
+    set head [lindex $groups [expr {4 * $index + 1}]]
+    set cell [clock_delay_before [$head findITerm A] $delay_cell "[$head getName]_delay_${estimate}_$round"]
+    set trial [clock_group_arrivals $groups $estimate]
+    if {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial] >= $spread} {
+      clock_remove_buffer $cell
+      estimate_parasitics -$estimate
       break
     }
+    lappend added $cell
+    set arrivals $trial
   }
   return $added
+}
+
+# a clock's sinks split by the head they come through: its register head, or a clock gate
+proc clock_groups {clock} {
+  set heads [list ${clock}_register_head ${clock}_gate_head]
+  set groups [dict create register {} gated {}]
+  foreach pin [clock_sink_pins $clock] {
+    set root [clock_root_of $pin $heads]
+    if {$root eq "${clock}_register_head"} {
+      dict lappend groups register $pin
+    } elseif {$root eq "gated"} {
+      dict lappend groups gated $pin
+    } else {
+      error "clock: $pin is reached from [expr {$root eq {} ? {no head} : $root}]"
+    }
+  }
+  return $groups
+}
+
+# The top's registers, ungated and gated, and the slices' registers behind their pins brought to one
+# arrival, and so the two groups of l2_clk.
+proc clock_balance_all {slice_head slice_pins insertion delay_cell estimate} {
+  set block [ord::get_db_block]
+  set clk [clock_groups clk]
+  set l2 [clock_groups l2_clk]
+  set added [clock_balance [list \
+    registers [$block findInst clk_register_head] [dict get $clk register] 0.0 \
+    gated [$block findInst clk_gate_head] [dict get $clk gated] 0.0 \
+    slices $slice_head $slice_pins $insertion] $delay_cell 24 $estimate]
+  lappend added {*}[clock_balance [list \
+    registers [$block findInst l2_clk_register_head] [dict get $l2 register] 0.0 \
+    gated [$block findInst l2_clk_gate_head] [dict get $l2 gated] 0.0] $delay_cell 24 $estimate]
+  return $added
+}
+
+# the trunks, heads, slice branches and delay cells that this flow places, by their names
+proc clock_own_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(l2_)?clk_} [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# the buffers between a head cell and a clock pin, head side first
+proc clock_branch_cells {pin head} {
+  set block [ord::get_db_block]
+  set cells {}
+  set net [[$block findITerm $pin] getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver getName] eq $head} {
+      break
+    }
+    set cells [linsert $cells 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
 }

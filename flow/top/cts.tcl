@@ -78,62 +78,44 @@ clock_tree_synthesis -max_skew $::env(TOP_CTS_MAX_SKEW) \
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER)
 clock_hold_cells $held 0
 
-# SRAM clock pins on the nearest ungated leaf of their clock's tree
+# Each SRAM clock pin gets a leaf buffer of its own, beside the pin and a copy of the nearest
+# ungated leaf buffer of its clock, driven from that leaf's parent, so that it is clocked with the
+# registers without loading their leaf.
 foreach item $sram_pins {
   lassign $item iterm clock
   lassign [clock_pin_center $iterm] px py
-  set best ""
+  set leaf ""
   set distance 1e9
   foreach pin [clock_sink_pins $clock] {
-    set net [[$block findITerm $pin] getNet]
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal] || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    foreach driver [[[$block findITerm $pin] getNet] getITerms] {
+      set cell [$driver getInst]
+      if {![$driver isOutputSignal] || [string match ICG* [[$cell getMaster] getName]]} {
         continue
       }
       lassign [clock_pin_center $driver] dx dy
       if {abs($dx - $px) + abs($dy - $py) < $distance} {
         set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-        set best $net
+        set leaf $cell
       }
     }
   }
-  $iterm connect $best
-  puts [format "clock: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] $distance]
+  set name "[string map {\\ {} [ _ ] _ . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]_leaf"
+  set buffer [clock_buffer $name [[$leaf getMaster] getName] [expr {$px - 2.0}] $py [[$leaf findITerm A] getNet]]
+  $iterm connect [clock_output_net $buffer]
+  puts [format "clock: %s/%s on %s beside it, a copy of %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $name [$leaf getName] $distance]
 }
+detailed_placement
 
 # equal arrival at the four slice pins, then the slices' registers balanced against the top's
 set sizes $::env(TOP_CTS_BRANCH_SIZES)
 set delay_cell $::env(TOP_CTS_DELAY_BUFFER)
 set tolerance $::env(TOP_CTS_TOLERANCE)
 set delay_step $::env(TOP_CTS_DELAY_STEP)
-set branches [clock_equalize $branches $slice_pins $sizes $delay_cell $delay_step $tolerance 16]
+set branches [clock_equalize $branches $slice_pins $sizes $delay_cell $delay_step $tolerance 16 placement]
 set insertion [slice_insertion]
-set heads {clk_register_head clk_gate_head l2_clk_register_head l2_clk_gate_head}
-foreach clock {clk l2_clk} {
-  foreach kind {register gated} {
-    set members($clock,$kind) {}
-  }
-  foreach pin [clock_sink_pins $clock] {
-    set root [clock_root_of $pin $heads]
-    if {$root eq "${clock}_register_head"} {
-      lappend members($clock,register) $pin
-    } elseif {$root eq "gated"} {
-      lappend members($clock,gated) $pin
-    } else {
-      error "clock: $pin is reached from [expr {$root eq {} ? {no head} : $root}]"
-    }
-  }
-}
-set balance_tolerance $::env(TOP_CTS_BALANCE_TOLERANCE)
-lappend clock_cells {*}[clock_balance [list \
-  registers [$block findInst clk_register_head] $members(clk,register) 0.0 \
-  gated [$block findInst clk_gate_head] $members(clk,gated) 0.0 \
-  slices $slice_head $slice_pins $insertion] $delay_cell $balance_tolerance 24]
-lappend clock_cells {*}[clock_balance [list \
-  registers [$block findInst l2_clk_register_head] $members(l2_clk,register) 0.0 \
-  gated [$block findInst l2_clk_gate_head] $members(l2_clk,gated) 0.0] $delay_cell $balance_tolerance 24]
-set branches [clock_equalize $branches $slice_pins $sizes $delay_cell $delay_step $tolerance 16]
+lappend clock_cells {*}[clock_balance_all $slice_head $slice_pins $insertion $delay_cell placement]
+set branches [clock_equalize $branches $slice_pins $sizes $delay_cell $delay_step $tolerance 16 placement]
 dict for {name cells} $branches {
   lappend clock_cells {*}$cells
 }

@@ -8,3 +8,15 @@ check_placement -verbose
 
 # the database and DEF for sign-off are written before extraction, which drops the router's patches
 save_stage
+
+# timing and clocks on extracted wires
+source flow/top/clock_tree.tcl
+source flow/top/clock_report.tcl
+extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+file delete -force $::env(TOP_REPORT)
+report_corner_timing $::env(TOP_REPORT)
+clock_report [file join [file dirname $::env(TOP_STAGE_OUT)] clocks.txt] \
+  [lmap index {0 1 2 3} {format u_slice%d/clk $index}] [slice_insertion]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 5
+report_design_area

@@ -9,9 +9,25 @@ file delete -force $::env(TOP_CONGESTION_REPORT)
 source flow/top/report.tcl
 set overflow [report_violations $::env(TOP_CONGESTION_REPORT)]
 
-# repair on the routed estimate, then the routes of what it changed
-estimate_parasitics -global_routing
+# the slice branches evened out and the groups balanced again on the routed estimate, then
+# repair, then the routes of what both changed
+set slice_pins [lmap index {0 1 2 3} {format u_slice%d/clk $index}]
+set branches [dict create]
+foreach pin $slice_pins {
+  dict set branches [file dirname $pin] [clock_branch_cells $pin clk_slice_head]
+}
+set block [ord::get_db_block]
+set heads [lmap name {clk_slice_head clk_register_head clk_gate_head l2_clk_register_head l2_clk_gate_head} {
+  $block findInst $name
+}]
 global_route -start_incremental
+clock_hold_cells [clock_own_cells] 0
+set branches [clock_equalize $branches $slice_pins $::env(TOP_CTS_BRANCH_SIZES) $::env(TOP_CTS_DELAY_BUFFER) \
+  $::env(TOP_CTS_DELAY_STEP) $::env(TOP_CTS_TOLERANCE) 16 global_routing]
+set added [clock_balance_all [lindex $heads 0] $slice_pins [slice_insertion] $::env(TOP_CTS_DELAY_BUFFER) \
+  global_routing]
+clock_hold_cells [clock_own_cells] 1
+estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT)
 detailed_placement
@@ -25,8 +41,7 @@ set handle [open $report a]
 puts $handle "first_route_overflow $overflow"
 puts $handle "overflow [report_violations $::env(TOP_CONGESTION_REPORT)]"
 close $handle
-clock_report [file join [file dirname $report] clocks.txt] [lmap index {0 1 2 3} {format u_slice%d/clk $index}] \
-  [slice_insertion]
+clock_report [file join [file dirname $report] clocks.txt] $slice_pins [slice_insertion]
 report_corner_timing $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5
