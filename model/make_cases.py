@@ -513,6 +513,28 @@ def make_churn(node_slots):
     quads = {tile: [(3 * (index % 6) + j) % 16 for j in range(3)] for index, tile in enumerate(tiles)}
     streams, gaps = traffic(case, rng, tiles, 320, quads=quads)
     case.flushed(streams, gaps=gaps)
+
+    # every tail-valid flag of every slot set, then every slot reopened by a tile of one quad, so a
+    # flag that the open quad leaves set shows as a tail in each of the sixteen blocks. The first
+    # tile of each slice covers no pixel and drains as an empty pass.
+    full = [tiles_of_slice(s, om.SLOTS, rng, tiles) for s in range(om.SLICES)]
+    streams = empty_streams()
+    for link, group in enumerate(full):
+        for tile in group:
+            base = rng.randrange(0x100000, 0xE00000)
+            for _ in range(node_slots + 1):
+                for quad in range(om.QUADS):
+                    streams[link].append(case.beat(tile, quad, random_nodes(rng, depth_low=base,
+                                                                            depth_high=base + 0xFFFF)))
+    case.flushed(streams)
+    assert all((words[0] >> 44) & 0xF == 0xF for *_, words in case.last_blocks)
+    streams = empty_streams()
+    for link, group in enumerate(full):
+        for index, tile in enumerate(tiles_of_slice(link, om.SLOTS, rng, tiles + group)):
+            quad = (5 * index + 3 * link) % om.QUADS
+            nodes = random_nodes(rng, depth_low=0x200000, depth_high=0x20FFFF, zero_coverage=float(index == 0))
+            streams[link].append(case.beat(tile, quad, nodes))
+    case.flushed(streams)
     return case
 
 
