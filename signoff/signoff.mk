@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test test-steps test-commands check-top check-slice early-top early-slice signoff-top signoff-slice
+.PHONY: ci test test-steps test-commands check-top check-slice early-top early-slice signoff-top signoff-slice
 
 # the verdict must be $(2) and no check may have failed, pending or not
 # $(1) configuration, $(2) verdict, $(3) out folder, $(4) further options
@@ -34,6 +34,9 @@ early-slice: $(SLICE_PLACE)/global.odb
 TEST_STEPS := check-top check-slice ci-slice-place equiv-slice-place early-slice early-top place-top
 
 test: $(TEST_STEPS)
+
+ci:
+	bash .ci/run
 
 test-steps:
 	@echo $(TEST_STEPS)

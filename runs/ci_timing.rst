@@ -1,0 +1,72 @@
+CI run times
+============
+
+CI (``.ci/run``) runs the lock check, the test case check and each target of ``make test`` as a step
+of its own. A step is stopped and failed after 45 minutes, and all steps together must end within
+170 minutes. Both runs below were made from a clean clone with no build folder, an empty home folder
+and only ``PATH`` and ``CI`` in the environment, so every stage was built from the RTL. Sign-off runs
+used four threads. Run 1 was at commit bef726d, run 2 at commit 12940f1.
+
+Steps
+-----
+
+=====================  ===========  ===========  ===========================================================
+step                   run 1 (s)    run 2 (s)    contents
+=====================  ===========  ===========  ===========================================================
+install                0            0            every command that the steps call is on the machine
+lock                   1            1            ``signoff lock``
+test cases up to date  0            1            20 case files match the model
+check-top              331 FAILED   356          lock, design, bench and mutants of the top
+check-slice            113          145          the same for the slice
+ci-slice-place         16           23           slice synthesis, floorplan, scan swap, global placement,
+                                                 stitching, floorplan and scan check
+equiv-slice-place      8            10           netlist written from the placed slice, equivalence
+early-slice            84           111          constraints and taps on the placed slice
+early-top              42           58           top synthesis, constraints on its netlist
+place-top              16           24           slice detailed placement and abstract, top floorplan,
+                                                 placement, grid estimate and floorplan check
+total                  611          729
+result                 9 passed,    10 passed,
+                       1 failed     0 failed
+=====================  ===========  ===========  ===========================================================
+
+The mutant runs take two thirds of the time (329 s and 111 s in run 1, 355 s and 143 s in run 2). Other
+jobs shared the machine during both runs, and their load was not recorded. Every layout step is
+short, so ``place-top`` stays in CI. Both early runs ended SIGNOFF PARTIAL with no failed check.
+
+Run 1 failure
+-------------
+
+In run 1 ``check-top`` failed in its design check::
+
+    FAIL  design       13 of 14 items passed, 4 s
+            fail macros: 1 macros of the RTL are missing from "macros": oitc_slice
+
+The top configuration named ``oitc_slice`` as a macro (its abstract), while the top's design
+description listed only the three memories under ``macros``. The bench and the mutants of the same
+step passed. Commit 12940f1 added the slice to the description, and run 2 passed design (14 of 14),
+bench (13 of 13) and mutants. The design check does not need the abstract to be built, so the order
+of the steps is unchanged.
+
+Mutants that survived in run 2, within both bars: 21 and 94 of the top, 20, 22, 102 and 112 of the
+slice.
+
+Equivalence
+-----------
+
+In run 2 the stitched slice was proved equal to its RTL with ``scan_en`` held at 0 and ``scan_out``
+taken off both sides (70 outputs compared, no point left open, 7.7 s)::
+
+    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; the run starts
+    from a reset, 3 ticks of clk: rst_n=0; ...
+
+Outside CI, at commit 27e3841, the same job failed (exit 1, NOT-EQUIVALENT) on a copy of the placed
+netlist in which one AND2 gate was made an OR2, and stopped with exit 5 when asked to remove an
+output that the slice lacks.
+
+Not checked
+-----------
+
+The early runs judge no slack, clock tree, routing or crossings. The early top run has no timing
+view of the slice yet, so paths into and out of the four slices were not judged there. Clock
+crossings are not part of CI.
