@@ -44,6 +44,29 @@ proc scan_partition {items sizes} {
                  [scan_partition [lrange $sorted $cut end] [lrange $sizes $half end]]]
 }
 
+# Serpentine order within each group of registers that share a clock net (a clock gate's output or
+# the clock itself), groups taken by their centroids in the same direction. A scan hop between two
+# gated groups spans the trees behind both gates, and its hold then needs delay cells.
+proc scan_order_by_clock {items band downward clock_pin} {
+  set groups [dict create]
+  foreach item $items {
+    set net [[[lindex $item 0] findITerm $clock_pin] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $item
+  }
+  set centres {}
+  dict for {name members} $groups {
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / $count}]
+    lappend centres [list $name $x $y]
+  }
+  set order {}
+  foreach centre [scan_serpentine $centres $band $downward] {
+    lappend order {*}[scan_serpentine [dict get $groups [lindex $centre 0]] $band $downward]
+  }
+  return $order
+}
+
 # A synchronizer's first stage must not end a segment, where it would drive a block's pin or a port:
 # the last register that does not match is moved to the end.
 proc scan_keep_off_end {order avoid} {
@@ -119,8 +142,8 @@ proc scan_stitch_blocks {chains blocks block_lengths early late options report} 
   set handle [open $report w]
   set lengths {}
   for {set k 0} {$k < $chains} {incr k} {
-    set first [scan_keep_off_end [scan_serpentine [lindex $early_groups $k] $band 1] $avoid]
-    set second [scan_keep_off_end [scan_serpentine [lindex $late_groups $k] $band 0] $avoid]
+    set first [scan_keep_off_end [scan_order_by_clock [lindex $early_groups $k] $band 1 $clock_pin] $avoid]
+    set second [scan_keep_off_end [scan_order_by_clock [lindex $late_groups $k] $band 0 $clock_pin] $avoid]
 
     set in_net [scan_port_net $block "$in_port\[$k\]"]
     set entry [[lindex $blocks 0] findITerm "$block_in\[$k\]"]

@@ -20,16 +20,46 @@ proc clock_stats {values} {
   return [list [llength $values] $low $high [clock_mean $values] [expr {$high - $low}]]
 }
 
+# clock pins of the registers that capture input ports or launch output ports
+proc port_register_pins {} {
+  set ports [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(l2_)?clk$}]
+  set pins {}
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only] {
+    lappend pins [get_cells -of_objects $pin]
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    lappend pins [get_cells -of_objects $pin]
+  }
+  set clock_pins {}
+  foreach cell [lsort -unique $pins] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} {
+      lappend clock_pins [get_full_name $clock_pin]
+    }
+  }
+  return $clock_pins
+}
+
 # Arrivals at every register and macro clock pin of each clock, late at the slow corner and early at
 # the fast one, and at the slices' clock pins against the registers less the slice's own insertion.
 proc clock_report {file slice_pins insertion} {
   set handle [open $file w]
+  set at_ports [port_register_pins]
   foreach clock {clk l2_clk} {
     set pins [clock_sink_pins $clock]
     foreach {side property} {late arrival_max_rise early arrival_min_rise} {
-      lassign [clock_stats [lmap pin $pins {get_property [get_pins $pin] $property}]] count low high mean spread
-      puts $handle [format "%s %s sinks %d insertion_ps min %.1f max %.1f mean %.1f skew_ps %.1f" \
-        $clock $side $count $low $high $mean $spread]
+      set arrivals [lmap pin $pins {get_property [get_pins $pin] $property}]
+      lassign [clock_stats $arrivals] count low high mean spread
+      set apart 0.0
+      set farthest ""
+      foreach pin $pins arrival $arrivals {
+        if {[lsearch -exact $at_ports $pin] >= 0 && abs($arrival - $mean) > $apart} {
+          set apart [expr {abs($arrival - $mean)}]
+          set farthest $pin
+        }
+      }
+      puts $handle [format "%s %s sinks %d insertion_ps min %.1f max %.1f mean %.1f skew_ps %.1f port_registers_apart_ps %.1f %s" \
+        $clock $side $count $low $high $mean $spread $apart $farthest]
     }
   }
   set arrivals [lmap pin $slice_pins {clock_arrival $pin}]

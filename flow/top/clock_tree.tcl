@@ -133,6 +133,13 @@ proc clock_hold_cells {cells hold} {
   }
 }
 
+# The trunks and slice branches keep to the upper layers, whose resistance is little over half of
+# M4's and M5's: that shortens the trees and keeps the branches' arrivals as they were set on the
+# estimate after detailed routing.
+proc clock_upper_layers {cells layers} {
+  set_net_routing -layers $layers [get_nets [lmap cell $cells {[clock_output_net $cell] getName}]]
+}
+
 # the head cell that a sink's clock comes through, or gated if a clock gate comes first
 proc clock_root_of {pin heads} {
   set block [ord::get_db_block]
@@ -203,16 +210,19 @@ proc clock_balance {groups delay_cell rounds estimate} {
   return $added
 }
 
-# a clock's sinks split by the head they come through: its register head, or a clock gate
+# a clock's sinks split by the head they come through: its register head, its port head, or a clock
+# gate behind either of the other heads
 proc clock_groups {clock} {
-  set heads [list ${clock}_register_head ${clock}_gate_head]
-  set groups [dict create register {} gated {}]
+  set heads [list ${clock}_register_head ${clock}_port_head ${clock}_gate_head]
+  set groups [dict create register {} port {} gated {}]
   foreach pin [clock_sink_pins $clock] {
     set root [clock_root_of $pin $heads]
     if {$root eq "${clock}_register_head"} {
       dict lappend groups register $pin
     } elseif {$root eq "gated"} {
-      dict lappend groups gated $pin
+      dict lappend groups [expr {[clock_behind_gate $pin ${clock}_port_head] ? "port" : "gated"}] $pin
+    } elseif {$root eq "${clock}_port_head"} {
+      dict lappend groups port $pin
     } else {
       error "clock: $pin is reached from [expr {$root eq {} ? {no head} : $root}]"
     }
@@ -220,19 +230,47 @@ proc clock_groups {clock} {
   return $groups
 }
 
-# The top's registers, ungated and gated, and the slices' registers behind their pins brought to one
-# arrival, and so the two groups of l2_clk.
-proc clock_balance_all {slice_head slice_pins insertion delay_cell estimate} {
+# whether the clock gate in front of a sink is reached from the given head
+proc clock_behind_gate {pin head} {
   set block [ord::get_db_block]
-  set clk [clock_groups clk]
-  set l2 [clock_groups l2_clk]
-  set added [clock_balance [list \
-    registers [$block findInst clk_register_head] [dict get $clk register] 0.0 \
-    gated [$block findInst clk_gate_head] [dict get $clk gated] 0.0 \
-    slices $slice_head $slice_pins $insertion] $delay_cell 24 $estimate]
-  lappend added {*}[clock_balance [list \
-    registers [$block findInst l2_clk_register_head] [dict get $l2 register] 0.0 \
-    gated [$block findInst l2_clk_gate_head] [dict get $l2 gated] 0.0] $delay_cell 24 $estimate]
+  set net [[$block findITerm $pin] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [expr {[clock_root_of "[$driver getName]/CLK" [list $head]] eq $head}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# The top's registers (ungated, gated and those that capture ports) and the slices' registers behind
+# their pins brought to one arrival, the port group ahead by the given advance; and so l2_clk.
+proc clock_balance_all {slice_head slice_pins insertion advance delay_cell estimate} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach clock {clk l2_clk} {
+    set members [clock_groups $clock]
+    set groups {}
+    foreach {name offset} [list register 0.0 gated 0.0 port $advance] {
+      if {[llength [dict get $members $name]] > 0} {
+        set head [expr {$name eq "register" ? "${clock}_register_head" : ($name eq "port" ? "${clock}_port_head" : "${clock}_gate_head")}]
+        lappend groups $name [$block findInst $head] [dict get $members $name] $offset
+      }
+    }
+    if {$clock eq "clk"} {
+      lappend groups slices $slice_head $slice_pins $insertion
+    }
+    lappend added {*}[clock_balance $groups $delay_cell 24 $estimate]
+  }
   return $added
 }
 

@@ -24,8 +24,10 @@ foreach clock {clk l2_clk} {
 
 # Trunks run from the west edge to the centre column, in the north band for clk and in the south band
 # for l2_clk. At the end of each, one head drives the clock gates and another the registers, so that
-# the gated registers can be balanced against the others.
-proc clock_trunk {clock y step master centre} {
+# the gated registers can be balanced against the others. A third head takes the clock gates of the
+# registers that capture input ports: they are clocked a little ahead of the mean, because every port
+# delay counts from one register near the mean and its hold pays the derates on both whole trees.
+proc clock_trunk {clock y step master centre port_sinks} {
   set port [[ord::get_db_block] findBTerm $clock]
   set net [$port getNet]
   set sinks [$net getITerms]
@@ -34,16 +36,57 @@ proc clock_trunk {clock y step master centre} {
   set root [clock_output_net [lindex $trunk end]]
   set registers [clock_buffer ${clock}_register_head $master $centre $y $root]
   set gates [clock_buffer ${clock}_gate_head $master $centre $y $root]
+  set ports [clock_buffer ${clock}_port_head $master $centre $y $root]
   foreach iterm $sinks {
-    set head [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? $gates : $registers}]
+    set inst [$iterm getInst]
+    if {[lsearch -exact $port_sinks [$inst getName]] >= 0} {
+      set head $ports
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set head $gates
+    } else {
+      set head $registers
+    }
     $iterm disconnect
     $iterm connect [clock_output_net $head]
   }
-  return [concat $trunk [list $registers $gates]]
+  return [concat $trunk [list $registers $gates $ports]]
 }
-set clock_cells [clock_trunk clk $north_y $step $trunk_master $centre]
-set root [clock_output_net [lindex $clock_cells end-2]]
-lappend clock_cells {*}[clock_trunk l2_clk $south_y $step $trunk_master $centre]
+
+# the clock gates in front of registers that capture a clock's input ports; the few ungated ones stay
+# with the other registers, which are clocked earlier than a gate's
+proc port_capture_sinks {clock} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[lsearch -exact {clk l2_clk scan_en} $name] < 0 && [get_property $port is_clock] == 0} {
+      lappend inputs $port
+    }
+  }
+  set sinks {}
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+        if {[[[$gate findITerm CLK] getNet] getName] eq $clock} {
+          lappend sinks [$gate getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $sinks]
+}
+set clk_ports [port_capture_sinks clk]
+set l2_ports [port_capture_sinks l2_clk]
+puts "clock: [llength $clk_ports] port sinks on clk, [llength $l2_ports] on l2_clk"
+set clock_cells [clock_trunk clk $north_y $step $trunk_master $centre $clk_ports]
+set root [clock_output_net [lindex $clock_cells end-3]]
+lappend clock_cells {*}[clock_trunk l2_clk $south_y $step $trunk_master $centre $l2_ports]
 
 # slice branches from the root, one string of buffers each with the same number of stages
 set slice_head [clock_buffer clk_slice_head $trunk_master $centre $north_y $root]
@@ -74,6 +117,7 @@ set held [lmap cell [concat $clock_cells {*}[dict values $branches]] {
   expr {[string match *_head [$cell getName]] ? [continue] : $cell}
 }]
 clock_hold_cells $held 1
+clock_upper_layers $held $::env(TOP_CTS_TRUNK_LAYERS)
 clock_tree_synthesis -max_skew $::env(TOP_CTS_MAX_SKEW) \
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER)
 clock_hold_cells $held 0
@@ -114,7 +158,8 @@ set tolerance $::env(TOP_CTS_TOLERANCE)
 set delay_step $::env(TOP_CTS_DELAY_STEP)
 set branches [clock_equalize $branches $slice_pins $sizes $delay_cell $delay_step $tolerance 16 placement]
 set insertion [slice_insertion]
-lappend clock_cells {*}[clock_balance_all $slice_head $slice_pins $insertion $delay_cell placement]
+lappend clock_cells {*}[clock_balance_all $slice_head $slice_pins $insertion $::env(TOP_CTS_PORT_ADVANCE) \
+  $delay_cell placement]
 set branches [clock_equalize $branches $slice_pins $sizes $delay_cell $delay_step $tolerance 16 placement]
 dict for {name cells} $branches {
   lappend clock_cells {*}$cells
@@ -124,6 +169,7 @@ foreach cell $clock_cells {
   $cell setPlacementStatus FIRM
 }
 clock_hold_cells $clock_cells 1
+clock_upper_layers [clock_own_cells] $::env(TOP_CTS_TRUNK_LAYERS)
 
 # repair with the tree's latencies: the port delays follow the tree once it is built
 set ::clock_tree_built 1

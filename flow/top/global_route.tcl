@@ -17,16 +17,14 @@ foreach pin $slice_pins {
   dict set branches [file dirname $pin] [clock_branch_cells $pin clk_slice_head]
 }
 set block [ord::get_db_block]
-set heads [lmap name {clk_slice_head clk_register_head clk_gate_head l2_clk_register_head l2_clk_gate_head} {
-  $block findInst $name
-}]
 global_route -start_incremental
 clock_hold_cells [clock_own_cells] 0
 set branches [clock_equalize $branches $slice_pins $::env(TOP_CTS_BRANCH_SIZES) $::env(TOP_CTS_DELAY_BUFFER) \
   $::env(TOP_CTS_DELAY_STEP) $::env(TOP_CTS_TOLERANCE) 16 global_routing]
-set added [clock_balance_all [lindex $heads 0] $slice_pins [slice_insertion] $::env(TOP_CTS_DELAY_BUFFER) \
-  global_routing]
+clock_balance_all [$block findInst clk_slice_head] $slice_pins [slice_insertion] $::env(TOP_CTS_PORT_ADVANCE) \
+  $::env(TOP_CTS_DELAY_BUFFER) global_routing
 clock_hold_cells [clock_own_cells] 1
+clock_upper_layers [clock_own_cells] $::env(TOP_CTS_TRUNK_LAYERS)
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT)

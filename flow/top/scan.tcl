@@ -30,7 +30,7 @@ set options [dict create in_port scan_in out_port scan_out si_pin SI out_pin QN 
   block_in scan_in block_out scan_out lockup $::env(TOP_SCAN_LOCKUP) lockup_clock clk \
   buffer $::env(TOP_SCAN_END_BUFFER) inverter $::env(TOP_SCAN_END_INVERTER) \
   buffers $::env(TOP_BUFFER_CELLS) inverters $::env(TOP_INVERTER_CELLS) \
-  band $::env(TOP_SCAN_BAND) avoid {_sync\.stage1}]
+  band $::env(TOP_SCAN_BAND) clock_pin CLK avoid {_sync\.stage1}]
 set early [scan_register_items [all_registers -clock clk -edge_triggered -cells] SI]
 set late [scan_register_items [all_registers -clock l2_clk -edge_triggered -cells] SI]
 scan_stitch_blocks $::env(TOP_SCAN_CHAINS) $slices $slice_lengths $early $late $options $::env(TOP_SCAN_REPORT)
