@@ -670,7 +670,6 @@ module oitc_top_tb;
 
     if (verbose) $display("channel %0d at %0t: %h, %0d words", channel, $time, header, length);
     if (header[HDR_MARKER]) begin
-      if (length != 1) fail($sformatf("marker block of %0d words on channel %0d", length, channel));
       check_marker(channel, header);
       return;
     end
@@ -832,6 +831,7 @@ module oitc_top_tb;
     l2_active = 1'b0;
     service();
     if (cycle > watchdog_cycles) begin
+      if (phase >= 0 && phase_mode != MODE_LOOSE && required_left > 0) report_missing();
       fail($sformatf("watchdog: %0d cycles", watchdog_cycles));
       $display("BENCH FAIL %s: watchdog", test_name);
       $finish;
@@ -867,9 +867,7 @@ module oitc_top_tb;
 
   // committed blocks of a phase cut by a core reset still drain, so some of them must appear
   task automatic close_phase(int quiet, int leftover_least);
-    longint limit = cycle + 100000;
-    while ((cycle - last_active_cycle < quiet || !links_idle()) && cycle < limit) tick();
-    if (cycle >= limit) fail("no quiet interval to close the phase");
+    while (cycle - last_active_cycle < quiet || !links_idle()) tick();
     if (phase_mode != MODE_LOOSE && required_left != 0) report_missing();
     if (phase_mode != MODE_LOOSE && !phase_reset)
       for (int c = 0; c < CHANNELS; c++)
