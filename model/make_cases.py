@@ -524,8 +524,8 @@ def make_churn(node_slots):
             base = rng.randrange(0x100000, 0xE00000)
             for _ in range(node_slots + 1):
                 for quad in range(om.QUADS):
-                    streams[link].append(case.beat(tile, quad, random_nodes(rng, depth_low=base,
-                                                                            depth_high=base + 0xFFFF)))
+                    nodes = random_nodes(rng, depth_low=base, depth_high=base + 0xFFFF)
+                    streams[link].append(case.beat(tile, quad, nodes))
     case.flushed(streams)
     assert all((words[0] >> 44) & 0xF == 0xF for *_, words in case.last_blocks)
     streams = empty_streams()
