@@ -3,36 +3,37 @@ CI run times
 
 CI (``.ci/run``) runs the lock check, the test case check and each target of ``make test`` as a step
 of its own. A step is stopped and failed after 45 minutes, and all steps together must end within
-170 minutes. Both runs below were made from a clean clone with no build folder, an empty home folder
+170 minutes. Every run below was made from a clean clone with no build folder, an empty home folder
 and only ``PATH`` and ``CI`` in the environment, so every stage was built from the RTL. Sign-off runs
-used four threads. Run 1 was at commit bef726d, run 2 at commit 12940f1.
+used four threads. Run 1 was at commit bef726d, run 2 at commit 12940f1 and run 3 at commit a06371f.
 
 Steps
 -----
 
-=====================  ===========  ===========  ===========================================================
-step                   run 1 (s)    run 2 (s)    contents
-=====================  ===========  ===========  ===========================================================
-install                0            0            every command that the steps call is on the machine
-lock                   1            1            ``signoff lock``
-test cases up to date  0            1            20 case files match the model
-check-top              331 FAILED   356          lock, design, bench and mutants of the top
-check-slice            113          145          the same for the slice
-ci-slice-place         16           23           slice synthesis, floorplan, scan swap, global placement,
-                                                 stitching, floorplan and scan check
-equiv-slice-place      8            10           netlist written from the placed slice, equivalence
-early-slice            84           111          constraints and taps on the placed slice
-early-top              42           58           top synthesis, constraints on its netlist
-place-top              16           24           slice detailed placement and abstract, top floorplan,
-                                                 placement, grid estimate and floorplan check
-total                  611          729
-result                 9 passed,    10 passed,
-                       1 failed     0 failed
-=====================  ===========  ===========  ===========================================================
+=====================  ===========  ===========  ===========  ===========================================================
+step                   run 1 (s)    run 2 (s)    run 3 (s)    contents
+=====================  ===========  ===========  ===========  ===========================================================
+install                0            0            0            every command that the steps call is on the machine
+lock                   1            1            1            ``signoff lock``
+test cases up to date  0            1            1            20 case files match the model
+check-top              331 FAILED   356          319          lock, design, bench and mutants of the top
+check-slice            113          145          107          the same for the slice
+ci-slice-place         16           23           22           slice synthesis, floorplan, scan swap, global placement,
+                                                              stitching, floorplan and scan check
+equiv-slice-place      8            10           10           netlist written from the placed slice, equivalence
+early-slice            84           111          95           constraints and taps on the placed slice
+early-top              42           58           44           top synthesis, constraints on its netlist
+place-top              16           24           19           slice detailed placement and abstract, top floorplan,
+                                                              placement, grid estimate and floorplan check
+total                  611          729          618
+result                 9 passed,    10 passed,   10 passed,
+                       1 failed     0 failed     0 failed
+=====================  ===========  ===========  ===========  ===========================================================
 
-The mutant runs take two thirds of the time (329 s and 111 s in run 1, 355 s and 143 s in run 2). Other
-jobs shared the machine during both runs, and their load was not recorded. Every layout step is
-short, so ``place-top`` stays in CI. Both early runs ended SIGNOFF PARTIAL with no failed check.
+The mutant runs take two thirds of the time (329 s and 111 s in run 1, 355 s and 143 s in run 2,
+318 s and 106 s in run 3). Other jobs shared the machine during every run, and their load was not
+recorded. Every layout step is short, so ``place-top`` stays in CI. Every early run ended SIGNOFF
+PARTIAL with no failed check.
 
 Run 1 failure
 -------------
@@ -48,7 +49,7 @@ step passed. Commit 12940f1 added the slice to the description, and run 2 passed
 bench (13 of 13) and mutants. The design check does not need the abstract to be built, so the order
 of the steps is unchanged.
 
-Mutants that survived in run 2, within both bars: 21 and 94 of the top, 20, 22, 102 and 112 of the
+Mutants that survived in runs 2 and 3, within both bars: 21 and 94 of the top, 20, 22, 102 and 112 of the
 slice.
 
 Equivalence
