@@ -10,10 +10,11 @@ export QT_QPA_PLATFORM := offscreen
 all: place
 
 help:
-	@echo "make bench      testbench runs of both levels"
+	@echo "make test       what CI runs: function checks, slice placement, equivalence, early checks, top placement"
 	@echo "make synth      synthesis of the slice and the top"
 	@echo "make place      slice through placement"
-	@echo "make ci         what CI runs"
+	@echo "make slice      slice to GDS and its views"
+	@echo "make top        top to GDS and its views"
 	@echo "make model      protocol models (outside CI)"
 
 -include tools/tools.mk

@@ -36,3 +36,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# clock-domain crossings: each is a two-stage synchronizer behind a register
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.handshake_request*"]
+to = ["u_reset.u_request_sync.stage1*"]
+reason = "L2 reset request into clk, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.handshake_ack*"]
+to = ["u_reset.u_ack_sync.stage1*"]
+reason = "acknowledge of the L2 reset back into l2_clk, held while the request stands"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_write.write_gray*"]
+to = ["g_channel[*].u_read.u_write_sync.u_sync.stage1*"]
+reason = "published write pointer of each drain channel, Gray coded, one step per clk edge, into l2_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_read.read_gray*"]
+to = ["g_channel[*].u_write.u_read_sync.u_sync.stage1*"]
+reason = "read pointer of each drain channel, Gray coded, one step per l2_clk edge, back into clk"
