@@ -175,3 +175,113 @@ place: place-slice
 place-slice: $(SLICE_PLACE)/report.txt $(SLICE_PLACE)/slice.png
 	$(slice-tools)
 	$(slice_check) --def $(SLICE_PLACE)/detailed_place.def --legal
+
+# corners: SS for setup, FF for hold, TT for the views; the register files' one view serves all
+slice_corner_libs = $(foreach vt,$(SLICE_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(firstword $(wildcard $(SLICE_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_*.lib*)))) \
+  $(SLICE_PLATFORM)/lib/NLDM/$(SLICE_MACRO).lib
+SLICE_SS_LIBS := $(call slice_corner_libs,SS)
+SLICE_FF_LIBS := $(call slice_corner_libs,FF)
+SLICE_TT_LIBS := $(call slice_corner_libs,TT)
+SLICE_SHIFT_SDC := constraints/oitc_slice/shift.sdc
+SLICE_CTS := $(BUILD)/oitc_slice/cts
+SLICE_ROUTE := $(BUILD)/oitc_slice/route
+SLICE_FINAL := $(BUILD)/oitc_slice/final
+SLICE_VIEWS := $(BUILD)/oitc_slice/views
+
+# clock tree: BUFx12 root and LVT buffers, estimated on M5 (19 ohm/um against the platform's 51)
+SLICE_CLOCK_WIRE_LAYER := M5
+SLICE_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+SLICE_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+SLICE_CTS_CLUSTER_SIZE := 24
+SLICE_CTS_CLUSTER_DIAMETER := 30
+SLICE_MACRO_PIN_LAYER := M4
+SLICE_MACRO_CLOCK_PINS := rclk wclk
+SLICE_MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
+
+# repair margins in ps, and the cell between a port and its logic
+SLICE_PORT_BUFFER := BUFx2_ASAP7_75t_R
+SLICE_SETUP_MARGIN := 10
+SLICE_HOLD_MARGIN := 10
+
+export SLICE_SS_LIBS SLICE_FF_LIBS SLICE_TT_LIBS SLICE_SHIFT_SDC SLICE_CLOCK_WIRE_LAYER
+export SLICE_CTS_ROOT_BUFFER SLICE_CTS_BUFFERS SLICE_CTS_CLUSTER_SIZE SLICE_CTS_CLUSTER_DIAMETER
+export SLICE_MACRO_PIN_LAYER SLICE_MACRO_CLOCK_PINS SLICE_MACRO_CLOCK_BUFFER
+export SLICE_PORT_BUFFER SLICE_SETUP_MARGIN SLICE_HOLD_MARGIN
+
+.PHONY: cts-slice route-slice gds-slice views-slice slice
+
+$(eval $(call slice-stage,$(SLICE_CTS),macro_tracks,macro_tracks,$(SLICE_PLACE)/detailed_place))
+$(eval $(call slice-stage,$(SLICE_CTS),cts,cts,$(SLICE_CTS)/macro_tracks,flow/slice/corners.tcl $(SLICE_SHIFT_SDC)))
+$(eval $(call slice-stage,$(SLICE_CTS),repair,repair,$(SLICE_CTS)/cts,flow/slice/corners.tcl $(SLICE_SHIFT_SDC)))
+
+cts-slice: $(SLICE_CTS)/repair.odb
+
+# routing: the global route is judged before the detailed one starts
+# track reserve for pin access, a share of each layer's tracks, kept below the platform's 0.25: with
+# that, the 1.35 um channels and bands beside the register files overflowed by a few tracks on M2 and
+# M4. M6 keeps all its tracks, since it holds no cell pins and it alone crosses the register files.
+SLICE_ROUTE_ADJUSTMENTS := M2 0.1 M3 0.2 M4 0.15 M5 0.2 M6 0
+SLICE_ROUTE_ITERATIONS := 100
+SLICE_ROUTE_SLACK_FLOOR := -20
+export SLICE_ROUTE_ADJUSTMENTS SLICE_ROUTE_ITERATIONS SLICE_ROUTE_SLACK_FLOOR
+
+$(eval $(call slice-stage,$(SLICE_ROUTE),global_route,global_route,$(SLICE_CTS)/repair,flow/slice/corners.tcl $(SLICE_SHIFT_SDC)))
+$(eval $(call slice-stage,$(SLICE_ROUTE),detailed_route,detailed_route,$(SLICE_ROUTE)/global_route,flow/slice/corners.tcl))
+
+route-slice: $(SLICE_ROUTE)/detailed_route.odb
+
+# final database, netlist and parasitics; GDS by the layout viewer's stream-out
+SLICE_FILL_CELLS := $(foreach vt,$(SLICE_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+SLICE_PHYSICAL_CELLS := $(SLICE_FILL_CELLS) $(SLICE_TAP_CELL)
+SLICE_RCX_RULES := $(SLICE_PLATFORM)/rcx_patterns.rules
+SLICE_GDS_FILES := $(foreach vt,$(SLICE_VTS),$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_KLAYOUT_TECH := $(SLICE_PLATFORM)/KLayout/asap7.lyt
+# the register files have no layout of their own and stay black boxes in the GDS
+SLICE_GDS_ALLOW_EMPTY := fake.*
+export SLICE_FILL_CELLS SLICE_PHYSICAL_CELLS SLICE_RCX_RULES
+
+$(eval $(call slice-stage,$(SLICE_FINAL),final,finish,$(SLICE_ROUTE)/detailed_route,flow/slice/corners.tcl))
+
+$(SLICE_FINAL)/gds.stamp: $(SLICE_FINAL)/final.stamp FORCE
+	$(call slice-stamp,flow/slice/gds.py $(SLICE_FINAL)/final.stamp)
+
+$(SLICE_FINAL)/final.gds: $(SLICE_FINAL)/gds.stamp $(SLICE_FINAL)/final.odb
+	$(slice-tools)
+	@echo "slice: gds"
+	@$(PYTHON) flow/slice/gds.py --def $(SLICE_FINAL)/final.def $(addprefix --lef ,$(SLICE_LEFS)) \
+	  $(addprefix --gds ,$(SLICE_GDS_FILES)) --technology $(SLICE_KLAYOUT_TECH) --top $(SLICE_TOP) \
+	  --allow-empty '$(SLICE_GDS_ALLOW_EMPTY)' --out $@.partial > $(SLICE_FINAL)/gds.log 2>&1 \
+	  || { tail -5 $(SLICE_FINAL)/gds.log; exit 1; }
+	@mv $@.partial $@
+
+# hand-off views, each in a session of its own
+$(SLICE_VIEWS)/views.stamp: $(SLICE_FINAL)/final.stamp FORCE
+	$(call slice-stamp,flow/slice/views.tcl flow/slice/corners.tcl $(SLICE_FINAL)/final.stamp)
+
+$(SLICE_VIEWS)/$(SLICE_TOP).%: $(SLICE_VIEWS)/views.stamp $(SLICE_FINAL)/final.odb
+	$(slice-tools)
+	@echo "slice: view $*"
+	@SLICE_VIEW=$(basename $*) SLICE_FINAL_DB=$(SLICE_FINAL)/final SLICE_VIEW_FOLDER=$(SLICE_VIEWS) \
+	  $(slice_run) flow/slice/views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 || { tail -5 $(SLICE_VIEWS)/$*.log; exit 1; }
+
+gds-slice: $(SLICE_FINAL)/final.gds
+
+views-slice: $(SLICE_VIEWS)/$(SLICE_TOP).lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/$(SLICE_TOP).$(corner).lib)
+
+slice: route-slice gds-slice views-slice scan-shift-slice scan-shift-slice-cut
+
+# scan shift of the routed netlist through every chain
+SLICE_CELL_MODELS := $(wildcard $(SLICE_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SLICE_SCAN_SHIFT := $(BUILD)/oitc_slice/scan_shift
+slice_scan_shift = $(PYTHON) flow/slice/scan_shift.py --netlist $(SLICE_FINAL)/$(SLICE_TOP).v --top $(SLICE_TOP) \
+  --chains $(SLICE_PLACE)/scan_chains.txt --cells $(SLICE_CELL_MODELS) --flavours "$(SLICE_VTS)" \
+  --macro-model macros/$(SLICE_MACRO).v --sim "$(SIM)"
+
+.PHONY: scan-shift-slice scan-shift-slice-cut
+scan-shift-slice: $(SLICE_FINAL)/final.odb
+	$(slice_scan_shift) --work $(SLICE_SCAN_SHIFT)/good
+
+# the same check on a netlist with chain 3 cut, which it must fail
+scan-shift-slice-cut: $(SLICE_FINAL)/final.odb
+	! $(slice_scan_shift) --work $(SLICE_SCAN_SHIFT)/cut --cut 3

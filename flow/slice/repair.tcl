@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+load_stage_at $::env(SLICE_STAGE_IN) {ss ff}
+set_dont_use $::env(SLICE_DONT_USE)
+set report $::env(SLICE_STAGE_OUT).rpt
+file delete $report
+
+# an input may meet registers and buffers, but a logic gate or clock gate only behind a buffer of
+# its own, which repair keeps.
+proc port_side_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp $::env(SLICE_BUFFER_CELLS) $master] || [regexp $::env(SLICE_INVERTER_CELLS) $master] ||
+                [$inst findITerm SI] ne "NULL"}]
+}
+
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![port_side_cell [$iterm getInst]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(SLICE_PORT_BUFFER) \
+      -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]]
+    set_dont_touch $buffer
+    puts "repair: buffer on port [$bterm getName]"
+  }
+}
+
+estimate_parasitics -placement
+report_corners $report "before repair"
+
+repair_design
+repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN)
+repair_hold_both_modes $::env(SLICE_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_corners $report "after repair"
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+save_stage $::env(SLICE_STAGE_OUT)
