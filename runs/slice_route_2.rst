@@ -88,7 +88,6 @@ Not checked
   the RTL and the remaining sign-off groups were not run.
 - The three SPEF files are one extraction written under three names, since
   the platform has one set of extraction rules.
-- The Liberty views give each output a pin capacitance that includes the 5 fF
-  load that the functional constraints put on every output, since only the
-  driving cell is left out of the views' constraints.
+- The views were not read back into a timing run of the top, and their
+  figures were not compared with flat timing.
 - No ECO stage was needed: no violation remained after routing.
