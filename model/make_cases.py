@@ -394,7 +394,59 @@ def make_overflow(node_slots):
     streams = empty_streams()
     append_config(streams, om.OP_MODE, 0)
     case.exact(streams)
+
+    limits = far_limits(rng)
+    per_phase = LINKS * om.SLOTS
+    for first in range(0, len(limits), per_phase):
+        case.flushed(far_limit_streams(case, rng, limits[first:first + per_phase], node_slots))
     return case
+
+
+def far_limits(rng):
+    """Values of base + 0x10000 with each of bits 0 to 23 at 0 and at 1, and the range ends."""
+    limits = [0x10000, 0xFFFFFF, 0x1000000]
+    for bit in range(24):
+        for value in (0, 1):
+            while True:
+                limit = rng.randrange(0x10000, 0x1000000)
+                limit = (limit & ~(1 << bit)) | (value << bit)
+                if 0x10000 <= limit <= 0xFFFFFF:
+                    break
+            limits.append(limit)
+    rng.shuffle(limits)
+    return limits
+
+
+def far_limit_streams(case, rng, limits, node_slots):
+    """One tile for each limit, with nodes at offsets 0xFFFF, 0x10000 and 0x10000 to 0x13FFF.
+
+    The quads at 0x10000 and above must be raw and the quad at 0xFFFF packed,
+    so a limit bit that reads as its inverse moves one of them across the
+    boundary. Up to NODE_SLOTS nearer nodes put the boundary node at a random
+    list position or in the tail.
+    """
+    streams = empty_streams()
+    tiles = [tiles_of_slice(link, om.SLOTS, rng) for link in range(LINKS)]
+    for index, limit in enumerate(limits):
+        link = index % LINKS
+        tile = tiles[link][index // LINKS]
+        base = limit - 0x10000
+        far = [limit - 1, limit, min(limit + rng.randrange(1, 0x4000), om.DEPTH_MASK)]
+        quads = rng.sample(range(16), len(far) + 1)
+        lane = rng.randrange(om.LANES)
+        streams[link].append(case.beat(tile, quads[0], [random_node(rng, depth=base) if l == lane else 0
+                                                        for l in range(om.LANES)]))
+        for quad, depth in zip(quads[1:], far):
+            if depth > om.DEPTH_MASK:
+                continue
+            lane = rng.randrange(om.LANES)
+            depths = [depth] + [base + rng.randrange(0xFF00) for _ in range(rng.randrange(node_slots + 1))]
+            rng.shuffle(depths)
+            for node_depth in depths:
+                nodes = [0] * om.LANES
+                nodes[lane] = random_node(rng, depth=node_depth)
+                streams[link].append(case.beat(tile, quad, nodes))
+    return streams
 
 
 def raw_position_streams(case, rng, node_slots):
