@@ -84,8 +84,11 @@ a copy of the netlist whose chain 3 has the scan input of
 Not checked
 -----------
 
-- The decks (drc, lvs), power and drop, the routed netlist's equivalence with
-  the RTL and the remaining sign-off groups were not run.
+- Power and drop, the routed netlist's equivalence with the RTL and the
+  remaining sign-off groups were not run.
+- The decks were run once on the GDS of run 3 (``--only drc,lvs``) and passed;
+  the rule deck covered 36 of the die's 168 windows of 10 um, and 27,165
+  markers of the 11 rules that stock blocks also break were not judged.
 - The three SPEF files are one extraction written under three names, since
   the platform has one set of extraction rules.
 - The views were not read back into a timing run of the top, and their
