@@ -16,5 +16,5 @@ PNR := laypnr -no_init -no_splash -threads 4 -exit
 SIM := poppy sim
 SIM_VERILATE := poppy verilate
 # a file list and a top module, as words: FILELIST TOP
-SIM_FILELIST := sh tools/simulate.sh
+SIM_FILELIST := sh $(CURDIR)/tools/simulate.sh
 SIM_INPUTS += tools/simulate.sh
