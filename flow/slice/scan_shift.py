@@ -108,7 +108,7 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="the kit's cell models")
     parser.add_argument("--flavours", default="R L")
     parser.add_argument("--macro-model", action="append", default=[])
-    parser.add_argument("--sim", required=True, help="simulator command")
+    parser.add_argument("--sim", required=True, help="simulator command that takes a file list and a top module")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", type=int, default=256, help="cycles beyond the longest chain")
@@ -143,7 +143,7 @@ def main():
 
     observed_path = work / "observed.txt"
     observed_path.unlink(missing_ok=True)
-    command = shlex.split(args.sim) + ["-f", "files.f", "--top", "scan_shift_tb"]
+    command = shlex.split(args.sim) + ["files.f", "scan_shift_tb"]
     run = subprocess.run(command, cwd=work, capture_output=True, text=True)
     (work / "sim.log").write_text(run.stdout + run.stderr)
     if run.returncode != 0 or not observed_path.exists():
