@@ -184,9 +184,10 @@ proc scan_enable_tree {port buffer fanout} {
     set next {}
     set index 0
     foreach group [scan_split $loads $fanout] {
+      # the buffer and its net take different names, since a netlist reader refuses a cell and a net of one name
       set name "${port}_tree_${level}_$index"
       set cell [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${name}_net"]
       set sumx 0
       set sumy 0
       foreach item $group {

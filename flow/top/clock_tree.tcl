@@ -8,11 +8,11 @@ proc clock_pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# a buffer centred on a point in microns, driving a clock net of its own name
+# a buffer centred on a point in microns, driving a clock net named after it (a netlist reader refuses a cell and a net of one name)
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   [$cell findITerm A] connect $input
   [$cell findITerm Y] connect $output
@@ -65,19 +65,18 @@ proc clock_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# a buffer in front of one input pin, beside its cell
+# a buffer in front of one input pin, at the pin
 proc clock_delay_before {iterm master name} {
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name $name -net_name $name \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net \
+    -location [clock_pin_center $iterm]]
   return [[ord::get_db_block] findInst [get_full_name $cell]]
 }
 
 # Brings every branch up to the latest one: a branch late by more than a delay cell's step gets one
-# in front of its first buffer; in a nearer one each buffer in turn takes the size that comes closest.
+# in front of its clock pin; in a nearer one each buffer in turn takes the size that comes closest.
+# The delay goes at the pin, on the branch's shortest net, because a net whose loads change loses its
+# routed estimate until it is routed again.
 proc clock_equalize {branches pins sizes delay_cell step tolerance rounds estimate} {
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -$estimate
@@ -89,8 +88,8 @@ proc clock_equalize {branches pins sizes delay_cell step tolerance rounds estima
       set gap [expr {$latest - $arrival}]
       set cells [dict get $branches $name]
       if {$gap > $step} {
-        set cell [clock_delay_before [[lindex $cells 0] findITerm A] $delay_cell "${name}_delay_${estimate}_$round"]
-        dict set branches $name [linsert $cells 0 $cell]
+        set cell [clock_delay_before [[ord::get_db_block] findITerm $pin] $delay_cell "${name}_delay_${estimate}_$round"]
+        dict set branches $name [concat $cells [list $cell]]
         set changed 1
       } elseif {$gap > $tolerance} {
         set best_gap $gap
