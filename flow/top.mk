@@ -49,15 +49,16 @@ TOP_SCAN_TREE_FANOUT := 24
 TOP_BUFFER_CELLS := ^(BUF|HB)
 TOP_INVERTER_CELLS := ^INV
 
-# corners after placement: setup at SS, hold at FF; the slice's timing views once it has them
+# corners after placement: setup at SS, hold at FF, the slice by its own views
 TOP_FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(TOP_LIBS))
 TOP_SLICE_VIEWS ?= $(BUILD)/oitc_slice/views
-TOP_SLICE_LIB_SLOW ?= $(wildcard $(TOP_SLICE_VIEWS)/oitc_slice_ss.lib)
-TOP_SLICE_LIB_FAST ?= $(wildcard $(TOP_SLICE_VIEWS)/oitc_slice_ff.lib)
+TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/oitc_slice.ss.lib
+TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/oitc_slice.ff.lib
 TOP_SLICE_LIB_TIME_SCALE := 1
 
 # clock trees: own trunks and slice branches of BUFx16f every 160 um, the tree builder below them;
-# until the slice has a timing view its insertion delay is taken as 200 ps
+# the slice's insertion comes from its slow view, or is taken as 200 ps where the view is left out
+# (TOP_SLICE_LIB_SLOW= on the command line)
 TOP_CTS := $(BUILD)/oitc_top/cts
 TOP_CTS_WIRE_LAYER := M5
 TOP_CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_R
@@ -85,10 +86,12 @@ TOP_ROUTE := $(BUILD)/oitc_top/route
 TOP_ROUTE_SETUP_MARGIN := 0
 TOP_ROUTE_HOLD_MARGIN := 0
 TOP_ROUTE_ITERATIONS := 64
+# rounds of the routed ECO that evens out the slice branches on extracted wires
+TOP_ECO_ROUNDS := 2
 
 # GDS: every cell and block from its own layout, the slice's once it has one; the SRAMs have none.
 # Pins stream on datatype 251 alone, and are copied to the drawn datatype that the deck traces.
-TOP_SLICE_GDS ?= $(wildcard $(BUILD)/oitc_slice/final/oitc_slice.gds)
+TOP_SLICE_GDS ?= $(BUILD)/oitc_slice/final/final.gds
 TOP_GDS_LAYOUTS := $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)
 TOP_GDS_TECH := $(TOP_PLATFORM)/KLayout/asap7.lyt
 TOP_GDS_EMPTY := ^(fakeram7_|fakeregfile_)$(if $(TOP_SLICE_GDS),,|^oitc_slice$$)
@@ -117,13 +120,13 @@ export TOP_BUFFER_CELLS TOP_INVERTER_CELLS
 export TOP_FAST_LIBS TOP_SLICE_LIB_SLOW TOP_SLICE_LIB_FAST TOP_SLICE_LIB_TIME_SCALE
 export TOP_CTS_WIRE_LAYER TOP_CTS_TRUNK_BUFFER TOP_CTS_TRUNK_STEP TOP_CTS_TRUNK_LAYERS TOP_CTS_BRANCH_SIZES TOP_CTS_DELAY_BUFFER
 export TOP_CTS_TOLERANCE TOP_CTS_PORT_ADVANCE TOP_CTS_DELAY_STEP TOP_CTS_SLICE_INSERTION TOP_CTS_MAX_SKEW TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER
-export TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_FILL_CELLS TOP_RCX_RULES TOP_PHYSICAL_CELLS
+export TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ECO_ROUNDS TOP_FILL_CELLS TOP_RCX_RULES TOP_PHYSICAL_CELLS
 export TOP_CTS_SETUP_MARGIN TOP_CTS_HOLD_MARGIN TOP_CTS_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS
 
 # stages after placement stamp their own settings on top of these, so that a change there leaves
 # the floorplan and placement as they are
 TOP_LATER_SETTINGS := TOP_LATER_SETTINGS TOP_CORNER_FILES TOP_SCAN_% TOP_SLICE_CHAINS TOP_BUFFER_CELLS TOP_INVERTER_CELLS TOP_FAST_LIBS \
-  TOP_SLICE_VIEWS TOP_SLICE_LIB_% TOP_HOLD_CELLS TOP_CTS% TOP_ROUTE% TOP_FILL_CELLS TOP_FINAL% TOP_VIEWS% TOP_GDS% \
+  TOP_SLICE_VIEWS TOP_SLICE_LIB_% TOP_HOLD_CELLS TOP_CTS% TOP_ROUTE% TOP_ECO% TOP_FILL_CELLS TOP_FINAL% TOP_VIEWS% TOP_GDS% \
   TOP_SLICE_GDS TOP_RCX_RULES TOP_PHYSICAL_CELLS
 top_settings = $(foreach name,$(sort $(filter-out $(TOP_LATER_SETTINGS),$(filter TOP_%,$(.VARIABLES)))),$(name)=$($(name)))
 top_settings_with = $(top_settings) $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
@@ -256,13 +259,16 @@ TOP_ROUTE_SETTINGS := $(TOP_CTS_SETTINGS) TOP_ROUTE%
 $(eval $(call top-late-stage,$(TOP_ROUTE),global_route,$(TOP_CTS)/cts,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
   flow/top/clock_report.tcl flow/top/report.tcl,$(TOP_ROUTE_SETTINGS)))
 $(eval $(call top-late-stage,$(TOP_ROUTE),detailed_route,$(TOP_ROUTE)/global_route,$(TOP_CORNER_FILES),$(TOP_ROUTE_SETTINGS)))
+$(eval $(call top-late-stage,$(TOP_ROUTE),eco,$(TOP_ROUTE)/detailed_route,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
+  flow/top/clock_report.tcl,$(TOP_ROUTE_SETTINGS) TOP_ECO%))
 
-TOP_FINAL_SETTINGS := $(TOP_ROUTE_SETTINGS) TOP_FILL_CELLS
-$(eval $(call top-late-stage,$(TOP_FINAL),final,$(TOP_ROUTE)/detailed_route,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
+TOP_FINAL_SETTINGS := $(TOP_ROUTE_SETTINGS) TOP_ECO% TOP_FILL_CELLS
+$(eval $(call top-late-stage,$(TOP_FINAL),final,$(TOP_ROUTE)/eco,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
   flow/top/clock_report.tcl,$(TOP_FINAL_SETTINGS)))
 
 route-top: $(TOP_FINAL)/final.odb
-	@cat $(TOP_ROUTE)/global_route.txt $(TOP_ROUTE)/detailed_route.txt $(TOP_FINAL)/final.txt $(TOP_FINAL)/clocks.txt
+	@cat $(TOP_ROUTE)/global_route.txt $(TOP_ROUTE)/detailed_route.txt $(TOP_ROUTE)/eco.txt $(TOP_FINAL)/final.txt \
+	  $(TOP_FINAL)/clocks.txt
 
 $(TOP_FINAL)/final.gds: $(TOP_FINAL)/final.odb flow/top/gds.py $(TOP_GDS_LAYOUTS)
 	$(top-tools)

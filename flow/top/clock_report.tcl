@@ -1,4 +1,6 @@
-# the slice's own clock insertion, from the clock tree path of its slow view, else the assumed value
+# The slice's own clock insertion from its slow view: the mean of its earliest and latest register
+# (min and max clock tree paths) at the sharpest clock edge in the tables; without the view, the
+# assumed value.
 proc slice_insertion {} {
   set lib $::env(TOP_SLICE_LIB_SLOW)
   if {$lib eq ""} {
@@ -7,11 +9,15 @@ proc slice_insertion {} {
   set handle [open $lib]
   set text [read $handle]
   close $handle
-  if {![regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;.*?values\s*\(\s*"([^"]*)"} $text -> row]} {
-    error "clock: no max_clock_tree_path in $lib"
+  set paths {}
+  foreach kind {min max} {
+    set at [string first "${kind}_clock_tree_path" $text]
+    if {$at < 0 || ![regexp -start $at {values\s*\(\s*"([^"]*)"} $text -> row]} {
+      error "clock: no ${kind}_clock_tree_path in $lib"
+    }
+    lappend paths [lindex [split [string map {" " ""} $row] ,] 0]
   }
-  set values [split [string map {" " ""} $row] ,]
-  return [expr {[lindex $values [expr {[llength $values] / 2}]] * $::env(TOP_SLICE_LIB_TIME_SCALE)}]
+  return [expr {[clock_mean $paths] * $::env(TOP_SLICE_LIB_TIME_SCALE)}]
 }
 
 proc clock_stats {values} {

@@ -42,6 +42,16 @@ proc clock_output_net {cell} {
   return [[$cell findITerm Y] getNet]
 }
 
+# Parasitics for the next measurement. On routed estimates the nets that an edit touched are routed
+# first: an edited net would otherwise be priced on placement alone, and arrivals would jump.
+proc clock_estimate {estimate} {
+  if {$estimate eq "global_routing"} {
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+  estimate_parasitics -$estimate
+}
+
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -79,7 +89,7 @@ proc clock_delay_before {iterm master name} {
 # routed estimate until it is routed again.
 proc clock_equalize {branches pins sizes delay_cell step tolerance rounds estimate} {
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -$estimate
+    clock_estimate $estimate
     set arrivals [lmap pin $pins {clock_arrival $pin}]
     set latest [tcl::mathfunc::max {*}$arrivals]
     puts "clock: branch arrivals [lmap arrival $arrivals {format %.1f $arrival}]"
@@ -100,7 +110,7 @@ proc clock_equalize {branches pins sizes delay_cell step tolerance rounds estima
           }
           foreach size $sizes {
             $cell swapMaster [[ord::get_db] findMaster $size]
-            estimate_parasitics -$estimate
+            clock_estimate $estimate
             set trial [expr {abs($latest - [clock_arrival $pin])}]
             if {$trial < $best_gap} {
               set best $size
@@ -177,7 +187,7 @@ proc clock_remove_buffer {cell} {
 }
 
 proc clock_group_arrivals {groups estimate} {
-  estimate_parasitics -$estimate
+  clock_estimate $estimate
   set arrivals {}
   foreach {name head pins offset} $groups {
     lappend arrivals [expr {[clock_mean [lmap pin $pins {clock_arrival $pin}]] + $offset}]
@@ -200,7 +210,7 @@ proc clock_balance {groups delay_cell rounds estimate} {
     set trial [clock_group_arrivals $groups $estimate]
     if {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial] >= $spread} {
       clock_remove_buffer $cell
-      estimate_parasitics -$estimate
+      clock_estimate $estimate
       break
     }
     lappend added $cell

@@ -36,8 +36,11 @@ set late [scan_register_items [all_registers -clock l2_clk -edge_triggered -cell
 scan_stitch_blocks $::env(TOP_SCAN_CHAINS) $slices $slice_lengths $early $late $options $::env(TOP_SCAN_REPORT)
 scan_unbuffer_port scan_en $::env(TOP_BUFFER_CELLS)
 scan_enable_tree scan_en $::env(TOP_SCAN_TREE_BUFFER) $::env(TOP_SCAN_TREE_FANOUT)
-global_connect
 read_sdc $::env(TOP_SCAN_SDC)
+
+# a buffer on every port that switches, the scan ports included now that they are stitched
+buffer_ports -inputs -outputs
+global_connect
 
 # legal places
 estimate_parasitics -placement

@@ -1,0 +1,51 @@
+source flow/top/corners.tcl
+source flow/top/clock_tree.tcl
+source flow/top/clock_report.tcl
+set ::clock_tree_built 1
+open_corner_stage
+set block [ord::get_db_block]
+
+# The slice branches were evened out on routed estimates, which put their long upper-layer wires some
+# tens of picoseconds away from extraction: each early branch gets delay cells at its slice pin, as
+# many as its lag on extracted wires asks for, and only its own pin net is routed again.
+set slice_pins [lmap index {0 1 2 3} {format u_slice%d/clk $index}]
+set step $::env(TOP_CTS_DELAY_STEP)
+set handle [open $::env(TOP_REPORT) w]
+for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+  set arrivals [lmap pin $slice_pins {clock_arrival $pin}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts $handle "round $round slice pins [lmap arrival $arrivals {format %.1f $arrival}]"
+  set touched {}
+  global_route -start_incremental
+  clock_hold_cells [clock_own_cells] 0
+  foreach pin $slice_pins arrival $arrivals {
+    set count [expr {int(round(($latest - $arrival) / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set iterm [$block findITerm $pin]
+      set cell [clock_delay_before $iterm $::env(TOP_CTS_DELAY_BUFFER) "clk_[file dirname $pin]_delay_eco_${round}_$index"]
+      lappend touched [[$cell findITerm A] getNet] [clock_output_net $cell]
+    }
+  }
+  if {[llength $touched] == 0} {
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
+  clock_hold_cells [clock_own_cells] 1
+  clock_upper_layers [clock_own_cells] $::env(TOP_CTS_TRUNK_LAYERS)
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
+}
+
+set folder [file dirname $::env(TOP_STAGE_OUT)]
+file delete -force [file join $folder eco_drc.rpt]
+detailed_route -check_only -output_drc [file join $folder eco_drc.rpt]
+puts $handle "router_violations [report_violations [file join $folder eco_drc.rpt]]"
+close $handle
+save_stage
