@@ -71,9 +71,9 @@ TOP_CTS_TOLERANCE := 3
 TOP_CTS_DELAY_STEP := 25
 TOP_CTS_SLICE_INSERTION := 200
 # The clock gates of the registers that capture input ports are clocked ahead of the others. These
-# registers are a third of all, so the mean moves with them: 60 ps here leaves them about 45 ps
+# registers are a third of all, so the mean moves with them: 50 ps here leaves them 35 to 50 ps
 # ahead, inside the 5% of the period that sign-off allows at port registers.
-TOP_CTS_PORT_ADVANCE := 60
+TOP_CTS_PORT_ADVANCE := 50
 TOP_CTS_MAX_SKEW := 30
 TOP_CTS_CLUSTER_SIZE := 30
 TOP_CTS_CLUSTER_DIAMETER := 60
@@ -242,7 +242,7 @@ endef
 
 TOP_SCAN_SETTINGS := TOP_SCAN_% TOP_SLICE_CHAINS TOP_BUFFER_CELLS TOP_INVERTER_CELLS
 $(eval $(call top-late-stage,$(TOP_SCAN),scan,$(TOP_FLOORPLAN)/pdn,flow/scan/swap.tcl flow/scan/stitch.tcl \
-  flow/scan/blocks.tcl $(TOP_SLICE_CHAINS) $(TOP_SCAN_SDC),$(TOP_SCAN_SETTINGS)))
+  flow/scan/blocks.tcl flow/top/scan_options.tcl $(TOP_SLICE_CHAINS) $(TOP_SCAN_SDC),$(TOP_SCAN_SETTINGS)))
 
 .PHONY: scan cts-top route-top gds-top views-top top
 scan: $(TOP_SCAN)/scan.odb
@@ -264,7 +264,7 @@ $(eval $(call top-late-stage,$(TOP_ROUTE),eco,$(TOP_ROUTE)/detailed_route,$(TOP_
 
 TOP_FINAL_SETTINGS := $(TOP_ROUTE_SETTINGS) TOP_ECO% TOP_FILL_CELLS
 $(eval $(call top-late-stage,$(TOP_FINAL),final,$(TOP_ROUTE)/eco,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
-  flow/top/clock_report.tcl,$(TOP_FINAL_SETTINGS)))
+  flow/top/clock_report.tcl flow/scan/stitch.tcl flow/scan/blocks.tcl flow/top/scan_options.tcl,$(TOP_FINAL_SETTINGS)))
 
 route-top: $(TOP_FINAL)/final.odb
 	@cat $(TOP_ROUTE)/global_route.txt $(TOP_ROUTE)/detailed_route.txt $(TOP_ROUTE)/eco.txt $(TOP_FINAL)/final.txt \

@@ -43,6 +43,48 @@ for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
   detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 }
 
+# Delay cells come in steps of some 30 ps at the slice pins: the cell that drives each pin then
+# takes, of the branch sizes, the one that brings the pin nearest the mean of the four.
+proc pin_driver {pin} {
+  foreach iterm [[[[ord::get_db_block] findITerm $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+global_route -start_incremental
+clock_hold_cells [clock_own_cells] 0
+extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+set target [clock_mean [lmap pin $slice_pins {clock_arrival $pin}]]
+set touched {}
+foreach pin $slice_pins {
+  set cell [pin_driver $pin]
+  set best [[$cell getMaster] getName]
+  set best_gap [expr {abs([clock_arrival $pin] - $target)}]
+  foreach size $::env(TOP_CTS_BRANCH_SIZES) {
+    $cell swapMaster [[ord::get_db] findMaster $size]
+    extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+    set gap [expr {abs([clock_arrival $pin] - $target)}]
+    if {$gap < $best_gap} {
+      set best $size
+      set best_gap $gap
+    }
+  }
+  $cell swapMaster [[ord::get_db] findMaster $best]
+  lappend touched [[$cell findITerm A] getNet] [clock_output_net $cell]
+}
+detailed_placement
+clock_hold_cells [clock_own_cells] 1
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
+extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+puts $handle "sized slice pins [lmap pin $slice_pins {format %.1f [clock_arrival $pin]}]"
+
 set folder [file dirname $::env(TOP_STAGE_OUT)]
 file delete -force [file join $folder eco_drc.rpt]
 detailed_route -check_only -output_drc [file join $folder eco_drc.rpt]

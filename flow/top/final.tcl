@@ -9,6 +9,12 @@ check_placement -verbose
 # the database and DEF for sign-off are written before extraction, which drops the router's patches
 save_stage
 
+# the chains as repair left them
+source flow/scan/stitch.tcl
+source flow/scan/blocks.tcl
+source flow/top/scan_options.tcl
+scan_trace_top
+
 # timing and clocks on extracted wires
 source flow/top/clock_tree.tcl
 source flow/top/clock_report.tcl

@@ -2,6 +2,7 @@ source flow/top/common.tcl
 source flow/scan/swap.tcl
 source flow/scan/stitch.tcl
 source flow/scan/blocks.tcl
+source flow/top/scan_options.tcl
 open_stage
 source $::env(TOP_RC_TCL)
 set_dont_use $::env(TOP_DONT_USE)
@@ -26,11 +27,7 @@ foreach blockage $band_blockages {
 set block [ord::get_db_block]
 set slices [lmap index {0 1 2 3} {$block findInst u_slice$index}]
 set slice_lengths [scan_block_lengths $::env(TOP_SLICE_CHAINS)]
-set options [dict create in_port scan_in out_port scan_out si_pin SI out_pin QN \
-  block_in scan_in block_out scan_out lockup $::env(TOP_SCAN_LOCKUP) lockup_clock clk \
-  buffer $::env(TOP_SCAN_END_BUFFER) inverter $::env(TOP_SCAN_END_INVERTER) \
-  buffers $::env(TOP_BUFFER_CELLS) inverters $::env(TOP_INVERTER_CELLS) \
-  band $::env(TOP_SCAN_BAND) clock_pin CLK avoid {_sync\.stage1}]
+set options [scan_options]
 set early [scan_register_items [all_registers -clock clk -edge_triggered -cells] SI]
 set late [scan_register_items [all_registers -clock l2_clk -edge_triggered -cells] SI]
 scan_stitch_blocks $::env(TOP_SCAN_CHAINS) $slices $slice_lengths $early $late $options $::env(TOP_SCAN_REPORT)
@@ -38,8 +35,19 @@ scan_unbuffer_port scan_en $::env(TOP_BUFFER_CELLS)
 scan_enable_tree scan_en $::env(TOP_SCAN_TREE_BUFFER) $::env(TOP_SCAN_TREE_FANOUT)
 read_sdc $::env(TOP_SCAN_SDC)
 
-# a buffer on every port that switches, the scan ports included now that they are stitched
+# A buffer on every port that switches, the scan ports included now that they are stitched. Repair
+# takes out buffers that it finds of no use, so these are held.
 buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact {clk l2_clk scan_en} [$bterm getName]] >= 0 || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[regexp $::env(TOP_BUFFER_CELLS) [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
 global_connect
 
 # legal places
@@ -49,7 +57,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
-puts "scan: traced lengths [scan_trace_blocks $::env(TOP_SCAN_CHAINS) $slices $slice_lengths $options]"
+scan_trace_top
 report_checks -path_delay max -group_path_count 5
 report_design_area
 save_stage
