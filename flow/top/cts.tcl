@@ -175,6 +175,7 @@ clock_upper_layers [clock_own_cells] $::env(TOP_CTS_TRUNK_LAYERS)
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+repair_design -slew_margin $::env(TOP_CTS_SLEW_MARGIN) -cap_margin $::env(TOP_CTS_SLEW_MARGIN)
 repair_timing -setup -skip_pin_swap -setup_margin $::env(TOP_CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT)
 detailed_placement
