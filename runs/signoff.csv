@@ -1,0 +1,15 @@
+name,figure,value
+oitc_slice,bench_cycles,3689
+oitc_slice,bench_frags_per_cycle,16
+oitc_slice,cell_area_um2,5349.07
+oitc_slice,core_area_um2,14305.9
+oitc_slice,die_area_um2,16701.7
+oitc_slice,excepted_endpoints,0
+oitc_slice,exceptions,2
+oitc_slice,hold_slack_ns,0.009828
+oitc_slice,period_ns,1.111
+oitc_slice,power_mw,87.868
+oitc_slice,setup_slack_ns,0.037343
+oitc_slice,synth_cells,27707
+oitc_slice,timed_endpoints,30292
+oitc_slice,wire_length_um,310173
