@@ -149,17 +149,22 @@ proc clock_upper_layers {cells layers} {
   set_net_routing -layers $layers [get_nets [lmap cell $cells {[clock_output_net $cell] getName}]]
 }
 
+# the cell that drives a net, or an empty string for a port
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # the head cell that a sink's clock comes through, or gated if a clock gate comes first
 proc clock_root_of {pin heads} {
   set block [ord::get_db_block]
   set net [[$block findITerm $pin] getNet]
   for {set depth 0} {$depth < 40} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [clock_net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -244,12 +249,7 @@ proc clock_behind_gate {pin head} {
   set block [ord::get_db_block]
   set net [[$block findITerm $pin] getNet]
   for {set depth 0} {$depth < 40} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [clock_net_driver $net]
     if {$driver eq ""} {
       return 0
     }
@@ -300,12 +300,7 @@ proc clock_branch_cells {pin head} {
   set cells {}
   set net [[$block findITerm $pin] getNet]
   while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [clock_net_driver $net]
     if {$driver eq "" || [$driver getName] eq $head} {
       break
     }

@@ -45,20 +45,13 @@ for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
 
 # Delay cells come in steps of some 30 ps at the slice pins: the cell that drives each pin then
 # takes, of the branch sizes, the one that brings the pin nearest the mean of the four.
-proc pin_driver {pin} {
-  foreach iterm [[[[ord::get_db_block] findITerm $pin] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-}
 global_route -start_incremental
 clock_hold_cells [clock_own_cells] 0
 extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 set target [clock_mean [lmap pin $slice_pins {clock_arrival $pin}]]
 set touched {}
 foreach pin $slice_pins {
-  set cell [pin_driver $pin]
+  set cell [clock_net_driver [[$block findITerm $pin] getNet]]
   set best [[$cell getMaster] getName]
   set best_gap [expr {abs([clock_arrival $pin] - $target)}]
   foreach size $::env(TOP_CTS_BRANCH_SIZES) {
@@ -84,6 +77,47 @@ global_route -end_incremental
 detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 puts $handle "sized slice pins [lmap pin $slice_pins {format %.1f [clock_arrival $pin]}]"
+
+# Drivers whose loads see a slew within a margin of its limit on extracted wires take their
+# largest size: repair after the tree saw these nets on placement's estimate alone.
+set_max_transition [expr {$::env(TOP_ECO_SLEW_LIMIT) * (1 - $::env(TOP_ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+set report [with_output_to_variable text {report_check_types -max_slew -violators}]
+set touched {}
+set resized {}
+global_route -start_incremental
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set driver [clock_net_driver [$iterm getNet]]
+  if {$driver eq "" || [lsearch -exact $resized $driver] >= 0 || [$driver isDoNotTouch]} {
+    continue
+  }
+  set name [[$driver getMaster] getName]
+  if {![regexp {^([A-Z0-9]+)x[0-9a-z]+(_ASAP7_75t_[RLS]+)$} $name -> function vt]} {
+    continue
+  }
+  set sizes [lsort -dictionary [lmap master [get_lib_cells */${function}x*$vt] {get_name $master}]]
+  $driver swapMaster [[ord::get_db] findMaster [lindex $sizes end]]
+  lappend resized $driver
+  foreach other [$driver getITerms] {
+    if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$other getNet]
+    }
+  }
+}
+puts $handle "slew drivers resized [llength $resized]"
+if {[llength $resized] > 0} {
+  detailed_placement
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 
 set folder [file dirname $::env(TOP_STAGE_OUT)]
 file delete -force [file join $folder eco_drc.rpt]

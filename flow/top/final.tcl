@@ -21,6 +21,10 @@ source flow/top/clock_report.tcl
 extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 file delete -force $::env(TOP_REPORT)
 report_corner_timing $::env(TOP_REPORT)
+set text [with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}]
+set handle [open $::env(TOP_REPORT) a]
+puts $handle "slew_capacitance_violations [regexp -all {\(VIOLATED\)} $text]"
+close $handle
 clock_report [file join [file dirname $::env(TOP_STAGE_OUT)] clocks.txt] \
   [lmap index {0 1 2 3} {format u_slice%d/clk $index}] [slice_insertion]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
