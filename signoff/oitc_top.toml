@@ -1,4 +1,5 @@
-include = "signoff/oitc_top.limits.toml"
+# the feed points are generated from the top's grid by flow/top/power_sources.py (make power-sources-top)
+include = ["signoff/oitc_top.limits.toml", "signoff/oitc_top.power.toml"]
 design = "signoff/designs/oitc_top.json"
 
 [files]
@@ -30,6 +31,9 @@ model = ["macros/fakeram7_256x32.v"]
 [[macro]]
 name = "oitc_slice"
 lef = "build/oitc_top/abstract/oitc_slice.lef"
+gds = "build/oitc_slice/final/final.gds"
+lib = { slow = "build/oitc_slice/views/oitc_slice.ss.lib", typical = "build/oitc_slice/views/oitc_slice.tt.lib", fast = "build/oitc_slice/views/oitc_slice.ff.lib" }
+report = "build/signoff/oitc_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -61,3 +65,8 @@ scheme = "synchroniser"
 from = ["g_channel[*].u_read.read_gray*"]
 to = ["g_channel[*].u_write.u_read_sync.u_sync.stage1*"]
 reason = "read pointer of each drain channel, Gray coded, one step per l2_clk edge, back into clk"
+
+# the committed feed points must be the ones the grid gives
+[[rebuilt]]
+committed = "signoff/oitc_top.power.toml"
+built = "build/oitc_top/floorplan/power_sources.toml"
