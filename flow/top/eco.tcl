@@ -78,8 +78,9 @@ detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 puts $handle "sized slice pins [lmap pin $slice_pins {format %.1f [clock_arrival $pin]}]"
 
-# Drivers whose loads see a slew within a margin of its limit on extracted wires take their
-# largest size: repair after the tree saw these nets on placement's estimate alone.
+# Drivers whose loads see a slew within a margin of its limit on extracted wires take a size of
+# at least twice their drive (four at the least): repair after the tree saw these nets on
+# placement's estimate alone. The fractional sizes stay out, as in every other step.
 set_max_transition [expr {$::env(TOP_ECO_SLEW_LIMIT) * (1 - $::env(TOP_ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 set report [with_output_to_variable text {report_check_types -max_slew -violators}]
 set touched {}
@@ -98,8 +99,27 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
   if {![regexp {^([A-Z0-9]+)x[0-9a-z]+(_ASAP7_75t_[RLS]+)$} $name -> function vt]} {
     continue
   }
-  set sizes [lsort -dictionary [lmap master [get_lib_cells */${function}x*$vt] {get_name $master}]]
-  $driver swapMaster [[ord::get_db] findMaster [lindex $sizes end]]
+  if {![regexp {x(\d+)} $name -> current]} {
+    set current 1
+  }
+  set drives {}
+  foreach master [get_lib_cells */${function}x*$vt] {
+    if {[regexp "^${function}x(\\d+)\[a-z\]*$vt\$" [get_name $master] -> drive]} {
+      lappend drives [list $drive [get_name $master]]
+    }
+  }
+  set drives [lsort -integer -index 0 $drives]
+  set largest [lindex $drives end 1]
+  foreach item $drives {
+    if {[lindex $item 0] >= max(2 * $current, 4)} {
+      set largest [lindex $item 1]
+      break
+    }
+  }
+  if {$largest eq "" || $largest eq $name} {
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster $largest]
   lappend resized $driver
   foreach other [$driver getITerms] {
     if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
