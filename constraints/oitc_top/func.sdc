@@ -40,8 +40,6 @@ set_output_delay {*}$core -min 0 [get_ports frag*_ready]
 set core_misc [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$core -max 450 $core_misc
 set_input_delay {*}$core -min 0 $core_misc
-set_output_delay {*}$core -max 450 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # drain channels to the L2 fabric, and its reset
 set fabric_in [get_ports {l2_*_ready l2_rst_n}]
@@ -72,3 +70,13 @@ set_false_path -hold -from [get_clocks l2_clk] -to $request
 set acknowledge [get_pins -hierarchical {*u_ack_sync*.stage1*/D}]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge
 set_false_path -hold -from [get_clocks clk] -to $acknowledge
+
+# scan chains
+# Each chain ends on l2_clk registers, so its output is timed on that clock.
+set_output_delay {*}$fabric -max 450 [get_ports scan_out*]
+set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  # The lockup latches carry scan data alone, which the l2_clk registers take only while scan_en is
+  # high; the shift constraints time that path with both clocks in phase.
+  set_false_path -from [get_cells scan_lockup_*] -to [get_clocks l2_clk]
+}

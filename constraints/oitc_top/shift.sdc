@@ -32,14 +32,14 @@ set fabric [at_mean_arrival l2_clk]
 
 # every port from the tester
 set core_in [get_ports {frag*_valid frag*_data* rst_n scan_en scan_in*}]
-set core_out [get_ports {frag*_ready scan_out*}]
+set core_out [get_ports frag*_ready]
 set_input_delay {*}$core -max 2500 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 2500 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 set fabric_in [get_ports {l2_*_ready l2_rst_n}]
-set fabric_out [get_ports {l2_*_valid l2_*_data* l2_*_last}]
+set fabric_out [get_ports {l2_*_valid l2_*_data* l2_*_last scan_out*}]
 set_input_delay {*}$fabric -max 2500 $fabric_in
 set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max 2500 $fabric_out
