@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each layout run that decided something. Setup and hold are the worst slack at SS and
+FF, from sign-off where a sign-off run was made, otherwise from the layout flow's own timing (marked
+*flow*). Overflow is the global route's, DRC the router's violations after detailed routing. Area is
+cells and macros. Each run has its record in this folder.
+
+================== ================= ================ ===== ============= ======== ===== ==========
+run                stage reached     WNS              TNS   hold          overflow DRC   area (um2)
+================== ================= ================ ===== ============= ======== ===== ==========
+slice placement 1  placement         0 (flow, ideal)  0     not timed     0        --    8,618
+slice route 1      GDS, views        +31.3 ps         0     +8.8 ps       0        0     9,258
+slice route 2      GDS, views        +37.7 ps         0     +9.8 ps       0        0     9,244
+slice route 3      GDS, views        +37.3 ps         0     +9.8 ps       0        0     9,191
+slice sign-off 1   sign-off (PASS)   +37.3 ps         0     +9.8 ps       0        0     9,191
+top placement 1    placement         +122 ps (flow)   0     not timed     0        --    3,382 (cells)
+top route 1        GDS, views        +14 ps (flow)    0     +12 ps (flow) 0        0     4,751 (cells)
+================== ================= ================ ===== ============= ======== ===== ==========
+
+Records: ``slice_place_1.rst``, ``slice_route_1.rst``, ``slice_route_2.rst`` (runs 2 and 3),
+``slice_signoff_1.rst``, ``top_place_1.rst``, ``top_route_1.rst``, ``top_route_2.rst`` (sign-off
+timing of the routed top), ``ci_timing.rst``. ``signoff.csv`` holds the figures of the last recorded
+sign-off run, and ``signoff/`` the check lines of the sign-off runs.
