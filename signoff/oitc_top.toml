@@ -70,3 +70,13 @@ reason = "read pointer of each drain channel, Gray coded, one step per l2_clk ed
 [[rebuilt]]
 committed = "signoff/oitc_top.power.toml"
 built = "build/oitc_top/floorplan/power_sources.toml"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain passes from clk registers to l2_clk registers"
+
+[[allow]]
+what = "unread_input"
+names = ["frag*_data[260]", "frag*_data[268]", "frag*_data[269]"]
+reason = "tile y[0] and x[1:0] are fixed by the interleave of tiles over the GPU's eight units, so the unit ignores them"
