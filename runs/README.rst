@@ -16,9 +16,10 @@ slice route 3      GDS, views        +37.3 ps         0     +9.8 ps       0     
 slice sign-off 1   sign-off (PASS)   +37.3 ps         0     +9.8 ps       0        0     9,191
 top placement 1    placement         +122 ps (flow)   0     not timed     0        --    3,382 (cells)
 top route 1        GDS, views        +14 ps (flow)    0     +12 ps (flow) 0        0     4,751 (cells)
+top sign-off 1     sign-off, partial slack passes     0     passes        0        0     4,780 (cells)
 ================== ================= ================ ===== ============= ======== ===== ==========
 
 Records: ``slice_place_1.rst``, ``slice_route_1.rst``, ``slice_route_2.rst`` (runs 2 and 3),
-``slice_signoff_1.rst``, ``top_place_1.rst``, ``top_route_1.rst``, ``top_route_2.rst`` (sign-off
+``slice_signoff_1.rst``, ``top_signoff_1.rst``, ``top_place_1.rst``, ``top_route_1.rst``, ``top_route_2.rst`` (sign-off
 timing of the routed top), ``ci_timing.rst``. ``signoff.csv`` holds the figures of the last recorded
 sign-off run, and ``signoff/`` the check lines of the sign-off runs.
