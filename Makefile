@@ -23,3 +23,6 @@ help:
 -include flow/top.mk
 -include formal/model.mk
 -include signoff/signoff.mk
+-include checks/checks.mk
+-include flow/sims.mk
+-include flow/flat.mk
