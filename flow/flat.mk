@@ -1,0 +1,61 @@
+# flat timing of the top with the four slices linked from their routed netlists
+FLAT := $(BUILD)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+FLAT_SDC_DIR := constraints/oitc_top
+FLAT_TOP_NETLIST ?= $(TOP_VIEWS)/oitc_top.v
+FLAT_TOP_SPEF ?= $(TOP_VIEWS)/oitc_top.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_FINAL)/$(SLICE_TOP).v
+flat_slice_spef = $(SLICE_FINAL)/$(SLICE_TOP).$(1).spef
+FLAT_PHYSICAL_CELLS = $(TOP_PHYSICAL_CELLS)
+
+# each corner's views: the top's cells and SRAMs, then what the slice adds
+FLAT_ss_LIBS = $(TOP_LIBS) $(filter-out $(TOP_LIBS),$(SLICE_SS_LIBS))
+FLAT_ff_LIBS = $(TOP_FAST_LIBS) $(filter-out $(TOP_FAST_LIBS),$(SLICE_FF_LIBS))
+
+# the run that must fail: the core clock at 70% of its period
+FLAT_BAD := $(FLAT)/bad
+FLAT_BAD_MODE := func
+FLAT_BAD_CORNER := ss
+FLAT_BAD_SCALE := 0.7
+
+define flat-tools
+	@test -n "$(PNR)" -a -n "$(PYTHON)" || { echo "flat timing: PNR and PYTHON must be set by the tool settings"; exit 1; }
+endef
+
+# One session for each mode and corner. The sessions take the levels' views as they stand and never
+# ask for them to be rebuilt, because those come from long layout runs that others may have under way.
+# A view that is missing fails the session, and the sessions rerun on every call.
+# $(1) folder, $(2) mode, $(3) corner, $(4) period scale
+define flat-session
+$(1)/$(2).$(3)/timing.txt: flow/flat/flat_timing.tcl $(FLAT_SDC_DIR)/$(2).sdc flat-views
+	$$(flat-tools)
+	@echo "flat timing: $(2) at $(3)"
+	@mkdir -p $(1)
+	@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_PERIOD_SCALE=$(4) FLAT_REPORTS=$(1)/$(2).$(3) \
+	  FLAT_LIBS="$$(FLAT_$(3)_LIBS)" FLAT_SDC=$(FLAT_SDC_DIR)/$(2).sdc FLAT_PHYSICAL_CELLS="$$(FLAT_PHYSICAL_CELLS)" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(call flat_slice_spef,$(3)) \
+	  $$(PNR) flow/flat/flat_timing.tcl > $(1)/$(2).$(3).log 2>&1 || { tail -5 $(1)/$(2).$(3).log; exit 1; }
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call flat-session,$(FLAT),$(mode),$(corner),1.0))))
+$(eval $(call flat-session,$(FLAT_BAD),$(FLAT_BAD_MODE),$(FLAT_BAD_CORNER),$(FLAT_BAD_SCALE)))
+
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode).$(corner)))
+
+.PHONY: flat-views flat-timing flat-timing-bad
+flat-views:
+	@for view in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(call flat_slice_spef,$(corner))); do \
+	  test -s $$view || { echo "flat timing: no view $$view"; exit 1; }; done
+
+flat-timing: $(addsuffix /timing.txt,$(FLAT_SESSIONS))
+	$(flat-tools)
+	@$(PYTHON) flow/flat/summary.py --out $(FLAT)/summary.txt $(FLAT_SESSIONS)
+
+# The summary must refuse the run with the cut clock, for its negative slack and not for a broken report.
+flat-timing-bad: $(FLAT_BAD)/$(FLAT_BAD_MODE).$(FLAT_BAD_CORNER)/timing.txt
+	$(flat-tools)
+	@! $(PYTHON) flow/flat/summary.py --out $(FLAT_BAD)/summary.txt $(FLAT_BAD)/$(FLAT_BAD_MODE).$(FLAT_BAD_CORNER)
+	@grep -q "FAIL negative setup slack" $(FLAT_BAD)/summary.txt
