@@ -36,7 +36,6 @@ TOP_PICTURE_WIDTH := 2400
 TOP_SCAN := $(BUILD)/oitc_top/scan
 TOP_SLICE_CHAINS ?= $(BUILD)/oitc_slice/place/scan_chains.txt
 TOP_SCAN_REPORT := $(TOP_SCAN)/scan_chains.txt
-TOP_SCAN_SDC := flow/top/func_scan.sdc
 TOP_SCAN_FROM := ^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$$
 TOP_SCAN_TO := SDFHx\1_ASAP7_75t_\2
 TOP_SCAN_CHAINS := 8
@@ -119,7 +118,7 @@ TOP_HOLD_CELLS := HB*xp67_ASAP7_75t_*
 
 export TOP_NETLIST TOP_SDC TOP_TECH_LEF TOP_CELL_LEFS TOP_MACRO_LEFS TOP_LIBS TOP_RC_TCL TOP_TRACKS_TCL
 export TOP_DONT_USE TOP_GEOMETRY TOP_PINS
-export TOP_SLICE_CHAINS TOP_SCAN_REPORT TOP_SCAN_SDC TOP_SCAN_FROM TOP_SCAN_TO TOP_SCAN_CHAINS TOP_SCAN_BAND TOP_SCAN_LOCKUP
+export TOP_SLICE_CHAINS TOP_SCAN_REPORT TOP_SCAN_FROM TOP_SCAN_TO TOP_SCAN_CHAINS TOP_SCAN_BAND TOP_SCAN_LOCKUP
 export TOP_SCAN_END_BUFFER TOP_SCAN_END_INVERTER TOP_SCAN_TREE_BUFFER TOP_SCAN_TREE_FANOUT
 export TOP_BUFFER_CELLS TOP_INVERTER_CELLS
 export TOP_FAST_LIBS TOP_SLICE_LIB_SLOW TOP_SLICE_LIB_FAST TOP_SLICE_LIB_TIME_SCALE
@@ -146,14 +145,20 @@ endef
 
 # slice abstract
 $(TOP_ABSTRACT)/abstract.stamp: $(TOP_SLICE_DB) FORCE
-	@$(STAMP) $@ --text "$(TOP_SLICE_VIEW_LEFS)" $(TOP_SLICE_DB) flow/top/abstract.tcl
+	@$(STAMP) $@ --text "$(TOP_SLICE_VIEW_LEFS)" $(TOP_SLICE_DB) $(TOP_SLICE_DB:.odb=.def) flow/top/abstract.tcl \
+	  flow/top/split_supply_pins.py
 
+# The drop analysis draws each pin shape's share of a block's current at the shape's centre, so the
+# abstract's M6 straps are cut into one piece for each M5 strap under them, where the slice's own
+# current enters them.
 $(TOP_ABSTRACT)/oitc_slice.lef: $(TOP_ABSTRACT)/abstract.stamp
 	$(top-tools)
 	@echo "top: slice abstract"
-	@TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_SLICE_VIEW_LEFS="$(TOP_SLICE_VIEW_LEFS)" TOP_ABSTRACT_LEF=$@ \
+	@TOP_SLICE_DB=$(TOP_SLICE_DB) TOP_SLICE_VIEW_LEFS="$(TOP_SLICE_VIEW_LEFS)" TOP_ABSTRACT_LEF=$(TOP_ABSTRACT)/whole.lef \
 	  $(top_run) flow/top/abstract.tcl > $(TOP_ABSTRACT)/abstract.log 2>&1 \
 	  || { tail -5 $(TOP_ABSTRACT)/abstract.log; exit 1; }
+	@$(PYTHON) flow/top/split_supply_pins.py --lef $(TOP_ABSTRACT)/whole.lef --layer M6 --nets VDD VSS \
+	  --def $(TOP_SLICE_DB:.odb=.def) --feed-layer M5 --out $@
 
 # floorplan: sizes from the macros' LEFs, pins from the netlist's ports
 TOP_FLOORPLAN_FILES := $(TOP_SETTINGS) flow/top/floorplan.py flow/top/pins.py flow/top/layout.py flow/top/floorplan.tcl \
@@ -167,7 +172,7 @@ $(TOP_FLOORPLAN)/floorplan.odb: $(TOP_FLOORPLAN)/floorplan.stamp
 	@echo "top: floorplan"
 	@$(PYTHON) flow/top/floorplan.py --settings $(TOP_SETTINGS) --lef $(TOP_MACRO_LEFS) --out $(TOP_FLOORPLAN)
 	@$(PYTHON) flow/top/pins.py --settings $(TOP_SETTINGS) --geometry $(TOP_FLOORPLAN)/geometry.json \
-	  --netlist $(TOP_NETLIST) --tracks $(TOP_TRACKS_TCL) --out $(TOP_PINS)
+	  --netlist $(TOP_NETLIST) --tracks $(TOP_TRACKS_TCL) --out $(TOP_PINS) --order $(TOP_FLOORPLAN)
 	@TOP_STAGE_OUT=$(TOP_FLOORPLAN)/floorplan $(top_run) flow/top/floorplan.tcl \
 	  > $(TOP_FLOORPLAN)/floorplan.log 2>&1 || { tail -5 $(TOP_FLOORPLAN)/floorplan.log; exit 1; }
 
@@ -247,13 +252,13 @@ endef
 
 TOP_SCAN_SETTINGS := TOP_SCAN_% TOP_SLICE_CHAINS TOP_BUFFER_CELLS TOP_INVERTER_CELLS
 $(eval $(call top-late-stage,$(TOP_SCAN),scan,$(TOP_FLOORPLAN)/pdn,flow/scan/swap.tcl flow/scan/stitch.tcl \
-  flow/scan/blocks.tcl flow/top/scan_options.tcl $(TOP_SLICE_CHAINS) $(TOP_SCAN_SDC),$(TOP_SCAN_SETTINGS)))
+  flow/scan/blocks.tcl flow/top/scan_options.tcl $(TOP_SLICE_CHAINS) $(TOP_SDC),$(TOP_SCAN_SETTINGS)))
 
 .PHONY: scan cts-top route-top gds-top views-top top
 scan: $(TOP_SCAN)/scan.odb
 
 TOP_CTS_SETTINGS := $(TOP_SCAN_SETTINGS) TOP_CTS% TOP_FAST_LIBS TOP_SLICE_LIB_% TOP_HOLD_CELLS
-TOP_CORNER_FILES := flow/top/corners.tcl $(TOP_SCAN_SDC) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+TOP_CORNER_FILES := flow/top/corners.tcl $(TOP_SDC) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
 $(eval $(call top-late-stage,$(TOP_CTS),cts,$(TOP_SCAN)/scan,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
   flow/top/clock_report.tcl,$(TOP_CTS_SETTINGS)))
 
@@ -279,7 +284,7 @@ $(TOP_FINAL)/final.gds: $(TOP_FINAL)/final.odb flow/top/gds.py $(TOP_GDS_LAYOUTS
 	$(top-tools)
 	@echo "top: gds"
 	@$(PYTHON) flow/top/gds.py --def $(TOP_FINAL)/final.def --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS) \
-	  --layouts $(TOP_GDS_LAYOUTS) --technology $(TOP_GDS_TECH) --top oitc_top --blocks oitc_slice \
+	  --layouts $(TOP_GDS_LAYOUTS) --technology $(TOP_GDS_TECH) --top oitc_top \
 	  --pin-copy $(TOP_GDS_PIN_COPY) --allow-empty '$(TOP_GDS_EMPTY)' --out $@.partial > $(TOP_FINAL)/gds.log 2>&1 \
 	  || { tail -5 $(TOP_FINAL)/gds.log; exit 1; }
 	@mv $@.partial $@

@@ -101,12 +101,13 @@ proc scan_link {order si_pin out_pin previous} {
   return $previous
 }
 
-# Chains through hardened blocks: scan_in[k], a segment of the early clock's registers, chain k of
-# every block in the order given, a lockup latch on the early clock, a segment of the late clock's
-# registers and scan_out[k]. Segments are sized so that every chain, the blocks' chains counted,
-# holds the same number of registers. The scan flops invert, so the end cell restores the polarity.
-# A buffer or inverter beside each segment's last register drives the long wire onward, which keeps
-# that wire off the register's functional net.
+# Chains through hardened blocks: scan_in[k], chain k of every block in the order given, a segment
+# of the early clock's registers, a lockup latch on the early clock, a segment of the late clock's
+# registers and scan_out[k]. The blocks come first, so that their scan pins stay joined as the RTL
+# joins them. Segments are sized so that every chain, the blocks' chains counted, holds the same
+# number of registers. The scan flops invert, so the end cell restores the polarity. A buffer or
+# inverter beside each segment's last register drives the long wire onward, which keeps that wire
+# off the register's functional net.
 proc scan_stitch_blocks {chains blocks block_lengths early late options report} {
   set block [ord::get_db_block]
   dict with options {}
@@ -150,11 +151,6 @@ proc scan_stitch_blocks {chains blocks block_lengths early late options report} 
     if {[$entry getNet] ne $in_net} {
       error "scan: [[lindex $blocks 0] getName]/$block_in\[$k\] is not on $in_port\[$k\]"
     }
-    $entry disconnect
-    set last [scan_link $first $si_pin $out_pin $in_net]
-    set entry_net [odb::dbNet_create $block "scan_entry_$k"]
-    scan_new_cell $buffer "scan_entry_driver_$k" [[lindex $first end 0] getLocation] [list A $last Y $entry_net]
-    $entry connect $entry_net
 
     set exit [[lindex $blocks end] findITerm "$block_out\[$k\]"]
     set out_net [scan_port_net $block "$out_port\[$k\]"]
@@ -162,8 +158,12 @@ proc scan_stitch_blocks {chains blocks block_lengths early late options report} 
       error "scan: [[lindex $blocks end] getName]/$block_out\[$k\] does not drive $out_port\[$k\]"
     }
     $exit disconnect
+    set exit_net [odb::dbNet_create $block "scan_exit_$k"]
+    $exit connect $exit_net
+    set last [scan_link $first $si_pin $out_pin $exit_net]
+
     set latch_in [odb::dbNet_create $block "scan_lockup_${k}_d"]
-    $exit connect $latch_in
+    scan_new_cell $buffer "scan_early_driver_$k" [[lindex $first end 0] getLocation] [list A $last Y $latch_in]
     set latch_out [odb::dbNet_create $block "scan_lockup_${k}_q"]
     set latch [scan_new_cell $lockup "scan_lockup_$k" [[lindex $second 0 0] getLocation] \
       [list D $latch_in Q $latch_out CLK [scan_port_net $block $lockup_clock]]]
@@ -175,13 +175,13 @@ proc scan_stitch_blocks {chains blocks block_lengths early late options report} 
 
     set length [expr {$inversions + [lindex $block_total $k]}]
     lappend lengths $length
-    puts $handle "chain $k $in_port\[$k\] $out_port\[$k\] length $length early [llength $first]\
-      blocks [lindex $block_total $k] late [llength $second] end $end_cell"
-    foreach item $first {
-      puts $handle "  [[lindex $item 0] getName]"
-    }
+    puts $handle "chain $k $in_port\[$k\] $out_port\[$k\] length $length blocks [lindex $block_total $k]\
+      early [llength $first] late [llength $second] end $end_cell"
     foreach inst $blocks {
       puts $handle "  [$inst getName] [dict get $block_lengths $k]"
+    }
+    foreach item $first {
+      puts $handle "  [[lindex $item 0] getName]"
     }
     puts $handle "  [$latch getName] lockup"
     foreach item $second {
@@ -284,7 +284,7 @@ proc scan_trace_blocks {chains blocks block_lengths options} {
     if {$segment > 0} {
       lappend parts $segment
     }
-    set expected [list * {*}[lmap inst $blocks {$inst getName}] lockup *]
+    set expected [list {*}[lmap inst $blocks {$inst getName}] * lockup *]
     if {[llength $parts] != [llength $expected] || ![string match $expected $parts]} {
       error "scan: chain $k runs through $parts"
     }

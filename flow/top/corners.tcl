@@ -14,7 +14,6 @@ proc read_corners {} {
 
 proc read_constraints {} {
   read_sdc $::env(TOP_SDC)
-  read_sdc $::env(TOP_SCAN_SDC)
 }
 
 proc open_corner_stage {} {

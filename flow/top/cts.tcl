@@ -133,7 +133,8 @@ foreach item $sram_pins {
   foreach pin [clock_sink_pins $clock] {
     foreach driver [[[$block findITerm $pin] getNet] getITerms] {
       set cell [$driver getInst]
-      if {![$driver isOutputSignal] || [string match ICG* [[$cell getMaster] getName]]} {
+      if {![$driver isOutputSignal] || [string match ICG* [[$cell getMaster] getName]]
+          || [clock_root_of "[$cell getName]/A" {}] eq "gated"} {
         continue
       }
       lassign [clock_pin_center $driver] dx dy

@@ -134,6 +134,11 @@ def main():
         strap = power[layer]
         lines.append(f"set strap({layer}) {{{strap['width']:g} {strap['spacing']:g} {strap['pitch']:g} "
                      f"{strap['offset']:g} {strap['first']}}}")
+    lines.append(f"set fifo_master {power['fifo_master']}")
+    for layer in ("M6", "M7"):
+        strap = power[f"fifo_{layer}"]
+        lines.append(f"set fifo_strap({layer}) {{{strap['width']:g} {strap['spacing']:g} {strap['pitch']:g} "
+                     f"{strap['offset']:g}}}")
     for layer, pitch in power["cut_pitch"].items():
         lines.append(f"set cut_pitch({layer}) {pitch:g}")
     (out / "geometry.tcl").write_text("\n".join(lines) + "\n")

@@ -40,6 +40,41 @@ def copy_datatype(layout, cell, source, target):
     return copied
 
 
+def same_layout(layout, first, second):
+    if first.bbox() != second.bbox() or first.child_instances() != second.child_instances():
+        return False
+    for index in layout.layer_indexes():
+        mine = db.Region(first.begin_shapes_rec(index))
+        theirs = db.Region(second.begin_shapes_rec(index))
+        if not (mine ^ theirs).is_empty():
+            return False
+    return True
+
+
+# A block's GDS brings its own copies of the cells and vias, which the reader renames (NAME$1).
+# Where a copy is drawn as the original, its instances are moved to the original and the copy goes,
+# so that the block holds the kit's cells by their own names.
+def merge_renamed(layout):
+    merged = 0
+    kept = []
+    for cell in list(layout.each_cell()):
+        found = re.fullmatch(r"(.+)\$\d+", cell.name)
+        original = layout.cell(found.group(1)) if found else None
+        if original is None:
+            continue
+        if not same_layout(layout, original, cell):
+            kept.append(cell.name)
+            continue
+        for parent_index in list(cell.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            for instance in list(parent.each_inst()):
+                if instance.cell_index == cell.cell_index():
+                    instance.cell_index = original.cell_index()
+        layout.delete_cell(cell.cell_index())
+        merged += 1
+    return merged, kept
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -47,7 +82,6 @@ def main():
     parser.add_argument("--layouts", nargs="+", required=True, help="GDS files of the cells and blocks")
     parser.add_argument("--technology", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks, whose pin shapes are copied too")
     parser.add_argument("--pin-copy", nargs=2, type=int, metavar=("FROM", "TO"),
                         help="datatype of the pin shapes and the drawn datatype")
     parser.add_argument("--allow-empty", default="^$", help="cells that may have no layout (regular expression)")
@@ -68,15 +102,16 @@ def main():
     if missing:
         sys.exit(f"gds: {len(missing)} cells have no layout, {' '.join(missing[:8])}")
 
+    merged, kept = merge_renamed(layout)
+    print(f"gds: {merged} cells read twice merged into one, {len(kept)} differing kept apart")
+    if kept:
+        sys.exit(f"gds: cells of one name with different layouts, {' '.join(kept[:8])}")
+
     # Pins streamed on a datatype of their own are copied to the drawn one, which the deck traces, so
-    # that the metal between a wire and a port or a block's edge is seen.
+    # that the metal between a wire and a port is seen. A block's GDS has its own copy already.
     if args.pin_copy:
-        for name in [args.top] + args.blocks:
-            cell = layout.cell(name)
-            if cell is None or cell.is_empty():
-                continue
-            copied = copy_datatype(layout, cell, *args.pin_copy)
-            print(f"gds: {name}: {copied} pin shapes copied from datatype {args.pin_copy[0]} to {args.pin_copy[1]}")
+        copied = copy_datatype(layout, top, *args.pin_copy)
+        print(f"gds: {args.top}: {copied} pin shapes copied from datatype {args.pin_copy[0]} to {args.pin_copy[1]}")
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"

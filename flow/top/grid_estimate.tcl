@@ -1,11 +1,23 @@
 source flow/top/common.tcl
 open_stage
-source $::env(TOP_RC_TCL)
 
-# The kit gives M8 and M9 no resistance, which stops the analysis; these are the
-# extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+# Sheet and via resistances from the kit's per-micron figures at each layer's minimum width. The kit
+# gives M8 and M9 none, which stops the analysis, so they take M7's sheet resistance.
+set tech [ord::get_db_tech]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set handle [open $::env(TOP_RC_TCL)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+)} $line -> name per_um]} {
+    set layer [$tech findLayer $name]
+    $layer setResistance [expr {$per_um * 1000.0 * [$layer getWidth] / $units}]
+  } elseif {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> name per_cut]} {
+    [$tech findLayer $name] setResistance [expr {$per_cut * 1000.0}]
+  }
+}
+close $handle
+foreach name {M8 M9} {
+  [$tech findLayer $name] setResistance [[$tech findLayer M7] getResistance]
+}
 
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]

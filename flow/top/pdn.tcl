@@ -27,10 +27,23 @@ define_pdn_grid -name slices -macro -cells {oitc_slice} -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch(M6)
 
 # srams bring theirs on M4
-define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE
+define_pdn_grid -name srams -macro -cells [lsearch -all -inline -exact -not $sram_masters $fifo_master] \
+  -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# the fifos with straps of their own up to M7
+define_pdn_grid -name fifos -macro -cells $fifo_master -voltage_domains CORE
+add_pdn_stripe -grid fifos -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+foreach layer {M6 M7} {
+  lassign $fifo_strap($layer) width spacing pitch offset
+  add_pdn_stripe -grid fifos -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid fifos -layers {M5 M6}
+add_pdn_connect -grid fifos -layers {M6 M7} -cut_pitch $cut_pitch(M6)
+add_pdn_connect -grid fifos -layers {M7 M8} -cut_pitch $cut_pitch(M7)
 
 pdngen
 save_stage

@@ -33,7 +33,9 @@ set late [scan_register_items [all_registers -clock l2_clk -edge_triggered -cell
 scan_stitch_blocks $::env(TOP_SCAN_CHAINS) $slices $slice_lengths $early $late $options $::env(TOP_SCAN_REPORT)
 scan_unbuffer_port scan_en $::env(TOP_BUFFER_CELLS)
 scan_enable_tree scan_en $::env(TOP_SCAN_TREE_BUFFER) $::env(TOP_SCAN_TREE_FANOUT)
-read_sdc $::env(TOP_SCAN_SDC)
+
+# again, for the exceptions on the lockup latches that exist only now
+read_sdc $::env(TOP_SDC)
 
 # A buffer on every port that switches, the scan ports included now that they are stitched. Repair
 # takes out buffers that it finds of no use, so these are held.
