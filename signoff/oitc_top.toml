@@ -80,3 +80,12 @@ reason = "lockup latches where each scan chain passes from clk registers to l2_c
 what = "unread_input"
 names = ["frag*_data[260]", "frag*_data[268]", "frag*_data[269]"]
 reason = "tile y[0] and x[1:0] are fixed by the interleave of tiles over the GPU's eight units, so the unit ignores them"
+
+# the pin order handed to the neighbours must be the one the floorplan gives
+[[rebuilt]]
+committed = "doc/pins/north.csv"
+built = "build/oitc_top/floorplan/pin_order_north.csv"
+
+[[rebuilt]]
+committed = "doc/pins/south.csv"
+built = "build/oitc_top/floorplan/pin_order_south.csv"

@@ -14,8 +14,8 @@ define signoff-run
 	  ! grep -q '^FAIL ' $(3).log || { echo "signoff: a check failed"; exit 1; }
 endef
 
-# function checks of each level
-CHECK_GROUPS := --only lock,design,bench,mutants
+# function checks of each level, with the coverage of its bench
+CHECK_GROUPS := --only lock,design,bench,coverage,mutants
 
 check-top:
 	$(call signoff-run,signoff/oitc_top.toml,PARTIAL,$(CI_OUT)/top,$(CHECK_GROUPS))
