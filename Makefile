@@ -26,3 +26,4 @@ help:
 -include checks/checks.mk
 -include flow/sims.mk
 -include flow/flat.mk
+-include flow/congestion.mk
