@@ -139,6 +139,43 @@ if {[llength $resized] > 0} {
 global_route -end_incremental
 detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 
+# Port paths keep a hold margin of their own at the fast corner. Each port's delay counts from the
+# register nearest the mean clock arrival, and sign-off's extraction put that register 18 ps earlier
+# and the slice clock pins 14 ps later than this flow's, so the slices' scan inputs missed hold by
+# 7 ps there while the flow read +27 ps. Hold cells go in front of each such endpoint.
+extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+set margin $::env(TOP_ECO_PORT_HOLD_MARGIN)
+set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner fast \
+  -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+set touched {}
+set added 0
+global_route -start_incremental
+clock_hold_cells [clock_own_cells] 0
+foreach path $paths {
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set slack [get_property $path slack]
+  set count [expr {int(ceil(($margin - $slack) / $::env(TOP_ECO_PORT_HOLD_STEP)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set name "port_hold_[string map {\\ {} [ _ ] _ . _ / _} $pin]_$index"
+    set cell [clock_delay_before $iterm $::env(TOP_ECO_PORT_HOLD_CELL) $name]
+    lappend touched [[$cell findITerm A] getNet] [clock_output_net $cell]
+    incr added
+  }
+}
+puts $handle "port hold cells [llength $paths] endpoints below ${margin} ps, $added cells"
+if {$added > 0} {
+  detailed_placement
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+clock_hold_cells [clock_own_cells] 1
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
+
 set folder [file dirname $::env(TOP_STAGE_OUT)]
 file delete -force [file join $folder eco_drc.rpt]
 detailed_route -check_only -output_drc [file join $folder eco_drc.rpt]
