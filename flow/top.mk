@@ -302,9 +302,21 @@ $(TOP_VIEWS)/oitc_top.spef: $(TOP_FINAL)/final.odb flow/top/views.tcl $(TOP_CORN
 	@TOP_STAGE_IN=$(TOP_FINAL)/final.odb TOP_VIEWS_DIR=$(TOP_VIEWS) $(top_run) flow/top/views.tcl \
 	  > $(TOP_VIEWS)/views.log 2>&1 || { tail -5 $(TOP_VIEWS)/views.log; exit 1; }
 
+# timing views, one corner a session: with several corners loaded every view would take the slow
+# corner's clock to output, which hides hold misses in the parent
+TOP_VIEWS_CORNERS := ss tt ff
+top_view_libs = $(subst _SS_nldm_,_$(1)_nldm_,$(TOP_LIBS)) $(TOP_SLICE_VIEWS)/oitc_slice.$(2).lib
+
+$(TOP_VIEWS)/oitc_top.%.lib: $(TOP_VIEWS)/oitc_top.spef flow/top/timing_view.tcl $(TOP_SLICE_VIEWS)/oitc_slice.%.lib
+	$(top-tools)
+	@echo "top: $* timing view"
+	@TOP_STAGE_IN=$(TOP_FINAL)/final.odb TOP_VIEWS_DIR=$(TOP_VIEWS) TOP_VIEW_CORNER=$* \
+	  TOP_VIEW_LIBS="$(call top_view_libs,$(shell echo $* | tr a-z A-Z),$*)" $(top_run) flow/top/timing_view.tcl \
+	  > $(TOP_VIEWS)/$*.lib.log 2>&1 || { tail -5 $(TOP_VIEWS)/$*.lib.log; exit 1; }
+
 gds-top: $(TOP_FINAL)/final.gds
 
-views-top: $(TOP_VIEWS)/oitc_top.spef
+views-top: $(TOP_VIEWS)/oitc_top.spef $(foreach corner,$(TOP_VIEWS_CORNERS),$(TOP_VIEWS)/oitc_top.$(corner).lib)
 
 top: gds-top views-top
 	$(top_check) --def $(TOP_FINAL)/final.def
