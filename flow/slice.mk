@@ -274,9 +274,9 @@ slice: route-slice gds-slice views-slice scan-shift-slice scan-shift-slice-cut
 # scan shift of the routed netlist through every chain
 SLICE_CELL_MODELS := $(wildcard $(SLICE_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SLICE_SCAN_SHIFT := $(BUILD)/oitc_slice/scan_shift
-slice_scan_shift = $(PYTHON) flow/slice/scan_shift.py --netlist $(SLICE_FINAL)/$(SLICE_TOP).v --top $(SLICE_TOP) \
+slice_scan_shift = $(PYTHON) flow/scan/scan_shift.py --netlist $(SLICE_FINAL)/$(SLICE_TOP).v --top $(SLICE_TOP) \
   --chains $(SLICE_PLACE)/scan_chains.txt --cells $(SLICE_CELL_MODELS) --flavours "$(SLICE_VTS)" \
-  --macro-model macros/$(SLICE_MACRO).v --sim "$(SIM_FILELIST)"
+  --macro-model macros/$(SLICE_MACRO).v --clock clk --tie rst_n=1 --sim "$(SIM_FILELIST)"
 
 .PHONY: scan-shift-slice scan-shift-slice-cut
 scan-shift-slice: $(SLICE_FINAL)/final.odb
