@@ -16,4 +16,9 @@ if {$::env(TOP_PICTURE_VIEW) eq "density"} {
   gui::set_heatmap Placement GridY 2
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
+# the routed top without its supply mesh, which covers everything else at this scale
+if {$::env(TOP_PICTURE_VIEW) eq "layout"} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 save_image -area $area -width $::env(TOP_PICTURE_WIDTH) $::env(TOP_PICTURE)
