@@ -252,6 +252,7 @@ def main():
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", type=int, default=256, help="cycles beyond the longest chain")
+    parser.add_argument("--time-limit", type=int, default=3600, help="seconds the simulation may take")
     parser.add_argument("--cut", type=int, help="tie the scan input of the middle register of this chain low")
     parser.add_argument("--models-only", action="store_true",
                         help="write the zero-delay cell models and their file list into WORK/cells and stop")
@@ -313,7 +314,11 @@ def main():
     observed_path = work / "observed.txt"
     observed_path.unlink(missing_ok=True)
     command = shlex.split(args.sim) + ["files.f", "scan_shift_tb"]
-    run = subprocess.run(command, cwd=work, capture_output=True, text=True)
+    try:
+        run = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=args.time_limit)
+    except subprocess.TimeoutExpired:
+        print(f"scan shift: the simulation did not end within {args.time_limit} s")
+        return 1
     (work / "sim.log").write_text(run.stdout + run.stderr)
     if run.returncode != 0 or not observed_path.exists():
         print(f"scan shift: the simulation failed (exit {run.returncode}), see {work / 'sim.log'}")
