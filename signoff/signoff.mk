@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci test test-steps test-commands check-top check-slice early-top early-slice signoff-top signoff-slice
+.PHONY: ci test test-steps test-commands check-top check-slice early-top early-slice signoff signoff-top signoff-slice
 
 # the verdict must be $(2) and no check may have failed, pending or not
 # $(1) configuration, $(2) verdict, $(3) out folder, $(4) further options
@@ -43,6 +43,16 @@ test-steps:
 
 test-commands:
 	@echo $(TOOL_COMMANDS) $(OPENROAD) $(PYTHON) $(SIGNOFF) verilator
+
+# Every level from the sources to GDS and its views, the sign-off of each in turn (the top's needs the
+# slice's verdict), then the project's own checks on what was built. Outside CI.
+SIGNOFF_OWN := own-checks own-checks-bad flat-timing flat-timing-bad
+signoff:
+	$(MAKE) slice
+	$(MAKE) signoff-slice
+	$(MAKE) top
+	$(MAKE) signoff-top
+	$(MAKE) $(SIGNOFF_OWN)
 
 # whole runs, outside CI
 signoff-slice:
