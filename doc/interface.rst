@@ -103,7 +103,7 @@ Top ports
      - 1
      - ``l2_clk``
      - south
-     - final word of a block or marker
+     - final word of a block or marker, 0 while ``l2_<c>_valid`` is 0
 
 Channel 0 carries the blocks of slices 0 and 1, channel 1 those of slices 2 and 3. On the north edge
 link 0 is westmost. Every output is driven from a register.

@@ -178,14 +178,15 @@ module oitc_fifo_read
     );
   end
 
-  // Output registers. The last flag has a reset of its own so that no port is unknown after reset.
+  // Output registers. The last flag has a reset of its own, and is 0 whenever no word is loaded, so
+  // that it never takes the undecoded read data of an idle FIFO.
   always_ff @(posedge l2_clk) begin
     if (!rst_n || !port_rst_n) begin
       l2_valid <= 1'b0;
       l2_last <= 1'b0;
     end else if (output_load) begin
       l2_valid <= queue_any | read_valid;
-      l2_last <= queue_any ? queue_entry[queue_read][NODE_W] : word_last;
+      l2_last <= queue_any ? queue_entry[queue_read][NODE_W] : read_valid & word_last;
     end
   end
 
