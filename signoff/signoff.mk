@@ -31,7 +31,7 @@ early-slice: $(SLICE_PLACE)/global.odb
 	$(call signoff-run,signoff/oitc_slice.toml,PARTIAL,$(CI_OUT)/slice_early,--early $(SLICE_PLACE)/global.def)
 
 # what CI runs, in this order
-TEST_STEPS := check-top check-slice ci-slice-place equiv-slice-place early-slice early-top place-top
+TEST_STEPS := check-top check-slice reset-x reset-x-cut ci-slice-place equiv-slice-place early-slice early-top place-top
 
 test: $(TEST_STEPS)
 
@@ -46,7 +46,8 @@ test-commands:
 
 # Every level from the sources to GDS and its views, the sign-off of each in turn (the top's needs the
 # slice's verdict), then the project's own checks on what was built. Outside CI.
-SIGNOFF_OWN := own-checks own-checks-bad flat-timing flat-timing-bad
+SIGNOFF_OWN := own-checks own-checks-bad flat-timing flat-timing-bad reset-x reset-x-synth reset-x-cut \
+  scan-shift-top scan-shift-top-cut congestion congestion-bad
 signoff:
 	$(MAKE) slice
 	$(MAKE) signoff-slice
