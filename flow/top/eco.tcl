@@ -78,9 +78,47 @@ detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 puts $handle "sized slice pins [lmap pin $slice_pins {format %.1f [clock_arrival $pin]}]"
 
+# Port paths keep a hold margin of their own at the fast corner. Each port's delay counts from the
+# register nearest the mean clock arrival, and sign-off's extraction put that register 18 ps earlier
+# and the slice clock pins 14 ps later than this flow's, so the slices' scan inputs missed hold by
+# 7 ps there while the flow read +27 ps. Hold cells go in front of each such endpoint.
+extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+set margin $::env(TOP_ECO_PORT_HOLD_MARGIN)
+set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner fast \
+  -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+set touched {}
+set added 0
+global_route -start_incremental
+clock_hold_cells [clock_own_cells] 0
+foreach path $paths {
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set slack [get_property $path slack]
+  set count [expr {int(ceil(($margin - $slack) / $::env(TOP_ECO_PORT_HOLD_STEP)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set name "port_hold_[string map {\\ {} [ _ ] _ . _ / _} $pin]_$index"
+    set cell [clock_delay_before $iterm $::env(TOP_ECO_PORT_HOLD_CELL) $name]
+    lappend touched [[$cell findITerm A] getNet] [clock_output_net $cell]
+    incr added
+  }
+}
+puts $handle "port hold cells [llength $paths] endpoints below ${margin} ps, $added cells"
+if {$added > 0} {
+  detailed_placement
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+clock_hold_cells [clock_own_cells] 1
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
+
 # Drivers whose loads see a slew within a margin of its limit on extracted wires take a size of
 # at least twice their drive (four at the least): repair after the tree saw these nets on
 # placement's estimate alone. The fractional sizes stay out, as in every other step.
+extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 set_max_transition [expr {$::env(TOP_ECO_SLEW_LIMIT) * (1 - $::env(TOP_ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 set report [with_output_to_variable text {report_check_types -max_slew -violators}]
 set touched {}
@@ -116,7 +154,15 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-
       break
     }
   }
+  # A hold cell has no larger size, so a buffer beside it takes over the long wire.
   if {$largest eq "" || $largest eq $name} {
+    set net [$iterm getNet]
+    set cell [insert_buffer -buffer_cell $::env(TOP_ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
+      -location [clock_pin_center [lindex [lmap other [$driver getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]] \
+      -buffer_name eco_slew_[$driver getName] -net_name eco_slew_[$driver getName]_net]
+    set cell [$block findInst [get_full_name $cell]]
+    lappend resized $driver
+    lappend touched $net [clock_output_net $cell]
     continue
   }
   $driver swapMaster [[ord::get_db] findMaster $largest]
@@ -136,43 +182,6 @@ if {[llength $resized] > 0} {
     }
   }
 }
-global_route -end_incremental
-detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
-
-# Port paths keep a hold margin of their own at the fast corner. Each port's delay counts from the
-# register nearest the mean clock arrival, and sign-off's extraction put that register 18 ps earlier
-# and the slice clock pins 14 ps later than this flow's, so the slices' scan inputs missed hold by
-# 7 ps there while the flow read +27 ps. Hold cells go in front of each such endpoint.
-extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
-set margin $::env(TOP_ECO_PORT_HOLD_MARGIN)
-set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner fast \
-  -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
-set touched {}
-set added 0
-global_route -start_incremental
-clock_hold_cells [clock_own_cells] 0
-foreach path $paths {
-  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
-  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set slack [get_property $path slack]
-  set count [expr {int(ceil(($margin - $slack) / $::env(TOP_ECO_PORT_HOLD_STEP)))}]
-  for {set index 0} {$index < $count} {incr index} {
-    set name "port_hold_[string map {\\ {} [ _ ] _ . _ / _} $pin]_$index"
-    set cell [clock_delay_before $iterm $::env(TOP_ECO_PORT_HOLD_CELL) $name]
-    lappend touched [[$cell findITerm A] getNet] [clock_output_net $cell]
-    incr added
-  }
-}
-puts $handle "port hold cells [llength $paths] endpoints below ${margin} ps, $added cells"
-if {$added > 0} {
-  detailed_placement
-  foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-clock_hold_cells [clock_own_cells] 1
 global_route -end_incremental
 detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 
