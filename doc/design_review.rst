@@ -107,13 +107,16 @@ recorded yet, so the runs are named without one. ``planned`` marks a fix that no
        buses, about 55% of its M4 and M6 tracks.
      - Top placement, run 1, at commit 3d2511b: global route without overflow, 36% to 47% of M4 and M6
        used at the column's edges, floorplan check passed (59 items). The top floorplan check in CI.
+       Routing use, run 1: 56.2% of M4 and 54.7% of M6 over the column in the routed north band.
    * - R12
      - With every register-file column R0, the pins of one column face the back of the next, which is
        blocked on M1 to M4, and 2,048 data wires would cross on 1,750 M6 tracks.
      - high
      - Columns are mirrored in pairs around shared logic strips, and the tail column has its own strip.
      - Slice placement, run 1, at commit 7ade9da: global route without a gcell over capacity. The
-       slice floorplan check in CI holds each column's orientation.
+       slice floorplan check in CI holds each column's orientation. Routing use, run 1: M6 over
+       register-file column 1 is the busiest place of either level, 76.5% of its tracks (85.6% of those
+       free of supply straps), and routed without a violation.
    * - R13
      - The architecture plan's registers give about 6,500 scan flops a slice, which at 0.32 um2 each
        fill a 142 x 110 um slice to 57% against 52%.

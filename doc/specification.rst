@@ -18,6 +18,14 @@ The ports, beat formats and the behaviour seen at the ports are given in OIT fra
 interface. The two single-cycle loops of a lane are described in OIT fragment-list compressor: insertion
 and merge loops. Sizes, each with the run that gave it, are collected in `Sizes and margins`_.
 
+RTL freeze
+**********
+
+The RTL is frozen at commit 6a3b7ed, the last change to ``rtl/`` and ``macros/``, which both levels' layouts
+and sign-off runs were built from. That change came from the four-state reset simulation. An RTL change after it needs a reason from a report, a review or a
+failing test, and its commit message names that reason. The decal revision is built as an ECO on the
+frozen design (`Decal revision`_).
+
 Design
 ******
 
@@ -740,19 +748,30 @@ limit of 3% a rail is shared out, 1.5% inside a slice from its pins and 1.5% in 
 feed points, because the two drops add. The slice needs M5 straps every 2.7 um to stay within its share
 (Slice placement, run 1).
 
+The top's mesh has VDD and VSS straps of 1.8 um on M8 and M9 in pairs every 10 um. Its M7 straps
+(0.544 um, pairs every 10.8 um) cross the slices' M6 straps and join them. Each FIFO register file draws
+its current through 45 short M4 rails, so it gets M6 and M7 straps of its own every 2.16 and 2.88 um,
+joined to M8. The slice's LEF view gives its M6 supply straps in pieces, one for each M5 strap of the
+slice that feeds them, because the drop analysis draws each pin shape's share of a block's current at
+the middle of the shape. With whole straps, each slice's 126 mA came in at the middle of its M6 straps,
+and the top's drop read 4.77%. Top sign-off, run 2, gives the figures.
+
 The requirements assume 2 mW for each macro at full load. The analysis counts each SRAM at its Liberty
 power at the workload's activity and adds the difference where that is lower (``macro_mw`` in the
 sign-off configuration). The macro models give clock-pin energy only (1.345 pJ an edge, at 0.7 V and
 25 C), so a register file whose two clocks run every cycle at 900 MHz comes to about 4.8 mW, and one with
-gated clocks can fall below 2 mW. The models are typical-only, so every SRAM figure is an estimate.
+gated clocks can fall below 2 mW. In Slice sign-off, run 1, and Top sign-off, run 1, every SRAM comes above 2 mW (slice register files
+4.98 mW, FIFO register files 5.53 mW, header SRAM 2.55 mW), so no difference is added. The models are
+typical-only, so every SRAM figure is an estimate.
 
 Scan
 ****
 
-The top has 8 scan chains. Chain ``i`` runs from ``scan_in[i]`` through the top's ``clk`` flops of its
-segment, then through chain ``i`` of each slice from ``u_slice0`` to ``u_slice3`` (on the slice's own
-``scan_in[i]`` and ``scan_out[i]``), then through a lockup latch into the top's ``l2_clk`` flops of the
-segment, to ``scan_out[i]``. The chains are balanced to within 5% (Requirements, section 3). Because the
+The top has 8 scan chains. Chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of each slice from
+``u_slice0`` to ``u_slice3`` (on the slice's own ``scan_in[i]`` and ``scan_out[i]``), then through the
+top's ``clk`` flops of its segment, then through a lockup latch into the top's ``l2_clk`` flops of the
+segment, to ``scan_out[i]``. The slices come first, so that their scan pins stay joined as the RTL
+joins them. The chains are balanced to within 5% (Requirements, section 3). Because the
 slices are identical, balancing the slice's chains to within one flop and the top's segments to within
 one flop meets it. The placed slice has chains of 861 and 862 flops (Slice placement, run 1). No chain
 ends on the first stage of a synchronizer. In the RTL the slice's ``scan_out`` is tied to 0 and
@@ -863,12 +882,12 @@ late cell derate. The placement runs used earlier netlists, so their cell counts
      - Slice placement, run 1
    * - slice static drop
      - 1.5% limit
-     - VDD 1.41%, VSS 1.48% (estimate)
-     - Slice placement, run 1
+     - VDD 0.52%, VSS 0.50%
+     - Slice sign-off, run 1
    * - top cells
      - 14,000 (corrected below)
-     - 19,524
-     - top synthesis
+     - 19,507
+     - top synthesis at commit 6a3b7ed
    * - top flops
      - 6,300
      - 6,671
@@ -879,37 +898,37 @@ late cell derate. The placement runs used earlier netlists, so their cell counts
      - top synthesis
    * - strip
      - 680 x 162.8 um, 4.2:1
-     - 655.5 x 164.2 um, 4.0:1
-     - Top placement, run 1
+     - 656.0 x 165.2 um die, 4.0:1
+     - Top routing, run 3
    * - channels, centre column
      - 8 um, 80 um
-     - 8.1 um, 80.7 um
-     - Top placement, run 1
+     - 7.6 um, 80.1 um
+     - Top routing, run 3
    * - north band use
      - 55% of M4 and M6
      - 36% to 47% of M4 and M6 at the column's edges
      - Top placement, run 1
    * - top static drop
      - 1.5% limit
-     - VDD 1.16%, VSS 1.29% (estimate, each slice at an assumed 80 mW)
-     - Top placement, run 1
+     - VDD 0.79%, VSS 0.78%
+     - Top sign-off, run 4
    * - unit
      - 126,000 cells, 83 macros
      - 130,416 cells, 67 macros
      - both syntheses (4 slices and the top)
    * - scan chain length
      - 4,040 flops
-     - about 4,280 flops (estimate, 4 x 862 + 6,671 / 8)
-     - Slice placement, run 1, and top synthesis
+     - 4,281 and 4,282 flops
+     - Top routing, run 3
 
-Every drop figure is an estimate by the placement tool's analysis, not sign-off's, and every SRAM
-figure rests on typical-only models.
+The drop figures are sign-off's, and every SRAM figure rests on typical-only models.
 
 Top size
 ========
 
 The top's planned 14,000 cells were low, and the plan's figure is corrected here to the synthesized
-19,524. The design was not changed to meet either figure. The flops came out close to the plan (6,671
+19,524 (19,507 since the RTL change of commit 6a3b7ed). The design was not changed to meet either
+figure. The flops came out close to the plan (6,671
 against 6,300), and the difference is in the other cells, 12,853 against 7,700. The cell report of the
 top synthesis counts 4,981 inverters and 5,385 AND-OR and OR-AND cells. The plan left out the following:
 

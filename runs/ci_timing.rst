@@ -5,30 +5,39 @@ CI (``.ci/run``) runs the lock check, the test case check and each target of ``m
 of its own. A step is stopped and failed after 45 minutes, and all steps together must end within
 170 minutes. Every run below was made from a clean clone with no build folder, an empty home folder
 and only ``PATH`` and ``CI`` in the environment, so every stage was built from the RTL. Sign-off runs
-used four threads. Run 1 was at commit bef726d, run 2 at commit 12940f1 and run 3 at commit a06371f.
+used four threads. Run 1 was at commit bef726d, run 2 at commit 12940f1, run 3 at commit a06371f and
+run 4 at commit 1a6388b, the first with coverage in the function checks, and run 5 at commit 59d887a,
+the first with the reset simulations.
 
 Steps
 -----
 
-=====================  ===========  ===========  ===========  ===========================================================
-step                   run 1 (s)    run 2 (s)    run 3 (s)    contents
-=====================  ===========  ===========  ===========  ===========================================================
-install                0            0            0            every command that the steps call is on the machine
-lock                   1            1            1            ``signoff lock``
-test cases up to date  0            1            1            20 case files match the model
-check-top              331 FAILED   356          319          lock, design, bench and mutants of the top
-check-slice            113          145          107          the same for the slice
-ci-slice-place         16           23           22           slice synthesis, floorplan, scan swap, global placement,
-                                                              stitching, floorplan and scan check
-equiv-slice-place      8            10           10           netlist written from the placed slice, equivalence
-early-slice            84           111          95           constraints and taps on the placed slice
-early-top              42           58           44           top synthesis, constraints on its netlist
-place-top              16           24           19           slice detailed placement and abstract, top floorplan,
-                                                              placement, grid estimate and floorplan check
-total                  611          729          618
-result                 9 passed,    10 passed,   10 passed,
-                       1 failed     0 failed     0 failed
-=====================  ===========  ===========  ===========  ===========================================================
+Run 5 had the steps of run 4 and two more, ``reset-x`` (1 s, the four-state reset simulation of the
+RTL) and ``reset-x-cut`` (0 s, the same on RTL with one reset term taken out, which must fail). Its
+other steps took 0, 1, 0, 364, 125, 18, 10, 97, 43 and 20 s in the order of the table, 679 s in all,
+and all 12 passed.
+
+=====================  ==========  ==========  ==========  ==========  =================================================
+step                   run 1 (s)   run 2 (s)   run 3 (s)   run 4 (s)   contents
+=====================  ==========  ==========  ==========  ==========  =================================================
+install                0           0           0           0           every command that the steps call is on the machine
+lock                   1           1           1           0           ``signoff lock``
+test cases up to date  0           1           1           1           20 case files match the model
+check-top              331 FAILED  356         319         313         lock, design, bench, coverage (run 4) and mutants
+                                                                       of the top
+check-slice            113         145         107         125         the same for the slice
+ci-slice-place         16          23          22          18          slice synthesis, floorplan, scan swap, global
+                                                                       placement, stitching, floorplan and scan check
+equiv-slice-place      8           10          10          9           netlist written from the placed slice, equivalence
+early-slice            84          111         95          91          constraints and taps on the placed slice
+early-top              42          58          44          43          top synthesis, constraints on its netlist
+place-top              16          24          19          19          slice detailed placement and abstract, top
+                                                                       floorplan, placement, grid estimate and
+                                                                       floorplan check
+total                  611         729         618         619
+result                 9 passed,   10 passed,  10 passed,  10 passed,
+                       1 failed    0 failed    0 failed    0 failed
+=====================  ==========  ==========  ==========  ==========  =================================================
 
 The mutant runs take two thirds of the time (329 s and 111 s in run 1, 355 s and 143 s in run 2,
 318 s and 106 s in run 3). Other jobs shared the machine during every run, and their load was not
