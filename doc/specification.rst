@@ -910,7 +910,7 @@ late cell derate. The placement runs used earlier netlists, so their cell counts
      - Top placement, run 1
    * - top static drop
      - 1.5% limit
-     - VDD 0.79%, VSS 0.78%
+     - VDD 0.79%, VSS 0.73%
      - Top sign-off, run 4
    * - unit
      - 126,000 cells, 83 macros

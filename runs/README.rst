@@ -17,9 +17,22 @@ slice sign-off 1   sign-off (PASS)   +37.3 ps         0     +9.8 ps       0     
 top placement 1    placement         +122 ps (flow)   0     not timed     0        --    3,382 (cells)
 top route 1        GDS, views        +14 ps (flow)    0     +12 ps (flow) 0        0     4,751 (cells)
 top sign-off 1     sign-off, partial slack passes     0     passes        0        0     4,780 (cells)
+top route 3        GDS, views        +18 ps (flow)    0     +10 ps (flow) 0        0     4,704 (cells)
+top route 4        GDS (not kept)    -25 ps (flow)    -25   +10 ps (flow) 0        0     --
+top sign-off 2     sign-off (FAIL)   +27.9 ps         0     +1.5 ps       0        0     4,704 (cells)
+top sign-off 3     sign-off (FAIL)   +27.9 ps         0     +1.5 ps       0        0     4,704 (cells)
+slice sign-off 2   sign-off (PASS)   +37.3 ps         0     +9.8 ps       0        0     9,191
+top route 5        GDS, views        +15 ps (flow)    0     +8 ps (flow)  0        0     4,994 (cells)
+top sign-off 4     sign-off (PASS)   +40.3 ps         0     +8.1 ps       0        0     4,994 (cells)
 ================== ================= ================ ===== ============= ======== ===== ==========
+
+Own checks of the same layouts: ``flat_timing_1.rst`` (flat timing across the hierarchy, all four
+slices, both modes, SS and FF) and ``congestion_1.rst`` (routing use of the slice's strips and
+columns and of the top's bands).
 
 Records: ``slice_place_1.rst``, ``slice_route_1.rst``, ``slice_route_2.rst`` (runs 2 and 3),
 ``slice_signoff_1.rst``, ``top_signoff_1.rst``, ``top_place_1.rst``, ``top_route_1.rst``, ``top_route_2.rst`` (sign-off
-timing of the routed top), ``ci_timing.rst``. ``signoff.csv`` holds the figures of the last recorded
+timing of the routed top), ``top_route_3.rst``, ``top_route_4.rst``, ``top_signoff_2.rst``,
+``top_signoff_3.rst``, ``slice_signoff_2.rst``, ``top_route_5.rst``, ``top_signoff_4.rst``,
+``flat_timing_1.rst``, ``congestion_1.rst``, ``ci_timing.rst``. ``signoff.csv`` holds the figures of the last recorded
 sign-off run, and ``signoff/`` the check lines of the sign-off runs.

@@ -13,3 +13,18 @@ oitc_slice,setup_slack_ns,0.037343
 oitc_slice,synth_cells,27707
 oitc_slice,timed_endpoints,30292
 oitc_slice,wire_length_um,310173
+oitc_top,bench_cycles,3689
+oitc_top,bench_frags_per_cycle,16
+oitc_top,cell_area_um2,4993.49
+oitc_top,core_area_um2,106416
+oitc_top,die_area_um2,108396
+oitc_top,excepted_endpoints,118
+oitc_top,exceptions,14
+oitc_top,hold_slack_ns,0.008124
+oitc_top,max_delays_ns,0.909
+oitc_top,period_ns,1.111
+oitc_top,power_mw,375.155
+oitc_top,setup_slack_ns,0.040292
+oitc_top,synth_cells,19500
+oitc_top,timed_endpoints,29828
+oitc_top,wire_length_um,489957
