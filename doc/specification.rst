@@ -923,6 +923,23 @@ late cell derate. The placement runs used earlier netlists, so their cell counts
 
 The drop figures are sign-off's, and every SRAM figure rests on typical-only models.
 
+Outline
+=======
+
+The outline of each level joined its limits at RTL freeze as a goal on the die area. The slice's placed
+cells, taps and register files take 8,645 um2 (the utilisation check on the placed slice of commit
+6a3b7ed). At the 52% utilisation of Requirements, section 3, they ask for a core of 16,625 um2, 139.9 um
+wide over the 118.8 um of the register-file grid, and the core margin of 0.54 um on each side brings the
+die to about 16,900 um2, the goal's upper bound. The lower bound of 16,250 um2 is the die on which the
+same cells fill 54% of the core, the upper edge of the window that the utilisation check holds. The slice
+as built is 139.32 x 119.88 um, 16,701.7 um2.
+
+The top's outline follows from the slices. Four slices at the 52% outline (about 140.9 x 119.9 um), two
+channels at the 12 um bar, the 80 um centre column and the die's edge margins give about 671 um, and the
+slice's height with the north band (30.3 um) and the south band (14.04 um) gives 165.2 um, so the top's
+goal is at most 111,000 um2. It leaves room for the widest slice that the slice's goal admits and for
+channels up to the bar. The top as built is 655.99 x 165.24 um, 108,396 um2, with channels of 7.56 um.
+
 Top size
 ========
 

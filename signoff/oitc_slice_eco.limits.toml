@@ -22,3 +22,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at RTL freeze, from the slice utilization of 52%: the placed slice's cells, taps and
+# register files (about 8,640 um2) over 0.52, with its core ring, is about 16,900 um2; the floor
+# holds the utilization under 54%
+[[goal]]
+figure = "die_area_um2"
+min = 16250.0
+max = 16900.0

@@ -73,3 +73,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_frags_per_cycle"
 min = 16.0
+
+# outline at RTL freeze: four slices at their 52% outline (140.9 x 119.9 um), two channels at the
+# 12 um bar, the 80 um centre column and the 30 um north and 14 um south bands, about 671 x 165 um
+[[goal]]
+figure = "die_area_um2"
+max = 111000.0
