@@ -76,16 +76,8 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge
 set_output_delay {*}$fabric -max 450 [get_ports scan_out*]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out*]
 if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  # a crossing like the others, bounded to one l2_clk period
   set lockup [get_cells scan_lockup_*]
-  if {[info exists ::layout_flow] && $::layout_flow} {
-    # The lockup latches carry scan data alone, which the l2_clk registers take only while scan_en is
-    # high, and the shift constraints time that path with both clocks in phase. The layout flow leaves
-    # the path out: with the bound below from the scan stage on, repair took another course and the
-    # top missed setup by 25 ps elsewhere (Top routing, run 4), while this path has 820 ps to spare.
-    set_false_path -from $lockup -to [get_clocks l2_clk]
-  } else {
-    # a crossing like the others, bounded to one l2_clk period
-    set_max_delay 909 -ignore_clock_latency -from $lockup -to [get_clocks l2_clk]
-    set_false_path -hold -from $lockup -to [get_clocks l2_clk]
-  }
+  set_max_delay 909 -ignore_clock_latency -from $lockup -to [get_clocks l2_clk]
+  set_false_path -hold -from $lockup -to [get_clocks l2_clk]
 }

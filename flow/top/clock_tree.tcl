@@ -88,11 +88,29 @@ proc clock_delay_before {iterm master name} {
 # The delay goes at the pin, on the branch's shortest net, because a net whose loads change loses its
 # routed estimate until it is routed again.
 proc clock_equalize {branches pins sizes delay_cell step tolerance rounds estimate} {
+  set previous ""
+  set added {}
   for {set round 0} {$round < $rounds} {incr round} {
     clock_estimate $estimate
     set arrivals [lmap pin $pins {clock_arrival $pin}]
     set latest [tcl::mathfunc::max {*}$arrivals]
     puts "clock: branch arrivals [lmap arrival $arrivals {format %.1f $arrival}]"
+
+    # On the routed estimate every round routes again, and the other branches' routes move with it.
+    # A round after which the latest branch is later than before is taken back, because otherwise
+    # the branches ratchet later round by round and the whole tree follows them.
+    if {$previous ne "" && $latest > $previous + $tolerance} {
+      foreach {name cell} $added {
+        clock_remove_buffer $cell
+        dict set branches $name [lrange [dict get $branches $name] 0 end-1]
+      }
+      clock_estimate $estimate
+      puts [format "clock: the latest branch moved from %.1f to %.1f, the round's delay cells removed" $previous $latest]
+      break
+    }
+    set previous $latest
+    set added {}
+
     set changed 0
     foreach name [dict keys $branches] pin $pins arrival $arrivals {
       set gap [expr {$latest - $arrival}]
@@ -100,6 +118,7 @@ proc clock_equalize {branches pins sizes delay_cell step tolerance rounds estima
       if {$gap > $step} {
         set cell [clock_delay_before [[ord::get_db_block] findITerm $pin] $delay_cell "${name}_delay_${estimate}_$round"]
         dict set branches $name [concat $cells [list $cell]]
+        lappend added $name $cell
         set changed 1
       } elseif {$gap > $tolerance} {
         set best_gap $gap
@@ -308,4 +327,60 @@ proc clock_branch_cells {pin head} {
     set net [[$driver findITerm A] getNet]
   }
   return $cells
+}
+
+# The leaves behind a head that reach the given register clock pins, each with the mean arrival of
+# those pins. A leaf is the cell that drives a pin's net: a clock gate or the tree's last buffer.
+proc clock_leaf_arrivals {pins head estimate} {
+  clock_estimate $estimate
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin $pins {
+    set driver [clock_net_driver [[$block findITerm $pin] getNet]]
+    if {$driver eq "" || ([clock_root_of $pin [list $head]] ne $head && ![clock_behind_gate $pin $head])} {
+      continue
+    }
+    dict lappend leaves [$driver getName] [clock_arrival $pin]
+  }
+  set means [dict create]
+  dict for {leaf arrivals} $leaves {
+    dict set means $leaf [clock_mean $arrivals]
+  }
+  return $means
+}
+
+# Leaves earlier than the latest by more than half a delay cell's step get one in front of their
+# input, round by round, while the spread of the leaves narrows.
+proc clock_balance_leaves {pins head delay_cell step estimate} {
+  set block [ord::get_db_block]
+  set added {}
+  set means [clock_leaf_arrivals $pins $head $estimate]
+  for {set round 0} {$round < 8} {incr round} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
+    puts [format "clock: %d port leaves, spread %.1f ps" [dict size $means] $spread]
+    set cells {}
+    dict for {leaf mean} $means {
+      if {$latest - $mean > $step / 2.0} {
+        set inst [$block findInst $leaf]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        lappend cells [clock_delay_before [$inst findITerm $input] $delay_cell "${head}_leaf_delay_${round}_[llength $added]_[llength $cells]"]
+      }
+    }
+    if {[llength $cells] == 0} {
+      break
+    }
+    set trial [clock_leaf_arrivals $pins $head $estimate]
+    set trial_spread [expr {[tcl::mathfunc::max {*}[dict values $trial]] - [tcl::mathfunc::min {*}[dict values $trial]]}]
+    if {$trial_spread >= $spread} {
+      foreach cell $cells {
+        clock_remove_buffer $cell
+      }
+      clock_estimate $estimate
+      break
+    }
+    lappend added {*}$cells
+    set means $trial
+  }
+  return $added
 }

@@ -1,6 +1,3 @@
-# the constraints' exceptions that differ between the layout and sign-off
-set ::layout_flow 1
-
 proc read_lefs {} {
   read_lef $::env(TOP_TECH_LEF)
   foreach lef [concat $::env(TOP_CELL_LEFS) $::env(TOP_MACRO_LEFS)] {

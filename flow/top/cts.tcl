@@ -52,8 +52,8 @@ proc clock_trunk {clock y step master centre port_sinks} {
   return [concat $trunk [list $registers $gates $ports]]
 }
 
-# the clock gates in front of registers that capture a clock's input ports; the few ungated ones stay
-# with the other registers, which are clocked earlier than a gate's
+# the clock gates in front of registers that capture a clock's input ports, and the ungated registers
+# that capture input ports or launch output ports, so that all port registers hang on one head
 proc port_capture_sinks {clock} {
   set block [ord::get_db_block]
   set inputs {}
@@ -64,12 +64,20 @@ proc port_capture_sinks {clock} {
     }
   }
   set sinks {}
-  foreach pin [get_fanout -from $inputs -endpoints_only] {
+  set ends [get_fanout -from $inputs -endpoints_only]
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    lappend ends $pin
+  }
+  foreach pin $ends {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
+    if {[$net getName] eq $clock && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend sinks [$inst getName]
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         set gate [$iterm getInst]
@@ -121,6 +129,12 @@ clock_upper_layers $held $::env(TOP_CTS_TRUNK_LAYERS)
 clock_tree_synthesis -max_skew $::env(TOP_CTS_MAX_SKEW) \
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER)
 clock_hold_cells $held 0
+
+# The port registers sit behind eight clock gates and on a few leaves of their own, and the tree
+# builder balances those branches only coarsely: the early ones get delay cells until they meet the
+# latest, so that every port register is clocked within a small spread of their mean.
+lappend clock_cells {*}[clock_balance_leaves [port_register_pins] clk_port_head $::env(TOP_CTS_DELAY_BUFFER) \
+  $::env(TOP_CTS_DELAY_STEP) placement]
 
 # Each SRAM clock pin gets a leaf buffer of its own, beside the pin and a copy of the nearest
 # ungated leaf buffer of its clock, driven from that leaf's parent, so that it is clocked with the
