@@ -29,7 +29,32 @@ own-checks-top:
 	  --block-chains $(TOP_SLICE_CHAINS) || status=1; \
 	echo "top: static drop of both levels"; \
 	$(PYTHON) checks/ir_sum_check.py --slice $(CHECKS_SLICE_REPORT) --top $(CHECKS_TOP_REPORT) || status=1; \
+	for mode in func shift; do \
+	  echo "top: hold paths that the false paths of $$mode take out"; \
+	  $(MAKE) --no-print-directory $(CHECKS_OUT)/exceptions/$$mode.with.txt $(CHECKS_OUT)/exceptions/$$mode.without.txt \
+	    && $(PYTHON) checks/exception_check.py --mode $$mode --with $(CHECKS_OUT)/exceptions/$$mode.with.txt \
+	      --without $(CHECKS_OUT)/exceptions/$$mode.without.txt --out $(CHECKS_OUT)/exceptions/$$mode.txt || status=1; \
+	done; \
 	exit $$status
+
+# Hold paths into the pins that a mode's false paths name, on the routed top at the fast corner, with
+# the constraints as written ($(1) 0) or without their false paths ($(1) 1); $(2) the constraints.
+checks_exception_paths = mkdir -p $(@D) && TOP_STAGE_IN=$(TOP_FINAL)/final.odb EXCEPTION_SPEF=$(TOP_VIEWS)/oitc_top.spef \
+  EXCEPTION_SDC=$(2) EXCEPTION_OUT=$(@D) EXCEPTION_DROP=$(1) EXCEPTION_REPORT=$@ \
+  $(PNR) flow/top/exception_paths.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+
+$(CHECKS_OUT)/exceptions/%.with.txt: FORCE
+	@$(call checks_exception_paths,0,constraints/oitc_top/$*.sdc)
+
+$(CHECKS_OUT)/exceptions/%.without.txt: FORCE
+	@$(call checks_exception_paths,1,constraints/oitc_top/$*.sdc)
+
+# the shift constraints with one more false path, on the scan hops into the first stages
+$(CHECKS_OUT)/exceptions/hop.with.txt: FORCE
+	@mkdir -p $(@D)
+	@cp constraints/oitc_top/shift.sdc $(@D)/hop.sdc
+	@echo 'set_false_path -hold -to [get_pins -hierarchical {*u_read_sync*.stage1*/SI}]' >> $(@D)/hop.sdc
+	@$(call checks_exception_paths,0,$(@D)/hop.sdc)
 
 # Bad inputs: each case must exit 1 and print its line. The edge cases sit exactly on a bar and
 # must pass, so that a bar moved by one step is seen too. The lines are quoted for the shell, so
@@ -119,7 +144,14 @@ CHECKS_BAD_CASES := slvt_edge slvt_over slvt_count slvt_missing \
   utilisation_over utilisation_low utilisation_no_final utilisation_die \
   ir_edge ir_over ir_no_vss ir_unparsed ir_missing ir_swapped \
   scan_unbalanced scan_edge scan_outputs scan_block_length scan_block_header slice_unbalanced \
-  channel_def channel_settings
+  channel_def channel_settings exception_hop
+
+# a false path on the scan hops into the first stages, in shift
+checks_exception_hop = $(MAKE) --no-print-directory $(CHECKS_OUT)/exceptions/hop.with.txt \
+  $(CHECKS_OUT)/exceptions/shift.without.txt && $(PYTHON) checks/exception_check.py --mode shift \
+  --with $(CHECKS_OUT)/exceptions/hop.with.txt --without $(CHECKS_OUT)/exceptions/shift.without.txt \
+  --out $(CHECKS_OUT)/exceptions/hop.txt
+checks_exception_hop_line = FAIL scan hop out of timing
 
 checks_bad_case = $(checks_$(1)) > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; \
   if test $$status -eq $(or $(checks_$(1)_exit),1) && grep -qF -- '$(checks_$(1)_line)' $(CHECKS_OUT)/$(1).log; \
