@@ -1,13 +1,22 @@
-# flat timing of the top with the four slices linked from their routed netlists
+# Flat timing of the top with the four slices linked from their routed netlists, on the parasitics
+# that each level's sign-off run extracted, so that the figure handed over is the one signed off.
 FLAT := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 FLAT_SDC_DIR := constraints/oitc_top
+FLAT_SIGNOFF := $(BUILD)/signoff
 FLAT_TOP_NETLIST ?= $(TOP_VIEWS)/oitc_top.v
-FLAT_TOP_SPEF ?= $(TOP_VIEWS)/oitc_top.spef
 FLAT_SLICE_NETLIST ?= $(SLICE_FINAL)/$(SLICE_TOP).v
-flat_slice_spef = $(SLICE_FINAL)/$(SLICE_TOP).$(1).spef
+FLAT_TOP_LEVEL ?= oitc_top
+FLAT_SLICE_LEVEL ?= oitc_slice
+flat_spef = $(FLAT_SIGNOFF)/$(1)/parasitics/$(shell echo $(2) | tr a-z A-Z).spef
 FLAT_PHYSICAL_CELLS = $(TOP_PHYSICAL_CELLS)
+
+# the decal revision: the base top's layout with the revision's slices, each on its own sign-off
+FLAT_ECO := $(BUILD)/flat_eco
+FLAT_ECO_SLICE_NETLIST ?= $(BUILD)/oitc_slice_eco/final/$(SLICE_TOP).v
+FLAT_ECO_TOP_LEVEL ?= oitc_top_eco
+FLAT_ECO_SLICE_LEVEL ?= oitc_slice_eco
 
 # each corner's views: the top's cells and SRAMs, then what the slice adds
 FLAT_ss_LIBS = $(TOP_LIBS) $(filter-out $(TOP_LIBS),$(SLICE_SS_LIBS))
@@ -23,36 +32,42 @@ define flat-tools
 	@test -n "$(PNR)" -a -n "$(PYTHON)" || { echo "flat timing: PNR and PYTHON must be set by the tool settings"; exit 1; }
 endef
 
-# One session for each mode and corner. The sessions take the levels' views as they stand and never
-# ask for them to be rebuilt, because those come from long layout runs that others may have under way.
-# A view that is missing fails the session, and the sessions rerun on every call.
-# $(1) folder, $(2) mode, $(3) corner, $(4) period scale
+# One session for each mode and corner. The sessions take the levels' views and sign-off's
+# parasitics as they stand and never ask for them to be rebuilt, because those come from long layout
+# and sign-off runs that others may have under way. A view that is missing fails the session, and the
+# sessions rerun on every call.
+# $(1) folder, $(2) mode, $(3) corner, $(4) period scale, $(5) slice netlist, $(6) top level, $(7) slice level
 define flat-session
-$(1)/$(2).$(3)/timing.txt: flow/flat/flat_timing.tcl $(FLAT_SDC_DIR)/$(2).sdc flat-views
+$(1)/$(2).$(3)/timing.txt: flow/flat/flat_timing.tcl $(FLAT_SDC_DIR)/$(2).sdc FORCE
 	$$(flat-tools)
 	@echo "flat timing: $(2) at $(3)"
+	@for view in $(FLAT_TOP_NETLIST) $(5) $(call flat_spef,$(6),$(3)) $(call flat_spef,$(7),$(3)); do \
+	  test -s $$$$view || { echo "flat timing: no view $$$$view"; exit 1; }; done
 	@mkdir -p $(1)
 	@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_PERIOD_SCALE=$(4) FLAT_REPORTS=$(1)/$(2).$(3) \
 	  FLAT_LIBS="$$(FLAT_$(3)_LIBS)" FLAT_SDC=$(FLAT_SDC_DIR)/$(2).sdc FLAT_PHYSICAL_CELLS="$$(FLAT_PHYSICAL_CELLS)" \
-	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(call flat_slice_spef,$(3)) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_spef,$(6),$(3)) \
+	  FLAT_SLICE_NETLIST=$(5) FLAT_SLICE_SPEF=$(call flat_spef,$(7),$(3)) \
 	  $$(PNR) flow/flat/flat_timing.tcl > $(1)/$(2).$(3).log 2>&1 || { tail -5 $(1)/$(2).$(3).log; exit 1; }
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-  $(eval $(call flat-session,$(FLAT),$(mode),$(corner),1.0))))
-$(eval $(call flat-session,$(FLAT_BAD),$(FLAT_BAD_MODE),$(FLAT_BAD_CORNER),$(FLAT_BAD_SCALE)))
+  $(eval $(call flat-session,$(FLAT),$(mode),$(corner),1.0,$(FLAT_SLICE_NETLIST),$(FLAT_TOP_LEVEL),$(FLAT_SLICE_LEVEL)))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call flat-session,$(FLAT_ECO),$(mode),$(corner),1.0,$(FLAT_ECO_SLICE_NETLIST),$(FLAT_ECO_TOP_LEVEL),$(FLAT_ECO_SLICE_LEVEL)))))
+$(eval $(call flat-session,$(FLAT_BAD),$(FLAT_BAD_MODE),$(FLAT_BAD_CORNER),$(FLAT_BAD_SCALE),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_LEVEL),$(FLAT_SLICE_LEVEL)))
 
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode).$(corner)))
+FLAT_ECO_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_ECO)/$(mode).$(corner)))
 
-.PHONY: flat-views flat-timing flat-timing-bad
-flat-views:
-	@for view in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(call flat_slice_spef,$(corner))); do \
-	  test -s $$view || { echo "flat timing: no view $$view"; exit 1; }; done
-
+.PHONY: flat-timing flat-timing-eco flat-timing-bad
 flat-timing: $(addsuffix /timing.txt,$(FLAT_SESSIONS))
 	$(flat-tools)
 	@$(PYTHON) flow/flat/summary.py --out $(FLAT)/summary.txt $(FLAT_SESSIONS)
+
+flat-timing-eco: $(addsuffix /timing.txt,$(FLAT_ECO_SESSIONS))
+	$(flat-tools)
+	@$(PYTHON) flow/flat/summary.py --out $(FLAT_ECO)/summary.txt $(FLAT_ECO_SESSIONS)
 
 # The summary must refuse the run with the cut clock, for its negative slack and not for a broken report.
 flat-timing-bad: $(FLAT_BAD)/$(FLAT_BAD_MODE).$(FLAT_BAD_CORNER)/timing.txt
