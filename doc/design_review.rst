@@ -5,14 +5,18 @@ The architecture plan was reviewed against the requirements before design work s
 concrete cases through it and recomputing its budgets. Rows R1 to R13 are the faults found then, and the
 fixes are part of the architecture plan and of OIT fragment-list compressor: specification. A second
 review of the architecture plan found the four faults S1 to S4, whose fixes first appear in the
-specification. Rows M1 to M4 are faults found later by the protocol models and the testbench.
+specification. Rows M1 to M4 are faults found later by the protocol models and the testbench. Rows D1 to
+D8 come from a review of the decal revision (Requirements, section 8), made from the requirements, the
+specification and the interface alone.
 
 The last column names what covers each fix as the design now stands. A testbench run is named by its
 ``+test`` name (Top-level testbench, section Runs). A model is the residency or the lane model of
 Protocol models, with the known-bad variant that it must reject. A pass is stated with its commit only
 where a committed record shows it. The models' results are those of Protocol models, section Results,
-at commit 3d2511b, where each model passed and each variant failed as required. No testbench result is
-recorded yet, so the runs are named without one. ``planned`` marks a fix that nothing covers yet.
+at commit 3d2511b, where each model passed and each variant failed as required. Every testbench run named
+here passed in the bench check of sign-off at both levels (Slice sign-off, run 3, and Top sign-off,
+run 5), where the testbench runs on the RTL with the slice in place in the top. ``planned`` marks a fix
+that nothing covers yet.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +196,62 @@ recorded yet, so the runs are named without one. ``planned`` marks a fix that no
      - The choice of a slot to close applies the pending recency update (commits 152c7b7 and c46f7e3).
      - Run ``churn`` (a hit and then a miss queued behind a quad that waits for its slot), which showed
        the fault before the fix
+   * - D1
+     - A decal at the depth of the pixel's tail, or decals stacked at one depth beyond ``NODE_SLOTS``,
+       are evicted and blended under the tail, so the decal bit has no effect on them and the older
+       decals end in the tail oldest first.
+     - high
+     - None within the revision's limit: the tail is not a list node, every evicted node blends under
+       it (Requirements, section 1), and placing it over the tail would cost about 280 gates a slice in
+       the merge loop. The specification states the case, and it awaits the driver team's decision.
+     - not tested. The specification, section Decal revision.
+   * - D2
+     - A surface and a decal of equal depth land in two passes over one tile (a ``FLUSH`` or a
+       least-recently-used close between them). The blocks are the same whatever the decal bit, so the
+       L2 reader cannot sort the decal ahead.
+     - high
+     - None within the revision's limit. The specification gives the reader's rule (earlier pass first
+       on equal depths), and the case awaits the driver team's decision.
+     - not tested. The specification, sections What the L2 reader must assume and Decal revision.
+   * - D3
+     - The body listed nodes "from nearest to farthest", which leaves the order of equal depths open,
+       and that order is the only record of the decal rule.
+     - medium
+     - The body is in list order, and the reader composites equal depths in that order.
+     - every run compares each block's body with the reference model in list order
+   * - D4
+     - A ``MODE`` beat carries slot 0 and quad 0 and a coverage field that is not 0 with the decal bit
+       set, so a reader of the forwarding rule could take it for a write to ``{0, 0}``.
+     - medium
+     - Only ``QUAD`` beats write, forward and insert (the lane's write and match terms are those of
+       ``QUAD`` beats alone). The specification, section Forwarding, now says so of ``MODE``.
+     - the lane's write and match terms (``QUAD`` beats only). Runs ``config`` and ``config_decal`` send
+       ``MODE`` beats between quads of equal depth, but to quad 5 of a slot: a run with quads to
+       ``{0, 0}`` around a ``MODE`` beat with the decal bit set is planned.
+   * - D5
+     - The specification gave the new flop no reset, and after a core reset the user was not told to
+       send ``MODE`` again.
+     - low
+     - The flop is part of the mode register, which the slice's reset clears. The user sends ``MODE``
+       after a core reset.
+     - the mode register's reset in the RTL. A run that sets the decal bit before a core reset is
+       planned.
+   * - D6
+     - The interface did not state the tie rule, that a ``MODE`` beat changing only the decal bit drains
+       nothing, or that the base ignores bit 1.
+     - low
+     - The interface, section on configuration beats, states all three.
+     - Run ``config`` on the base (mode bytes 0x02 and 0xFC with no effect) and ``config_decal`` on the
+       decal revision (no flush on a change of bit 1)
+   * - D7
+     - The new flop joins the direction flop's chain, which can leave the slice's chains two flops
+       apart.
+     - low
+     - Accepted, within the 5% of Requirements, section 3, and stated in the specification.
+     - the scan balance check of the decal revision
+   * - D8
+     - The revision builds a level ``oitc_top_eco``, though the top is unchanged.
+     - low
+     - The specification says that the level reads the base top's netlist, layout and pins, and only
+       the slice's views, GDS and RTL differ. Its ``[frozen]`` table holds the top to the base.
+     - sign-off of ``oitc_top_eco`` (the frozen check)

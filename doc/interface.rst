@@ -266,8 +266,10 @@ Configuration beat
      - mode byte (``MODE`` only)
 
 The other bits are not read. In the mode byte, bit 0 is the depth direction (0: the smaller depth is
-nearer, 1: the larger depth is nearer). Bit 1 is reserved in the base revision and is the decal bit in
-the decal revision. Bits 7:2 are reserved and should be 0.
+nearer, 1: the larger depth is nearer). Bit 1 is reserved in the base revision, which ignores it, and is
+the decal bit in the decal revision: while it is set, a new fragment whose depth equals that of a node
+already in the pixel's list is sorted ahead of that node, where the base sorts it behind. A ``MODE`` beat
+that changes only bit 1 drains nothing. Bits 7:2 are reserved and should be 0.
 
 A configuration beat must be sent on all four links at the same point of each link's stream. The unit
 waits until the head of every link is a configuration beat, acts once on link 0's opcode and mode byte,

@@ -238,7 +238,8 @@ The register files return the old data when an address is read at the edge that 
 at E3 and written at E6, and a tail is read at E4 and written at E7, so a beat can miss the writes of the
 three beats ahead of it. Forwarding is per lane on a match of the address ``{slot, quad}``. Only ``QUAD``
 beats write, and every ``QUAD`` beat writes its list and its tail back even where they did not change, so
-a match of the address is all that is compared.
+a match of the address is all that is compared. A ``MODE`` beat carries slot 0 and quad 0 and its mode
+byte in node 0's coverage field, but it is never a forwarding source and never inserts a node.
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +385,9 @@ A block is one header word and a body. It is sent header first, and ``drain_last
 Body
 ====
 
-The body lists lane 0's list nodes from nearest to farthest, then lane 0's tail if valid, then lanes 1, 2
-and 3 in the same way. ``n`` is the number of body nodes, at most 4 x (``NODE_SLOTS`` + 1) = 16. The body
+The body lists lane 0's list nodes in list order, ``n[0]`` to ``n[c-1]`` (nearest first), then lane 0's
+tail if valid, then lanes 1, 2 and 3 in the same way. Nodes of equal depth keep their list order, which
+is the only record of how a tie was sorted, so the reader must composite them in that order. ``n`` is the number of body nodes, at most 4 x (``NODE_SLOTS`` + 1) = 16. The body
 is raw when some body node has ``depth - base`` above ``0xFFFF``.
 
 .. list-table::
@@ -614,6 +616,9 @@ What the L2 reader must assume
        redraw. The reader ignores every block and marker until a marker with the clear flag.
    * - both
      - The unit starts empty, with every tile fast-cleared.
+   * - equal depths
+     - Within a block the nodes of one pixel are composited in body order. Between passes over a tile,
+       nodes of equal depth are composited earlier pass first.
 
 Decal revision
 **************
@@ -629,7 +634,32 @@ merge, the base depth, the block format and the top are unchanged. The mode byte
 insertion stage in the base revision, so the new flop sees exactly the ``MODE`` beats that the direction
 flop sees.
 
-The decal revision is built as the levels ``oitc_slice_eco`` and ``oitc_top_eco``.
+The new flop is part of the mode register, so a core reset clears it with the direction, and the user
+must send ``MODE`` again after a core reset to draw decals. A ``MODE`` beat that changes only the decal
+bit does not flush (`Configuration beats`_), because the rule applies to each insertion under the
+mode in force when its fragment was sent, and a list may hold nodes sorted under both values.
+
+The rule orders a new node against the nodes of the sorted list. Two cases lie outside it, and both
+revisions behave the same in them:
+
+* A node that was evicted into the tail is no longer a list node. A new node of equal depth that is
+  evicted in turn is blended under the tail, as every evicted node is (Requirements, section 1), so a
+  decal at the depth of the tail does not go ahead of it, and decals stacked at one depth beyond
+  ``NODE_SLOTS`` keep the newest ``NODE_SLOTS`` in order in the list and blend the older ones under the
+  tail oldest first. Placing the evicted node over the tail would widen the blend's operand selects in
+  the merge loop by about 280 gates a slice, beyond the limit of the revision.
+* Nodes of two passes over one tile are ordered by the L2 reader, earlier pass first where depths are
+  equal. The blocks carry no decal bit, so a decal that reopens a tile drained after its surface sorts
+  behind the surface's node of equal depth.
+
+Both cases await the driver team's decision with the revision itself (Requirements, section 8).
+
+The new flop joins the direction flop's scan chain, so that chain is one flop longer than in the base
+and the slice's chains may lie two flops apart, well within the 5% of Requirements, section 3.
+
+The decal revision is built as the levels ``oitc_slice_eco`` and ``oitc_top_eco``. The top's netlist,
+layout and pins are the base's, and ``oitc_top_eco`` differs from ``oitc_top`` only in the slice's views,
+GDS and RTL that it reads.
 
 Floorplan
 *********
