@@ -7,7 +7,8 @@ fixes are part of the architecture plan and of OIT fragment-list compressor: spe
 review of the architecture plan found the four faults S1 to S4, whose fixes first appear in the
 specification. Rows M1 to M4 are faults found later by the protocol models and the testbench. Rows D1 to
 D8 come from a review of the decal revision (Requirements, section 8), made from the requirements, the
-specification and the interface alone.
+specification and the interface alone, and rows D9 and D10 from the decal revision's own testbench
+work.
 
 The last column names what covers each fix as the design now stands. A testbench run is named by its
 ``+test`` name (Top-level testbench, section Runs). A model is the residency or the lane model of
@@ -80,9 +81,10 @@ that nothing covers yet.
      - high
      - The mode byte travels in node 0's coverage field through the node pipeline registers, and the
        revision adds one flop with the direction flop's enable.
-     - Run ``config`` on the base revision (``MODE`` beats directly behind equal depths). Run
-       ``config_decal`` on the decal revision and its one-flop netlist difference: planned, because
-       the decal revision is not built yet.
+     - Run ``config`` on the base revision (``MODE`` beats directly behind equal depths). Runs
+       ``config_decal`` and ``decal`` on the decal revision, which fail on the base (Decal revision:
+       function, run 1). The one-flop netlist difference, on the synthesized and the final slice
+       (Decal revision: equivalence, run 1).
    * - R8
      - ``CLOSE`` directly behind the last quad of a tile is answered so fast that the first ``DRAIN``
        read samples the tail at the edge that writes that quad's tail.
@@ -225,17 +227,17 @@ that nothing covers yet.
      - medium
      - Only ``QUAD`` beats write, forward and insert (the lane's write and match terms are those of
        ``QUAD`` beats alone). The specification, section Forwarding, now says so of ``MODE``.
-     - the lane's write and match terms (``QUAD`` beats only). Runs ``config`` and ``config_decal`` send
-       ``MODE`` beats between quads of equal depth, but to quad 5 of a slot: a run with quads to
-       ``{0, 0}`` around a ``MODE`` beat with the decal bit set is planned.
+     - the lane's write and match terms (``QUAD`` beats only). Run ``decal``: quad 0 of slot 0 two and
+       three cycles behind ``MODE`` beats with the decal bit set and cleared, in both directions. A quad
+       never reaches a slice one cycle behind a ``MODE`` beat (Decal revision: function, run 1).
    * - D5
      - The specification gave the new flop no reset, and after a core reset the user was not told to
        send ``MODE`` again.
      - low
      - The flop is part of the mode register, which the slice's reset clears. The user sends ``MODE``
        after a core reset.
-     - the mode register's reset in the RTL. A run that sets the decal bit before a core reset is
-       planned.
+     - the mode register's reset in the RTL. Run ``decal`` (a core reset after the decal bit was set,
+       then equal depths, which must take the base order).
    * - D6
      - The interface did not state the tie rule, that a ``MODE`` beat changing only the decal bit drains
        nothing, or that the base ignores bit 1.
@@ -255,3 +257,22 @@ that nothing covers yet.
      - The specification says that the level reads the base top's netlist, layout and pins, and only
        the slice's views, GDS and RTL differ. Its ``[frozen]`` table holds the top to the base.
      - sign-off of ``oitc_top_eco`` (the frozen check)
+   * - D9
+     - ``config_decal`` orders equal depths in direction 0 alone, and every depth of its decal phase is
+       the same. A decal select that keeps the base order in direction 1, swaps ``less`` and
+       ``greater``, or takes one of them in both directions passes it (four of twelve edits of the
+       patched RTL), and so does a mode register whose reset keeps the decal bit.
+     - medium
+     - Run ``decal`` for the decal revision: depths within 2 of each other in both directions, the
+       decal bit set, cleared and set again behind open lists, every list overflowing, each pixel
+       revisited 1, 2, 3, 4 or more beats later, then a core reset and equal depths in the base order.
+     - Run ``decal`` on the decal revision, which fails on the base and on eleven of the twelve edits.
+       The twelfth cannot be seen at the ports (Decal revision: function, run 1).
+   * - D10
+     - Run ``config`` expects the base order of equal depths behind ``MODE`` 0x02, so on the decal
+       revision it fails on tile 335, quad 5.
+     - low
+     - The decal revision's testbench runs ``config_decal``, the same stimulus with the revision's
+       expected blocks, in place of ``config``.
+     - Runs ``config_decal`` and ``decal`` in the function checks of ``oitc_slice_eco`` and
+       ``oitc_top_eco`` (Decal revision: function, run 1)
