@@ -21,9 +21,14 @@ help:
 -include flow/synth.mk
 -include flow/slice.mk
 -include flow/top.mk
+-include eco/eco.mk
+-include flow/eco.mk
+-include flow/top_eco.mk
+-include eco/function.mk
 -include formal/model.mk
 -include signoff/signoff.mk
 -include checks/checks.mk
 -include flow/sims.mk
 -include flow/flat.mk
 -include flow/congestion.mk
+-include flow/loop.mk

@@ -3,7 +3,7 @@ CHECKS_SLICE_REPORT ?= $(BUILD)/signoff/oitc_slice/report.json
 CHECKS_TOP_REPORT ?= $(BUILD)/signoff/oitc_top/report.json
 CHECKS_BAD := tests/checks
 
-.PHONY: own-checks own-checks-slice own-checks-top own-checks-bad
+.PHONY: own-checks own-checks-slice own-checks-top own-checks-bad eco-checks
 
 # The checks read the results as they stand and rebuild nothing. A missing file fails its check, and
 # the target fails after every check has run.
@@ -34,6 +34,29 @@ own-checks-top:
 	  $(MAKE) --no-print-directory $(CHECKS_OUT)/exceptions/$$mode.with.txt $(CHECKS_OUT)/exceptions/$$mode.without.txt \
 	    && $(PYTHON) checks/exception_check.py --mode $$mode --with $(CHECKS_OUT)/exceptions/$$mode.with.txt \
 	      --without $(CHECKS_OUT)/exceptions/$$mode.without.txt --out $(CHECKS_OUT)/exceptions/$$mode.txt || status=1; \
+	done; \
+	exit $$status
+
+# The decal revision: the slice of the ECO script, and the base top with the revision's slices. Its
+# utilisation is held on the base's placement, which the ECO keeps, and printed for the ECO's layout.
+CHECKS_ECO_SLICE_REPORT ?= $(BUILD)/signoff/oitc_slice_eco/report.json
+CHECKS_ECO_TOP_REPORT ?= $(BUILD)/signoff/oitc_top_eco/report.json
+eco-checks:
+	@status=0; \
+	echo "slice, decal revision: SLVT share"; \
+	$(PYTHON) checks/slvt_check.py --def $(ECO_FINAL)/final.def || status=1; \
+	echo "slice, decal revision: utilisation"; \
+	$(PYTHON) checks/utilisation_check.py --plan $(SLICE_FLOORPLAN)/plan.json $(addprefix --lef ,$(SLICE_LEFS)) \
+	  --placed $(SLICE_PLACE)/detailed_place.def --final $(ECO_FINAL)/final.def || status=1; \
+	echo "slice, decal revision: scan chain balance"; \
+	$(PYTHON) checks/scan_balance_check.py --chains $(ECO_FINAL)/scan_chains.txt --count $(SLICE_SCAN_CHAINS) || status=1; \
+	echo "top, decal revision: scan chain balance"; \
+	$(PYTHON) checks/scan_balance_check.py --chains $(TOP_SCAN_REPORT) --count $(TOP_SCAN_CHAINS) \
+	  --block-chains $(ECO_FINAL)/scan_chains.txt || status=1; \
+	echo "top, decal revision: static drop of both levels"; \
+	$(PYTHON) checks/ir_sum_check.py --slice $(CHECKS_ECO_SLICE_REPORT) --top $(CHECKS_ECO_TOP_REPORT) || status=1; \
+	for target in eco-report scan-shift-slice-eco scan-shift-slice-eco-cut scan-shift-top-eco reset-x-eco; do \
+	  echo "decal revision: $$target"; $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 

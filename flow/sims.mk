@@ -5,7 +5,7 @@ SIMS_CELL_SOURCES = $(wildcard $(SIMS_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RV
   $(SIMS_PLATFORM)/verilog/stdcell/empty.v
 SIMS_MACROS := macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v macros/fakeram7_256x32.v
 
-.PHONY: reset-x reset-x-synth reset-x-cut scan-shift-top scan-shift-top-cut
+.PHONY: reset-x reset-x-synth reset-x-cut scan-shift-top scan-shift-top-cut reset-x-eco scan-shift-top-eco
 
 # zero-delay cell models for the netlists and the clock gates of the RTL
 $(SIMS)/cells.stamp: flow/scan/scan_shift.py
@@ -77,3 +77,12 @@ scan-shift-top-cut: $(TOP_VIEWS)/oitc_top.spef $(SLICE_FINAL)/final.odb
 	  test $$status -ne 0 && grep -q "^chain 3: .*: FAIL$$" $(SCAN_SHIFT_TOP)/cut.log \
 	  && grep -q "^scan shift: 7 of 8 chains pass$$" $(SCAN_SHIFT_TOP)/cut.log \
 	  || { echo "scan shift cut: the run did not fail on chain 3 alone"; exit 1; }
+
+# the decal revision: its RTL, and the base top with the revision's routed slices
+reset-x-eco: $(SIMS)/cells.stamp $(ECO_SOURCE)/patched
+	$(call reset-x-run,eco,$(RESET_X_RTL:rtl/%=$(ECO_RTL)/%))
+	$(call reset-x-pass,eco)
+
+scan-shift-top-eco: $(TOP_VIEWS)/oitc_top.spef $(ECO_FINAL)/final.odb $(ECO_FINAL)/scan_chains.txt
+	$(subst $(SLICE_FINAL)/,$(ECO_FINAL)/,$(subst --block-chains $(TOP_SLICE_CHAINS),--block-chains $(ECO_FINAL)/scan_chains.txt,$(top_scan_shift))) \
+	  --work $(SCAN_SHIFT_TOP)/eco

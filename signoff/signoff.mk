@@ -2,7 +2,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci test test-steps test-commands check-top check-slice early-top early-slice signoff signoff-top signoff-slice
+.PHONY: ci test test-steps test-commands check-top check-slice early-top early-slice signoff signoff-top signoff-slice \
+  signoff-slice-eco signoff-top-eco
 
 # the verdict must be $(2) and no check may have failed, pending or not
 # $(1) configuration, $(2) verdict, $(3) out folder, $(4) further options
@@ -46,14 +47,22 @@ test-commands:
 
 # Every level from the sources to GDS and its views, the sign-off of each in turn (the top's needs the
 # slice's verdict), then the project's own checks on what was built. Outside CI.
+# The decal revision follows: its slice through the ECO script on the base's routed slice, its top as
+# the base top with the revision's slices, each signed off and checked the same way.
 SIGNOFF_OWN := own-checks own-checks-bad flat-timing flat-timing-bad reset-x reset-x-synth reset-x-cut \
   scan-shift-top scan-shift-top-cut congestion congestion-bad
+SIGNOFF_ECO_OWN := eco-checks flat-timing-eco
 signoff:
 	$(MAKE) slice
 	$(MAKE) signoff-slice
 	$(MAKE) top
 	$(MAKE) signoff-top
 	$(MAKE) $(SIGNOFF_OWN)
+	$(MAKE) slice-eco
+	$(MAKE) signoff-slice-eco
+	$(MAKE) top-eco
+	$(MAKE) signoff-top-eco
+	$(MAKE) $(SIGNOFF_ECO_OWN)
 
 # whole runs, outside CI
 signoff-slice:
@@ -61,3 +70,9 @@ signoff-slice:
 
 signoff-top:
 	$(SIGNOFF) run signoff/oitc_top.toml -j $(SIGNOFF_CORES)
+
+signoff-slice-eco:
+	$(SIGNOFF) run signoff/oitc_slice_eco.toml -j $(SIGNOFF_CORES)
+
+signoff-top-eco:
+	$(SIGNOFF) run signoff/oitc_top_eco.toml -j $(SIGNOFF_CORES)

@@ -1,0 +1,65 @@
+include = "signoff/oitc_slice_eco.limits.toml"
+design = "signoff/designs/oitc_slice_eco.json"
+
+[files]
+synth = "build/oitc_slice_eco/synth/synth.v"
+def = "build/oitc_slice_eco/final/final.def"
+gds = "build/oitc_slice_eco/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oitc_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oitc_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# the top's memories, for the top-level testbench that tests the slice where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# slice boundary: the top's register, flight and buffers take 650 ps of every port path
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# the decal revision is an ECO on the routed base slice
+[frozen]
+start = "build/oitc_slice/final/final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["mode[1]*"]
+reason = "mode[1] is the decal flop that the revision adds, on the direction flop's clock leaf"
+
+# at most 150 gates and one flop
+[[goal]]
+figure = "cells_added"
+max = 151
+
+[[goal]]
+figure = "registers"
+min = 6896
+max = 6896
+
+# at most 2% of the slice's instances moved
+[[goal]]
+figure = "moved_pct"
+value = "100.0 * cells_moved / placed_cells"
+max = 2.0
