@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci test test-steps test-commands check-top check-slice early-top early-slice signoff signoff-top signoff-slice \
+.PHONY: ci test test-steps test-commands check-top check-slice check-top-eco check-slice-eco early-top early-slice signoff signoff-top signoff-slice \
   signoff-slice-eco signoff-top-eco
 
 # the verdict must be $(2) and no check may have failed, pending or not
@@ -24,6 +24,13 @@ check-top:
 check-slice:
 	$(call signoff-run,signoff/oitc_slice.toml,PARTIAL,$(CI_OUT)/slice,$(CHECK_GROUPS))
 
+# the same of the decal revision, on its patched copy of the RTL
+check-top-eco: $(ECO_SOURCE)/patched
+	$(call signoff-run,signoff/oitc_top_eco.toml,PARTIAL,$(CI_OUT)/top_eco,$(CHECK_GROUPS))
+
+check-slice-eco: $(ECO_SOURCE)/patched
+	$(call signoff-run,signoff/oitc_slice_eco.toml,PARTIAL,$(CI_OUT)/slice_eco,$(CHECK_GROUPS))
+
 # constraints before routing: the top on its netlist, the slice once stitched and placed
 early-top: $(SYNTH_TOP_OUT)/synth.v
 	$(call signoff-run,signoff/oitc_top.toml,PARTIAL,$(CI_OUT)/top_early,--early $<)
@@ -32,7 +39,7 @@ early-slice: $(SLICE_PLACE)/global.odb
 	$(call signoff-run,signoff/oitc_slice.toml,PARTIAL,$(CI_OUT)/slice_early,--early $(SLICE_PLACE)/global.def)
 
 # what CI runs, in this order
-TEST_STEPS := check-top check-slice reset-x reset-x-cut ci-slice-place equiv-slice-place early-slice early-top place-top
+TEST_STEPS := check-top check-slice check-top-eco check-slice-eco reset-x reset-x-cut ci-slice-place equiv-slice-place early-slice early-top place-top
 
 test: $(TEST_STEPS)
 
@@ -43,7 +50,7 @@ test-steps:
 	@echo $(TEST_STEPS)
 
 test-commands:
-	@echo $(TOOL_COMMANDS) $(OPENROAD) $(PYTHON) $(SIGNOFF) verilator
+	@echo $(TOOL_COMMANDS) $(OPENROAD) $(PYTHON) $(SIGNOFF) verilator patch
 
 # Every level from the sources to GDS and its views, the sign-off of each in turn (the top's needs the
 # slice's verdict), then the project's own checks on what was built. Outside CI.
@@ -71,8 +78,8 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/oitc_top.toml -j $(SIGNOFF_CORES)
 
-signoff-slice-eco:
+signoff-slice-eco: $(ECO_SOURCE)/patched
 	$(SIGNOFF) run signoff/oitc_slice_eco.toml -j $(SIGNOFF_CORES)
 
-signoff-top-eco:
+signoff-top-eco: $(ECO_SOURCE)/patched
 	$(SIGNOFF) run signoff/oitc_top_eco.toml -j $(SIGNOFF_CORES)
