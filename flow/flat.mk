@@ -36,15 +36,21 @@ endef
 # parasitics as they stand and never ask for them to be rebuilt, because those come from long layout
 # and sign-off runs that others may have under way. A view that is missing fails the session, and the
 # sessions rerun on every call.
-# $(1) folder, $(2) mode, $(3) corner, $(4) period scale, $(5) slice netlist, $(6) top level, $(7) slice level
+# $(1) folder, $(2) mode, $(3) corner, $(4) period scale, $(5) slice netlist, $(6) top level, $(7) slice level,
+# $(8) the slice's timing view at this corner
 define flat-session
-$(1)/$(2).$(3)/timing.txt: flow/flat/flat_timing.tcl $(FLAT_SDC_DIR)/$(2).sdc FORCE
+$(1)/$(2).$(3)/timing.txt: flow/flat/flat_timing.tcl flow/flat/port_reference.tcl $(FLAT_SDC_DIR)/$(2).sdc FORCE
 	$$(flat-tools)
 	@echo "flat timing: $(2) at $(3)"
-	@for view in $(FLAT_TOP_NETLIST) $(5) $(call flat_spef,$(6),$(3)) $(call flat_spef,$(7),$(3)); do \
+	@for view in $(FLAT_TOP_NETLIST) $(5) $(8) $(call flat_spef,$(6),$(3)) $(call flat_spef,$(7),$(3)); do \
 	  test -s $$$$view || { echo "flat timing: no view $$$$view"; exit 1; }; done
 	@mkdir -p $(1)
+	@FLAT_CORNER=$(3) FLAT_LIBS="$$(FLAT_$(3)_LIBS)" FLAT_SLICE_VIEW=$(8) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TOP_SPEF=$(call flat_spef,$(6),$(3)) FLAT_SDC=$(FLAT_SDC_DIR)/$(2).sdc FLAT_REFERENCES=$(1)/$(2).$(3).references \
+	  $$(PNR) flow/flat/port_reference.tcl > $(1)/$(2).$(3).references.log 2>&1 \
+	  || { tail -5 $(1)/$(2).$(3).references.log; exit 1; }
 	@FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_PERIOD_SCALE=$(4) FLAT_REPORTS=$(1)/$(2).$(3) \
+	  FLAT_REFERENCES=$(1)/$(2).$(3).references \
 	  FLAT_LIBS="$$(FLAT_$(3)_LIBS)" FLAT_SDC=$(FLAT_SDC_DIR)/$(2).sdc FLAT_PHYSICAL_CELLS="$$(FLAT_PHYSICAL_CELLS)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_spef,$(6),$(3)) \
 	  FLAT_SLICE_NETLIST=$(5) FLAT_SLICE_SPEF=$(call flat_spef,$(7),$(3)) \
@@ -52,10 +58,10 @@ $(1)/$(2).$(3)/timing.txt: flow/flat/flat_timing.tcl $(FLAT_SDC_DIR)/$(2).sdc FO
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-  $(eval $(call flat-session,$(FLAT),$(mode),$(corner),1.0,$(FLAT_SLICE_NETLIST),$(FLAT_TOP_LEVEL),$(FLAT_SLICE_LEVEL)))))
+  $(eval $(call flat-session,$(FLAT),$(mode),$(corner),1.0,$(FLAT_SLICE_NETLIST),$(FLAT_TOP_LEVEL),$(FLAT_SLICE_LEVEL),$(SLICE_VIEWS)/$(SLICE_TOP).$(corner).lib))))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-  $(eval $(call flat-session,$(FLAT_ECO),$(mode),$(corner),1.0,$(FLAT_ECO_SLICE_NETLIST),$(FLAT_ECO_TOP_LEVEL),$(FLAT_ECO_SLICE_LEVEL)))))
-$(eval $(call flat-session,$(FLAT_BAD),$(FLAT_BAD_MODE),$(FLAT_BAD_CORNER),$(FLAT_BAD_SCALE),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_LEVEL),$(FLAT_SLICE_LEVEL)))
+  $(eval $(call flat-session,$(FLAT_ECO),$(mode),$(corner),1.0,$(FLAT_ECO_SLICE_NETLIST),$(FLAT_ECO_TOP_LEVEL),$(FLAT_ECO_SLICE_LEVEL),$(ECO_VIEWS)/$(SLICE_TOP).$(corner).lib))))
+$(eval $(call flat-session,$(FLAT_BAD),$(FLAT_BAD_MODE),$(FLAT_BAD_CORNER),$(FLAT_BAD_SCALE),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_LEVEL),$(FLAT_SLICE_LEVEL),$(SLICE_VIEWS)/$(SLICE_TOP).$(FLAT_BAD_CORNER).lib))
 
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode).$(corner)))
 FLAT_ECO_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_ECO)/$(mode).$(corner)))

@@ -74,7 +74,28 @@ if {$period_scale != 1.0} {
     create_clock_as_written {*}$args
   }
 }
-read_sdc $::env(FLAT_SDC)
+# port delays refer to the register that the top's own timing picked
+set constraints [open $::env(FLAT_SDC)]
+set text [read $constraints]
+close $constraints
+set references [open $::env(FLAT_REFERENCES)]
+foreach line [split [string trim [read $references]] \n] {
+  lassign $line clock pin
+  set call "\[at_mean_arrival $clock\]"
+  if {[string first $call $text] < 0} {
+    error "flat timing: the constraints never call at_mean_arrival for $clock"
+  }
+  set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+}
+close $references
+if {[regexp {\[at_mean_arrival } $text]} {
+  error "flat timing: a clock of the constraints has no port reference"
+}
+set referenced [file join $reports constraints.referenced.sdc]
+set handle [open $referenced w]
+puts -nonewline $handle $text
+close $handle
+read_sdc $referenced
 if {$period_scale != 1.0} {
   rename create_clock {}
   rename create_clock_as_written create_clock
@@ -98,7 +119,7 @@ puts $summary "period_scale $period_scale"
 foreach clock [all_clocks] {
   puts $summary [format "clock %s %.1f" [get_name $clock] [get_property $clock period]]
 }
-foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_SDC} {
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_SDC FLAT_REFERENCES} {
   puts $summary "input $name $::env($name)"
 }
 
