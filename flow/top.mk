@@ -328,5 +328,5 @@ gds-top: $(TOP_FINAL)/final.gds
 
 views-top: $(TOP_VIEWS)/oitc_top.spef $(foreach corner,$(TOP_VIEWS_CORNERS),$(TOP_VIEWS)/oitc_top.$(corner).lib)
 
-top: gds-top views-top
+top: gds-top views-top $(TOP_FLOORPLAN)/power_sources.toml
 	$(top_check) --def $(TOP_FINAL)/final.def
