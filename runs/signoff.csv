@@ -13,6 +13,21 @@ oitc_slice,setup_slack_ns,0.037343
 oitc_slice,synth_cells,27707
 oitc_slice,timed_endpoints,30292
 oitc_slice,wire_length_um,310173
+oitc_slice_eco,bench_cycles,3689
+oitc_slice_eco,bench_frags_per_cycle,16
+oitc_slice_eco,cell_area_um2,5354.23
+oitc_slice_eco,core_area_um2,14305.9
+oitc_slice_eco,die_area_um2,16701.7
+oitc_slice_eco,excepted_endpoints,0
+oitc_slice_eco,exceptions,2
+oitc_slice_eco,hold_slack_ns,0.009834
+oitc_slice_eco,moved_pct,0
+oitc_slice_eco,period_ns,1.111
+oitc_slice_eco,power_mw,87.8738
+oitc_slice_eco,setup_slack_ns,0.026732
+oitc_slice_eco,synth_cells,27718
+oitc_slice_eco,timed_endpoints,30296
+oitc_slice_eco,wire_length_um,310975
 oitc_top,bench_cycles,3689
 oitc_top,bench_frags_per_cycle,16
 oitc_top,cell_area_um2,4993.49
