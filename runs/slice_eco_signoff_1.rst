@@ -8,7 +8,7 @@ The configuration freezes the base slice's ports, clock tree, pins, pin order an
 exactly 6,896 registers, at most 2% of the instances moved, and the outline of the base.
 
 The run ended SIGNOFF PASS in 16 minutes, 29 checks passed, and wrote the revision's first figures
-to ``runs/signoff.csv``. Its check lines are in ``runs/signoff/oitc_slice_eco.txt``::
+to ``runs/signoff.csv``. From its log::
 
     PASS  frozen       6 of 6 items passed, 119 s
     PASS  goals        6 of 6 items passed, 0 s
@@ -45,6 +45,8 @@ and to the figures that run 1 recorded, and ended SIGNOFF PASS in 17 minutes wit
 the record check among them::
 
     SIGNOFF PASS oitc_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The check lines of run 2 are in ``runs/signoff/oitc_slice_eco.txt``.
 
 Estimates and what was not checked
 ----------------------------------
