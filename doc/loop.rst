@@ -114,24 +114,74 @@ Every restructuring below is part of the first version of the lane (commit 5a8d5
 Slack
 *****
 
-No slack was measured before any of these restructurings, because each was part of the first version
-and no synthesis of the loop without it was run. The figures after them are from two runs at the slow
-corner with ideal clocks.
+Each restructuring was measured by undoing it alone on a copy of the frozen RTL and taking the copy
+through the current slice flow to detailed placement at 1111 ps. Every copy was matched cycle by
+cycle with the frozen RTL at every slice port on the nine runs of the testbench, all of which it
+passed (``make loop-sim``). The table gives the worst setup slack into each loop register, over the
+four lanes, at the slow corner with placement parasitics and ideal clocks (Loop restructurings, run
+1). The first figure of each cell is with the restructuring (the frozen RTL) and the second is
+without it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 34 36
+   :widths: 28 18 18 18 18
+
+   * - restructuring
+     - ``result_list`` (ps)
+     - ``result_count`` (ps)
+     - ``evicted`` (ps)
+     - ``tail_result`` (ps)
+   * - same-address match a cycle early
+     - +64.9 / +126.2
+     - +430.1 / +341.8
+     - +95.7 / +148.1
+     - +51.4 / +57.0
+   * - compares against the read data a cycle early
+     - +64.9 / +153.3
+     - +430.1 / +399.0
+     - +95.7 / +122.3
+     - +51.4 / +78.8
+   * - bypass select held in two flops
+     - +64.9 / +171.6
+     - +430.1 / +435.8
+     - +95.7 / +169.7
+     - +51.4 / +55.4
+   * - direction select after the compares
+     - +64.9 / +153.0
+     - +430.1 / +424.6
+     - +95.7 / +150.7
+     - +51.4 / +61.8
+
+Every variant meets 1111 ps, and none of the four restructurings is needed for that at placement.
+Undoing a restructuring does not lower the slack into ``result_list``, ``evicted`` or ``tail_result``
+in any variant. It lowers the slack into ``result_count`` by 88 ps for the late match, 31 ps for the
+compares in the loop and 6 ps for the direction before the compares, and ``result_count`` keeps more
+than 340 ps. These differences must not be read as the worth of each restructuring. Synthesis sizes
+every copy to the same period, and its own estimate of each copy's worst path lies between +1.3 and
++16.7 ps. The frozen RTL's worst insertion path ends in a weak inverter that drives 10.9 fF, whose
+delay and the setup time behind it take about 150 ps. No copy was placed more than once with a changed
+seed, so the spread between placements of one RTL is not known.
+
+The insertion loop of the signed-off slice, timed with the parasitics that the slice flow extracted
+and the built clock tree, has +75.4 ps of setup slack at SS on its worst path, from
+``result_list[111]`` to ``result_list[134]`` of lane 0, and +37.6 ps of hold slack at FF (Loop
+restructurings, run 1). Four hold buffers at the head of that path take 125 ps of it. The same path
+has +86.4 ps in the timing of Slice sign-off, run 4, on the same layout, which extracts the
+layout itself.
+
+Two earlier runs timed the frozen loops alone, at the slow corner with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
    * - loop
-     - before
      - slice synthesis estimate, 1111 ps, 10% late cell derate
      - Slice placement, run 1, 1111 ps
    * - insertion
-     - not measured
      - not among the four latest register paths, so at least +7.0 ps
      - not among the worst paths reported
    * - merge
-     - not measured
      - +4.0 ps (``tail_bypass5`` to ``tail_result``, lanes 0 and 1), +7.0 ps (lane 2)
      - +29.9 ps, the worst endpoint of the slice (``tail_result[22]`` of lane 2)
 
@@ -154,14 +204,55 @@ Revisions and their checks
      - first version of the lane with the restructurings above
      - first version
    * - e02b3fb
-     - stage control held as one-hot beat kinds with shifted addresses
+     - stage control held as one-hot beat kinds with shifted addresses, and the drain buffer's present
+       mask derived from the stored counts and tail flags
      - unchanged. The stage signals that feed ``active4`` and the matches were recoded.
 
-No revision of either loop has been proven equivalent to a previous one, because the loop datapath has
-not been revised since its first version. The recoding of the stage control in commit e02b3fb was not
-checked against its predecessor by equivalence either. The lane model (Protocol models) checks the
-forwarding sources of both loops, including the result register one fragment back, and fails when the
-insertion bypass is left out.
+The loop datapath has not been revised since its first version, so no revision of either loop has
+been proven equivalent to a previous one. The lane model (Protocol models) checks the forwarding
+sources of both loops, including the result register one fragment back, and fails when the insertion
+bypass is left out.
+
+Commit e02b3fb was checked against its parent in Loop restructurings, run 1, by the slice ports on
+the testbench and by the equivalence job of the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - check
+     - make target
+     - result
+   * - slice ports, nine testbench runs
+     - ``loop-revision-sim``
+     - equal in every cycle of every run, and every run passes on both sides
+   * - the same, parent with ``active4`` set for uncovered nodes
+     - ``loop-revision-sim-bad``
+     - differs in eight runs (passes). The ``workload`` run alone does not see it, because all of its
+       nodes are covered.
+   * - e02b3fb RTL against the parent's netlist
+     - ``loop-revision``
+     - no answer after 2,503 s, so not proven
+   * - parent RTL against the e02b3fb netlist
+     - ``loop-revision``
+     - no answer after 2,471 s, so not proven
+   * - each side's RTL against its own netlist
+     - ``loop-revision``
+     - equivalent, which shows that both netlists match their RTL and nothing about the two sides'
+       agreement
+   * - parent with ``active4`` set for uncovered nodes, against the e02b3fb netlist
+     - ``loop-revision-bad``
+     - not equivalent (passes)
+
+Each side of the port check is the current RTL with the three files of the commit, or of its parent,
+in place of the current ones (``oitc_lane``, ``oitc_slice``, ``oitc_slice_drain``), so the two sides differ by
+the commit alone. The check compares every port of the four slices but the clock at the falling edge
+of every cycle. It covers what the nine runs drive and nothing more, so the equivalence of e02b3fb
+with its parent stays unproven. The equivalence job, with free registers, could not
+relate the registers of the two sides. The parent holds a valid flag, a beat type and an address for
+each stage and the present mask in the drain buffer, where the revision holds one-hot beat kinds and
+derives the mask, and the stage type and address registers have no reset. The same job on the lane
+alone (``LOOP_REVISION_TOP=oitc_lane``) gave no answer either.
 
 A later revision of a loop is checked in one of two ways before it is committed:
 
