@@ -1,6 +1,6 @@
 # The top of the decal revision is the base top's layout with the revision's slices in it: its GDS is
 # merged again with the revision's slice layout, and its timing views are written again over the
-# revision's slice views. The database, netlist, LEF, SPEF and SDC are the base top's.
+# revision's slice views. The database, netlist, LEF, SPEF and SDC are copies of the base top's.
 TOP_ECO_OUT := $(BUILD)/oitc_top_eco
 TOP_ECO_SLICE := $(BUILD)/oitc_slice_eco
 TOP_ECO_FINAL := $(TOP_ECO_OUT)/final
@@ -9,6 +9,10 @@ TOP_ECO_GDS_LAYOUTS := $(filter-out $(TOP_SLICE_GDS),$(TOP_GDS_LAYOUTS)) $(TOP_E
 TOP_ECO_BASE_VIEWS := oitc_top.v oitc_top.lef oitc_top.sdc oitc_top.spef
 
 .PHONY: top-eco gds-top-eco views-top-eco
+
+$(TOP_ECO_FINAL)/final.def $(TOP_ECO_FINAL)/final.odb: $(TOP_ECO_FINAL)/final.%: $(TOP_FINAL)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(TOP_ECO_FINAL)/final.gds: $(TOP_FINAL)/final.odb flow/top/gds.py $(TOP_ECO_GDS_LAYOUTS)
 	$(top-tools)
@@ -37,4 +41,27 @@ gds-top-eco: $(TOP_ECO_FINAL)/final.gds
 views-top-eco: $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_BASE_VIEWS)) \
   $(foreach corner,$(TOP_VIEWS_CORNERS),$(TOP_ECO_VIEWS)/oitc_top.$(corner).lib)
 
-top-eco: gds-top-eco views-top-eco
+top-eco: gds-top-eco views-top-eco $(TOP_ECO_FINAL)/final.def $(TOP_ECO_FINAL)/final.odb
+
+# The sign-off command's frozen check refuses a start whose layout equals the final one, and the
+# revision's top is the base top's layout unchanged, so this comparison stands in for it.
+FROZEN_DECAL_TOP_FILES := final/final.def views/oitc_top.v views/oitc_top.lef views/oitc_top.spef
+frozen_decal_top = status=0; for file in $(FROZEN_DECAL_TOP_FILES); do \
+  if cmp -s $(1)/$$file $(TOP_ECO_OUT)/$$file; then echo "pass  $$file equals the base top's"; \
+  else echo "FAIL  $$file differs from the base top's"; status=1; fi; done; exit $$status
+
+.PHONY: frozen-top-eco frozen-top-eco-bad
+frozen-top-eco: $(TOP_ECO_FINAL)/final.def $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_BASE_VIEWS))
+	@$(call frozen_decal_top,$(BUILD)/oitc_top)
+
+# the base top with one placed instance moved by a site must fail
+FROZEN_DECAL_TOP_BAD := $(BUILD)/oitc_top_eco/frozen_bad
+frozen-top-eco-bad: $(TOP_ECO_FINAL)/final.def $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_BASE_VIEWS))
+	@rm -rf $(FROZEN_DECAL_TOP_BAD) && mkdir -p $(FROZEN_DECAL_TOP_BAD)/final $(FROZEN_DECAL_TOP_BAD)/views
+	@cp $(addprefix $(TOP_VIEWS)/,oitc_top.v oitc_top.lef oitc_top.spef) $(FROZEN_DECAL_TOP_BAD)/views
+	@awk '!moved && / \+ PLACED \( [0-9]+ [0-9]+ \) / { match($$0, /\( [0-9]+ /); \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " (x + 54) " "); moved = 1 } { print }' \
+	  $(TOP_FINAL)/final.def > $(FROZEN_DECAL_TOP_BAD)/final/final.def
+	@! cmp -s $(TOP_FINAL)/final.def $(FROZEN_DECAL_TOP_BAD)/final/final.def || { echo "frozen: the bad DEF was not changed"; exit 1; }
+	@! ( $(call frozen_decal_top,$(FROZEN_DECAL_TOP_BAD)) ) || { echo "frozen: the moved instance was not seen"; exit 1; }
+	@echo "frozen: the moved instance was seen"

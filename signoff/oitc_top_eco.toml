@@ -4,7 +4,7 @@ design = "signoff/designs/oitc_top_eco.json"
 
 [files]
 synth = "build/oitc_top/synth/synth.v"
-def = "build/oitc_top/final/final.def"
+def = "build/oitc_top_eco/final/final.def"
 gds = "build/oitc_top_eco/final/final.gds"
 
 [[mode]]
