@@ -55,7 +55,7 @@ eco-checks:
 	  --block-chains $(ECO_FINAL)/scan_chains.txt || status=1; \
 	echo "top, decal revision: static drop of both levels"; \
 	$(PYTHON) checks/ir_sum_check.py --slice $(CHECKS_ECO_SLICE_REPORT) --top $(CHECKS_ECO_TOP_REPORT) || status=1; \
-	for target in eco-report scan-shift-slice-eco scan-shift-slice-eco-cut scan-shift-top-eco reset-x-eco; do \
+	for target in eco-report scan-shift-slice-eco scan-shift-slice-eco-cut scan-shift-top-eco reset-x-eco frozen-top-eco frozen-top-eco-bad; do \
 	  echo "decal revision: $$target"; $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
