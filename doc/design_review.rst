@@ -15,8 +15,8 @@ The last column names what covers each fix as the design now stands. A testbench
 Protocol models, with the known-bad variant that it must reject. A pass is stated with its commit only
 where a committed record shows it. The models' results are those of Protocol models, section Results,
 at commit 3d2511b, where each model passed and each variant failed as required. Every testbench run named
-here passed in the bench check of sign-off at both levels (Slice sign-off, run 3, and Top sign-off,
-run 5), where the testbench runs on the RTL with the slice in place in the top. ``planned`` marks a fix
+here passed in the bench check of sign-off at both levels (Slice sign-off, run 4, and Top sign-off,
+run 6, and for the decal revision's runs Decal revision: slice sign-off, run 1), where the testbench runs on the RTL with the slice in place in the top. ``planned`` marks a fix
 that nothing covers yet.
 
 .. list-table::

@@ -2,10 +2,18 @@ OIT fragment-list compressor: integration notes
 ###############################################
 
 The unit is delivered as one hard block, ``oitc_top``, with its four slices placed inside it. It is a
-strip of 655.5 x 164.2 um (Top placement, run 1) that abuts the shader export on its north edge and the
-L2 fabric on its south edge. The GPU carries eight of them, one in each render output partition, and each unit sees only
+strip of 655.99 x 165.24 um that abuts the shader export on its north edge and the L2 fabric on its
+south edge. The GPU carries eight of them, one in each render output partition, and each unit sees only
 the tiles of its own interleave slot (fixed tile ``x[1:0]`` and ``y[0]``). Port tables and timing at the
-ports are in OIT fragment-list compressor: interface. Nothing in these notes rests on a sign-off run yet.
+ports are in OIT fragment-list compressor: interface.
+
+Two revisions are delivered (Requirements, section 8). The base revision sorts a fragment of equal
+depth behind the existing node. The decal revision sorts it ahead while bit 1 of the mode byte is set,
+and is otherwise the same: its slices are the base slices with one flop and a patch of gates added by an
+ECO on the routed slice, and its top is the base top's layout, netlist, pins and pin order with the
+revision's slices in it. Both are interchangeable at the unit's boundary, so the chip's floorplan, grid
+and routing do not depend on which one is chosen. The levels are ``oitc_slice`` and ``oitc_top`` for the
+base, ``oitc_slice_eco`` and ``oitc_top_eco`` for the decal revision.
 
 Clocks
 ******
@@ -150,39 +158,149 @@ workload, which is above the 2 mW a macro that the requirements assume.
 Hand-off views
 **************
 
-``make top`` builds the views of the base revision (``oitc_top``) into ``build/oitc_top``, and ``make
-slice`` those of the slice into ``build/oitc_slice``, from the repository's own checkout. The decal
-revision (``oitc_top_eco``) is not built yet.
+``make top`` builds the views of the base revision into ``build/oitc_top``, and ``make slice`` those of
+its slice into ``build/oitc_slice``. ``make slice-eco`` builds the decal revision's slice into
+``build/oitc_slice_eco`` by its ECO script on the base's routed slice, and ``make top-eco`` its top
+views into ``build/oitc_top_eco``. Each comes from the repository's own checkout, and ``make signoff``
+builds and signs off all four levels in turn.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 50 32
+   :widths: 14 38 24 24
 
    * - view
      - content
-     - file
+     - base revision
+     - decal revision
+   * - database
+     - routed, filled database of the unit and of the slice (OpenROAD ``.odb`` and DEF)
+     - ``oitc_top/final/final.odb``, ``oitc_slice/final/final.odb``
+     - ``oitc_top_eco/final/final.odb`` (the base top's, copied), ``oitc_slice_eco/final/final.odb``
    * - GDS
      - the routed unit with its slices merged in
-     - ``final/final.gds``
+     - ``oitc_top/final/final.gds``
+     - ``oitc_top_eco/final/final.gds``
    * - LEF
      - abstract of the unit with pins, obstructions and power straps
-     - ``views/oitc_top.lef``
+     - ``oitc_top/views/oitc_top.lef``
+     - the same file, copied to ``oitc_top_eco/views``
    * - Liberty
      - timing model of the unit at SS (0.63 V, 100 C), TT and FF, each written alone and without the
-       constraints' driving cells
-     - ``views/oitc_top.ss.lib``, ``.tt.lib``, ``.ff.lib``
+       constraints' driving cells, over the slice's own views
+     - ``oitc_top/views/oitc_top.ss.lib``, ``.tt.lib``, ``.ff.lib``
+     - ``oitc_top_eco/views/oitc_top.ss.lib``, ``.tt.lib``, ``.ff.lib``
    * - netlist
      - Verilog netlist of the unit and of the slice
-     - ``views/oitc_top.v``, ``oitc_slice/final/oitc_slice.v``
+     - ``oitc_top/views/oitc_top.v``, ``oitc_slice/final/oitc_slice.v``
+     - ``oitc_top_eco/views/oitc_top.v`` (copied), ``oitc_slice_eco/final/oitc_slice.v``
    * - SPEF
      - extracted parasitics (one set of RC rules serves every corner)
-     - ``views/oitc_top.spef``, ``oitc_slice/final/oitc_slice.ss.spef``
+     - ``oitc_top/views/oitc_top.spef``, ``oitc_slice/final/oitc_slice.ss.spef``
+     - ``oitc_top_eco/views/oitc_top.spef`` (copied), ``oitc_slice_eco/final/oitc_slice.ss.spef``
    * - SDC
      - constraints of the unit for ``func`` and ``shift``
      - ``constraints/oitc_top/func.sdc``, ``shift.sdc``
+     - the same
    * - pin order
      - pin order for the shader export and for the L2 fabric
      - ``doc/pins/north.csv``, ``doc/pins/south.csv``
+     - the same, held by the decal revision's ``rebuilt`` check and ``make frozen-top-eco``
 
-The register-file and header SRAM models of the kit are characterised at one typical corner only, so
-every SRAM timing and power figure in these views will be an estimate.
+Paths are under ``build/``. The register-file and header SRAM models of the kit are characterised at one
+typical corner only, so every SRAM timing and power figure in these views is an estimate, and so are the
+setup and hold margins, power and static drop that rest on them.
+
+What the integrator must assume:
+
+* The unit's timing views are written from its own extraction. The chip's timing must use them with the
+  chip's own wires to the pins, and the ports' budgets of OIT fragment-list compressor: interface.
+* Both clocks must reach the unit's clock pins balanced against the neighbours' clock pins, since the
+  port budgets are taken from the mean arrival at the port registers.
+* The decal revision's slice views differ from the base's only inside the slice. Its ports, LEF and
+  pin order are the base's.
+* No figure has been checked in silicon. Sign-off ran its DRC deck on a sample of windows at each level
+  (see the README), so the whole layout has not been checked against the deck.
+
+Equivalence results
+*******************
+
+The netlists of all four levels have been compared with their RTL in functional mode, by sign-off's
+``equiv`` (final netlist against the synthesized one) and ``rtl`` (final netlist against the RTL)
+checks and by the project's own proofs. The decal revision's RTL is the base RTL with
+``eco/decal.patch`` applied to a copy. Its top is the base top's netlist, so its top-level proofs are
+those of the base top's netlist run again beside the revision's slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 18 24
+
+   * - level
+     - compared
+     - result
+     - run
+   * - ``oitc_slice``
+     - final netlist against the synthesized netlist
+     - 6 of 6 items
+     - Slice sign-off, run 4
+   * - ``oitc_slice``
+     - final netlist against the RTL
+     - 7 of 7 items
+     - Slice sign-off, run 4
+   * - ``oitc_slice``
+     - stitched, placed netlist against the RTL
+     - equivalent, 70 outputs
+     - CI run times, section Equivalence (run 2)
+   * - ``oitc_top``
+     - final netlist against the synthesized netlist
+     - 6 of 6 items
+     - Top sign-off, run 6
+   * - ``oitc_top``
+     - final netlist against the RTL
+     - 6 of 6 items
+     - Top sign-off, run 6
+   * - ``oitc_slice_eco``
+     - final netlist against the synthesized netlist of the patched RTL
+     - 6 of 6 items
+     - Decal revision: slice sign-off, run 1
+   * - ``oitc_slice_eco``
+     - final netlist against the patched RTL
+     - 7 of 7 items
+     - Decal revision: slice sign-off, run 1
+   * - ``oitc_slice_eco``
+     - synthesized netlist with the decal flop held at 0 against the base RTL
+     - equivalent, 78 outputs
+     - Decal revision: equivalence, run 1
+   * - ``oitc_slice_eco``
+     - final netlist with the decal flop held at 0 against the base RTL
+     - equivalent
+     - Decal revision: slice ECO, run 2
+   * - ``oitc_slice_eco``
+     - final netlist against the patched RTL (own proof)
+     - equivalent
+     - Decal revision: slice ECO, run 2
+   * - ``oitc_top_eco``
+     - final netlist against the synthesized netlist
+     - 6 of 6 items
+     - Decal revision: top sign-off, run 1
+   * - ``oitc_top_eco``
+     - final netlist against the RTL
+     - 6 of 6 items
+     - Decal revision: top sign-off, run 1
+
+The proofs with the decal flop held at 0 show that the revision's slice differs from the base only
+through that flop, ``mode[1]``. The others show that its netlists implement the patched RTL, including
+the order with the decal bit set. Each own proof was also run on an input that must fail (the decal flop
+held at 1 against the base RTL, and the base netlist against the patched RTL), and both failed.
+
+What the results leave out:
+
+- Scan mode. Every comparison of a stitched or final netlist holds ``scan_en`` at 0 and compares no
+  ``scan_out``. Shift is left to the scan shift simulation of each level.
+- The register files and the header SRAM, which are compared at their pins only.
+- Power-up. The sign-off comparisons start from matching register states, and the project's own
+  proofs after three cycles of reset, with registers matched by behaviour rather than by name.
+- In the comparison of the slice's final netlist with its RTL, 152 of 23,059 compare points (tail
+  merge results) rest on random simulation of 20,000 cycles rather than a proof (Slice sign-off, run
+  4), and 160 of 23,062 in the decal revision's slice (Decal revision: slice sign-off, run 1).
+- The decal bit at 1 in the proofs that hold it at 0.
+- Clock-domain crossings, which the crossing check of each sign-off run judges instead.

@@ -940,18 +940,23 @@ late cell derate. The placement runs used earlier netlists, so their cell counts
      - Top placement, run 1
    * - top static drop
      - 1.5% limit
-     - VDD 0.79%, VSS 0.73%
-     - Top sign-off, run 4
+     - VDD 0.80%, VSS 0.73%
+     - Top sign-off, run 6
    * - unit
      - 126,000 cells, 83 macros
-     - 130,416 cells, 67 macros
-     - both syntheses (4 slices and the top)
+     - 130,287 cells, 67 macros
+     - Top sign-off, run 6 (the cells of all levels)
    * - scan chain length
      - 4,040 flops
      - 4,281 and 4,282 flops
      - Top routing, run 3
 
 The drop figures are sign-off's, and every SRAM figure rests on typical-only models.
+
+The unit holds more cells and fewer macros than planned. The top's own logic is 5,500 cells over the
+plan (`Top size`_), and the slices at three node slots are 293 cells each under the planned 28,000, which
+was counted at four. Each slice has 16 register files instead of 20, because a lane holds one register file
+for each node slot and one for its tails, four at three slots and not five, so the unit has 4 x 16 + 3 = 67 macros against 83.
 
 Outline
 =======

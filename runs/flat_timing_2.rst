@@ -66,6 +66,26 @@ worst crossing, SS / FF            +106.1 / +48.8 ps      +206.7 / +17.0 ps
 
 Run 1 was on the layout of Top routing, run 5, so its top figures differ by that layout as well.
 
+Decal revision
+--------------
+
+``make flat-timing-eco`` runs the same sessions on the base top's netlist with the decal revision's
+slice netlist under all four instances, on the parasitics of Decal revision: slice sign-off, run 1 and
+Decal revision: top sign-off, run 1 (``build/flat_eco/summary.txt``):
+
+====== ====== ====== ======== ======== ======== ========= =============
+mode   corner check  worst    top      slices   crossing  unconstrained
+====== ====== ====== ======== ======== ======== ========= =============
+func   SS     setup  +20.6 ps +35.3 ps +20.6 ps +205.8 ps 0
+func   FF     hold   +9.0 ps  +9.0 ps  +9.8 ps  +17.0 ps  0
+shift  SS     setup  +4452 ps +4452 ps +8910 ps +7072 ps  0
+shift  FF     hold   +9.0 ps  +9.0 ps  +9.8 ps  +17.0 ps  0
+====== ====== ====== ======== ======== ======== ========= =============
+
+The worst setup path is the insertion loop of lane 2 inside each slice, which the revision's patch
+lengthened (+26.7 ps in the slice's own sign-off; the 6.1 ps between the two were not traced). No
+crossing is worse than the worst path inside either of its levels.
+
 Check seen failing
 ------------------
 
