@@ -17,6 +17,13 @@ RTL) and ``reset-x-cut`` (0 s, the same on RTL with one reset term taken out, wh
 other steps took 0, 1, 0, 364, 125, 18, 10, 97, 43 and 20 s in the order of the table, 679 s in all,
 and all 12 passed.
 
+Run 6, at commit 3102f19, was the first with the decal revision's function checks, ``check-top-eco``
+(381 s, lock, design, bench, coverage and mutants of ``oitc_top_eco`` on the patched copy of the RTL)
+and ``check-slice-eco`` (132 s, the same of ``oitc_slice_eco``). Its other steps took 1, 1, 0, 330, 153,
+1, 1, 16, 9, 92, 49 and 18 s (install, lock, the case check, ``check-top``, ``check-slice``,
+``reset-x``, ``reset-x-cut``, then the layout steps in the order of the table). All 14 steps passed in
+19 minutes. Two sign-off runs of the top and one simulation-heavy run shared the machine.
+
 =====================  ==========  ==========  ==========  ==========  =================================================
 step                   run 1 (s)   run 2 (s)   run 3 (s)   run 4 (s)   contents
 =====================  ==========  ==========  ==========  ==========  =================================================
@@ -65,12 +72,10 @@ Equivalence
 -----------
 
 In run 2 the stitched slice was proved equal to its RTL with ``scan_en`` held at 0 and ``scan_out``
-taken off both sides (70 outputs compared, no point left open, 7.7 s)::
+taken off both sides (70 outputs compared, no point left open, 7.7 s). The equivalence tool's verdict
+line is in ``tools/logs/equiv_slice_place.txt``.
 
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; the run starts
-    from a reset, 3 ticks of clk: rst_n=0; ...
-
-Outside CI, at commit 27e3841, the same job failed (exit 1, NOT-EQUIVALENT) on a copy of the placed
+Outside CI, at commit 27e3841, the same job failed (exit 1, not equivalent) on a copy of the placed
 netlist in which one AND2 gate was made an OR2, and stopped with exit 5 when asked to remove an
 output that the slice lacks.
 

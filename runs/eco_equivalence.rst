@@ -80,20 +80,12 @@ Proofs
 
 Times are the checker's wall time on four threads. The proofs on the synthesized netlists compared 78
 outputs, those on the final netlists 70 (``scan_out`` removed), and every one compared the 2,304 input
-pins of the 16 register files, with no point left open. The passing proofs ended::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
-    registers free (not paired one to one), assuming the run starts from a reset, 3 ticks of clk:
-    rst_n=0; the golden powers up in whatever state serves; golden_x: dont_care (an x in the golden
-    may be any value); coarse_cells: true (...); boxes, compared at their pins alone: 16; the control
-    rule is a best-effort guard, no clock-crossing sign-off
-
-with ``assuming inputs held at constants: scan_en=0`` added on the final netlists. The failing checks
-must end with exit 1, a difference found, and any other exit fails the target (2 is no answer). Each
-named a write-data pin of a register file first, for example::
-
-    Found difference for PO: g_lane[0].u_lane.g_slot[0].u_list.u_macro.wdata_in[29] (index 0)
-    diagnosis: suspect: net _00538_; a change here can mend all
+pins of the 16 register files, with no point left open. The passing proofs started from three cycles
+of reset with registers matched by behaviour and the register files compared at their pins, and the
+final netlists' proofs held ``scan_en`` at 0. The failing checks must end with exit 1, a difference
+found, and any other exit fails the target (2 is no answer). Each named a write-data pin of a register
+file first (``g_lane[0].u_lane.g_slot[0].u_list.u_macro.wdata_in[29]``). The tool's own lines are in
+``tools/logs/equiv_slice_eco.txt``.
 
 The wrapper of the failing checks was itself seen to fail once: asked to find a difference where
 there is none (the synthesized netlist at 0, against the base RTL), it stopped with ``equivalence:

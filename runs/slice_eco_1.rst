@@ -36,11 +36,11 @@ Results
 -------
 
 The route stage added 172 cells, removed 5 and moved none. It took 28 s. The router ended with no
-violations and the antenna check with none, so no repair round was needed. DRT-1231 did not occur.
-From the route log::
+violations and the antenna check with none, so no repair round was needed. The placer put one new
+cell (``eco_cell_102``) 3.4 um from its target, and the incremental global route left an overflow of
+49 on its first pass, which the router cleared by rerouting the nets around it. From the route
+script's own summary::
 
-    [WARNING DPL-9537] On the routed layout 1 cell(s) moved over 12 rows, eco_cell_102 by 3.4 um, since no place was free nearer.
-    [INFO GRT-0752] Incremental routing of 463 nets left an overflow of 49. Rerouting them with the nets around the congestion, in up to 3 passes.
     cells added 172, removed 5, moved 0
     fillers removed 14644, nets emptied 0, nets routed anew 463
     router violations 0, antenna violations 0
