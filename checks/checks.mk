@@ -51,7 +51,8 @@ eco-checks:
 	echo "slice, decal revision: scan chain balance"; \
 	$(PYTHON) checks/scan_balance_check.py --chains $(ECO_FINAL)/scan_chains.txt --count $(SLICE_SCAN_CHAINS) || status=1; \
 	echo "top, decal revision: scan chain balance"; \
-	$(PYTHON) checks/scan_balance_check.py --chains $(TOP_SCAN_REPORT) --count $(TOP_SCAN_CHAINS) \
+	$(MAKE) --no-print-directory $(TOP_ECO_SCAN_REPORT) && \
+	$(PYTHON) checks/scan_balance_check.py --chains $(TOP_ECO_SCAN_REPORT) --count $(TOP_SCAN_CHAINS) \
 	  --block-chains $(ECO_FINAL)/scan_chains.txt || status=1; \
 	echo "top, decal revision: static drop of both levels"; \
 	$(PYTHON) checks/ir_sum_check.py --slice $(CHECKS_ECO_SLICE_REPORT) --top $(CHECKS_ECO_TOP_REPORT) || status=1; \

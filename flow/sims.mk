@@ -83,6 +83,6 @@ reset-x-eco: $(SIMS)/cells.stamp $(ECO_SOURCE)/patched
 	$(call reset-x-run,eco,$(RESET_X_RTL:rtl/%=$(ECO_RTL)/%))
 	$(call reset-x-pass,eco)
 
-scan-shift-top-eco: $(TOP_VIEWS)/oitc_top.spef $(ECO_FINAL)/final.odb $(ECO_FINAL)/scan_chains.txt
-	$(subst $(SLICE_FINAL)/,$(ECO_FINAL)/,$(subst --block-chains $(TOP_SLICE_CHAINS),--block-chains $(ECO_FINAL)/scan_chains.txt,$(top_scan_shift))) \
+scan-shift-top-eco: $(TOP_VIEWS)/oitc_top.spef $(ECO_FINAL)/final.odb $(ECO_FINAL)/scan_chains.txt $(TOP_ECO_SCAN_REPORT)
+	$(subst $(SLICE_FINAL)/,$(ECO_FINAL)/,$(subst --chains $(TOP_SCAN_REPORT),--chains $(TOP_ECO_SCAN_REPORT),$(subst --block-chains $(TOP_SLICE_CHAINS),--block-chains $(ECO_FINAL)/scan_chains.txt,$(top_scan_shift)))) \
 	  --work $(SCAN_SHIFT_TOP)/eco

@@ -65,3 +65,22 @@ frozen-top-eco-bad: $(TOP_ECO_FINAL)/final.def $(addprefix $(TOP_ECO_VIEWS)/,$(T
 	@! cmp -s $(TOP_FINAL)/final.def $(FROZEN_DECAL_TOP_BAD)/final/final.def || { echo "frozen: the bad DEF was not changed"; exit 1; }
 	@! ( $(call frozen_decal_top,$(FROZEN_DECAL_TOP_BAD)) ) || { echo "frozen: the moved instance was not seen"; exit 1; }
 	@echo "frozen: the moved instance was seen"
+
+# The top's chain report with the revision's slices: each slice segment takes the length of the
+# revision's slice chain, and each chain's length and block count follow.
+TOP_ECO_SCAN_REPORT := $(TOP_ECO_OUT)/scan/scan_chains.txt
+
+$(TOP_ECO_SCAN_REPORT): $(TOP_SCAN_REPORT) $(ECO_FINAL)/scan_chains.txt
+	@mkdir -p $(@D)
+	@awk 'FNR == NR { if ($$1 == "chain") for (i = 1; i < NF; i++) if ($$i == "length") own[$$2] = $$(i + 1); next } \
+	  $$1 == "chain" { chain = $$2; blocks = 0; length_at = 0; blocks_at = 0; \
+	    for (i = 1; i < NF; i++) { if ($$i == "length") length_at = i + 1; if ($$i == "blocks") blocks_at = i + 1 }; \
+	    head = $$0; total = $$length_at; old = $$blocks_at; lines = ""; next } \
+	  $$1 ~ /^u_slice/ { if (!(chain in own)) { print "no chain " chain " in the slice report" > "/dev/stderr"; exit 1 } \
+	    lines = lines "  " $$1 " " own[chain] "\n"; blocks += own[chain]; next } \
+	  { flush(); print } \
+	  function flush() { if (head == "") return; n = split(head, field, " "); \
+	    field[length_at] = total - old + blocks; field[blocks_at] = blocks; out = field[1]; \
+	    for (i = 2; i <= n; i++) out = out " " field[i]; print out; printf "%s", lines; head = "" } \
+	  END { flush() }' $(ECO_FINAL)/scan_chains.txt $(TOP_SCAN_REPORT) > $@.partial
+	@mv $@.partial $@
