@@ -24,15 +24,33 @@ top sign-off 3     sign-off (FAIL)   +27.9 ps         0     +1.5 ps       0     
 slice sign-off 2   sign-off (PASS)   +37.3 ps         0     +9.8 ps       0        0     9,191
 top route 5        GDS, views        +15 ps (flow)    0     +8 ps (flow)  0        0     4,994 (cells)
 top sign-off 4     sign-off (PASS)   +40.3 ps         0     +8.1 ps       0        0     4,994 (cells)
+slice sign-off 3   sign-off (PASS)   +37.3 ps         0     +9.8 ps       0        0     9,191
+top route 6        GDS (not kept)    -50 ps (flow)    --    +9 ps (flow)  0        0     --
+top route 7        GDS (not kept)    +5 ps (flow)     0     +9 ps (flow)  0        0     --
+top route 8        GDS, views        +16 ps (flow)    0     +10 ps (flow) 0        0     4,875 (cells)
+slice sign-off 4   release (PASS)    +37.3 ps         0     +9.8 ps       0        0     9,191
+top sign-off 5     release (FAIL)    +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
+top sign-off 6     sign-off (PASS)   +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
+top sign-off 7     release (PASS)    +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
+decal slice ECO 1  GDS, views        -271.6 ps (flow) --    +5.7 ps (flow) --      0     172 cells added
+decal slice ECO 2  GDS, views        +7.5 ps (flow)   0     +5.7 ps (flow) --      0     42 cells added
+decal slice s/o 1  sign-off (PASS)   +26.7 ps         0     +9.8 ps       0        0     9,196
+decal slice s/o 2  release (PASS)    +26.7 ps         0     +9.8 ps       0        0     9,196
+decal top s/o 1    sign-off (OPEN)   +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
 ================== ================= ================ ===== ============= ======== ===== ==========
 
-Own checks of the same layouts: ``flat_timing_1.rst`` (flat timing across the hierarchy, all four
-slices, both modes, SS and FF) and ``congestion_1.rst`` (routing use of the slice's strips and
-columns and of the top's bands).
+Own checks of the same layouts: ``flat_timing_1.rst`` and ``flat_timing_2.rst`` (flat timing across
+the hierarchy, all four slices, both modes, SS and FF; run 2 on sign-off's parasitics, both revisions),
+``congestion_1.rst`` (routing use of the slice's strips and columns and of the top's bands) and
+``exceptions_1.rst`` (the hold paths that the top's false paths remove). ``loop_1.rst`` measures the
+loop restructurings on placed copies of the slice.
 
 Records: ``slice_place_1.rst``, ``slice_route_1.rst``, ``slice_route_2.rst`` (runs 2 and 3),
-``slice_signoff_1.rst``, ``top_signoff_1.rst``, ``top_place_1.rst``, ``top_route_1.rst``, ``top_route_2.rst`` (sign-off
-timing of the routed top), ``top_route_3.rst``, ``top_route_4.rst``, ``top_signoff_2.rst``,
-``top_signoff_3.rst``, ``slice_signoff_2.rst``, ``top_route_5.rst``, ``top_signoff_4.rst``,
-``flat_timing_1.rst``, ``congestion_1.rst``, ``ci_timing.rst``. ``signoff.csv`` holds the figures of the last recorded
-sign-off run, and ``signoff/`` the check lines of the sign-off runs.
+``slice_signoff_1.rst`` to ``slice_signoff_4.rst``, ``top_place_1.rst``, ``top_route_1.rst`` to
+``top_route_5.rst``, ``top_route_6.rst`` (runs 6 and 7), ``top_route_8.rst``, ``top_signoff_1.rst`` to
+``top_signoff_4.rst``, ``top_signoff_5.rst`` (runs 5 to 7), ``eco_function.rst``,
+``eco_equivalence.rst``, ``slice_eco_1.rst``, ``slice_eco_2.rst``, ``slice_eco_signoff_1.rst`` (runs 1
+and 2), ``top_eco_signoff_1.rst``, ``flat_timing_1.rst``, ``flat_timing_2.rst``, ``exceptions_1.rst``,
+``loop_1.rst``, ``congestion_1.rst``, ``ci_timing.rst``. ``signoff.csv`` holds the figures of the last
+recorded sign-off run of each level, and ``signoff/`` the check lines of the last sign-off run of each
+level.
