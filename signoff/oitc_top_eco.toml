@@ -90,7 +90,10 @@ built = "build/oitc_top/floorplan/pin_order_north.csv"
 committed = "doc/pins/south.csv"
 built = "build/oitc_top/floorplan/pin_order_south.csv"
 
-# the top is the base top's layout, with the decal revision's slices in it
+# the top is the base top's layout, with the decal revision's slices in it. The start is the base top's
+# routed and repaired layout, the last stage before its final one, which only adds filler cells: the
+# frozen check refuses a start that equals the final layout, and the decal revision's top is the base
+# top's final layout unchanged.
 [frozen]
-start = "build/oitc_top/final/final.def"
+start = "build/oitc_top/route/eco.def"
 keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
