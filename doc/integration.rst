@@ -204,7 +204,7 @@ builds and signs off all four levels in turn.
    * - pin order
      - pin order for the shader export and for the L2 fabric
      - ``doc/pins/north.csv``, ``doc/pins/south.csv``
-     - the same, held by the decal revision's ``rebuilt`` check and ``make frozen-top-eco``
+     - the same, held by the decal revision's ``rebuilt`` and ``frozen`` checks and ``make frozen-top-eco``
 
 Paths are under ``build/``. The register-file and header SRAM models of the kit are characterised at one
 typical corner only, so every SRAM timing and power figure in these views is an estimate, and so are the
@@ -281,11 +281,11 @@ those of the base top's netlist run again beside the revision's slices.
    * - ``oitc_top_eco``
      - final netlist against the synthesized netlist
      - 6 of 6 items
-     - Decal revision: top sign-off, run 1
+     - Decal revision: top sign-off, runs 1 and 3
    * - ``oitc_top_eco``
      - final netlist against the RTL
      - 6 of 6 items
-     - Decal revision: top sign-off, run 1
+     - Decal revision: top sign-off, runs 1 and 3
 
 The proofs with the decal flop held at 0 show that the revision's slice differs from the base only
 through that flop, ``mode[1]``. The others show that its netlists implement the patched RTL, including

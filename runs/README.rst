@@ -37,6 +37,8 @@ decal slice ECO 2  GDS, views        +7.5 ps (flow)   0     +5.7 ps (flow) --   
 decal slice s/o 1  sign-off (PASS)   +26.7 ps         0     +9.8 ps       0        0     9,196
 decal slice s/o 2  release (PASS)    +26.7 ps         0     +9.8 ps       0        0     9,196
 decal top s/o 1    sign-off (OPEN)   +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
+decal top s/o 2    release (FAIL)    +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
+decal top s/o 3    release (PASS)    +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
 ================== ================= ================ ===== ============= ======== ===== ==========
 
 Own checks of the same layouts: ``flat_timing_1.rst`` and ``flat_timing_2.rst`` (flat timing across
@@ -50,7 +52,7 @@ Records: ``slice_place_1.rst``, ``slice_route_1.rst``, ``slice_route_2.rst`` (ru
 ``top_route_5.rst``, ``top_route_6.rst`` (runs 6 and 7), ``top_route_8.rst``, ``top_signoff_1.rst`` to
 ``top_signoff_4.rst``, ``top_signoff_5.rst`` (runs 5 to 7), ``eco_function.rst``,
 ``eco_equivalence.rst``, ``slice_eco_1.rst``, ``slice_eco_2.rst``, ``slice_eco_signoff_1.rst`` (runs 1
-and 2), ``top_eco_signoff_1.rst``, ``flat_timing_1.rst``, ``flat_timing_2.rst``, ``exceptions_1.rst``,
+and 2), ``top_eco_signoff_1.rst`` (runs 1 to 3), ``flat_timing_1.rst``, ``flat_timing_2.rst``, ``exceptions_1.rst``,
 ``loop_1.rst``, ``congestion_1.rst``, ``ci_timing.rst``. ``signoff.csv`` holds the figures of the last
 recorded sign-off run of each level, and ``signoff/`` the check lines of the last sign-off run of each
 level.

@@ -1,5 +1,5 @@
-Decal revision: top sign-off, run 1
-===================================
+Decal revision: top sign-off, runs 1 to 3
+=========================================
 
 ``signoff run signoff/oitc_top_eco.toml -j 4 --record`` on the base top of Top routing, run 8 with the
 slices of Decal revision: slice ECO, run 2 (``make top-eco`` at commit 36a991b). The top's DEF,
@@ -47,8 +47,29 @@ Estimates and what was not checked
 
 Setup and hold on paths through the FIFO register files and the header SRAM rest on their typical-only
 views, derated by 10% on each side, and power and drop on their typical Liberty power, so these
-figures are estimates in that respect. The DRC deck ran on 225 of the top's 1,122 windows. The frozen
-check did not run, for the reason above.
+figures are estimates in that respect. The DRC deck ran on 225 of the top's 1,122 windows. In run 1 the
+frozen check did not run, for the reason above.
 
-A release run of this level was started after run 1. With the frozen item open it fails by rule, and it
-had not ended when this record was written.
+Runs 2 and 3
+------------
+
+Run 2, a release run on the configuration of run 1, ended SIGNOFF FAIL with 31 checks passed and
+``frozen`` failed, since an open item fails a release by rule.
+
+The frozen check was then tried again with the base top's routed and repaired layout as its start
+(``build/oitc_top/route/eco.def``), the last stage before the base top's final one, which only adds
+filler cells. The check read it and passed its seven items with nothing changed::
+
+    PASS  frozen       7 of 7 items passed, 54 s
+    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=0
+
+The configuration takes that start from commit f96e62e on, and the pending row is gone. Run 3,
+``signoff run signoff/oitc_top_eco.toml --release -j 4`` at that commit on the same build, ended SIGNOFF
+PASS in 70 minutes with the figures of run 1. Its check lines are in ``runs/signoff/oitc_top_eco.txt``::
+
+    PASS  frozen       7 of 7 items passed, 74 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS oitc_top_eco: 32 passed; not applicable: antenna, faults
+
+``make frozen-top-eco`` stays as a stricter own check: it compares the whole final DEF, filler cells
+included, with the base top's, and its bad case fails.

@@ -29,13 +29,13 @@ repository and judged by the sign-off command:
 | `oitc_slice` | SIGNOFF PASS (Slice sign-off 3) | SIGNOFF PASS (Slice sign-off 4) |
 | `oitc_top` | SIGNOFF PASS (Top sign-off 6) | SIGNOFF PASS (Top sign-off 7) |
 | `oitc_slice_eco` | SIGNOFF PASS (Decal slice sign-off 1) | SIGNOFF PASS (Decal slice sign-off 2) |
-| `oitc_top_eco` | SIGNOFF OPEN, 30 checks passed, `frozen` open (Decal top sign-off 1) | fails on the open item by rule; the run started was not awaited |
+| `oitc_top_eco` | SIGNOFF OPEN, 30 checks passed, `frozen` open (Decal top sign-off 1) | SIGNOFF PASS, 32 checks passed (Decal top sign-off 3) |
 
-The base revision and the decal revision's slice are signed off. The decal revision's top is not: every
-check of its run passed except `frozen`, which the sign-off command cannot run on a top whose layout is
-its start unchanged. That item stands in `signoff/pending` as a `tool:` row, `make frozen-top-eco`
-stands in for it (the revision's DEF, netlist, LEF and SPEF equal the base top's byte for byte, and
-its bad case fails), and a release run of that level fails on the open item by rule.
+Both revisions are signed off at both levels, and nothing stands in `signoff/pending`. The decal
+revision's top is the base top's layout unchanged. Its frozen check starts from the base top's routed
+layout before filler cells, because the sign-off command refuses a start equal to the final layout,
+and it found no cell added, removed or moved and no net rerouted (Decal top sign-off 3).
+`make frozen-top-eco` compares the whole final DEF, netlist, LEF and SPEF with the base top's as well.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ files and the SRAM (see below).
 
 | target | base revision | decal revision | run |
 |---|---|---|---|
-| core clock 900 MHz (1111 ps), SS with 5% OCV, 33 ps setup uncertainty | slice: setup +37.3 ps at SS, hold +9.8 ps at FF; top: setup +36.3 ps, hold +9.0 ps, both modes (*est.*) | slice: setup +26.7 ps, hold +9.8 ps; top: setup +36.3 ps, hold +9.0 ps (*est.*) | Slice sign-off 4, Top sign-off 6 and 7; Decal slice sign-off 1 and 2, Decal top sign-off 1 |
+| core clock 900 MHz (1111 ps), SS with 5% OCV, 33 ps setup uncertainty | slice: setup +37.3 ps at SS, hold +9.8 ps at FF; top: setup +36.3 ps, hold +9.0 ps, both modes (*est.*) | slice: setup +26.7 ps, hold +9.8 ps; top: setup +36.3 ps, hold +9.0 ps (*est.*) | Slice sign-off 4, Top sign-off 6 and 7; Decal slice sign-off 1 and 2, Decal top sign-off 1 and 3 |
 | L2 clock 1.1 GHz (909 ps), asynchronous | met in the top's slack; the four synchronized crossings and the scan lockup crossing bounded to 909 ps | the same layout and constraints | Top sign-off 6; Decal top sign-off 1 |
 | flat timing across the hierarchy, on sign-off's parasitics | setup +34.2 ps at SS, hold +9.0 ps at FF, both modes, all four slices; worst crossing +206.7 ps and +17.0 ps (*est.*) | setup +20.6 ps at SS (lane 2 of each slice), hold +9.0 ps at FF, both modes; worst crossing +205.8 ps and +17.0 ps (*est.*) | Flat timing 2 |
 | fragment input delay 450 ps, drain output delay 410 ps, port skew | held by the constraints; port skew `clk` 37.1 ps of 55.6, `l2_clk` 25.4 ps of 45.5 | the same top layout | Top sign-off 6; Top routing 8 |
@@ -60,7 +60,7 @@ files and the SRAM (see below).
 | 16 fragments a cycle sustained | 16.000 (`FIGURE frags_per_cycle`) | 16.000 | testbench run `workload` in each sign-off |
 | power | 374.9 mW at TT on the workload run, each slice 87.87 mW (*est.*) | 374.9 mW at TT, each slice 87.87 mW (*est.*) | Top sign-off 6; Decal top sign-off 1 |
 | outline | slice 16,702 um2 (goal 16,250 to 16,900); top 108,396 um2 (goal at most 111,000) | the same outlines | Slice sign-off 4, Top sign-off 6, the decal sign-offs |
-| ECO: at most 150 gates and one flop, at most 2% of the instances moved | -- | 41 gates and one flop added, one cell removed, none moved (`goals`, `frozen`) | Decal slice sign-off 1 |
+| ECO: at most 150 gates and one flop, at most 2% of the instances moved | -- | 41 gates and one flop added, one cell removed, none moved (`goals`, `frozen`); the top unchanged (`frozen`) | Decal slice sign-off 1, Decal top sign-off 3 |
 | ECO: insertion loop's setup positive at SS with no exception | -- | +26.7 ps at sign-off (`g_lane[2].u_lane.node4[42]` to `evicted[36]`), +7.5 ps in the flow's timing | Decal slice sign-off 1, Decal slice ECO 2 |
 | ECO: scan shift through every chain of the ECO netlist | -- | 8 of 8 slice chains; 8 of 8 top chains through the revision's slices | Decal slice ECO 2, own check |
 | unit about 126,000 cells and 83 macros | 130,287 cells and 67 macros at three node slots: the top's own logic is 5,500 cells over its plan, and three slots need 16 register files a slice instead of 20 (specification, Sizes and margins) | the same, with 42 cells added to each slice by the ECO | Top sign-off 6 (`all_levels_cells`) |
@@ -119,7 +119,6 @@ Closed:
 
 Open:
 
-- `oitc_top_eco:frozen`, a `tool:` row in `signoff/pending` (above)
 - the equivalence of commit e02b3fb with its parent, and a recorded `make signoff` from a clean checkout
 - the design review's rows D1 and D2, which wait for the driver team's decision
 
