@@ -32,3 +32,4 @@ help:
 -include flow/flat.mk
 -include flow/congestion.mk
 -include flow/loop.mk
+-include flow/revision.mk

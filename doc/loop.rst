@@ -214,7 +214,8 @@ sources of both loops, including the result register one fragment back, and fail
 bypass is left out.
 
 Commit e02b3fb was checked against its parent in Loop restructurings, run 1, by the slice ports on
-the testbench and by the equivalence job of the slice.
+the testbench and by the equivalence job of the slice, and in Revision proof, run 1, by sequential
+miters of the two RTL versions.
 
 .. list-table::
    :header-rows: 1
@@ -243,16 +244,47 @@ the testbench and by the equivalence job of the slice.
    * - parent with ``active4`` set for uncovered nodes, against the e02b3fb netlist
      - ``loop-revision-bad``
      - not equivalent (passes)
+   * - sequential miter of the lanes
+     - ``revision-lane``
+     - equivalent (73 s)
+   * - sequential miter of the slices, ``scan_en`` low
+     - ``revision-slice``
+     - equivalent (728 s)
+   * - the slices with the lanes cut out
+     - ``revision-slice-cut``
+     - equivalent (97 s)
+   * - each miter with an altered parent (``active4`` as above; for the cut slice, the drain buffer
+       captured on every beat)
+     - ``revision-lane-bad``, ``revision-slice-bad``, ``revision-slice-cut-bad``
+     - not equivalent, each with a counterexample (passes)
 
 Each side of the port check is the current RTL with the three files of the commit, or of its parent,
 in place of the current ones (``oitc_lane``, ``oitc_slice``, ``oitc_slice_drain``), so the two sides differ by
 the commit alone. The check compares every port of the four slices but the clock at the falling edge
-of every cycle. It covers what the nine runs drive and nothing more, so the equivalence of e02b3fb
-with its parent stays unproven. The equivalence job, with free registers, could not
-relate the registers of the two sides. The parent holds a valid flag, a beat type and an address for
-each stage and the present mask in the drain buffer, where the revision holds one-hot beat kinds and
-derives the mask, and the stage type and address registers have no reset. The same job on the lane
-alone (``LOOP_REVISION_TOP=oitc_lane``) gave no answer either.
+of every cycle. It covers what the nine runs drive and nothing more. The equivalence job, with free
+registers, could not relate the registers of the two sides. The parent holds a valid flag, a beat type
+and an address for each stage and the present mask in the drain buffer, where the revision holds
+one-hot beat kinds and derives the mask, and the stage type and address registers have no reset. The
+same job on the lane alone (``LOOP_REVISION_TOP=oitc_lane``) gave no answer either.
+
+The sequential miter (``flow/revision/``) decides it. Both sides get the same inputs and every output
+is compared in every cycle, from the state that holding ``rst_n`` low leaves (one cycle for the lane,
+two for the slice). The proof assumes the following, so the commit is proven equivalent only in this
+sense:
+
+* Functional mode at the slice (``scan_en`` low). With ``scan_en`` free the slices differ (``drain_data``
+  in cycle 9), because a scan shift right after reset loads the per-slot base registers under the
+  parent's ``flag4`` or the revision's ``stage_open[4]``, neither of which is reset. The lane passes
+  with ``scan_en`` free.
+* A bit that the reset leaves unknown starts equal on both sides where both have a register of that
+  name (5,621 bits in the slice), and free on each side otherwise (162 bits of the parent, 106 of the
+  revision). From an arbitrary power-up state, with every unreset bit free on each side, the lanes
+  differ (``copy_count`` in cycle 3), so power-up garbage in same-named registers is not covered.
+* The register files start with equal contents. Their read data is one input shared by the sides,
+  and their other pins are compared while the matching enable is high.
+* Yosys reads the RTL and ABC proves the miter, with no independent check of the proof. Both sides
+  take the drain file of their own commit, so the later change to the drain (``far_limit``) is outside
+  the proof.
 
 A later revision of a loop is checked in one of two ways before it is committed:
 

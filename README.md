@@ -88,8 +88,10 @@ files and the SRAM (see below).
 - `make signoff` as one command from a clean checkout has not been recorded. This release was built from
   an empty build folder target by target (`make slice`, `make top`, `make slice-eco`, `make top-eco`),
   and each level was signed off and checked in turn, with the same commands that `make signoff` runs.
-- Commit e02b3fb is not proven equivalent to its parent: the proof gave no answer in both directions.
-  The slice ports of the two agree in every cycle of all nine testbench runs (doc/loop.rst).
+- Commit e02b3fb is proven equivalent to its parent by a sequential miter of the two RTL versions
+  (`make revision`, Revision proof 1) in functional mode only, and only from start states in which
+  registers of the same name agree. With `scan_en` free, or with every unreset register free on each
+  side, the two differ within nine cycles of reset, and that was not traced to a port (doc/loop.rst).
 - In the decal slice, lane 2's insertion loop keeps +7.5 ps of setup slack in the flow's timing and
   +26.7 ps at sign-off, the revision's thinnest margin.
 
@@ -114,12 +116,14 @@ Closed:
   on sign-off's parasitics, the hold paths that the false paths remove, routing use of the congested
   regions, each seen failing on its bad input (`make own-checks`, `make own-checks-bad`,
   `make eco-checks`, `make flat-timing`, `make flat-timing-eco`, `make flat-timing-bad`)
-- the loop restructurings with their slack before and after (doc/loop.rst)
+- the loop restructurings with their slack before and after, and commit e02b3fb proven equal to its
+  parent in functional mode (doc/loop.rst)
 - CI: `make test` from a clean clone (`runs/ci_timing.rst`)
 
 Open:
 
-- the equivalence of commit e02b3fb with its parent, and a recorded `make signoff` from a clean checkout
+- the equivalence of commit e02b3fb with its parent in scan mode and from any power-up state
+- a recorded `make signoff` from a clean checkout
 - the design review's rows D1 and D2, which wait for the driver team's decision
 
 ## Building and testing
@@ -131,8 +135,8 @@ RTL, the early constraint checks of both levels and the top's placement with its
 `make slice` and `make top` take each level of the base to GDS and its views, `make slice-eco` and
 `make top-eco` build the decal revision from them, and `make signoff` rebuilds all four levels from a
 clean checkout, runs the sign-off command on each and then the project's own checks. `make model` runs
-the protocol models (outside CI, needs the `rumur` package), and `make loop` the loop measurements of
-[doc/loop.rst](doc/loop.rst).
+the protocol models (outside CI, needs the `rumur` package), and `make loop` and `make revision` the
+loop measurements and the revision proof of [doc/loop.rst](doc/loop.rst).
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off (only
 SIGNOFF PASS is signed off), the open layout tools (OpenROAD, KLayout, Verilator) and the synthesis,
