@@ -91,7 +91,8 @@ ECO_VIEW_FILES := $(ECO_VIEWS)/$(SLICE_TOP).lef $(foreach corner,ss tt ff,$(ECO_
 eco-route: $(ECO_ROUTE)/eco_route.odb
 eco-final: $(ECO_FINAL)/final.odb $(ECO_FINAL)/final.gds
 eco-views: $(ECO_VIEW_FILES)
-slice-eco: eco-final eco-views
+# the chain report joins the views, since the top's chain report and the own checks read it
+slice-eco: eco-final eco-views $(ECO_FINAL)/scan_chains.txt
 
 # equivalence of the netlist written from the ECO database with the patched RTL, in functional mode
 EQUIV_ECO_OUT := $(ECO_OUT)/equiv
