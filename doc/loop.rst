@@ -214,8 +214,8 @@ sources of both loops, including the result register one fragment back, and fail
 bypass is left out.
 
 Commit e02b3fb was checked against its parent in Loop restructurings, run 1, by the slice ports on
-the testbench and by the equivalence job of the slice, and in Revision proof, run 1, by sequential
-miters of the two RTL versions.
+the testbench and by the equivalence job of the slice, and in Revision proof, runs 1 and 2, by
+sequential miters of the two RTL versions.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +253,13 @@ miters of the two RTL versions.
    * - the slices with the lanes cut out
      - ``revision-slice-cut``
      - equivalent (97 s)
+   * - the slices from a power-up state, data outputs under their valid
+     - ``revision-slice-power-up``
+     - equivalent (172 s)
    * - each miter with an altered parent (``active4`` as above; for the cut slice, the drain buffer
        captured on every beat)
-     - ``revision-lane-bad``, ``revision-slice-bad``, ``revision-slice-cut-bad``
+     - ``revision-lane-bad``, ``revision-slice-bad``, ``revision-slice-cut-bad``,
+       ``revision-slice-power-up-bad``
      - not equivalent, each with a counterexample (passes)
 
 Each side of the port check is the current RTL with the three files of the commit, or of its parent,
@@ -278,8 +282,12 @@ sense:
   with ``scan_en`` free.
 * A bit that the reset leaves unknown starts equal on both sides where both have a register of that
   name (5,621 bits in the slice), and free on each side otherwise (162 bits of the parent, 106 of the
-  revision). From an arbitrary power-up state, with every unreset bit free on each side, the lanes
-  differ (``copy_count`` in cycle 3), so power-up garbage in same-named registers is not covered.
+  revision).
+* From a power-up state (``revision-slice-power-up``), every bit starts free before the reset, the
+  revision's stage registers start as the encoding of the parent's, and the data outputs are compared
+  only while their valid is high. The slices are equivalent from every power-up state of the parent
+  whose drain buffer's present mask matches its counts. Revision states with two or more kind bits in
+  one stage are not covered, since such a state can write the close queue during reset.
 * The register files start with equal contents. Their read data is one input shared by the sides,
   and their other pins are compared while the matching enable is high.
 * Yosys reads the RTL and ABC proves the miter, with no independent check of the proof. Both sides

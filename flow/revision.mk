@@ -12,10 +12,18 @@ REVISION_SLICE_RTL := $(SYNTH_SLICE_RTL)
 REVISION_LANE := --top oitc_lane --sources "$(REVISION_LANE_RTL)" --reset-cycles 1
 REVISION_SLICE := --top oitc_slice --sources "$(REVISION_SLICE_RTL)" --reset-cycles 2 --tie scan_en=0
 
-.PHONY: revision revision-lane revision-lane-bad revision-slice revision-slice-bad revision-slice-cut \
-  revision-slice-cut-bad
+# From any power-up state the slice is compared at its ports as a user reads them, each data output
+# only while its valid is high. The revision's stage registers start as the encoding of the parent's.
+# Two reset cycles give the most start states that still let the reset reach every reset register,
+# and a longer reset starts from a subset of them.
+REVISION_SLICE_POWER_UP := $(REVISION_SLICE) --start power-up --map-start old --qualify drain_data=drain_valid \
+  --qualify drain_last=drain_valid --qualify free_slot=free_valid
 
-revision: revision-lane revision-lane-bad revision-slice revision-slice-bad revision-slice-cut revision-slice-cut-bad
+.PHONY: revision revision-lane revision-lane-bad revision-slice revision-slice-bad revision-slice-cut \
+  revision-slice-cut-bad revision-slice-power-up revision-slice-power-up-bad
+
+revision: revision-lane revision-lane-bad revision-slice revision-slice-bad revision-slice-cut revision-slice-cut-bad \
+  revision-slice-power-up revision-slice-power-up-bad
 
 # each side is the current RTL with the three files of its own commit
 define revision-copy
@@ -64,9 +72,14 @@ $(eval $(call revision-proof,slice_bad,$(REVISION_SLICE),bad,1))
 $(eval $(call revision-proof,slice_cut,$(REVISION_SLICE) --cut oitc_lane,old,0,$(REVISION)/lane/passed))
 $(eval $(call revision-proof,slice_cut_bad,$(REVISION_SLICE) --cut oitc_lane,bad_capture,1))
 
+$(eval $(call revision-proof,slice_power_up,$(REVISION_SLICE_POWER_UP),old,0))
+$(eval $(call revision-proof,slice_power_up_bad,$(REVISION_SLICE_POWER_UP),bad,1))
+
 revision-lane: $(REVISION)/lane/passed
 revision-lane-bad: $(REVISION)/lane_bad/passed
 revision-slice: $(REVISION)/slice/passed
 revision-slice-bad: $(REVISION)/slice_bad/passed
 revision-slice-cut: $(REVISION)/slice_cut/passed
 revision-slice-cut-bad: $(REVISION)/slice_cut_bad/passed
+revision-slice-power-up: $(REVISION)/slice_power_up/passed
+revision-slice-power-up-bad: $(REVISION)/slice_power_up_bad/passed

@@ -80,6 +80,24 @@ class Netlist:
         self.cell("$mux", {"WIDTH": len(a)}, {"A": a, "B": b, "S": select, "Y": y}, "mux")
         return y
 
+    def invert(self, a):
+        y = self.bits(len(a))
+        self.cell("$not", {"A_SIGNED": 0, "A_WIDTH": len(a), "Y_WIDTH": len(a)}, {"A": a, "Y": y}, "not")
+        return y
+
+    def equals(self, a, value):
+        y = self.bits(1)
+        constant = [str(value >> index & 1) for index in range(len(a))]
+        self.cell("$eq", {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": len(a), "B_WIDTH": len(a), "Y_WIDTH": 1},
+                  {"A": a, "B": constant, "Y": y}, "eq")
+        return y
+
+    def register(self, d, clock, stem):
+        q = self.bits(len(d))
+        self.cell("$dff", {"WIDTH": len(d), "CLK_POLARITY": 1}, {"CLK": clock, "D": d, "Q": q}, stem)
+        self.wire(self.name(stem), q, {"init": "0" * len(d)}, hidden=True)
+        return q
+
     def wire(self, name, bits, attributes=None, hidden=False):
         self.names[name] = {"hide_name": int(hidden), "bits": bits, "attributes": attributes or {}}
 
@@ -189,13 +207,28 @@ def name_registers(net):
             net.wire(f"{REGISTER}{name.replace('$driver$', '')}", cell["connections"]["Q"])
 
 
-def prepare(side_json, out_json, clock_name, modules):
+# An output read only while its qualifier is high is held at zero while the qualifier is low. The
+# qualifier is itself compared, so the sides can differ in the output only while both qualify it.
+def qualify_outputs(net, qualifiers):
+    for name, valid in qualifiers.items():
+        bits = net.port_bits(name)
+        select = net.port_bits(valid)
+        if net.ports[name]["direction"] != "output" or net.ports[valid]["direction"] != "output" or len(select) != 1:
+            raise SetupError(f"{name} cannot be qualified by {valid}")
+        net.wire(f"revision.unqualified.{name}", bits)
+        masked = net.mux(["0"] * len(bits), bits, select)
+        net.ports[name]["bits"] = masked
+        net.wire(name, masked)
+
+
+def prepare(side_json, out_json, clock_name, modules, qualifiers):
     design = json.loads(Path(side_json).read_text())
     net = Netlist(design["modules"]["side"])
     clock = net.port_bits(clock_name)
     name_registers(net)
     gates = open_clock_gates(net, clock)
     macros = cut_macros(net, clock) + cut_modules(net, clock, modules)
+    qualify_outputs(net, qualifiers)
     for name, cell in net.cells.items():
         if not cell["type"].startswith("$"):
             raise SetupError(f"cell {name} of type {cell['type']} is left")
@@ -292,10 +325,137 @@ def unknown_keys(net, power_up):
     return keys
 
 
-def build_miter(old_json, new_json, out_json, power_up, ties):
+# fields of a slice beat on in_data
+SLICE_BEAT = {"type": (276, 2), "slot": (274, 2), "open": (273, 1)}
+QUAD, CLOSE, DRAIN = 0, 1, 3
+SLOTS = 4
+
+
+# The inputs of the slice follow its interface from the first compared cycle: a DRAIN beat answers a
+# drain_req pulse not yet answered, and a QUAD beat without the open flag or a CLOSE goes to a slot
+# opened since the last reset and not closed since. The miter compares outputs only while every beat
+# so far has kept to this.
+def slice_protocol(top, clock, reset_low, judged, drain_req):
+    data = top.port_bits("in_data")
+    valid = top.port_bits("in_valid")
+    field = {name: data[lsb:lsb + width] for name, (lsb, width) in SLICE_BEAT.items()}
+    kind = {value: top.gate("$and", valid, top.equals(field["type"], value)) for value in (QUAD, CLOSE, DRAIN)}
+    keep = top.invert(reset_low)
+
+    pending_next = top.bits(1)
+    pending = top.register(pending_next, clock, "pending")
+    answered = top.gate("$and", pending, top.invert(kind[DRAIN]))
+    top.cell("$pos", {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1},
+             {"A": top.gate("$and", keep, top.gate("$or", answered, drain_req)), "Y": pending_next}, "pending")
+    broken = top.gate("$and", kind[DRAIN], top.invert(pending))
+
+    for slot in range(SLOTS):
+        here = top.equals(field["slot"], slot)
+        opens = top.gate("$and", top.gate("$and", kind[QUAD], here), field["open"])
+        joins = top.gate("$and", top.gate("$and", kind[QUAD], here), top.invert(field["open"]))
+        closes = top.gate("$and", kind[CLOSE], here)
+        opened_next = top.bits(1)
+        opened = top.register(opened_next, clock, "opened")
+        held = top.gate("$and", top.gate("$or", opened, opens), top.invert(closes))
+        top.cell("$pos", {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1},
+                 {"A": top.gate("$and", keep, held), "Y": opened_next}, "opened")
+        unopened = top.gate("$and", top.gate("$or", joins, closes), top.invert(opened))
+        broken = top.gate("$or", broken, unopened)
+
+    broken = top.gate("$and", broken, judged)
+    earlier_next = top.bits(1)
+    earlier = top.register(earlier_next, clock, "broken")
+    top.cell("$pos", {"A_SIGNED": 0, "A_WIDTH": 1, "Y_WIDTH": 1},
+             {"A": top.gate("$or", earlier, broken), "Y": earlier_next}, "broken")
+    return top.invert(top.gate("$or", earlier, broken))
+
+
+# The stage registers of the two commits hold the same control in two encodings: the parent a valid
+# flag and a beat type for each stage (valid3, type3), the revision a one-hot beat kind (stage_kind[3]),
+# and the addresses, slots and open flags under new names. With a mapped start, one side's stage
+# registers start as the encoding of the other side's, so a pass gives, for every start state of
+# that side, a start state of the other with the same behaviour.
+RENAMED = [(r"^(.*)addr([3-6])\[(\d+)\]$", r"\1stage_addr[\2][\3]"),
+           (r"^slot([3-6])\[(\d+)\]$", r"stage_slot[\1][\2]"),
+           (r"^flag3\[0\]$", "stage_open[0]"),
+           (r"^flag4\[0\]$", "stage_open[1]")]
+KINDS = 4
+LANE_POSITIONS = 4
+COUNT_WIDTH = 3
+
+
+def drive(top, name, bits):
+    if name not in top.ports or top.ports[name]["direction"] != "input":
+        raise SetupError(f"no start input {name}")
+    target = top.ports.pop(name)["bits"]
+    top.cell("$pos", {"A_SIGNED": 0, "A_WIDTH": len(bits), "Y_WIDTH": len(bits)}, {"A": bits, "Y": target}, "mapped")
+
+
+def any_of(top, bits):
+    result = bits[:1]
+    for bit in bits[1:]:
+        result = top.gate("$or", result, [bit])
+    return result
+
+
+def map_start(top, source):
+    port = lambda name: top.port_bits(name)
+    old_ports = [name[len("start.old."):] for name in top.ports if name.startswith("start.old.")]
+    mapped = 0
+
+    for name in old_ports:
+        for pattern, replacement in RENAMED:
+            if re.match(pattern, name):
+                other = re.sub(pattern, replacement, name)
+                if source == "old":
+                    drive(top, f"start.new.{other}", port(f"start.old.{name}"))
+                else:
+                    drive(top, f"start.old.{name}", port(f"start.new.{other}"))
+                mapped += 1
+
+    for name in old_ports:
+        found = re.match(r"^(.*)valid([3-6])\[0\]$", name)
+        if not found:
+            continue
+        prefix, stage = found.groups()
+        valid = f"start.old.{name}"
+        kinds = [f"start.new.{prefix}stage_kind[{stage}][{kind}]" for kind in range(KINDS)]
+        types = [f"start.old.{prefix}type{stage}[{bit}]" for bit in range(2)]
+        if source == "old":
+            for kind, target in enumerate(kinds):
+                drive(top, target, top.gate("$and", port(valid), top.equals(port(types[0]) + port(types[1]), kind)))
+        else:
+            drive(top, valid, any_of(top, [port(kind)[0] for kind in kinds]))
+            drive(top, types[0], top.gate("$or", port(kinds[1]), port(kinds[3])))
+            drive(top, types[1], top.gate("$or", port(kinds[2]), port(kinds[3])))
+        mapped += KINDS
+
+    # The parent's stored present mask starts as the one that the revision derives, whichever side is
+    # mapped, since the revision holds no register for it.
+    present = [name for name in old_ports if re.match(r"^u_drain\.buffer_present\[\d+\]$", name)]
+    for index in range(len(present)):
+        lane, position = divmod(index, LANE_POSITIONS)
+        name = f"start.old.u_drain.buffer_present[{index}]"
+        if position == LANE_POSITIONS - 1:
+            drive(top, name, port(f"start.u_drain.buffer_tails[{lane}]"))
+        else:
+            count = [port(f"start.u_drain.buffer_counts[{lane}][{bit}]")[0] for bit in range(COUNT_WIDTH)]
+            bit = top.bits(1)
+            top.cell("$gt", {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": COUNT_WIDTH, "B_WIDTH": COUNT_WIDTH, "Y_WIDTH": 1},
+                     {"A": count, "B": [str(position >> digit & 1) for digit in range(COUNT_WIDTH)], "Y": bit}, "gt")
+            drive(top, name, bit)
+        mapped += 1
+
+    left = [name for name in top.ports if name.startswith(f"start.{'new' if source == 'old' else 'old'}.")]
+    if left:
+        raise SetupError(f"{len(left)} start bits have no counterpart, such as {left[0]}")
+    return mapped
+
+
+def build_miter(old_json, new_json, out_json, power_up, ties, share, protocol, start_map):
     designs = [json.loads(Path(path).read_text()) for path in (old_json, new_json)]
     nets = [Netlist(design["modules"]["side"]) for design in designs]
-    shared = unknown_keys(nets[0], power_up) & unknown_keys(nets[1], power_up)
+    shared = unknown_keys(nets[0], power_up) & unknown_keys(nets[1], power_up) if share else set()
 
     miter = {"ports": {}, "cells": {}, "netnames": {}}
     top = Netlist(miter)
@@ -352,6 +512,12 @@ def build_miter(old_json, new_json, out_json, power_up, ties):
     top.cell("$dff", {"WIDTH": 1, "CLK_POLARITY": 1}, {"CLK": clock, "D": ["0"], "Q": first}, "first")
     top.wire(FIRST, first, {"init": "1"})
 
+    mapped = map_start(top, start_map) if start_map else 0
+
+    if protocol == "slice":
+        low = top.invert(reset if reset else top.port_bits("rst_n"))
+        judged = top.gate("$and", judged, slice_protocol(top, clock, low, judged, outputs["old"]["drain_req"]))
+
     if outputs["old"].keys() != outputs["new"].keys():
         raise SetupError("the sides have different outputs: "
                          + " ".join(sorted(outputs["old"].keys() ^ outputs["new"].keys())))
@@ -365,7 +531,7 @@ def build_miter(old_json, new_json, out_json, power_up, ties):
         top.port(f"differ.{name}", "output", top.gate("$and", differ, judged))
 
     Path(out_json).write_text(json.dumps({"creator": "flow/revision/prove.py", "modules": {"miter": miter}}))
-    return counts, len(outputs["old"]), len(shared)
+    return counts, len(outputs["old"]), mapped
 
 
 def read_map(path):
@@ -500,6 +666,15 @@ def main():
     parser.add_argument("--start", choices=["reset", "power-up"], default="reset",
                         help="reset: from the state that the reset cycles leave, power-up: from any state, "
                              "with rst_n held low for the reset cycles and the outputs compared after them")
+    parser.add_argument("--share-start", choices=["names", "none"], default="names",
+                        help="names: an unknown bit starts equal on both sides where both have a register of "
+                             "that name, none: every unknown bit starts free on each side")
+    parser.add_argument("--qualify", action="append", default=[], metavar="OUTPUT=VALID",
+                        help="an output compared only while a one-bit output of the same side is high")
+    parser.add_argument("--map-start", choices=["old", "new"],
+                        help="the other side's stage registers start as the encoding of this side's")
+    parser.add_argument("--protocol", choices=["none", "slice"], default="none",
+                        help="slice: the inputs keep to the drain request and slot rules of the slice interface")
     parser.add_argument("--engine", choices=sorted(ENGINES), default="scorr")
     parser.add_argument("--budget", type=int, default=2400, help="seconds of wall time for the proof")
     args = parser.parse_args()
@@ -507,12 +682,16 @@ def main():
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
+        if any(pair.count("=") != 1 for pair in args.qualify):
+            raise SetupError("a qualified output is given as OUTPUT=VALID")
+        qualifiers = dict(pair.split("=") for pair in args.qualify)
         for side, folder in (("old", args.old), ("new", args.new)):
             sources = " ".join(str((folder / source).resolve()) for source in args.sources.split())
             yosys("side.tcl", work / f"{side}_read.log", top=args.top, sources=sources, cut=args.cut,
                   macros=" ".join(str(Path(m).resolve()) for m in args.macros.split()),
                   cells=HERE / "blackboxes.v", out=work / f"{side}_read.json")
-            gates, macros = prepare(work / f"{side}_read.json", work / f"{side}_open.json", "clk", args.cut.split())
+            gates, macros = prepare(work / f"{side}_read.json", work / f"{side}_open.json", "clk", args.cut.split(),
+                                    qualifiers)
             yosys("reset.tcl", work / f"{side}_reset.log", reset_cycles=args.reset_cycles,
                   **{"in": work / f"{side}_open.json"}, out=work / f"{side}.json")
             print(f"revision: {args.top} {side} side from {folder}: {gates} clock gates opened, {macros} macros and modules cut")
@@ -521,9 +700,21 @@ def main():
         ties = dict(tie.split("=") for tie in args.tie)
         if any(value not in ("0", "1") for value in ties.values()):
             raise SetupError("an input can be held at 0 or 1 only")
-        counts, compared, shared = build_miter(work / "old.json", work / "new.json", work / "miter.json", power_up, ties)
+        counts, compared, mapped = build_miter(work / "old.json", work / "new.json", work / "miter.json", power_up, ties,
+                                               args.share_start == "names", args.protocol, args.map_start)
         for name, value in ties.items():
             print(f"revision: {name} held at {value} on both sides")
+        for name, valid in qualifiers.items():
+            print(f"revision: {name} compared only while {valid} is high")
+        if args.protocol == "slice":
+            print("revision: outputs compared while every DRAIN beat answers a drain_req pulse and every QUAD beat"
+                  " without the open flag or CLOSE beat goes to an open slot")
+        if args.map_start:
+            other = "new" if args.map_start == "old" else "old"
+            print(f"revision: {mapped} start bits mapped, the {other} side's stage registers from the {args.map_start} side's"
+                  " and the parent's present mask from its counts")
+        if args.share_start == "none":
+            print("revision: no start bit shared, registers of the same name included")
         for side in ("old", "new"):
             print(f"revision: {side} side flop bits: {counts[side]['reset']} set by {args.reset_cycles} reset cycles,"
                   f" {counts[side]['shared']} unknown and shared, {counts[side]['own']} unknown and its own")

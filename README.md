@@ -88,10 +88,10 @@ files and the SRAM (see below).
 - `make signoff` as one command from a clean checkout has not been recorded. This release was built from
   an empty build folder target by target (`make slice`, `make top`, `make slice-eco`, `make top-eco`),
   and each level was signed off and checked in turn, with the same commands that `make signoff` runs.
-- Commit e02b3fb is proven equivalent to its parent by a sequential miter of the two RTL versions
-  (`make revision`, Revision proof 1) in functional mode only, and only from start states in which
-  registers of the same name agree. With `scan_en` free, or with every unreset register free on each
-  side, the two differ within nine cycles of reset, and that was not traced to a port (doc/loop.rst).
+- Commit e02b3fb is proven equivalent to its parent by sequential miters of the two RTL versions
+  (`make revision`, Revision proof 1 and 2) in functional mode only, with the register files starting
+  equal, from any reset start and from any power-up start of the parent with a consistent drain mask.
+  Scan mode and revision start states with two kind bits in one stage are not covered (doc/loop.rst).
 - In the decal slice, lane 2's insertion loop keeps +7.5 ps of setup slack in the flow's timing and
   +26.7 ps at sign-off, the revision's thinnest margin.
 
@@ -122,7 +122,7 @@ Closed:
 
 Open:
 
-- the equivalence of commit e02b3fb with its parent in scan mode and from any power-up state
+- the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
 - a recorded `make signoff` from a clean checkout
 - the design review's rows D1 and D2, which wait for the driver team's decision
 
