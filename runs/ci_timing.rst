@@ -24,6 +24,10 @@ and ``check-slice-eco`` (132 s, the same of ``oitc_slice_eco``). Its other steps
 ``reset-x``, ``reset-x-cut``, then the layout steps in the order of the table). All 14 steps passed in
 19 minutes. Two sign-off runs of the top and one simulation-heavy run shared the machine.
 
+Run 7, at commit 3600a81, had the steps of run 6. They took 1, 1, 1, 410, 153, 385, 141, 1, 1, 19, 11,
+99, 51 and 21 s in the order of run 6, and all 14 passed in 21 minutes, while the last sign-off run of
+Make sign-off, run 1 shared the machine.
+
 =====================  ==========  ==========  ==========  ==========  =================================================
 step                   run 1 (s)   run 2 (s)   run 3 (s)   run 4 (s)   contents
 =====================  ==========  ==========  ==========  ==========  =================================================

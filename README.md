@@ -40,10 +40,10 @@ and it found no cell added, removed or moved and no net rerouted (Decal top sign
 ## Targets and results
 
 The targets are those of the requirements (section 3 and, for the decal revision, section 8) as the
-locked limits state them. Figures come from builds of commit 3102f19. The base layouts were built at commit e584862 and the decal
-slice from the files that commit c066ce0 added, and no later commit changes a file that they are built
-from (the base top rebuilt by the make of 3102f19 gave the same DEF byte for byte) and the runs named beside
-them; `runs/` has each record. Figures marked *est.* rest on the typical-only views of the register
+locked limits state them. Figures come from the runs named beside them, and `make signoff` from a
+clean clone of commit f96e62e gave every sign-off figure again to the last digit, with the DEF, netlists
+and views of all four levels equal byte for byte and the GDS equal in layout (Make sign-off 1). `runs/`
+has each record. Figures marked *est.* rest on the typical-only views of the register
 files and the SRAM (see below).
 
 | target | base revision | decal revision | run |
@@ -85,9 +85,10 @@ files and the SRAM (see below).
 - The decal revision leaves two cases to the driver team (design review, rows D1 and D2): decals at the
   tail's depth or stacked beyond three slots blend under the tail, and a surface and a decal of equal
   depth in two passes over one tile are not reordered.
-- `make signoff` as one command from a clean checkout has not been recorded. This release was built from
-  an empty build folder target by target (`make slice`, `make top`, `make slice-eco`, `make top-eco`),
-  and each level was signed off and checked in turn, with the same commands that `make signoff` runs.
+- `make signoff` from a clean clone of commit f96e62e (Make sign-off 1, 219 minutes) built and signed
+  off all four levels (SIGNOFF PASS each) and passed the base's own checks, but stopped in the decal
+  revision's own checks on a chain report that no rule had built. Commit 2eb399e fixed the rule, and
+  those checks then passed in the same clone. A whole clean run after the fix has not been made.
 - Commit e02b3fb is proven equivalent to its parent by sequential miters of the two RTL versions
   (`make revision`, Revision proof 1 and 2) in functional mode only, with the register files starting
   equal, from any reset start and from any power-up start of the parent with a consistent drain mask.
@@ -118,12 +119,13 @@ Closed:
   `make eco-checks`, `make flat-timing`, `make flat-timing-eco`, `make flat-timing-bad`)
 - the loop restructurings with their slack before and after, and commit e02b3fb proven equal to its
   parent in functional mode (doc/loop.rst)
-- CI: `make test` from a clean clone (`runs/ci_timing.rst`)
+- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 7 at commit 3600a81 passed in 21 minutes)
 
 Open:
 
 - the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
-- a recorded `make signoff` from a clean checkout
+- a whole `make signoff` from a clean checkout that ends without error (run 1 stopped in its last step,
+  see above)
 - the design review's rows D1 and D2, which wait for the driver team's decision
 
 ## Building and testing
