@@ -40,10 +40,10 @@ and it found no cell added, removed or moved and no net rerouted (Decal top sign
 ## Targets and results
 
 The targets are those of the requirements (section 3 and, for the decal revision, section 8) as the
-locked limits state them. Figures come from the runs named beside them, and `make signoff` from a
-clean clone of commit f96e62e gave every sign-off figure again to the last digit, with the DEF, netlists
-and views of all four levels equal byte for byte and the GDS equal in layout (Make sign-off 1). `runs/`
-has each record. Figures marked *est.* rest on the typical-only views of the register
+locked limits state them. The figures come from commit f96e62e: `make signoff` from a clean clone of
+it (Make sign-off 1) gave every sign-off figure of the runs named beside them again to the last digit,
+with the DEF, netlists and views of all four levels equal byte for byte to that build and the GDS equal
+in layout. `runs/` has each record. Figures marked *est.* rest on the typical-only views of the register
 files and the SRAM (see below).
 
 | target | base revision | decal revision | run |
