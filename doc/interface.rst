@@ -336,7 +336,7 @@ refuses a beat.
      - tile index
      - 0
      -
-     - ``QUAD``: read with the open flag only
+     - read from a ``QUAD`` with the open flag only, and not from ``CLOSE``
    * - 259:256
      - quad
      -

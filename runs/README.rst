@@ -39,6 +39,10 @@ decal slice s/o 2  release (PASS)    +26.7 ps         0     +9.8 ps       0     
 decal top s/o 1    sign-off (OPEN)   +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
 decal top s/o 2    release (FAIL)    +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
 decal top s/o 3    release (PASS)    +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
+slice sign-off 5   sign-off (PASS)   +37.3 ps         0     +9.8 ps       0        0     9,191
+decal slice s/o 3  sign-off (PASS)   +26.7 ps         0     +9.8 ps       0        0     9,196
+slice sign-off 6   release (PASS)    +37.3 ps         0     +9.8 ps       0        0     9,191
+decal slice s/o 4  release (PASS)    +26.7 ps         0     +9.8 ps       0        0     9,196
 ================== ================= ================ ===== ============= ======== ===== ==========
 
 Own checks of the same layouts: ``flat_timing_1.rst`` and ``flat_timing_2.rst`` (flat timing across
@@ -49,7 +53,8 @@ loop restructurings on placed copies of the slice, and ``revision_1.rst`` proves
 its parent. ``make_signoff_1.rst`` records ``make signoff`` from a clean clone, all four levels.
 
 Records: ``slice_place_1.rst``, ``slice_route_1.rst``, ``slice_route_2.rst`` (runs 2 and 3),
-``slice_signoff_1.rst`` to ``slice_signoff_4.rst``, ``top_place_1.rst``, ``top_route_1.rst`` to
+``slice_signoff_1.rst`` to ``slice_signoff_4.rst``, ``slice_signoff_5.rst`` (runs 5 and 6 and the
+decal slice's runs 3 and 4), ``top_place_1.rst``, ``top_route_1.rst`` to
 ``top_route_5.rst``, ``top_route_6.rst`` (runs 6 and 7), ``top_route_8.rst``, ``top_signoff_1.rst`` to
 ``top_signoff_4.rst``, ``top_signoff_5.rst`` (runs 5 to 7), ``eco_function.rst``,
 ``eco_equivalence.rst``, ``slice_eco_1.rst``, ``slice_eco_2.rst``, ``slice_eco_signoff_1.rst`` (runs 1

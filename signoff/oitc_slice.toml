@@ -27,6 +27,12 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.v"]
 
+# the slice alone, with beats that the top never sends
+[[extra_bench]]
+top = "oitc_slice_tb"
+files = ["tb/oitc_slice_tb.sv"]
+plusargs = ["+test=serial", "+test=overlap"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -26,9 +26,9 @@ repository and judged by the sign-off command:
 
 | level | recorded run | release run (`--release`) |
 |---|---|---|
-| `oitc_slice` | SIGNOFF PASS (Slice sign-off 3) | SIGNOFF PASS (Slice sign-off 4) |
+| `oitc_slice` | SIGNOFF PASS (Slice sign-off 3) | SIGNOFF PASS (Slice sign-off 4, and Slice sign-off 6 with the slice testbench) |
 | `oitc_top` | SIGNOFF PASS (Top sign-off 6) | SIGNOFF PASS (Top sign-off 7) |
-| `oitc_slice_eco` | SIGNOFF PASS (Decal slice sign-off 1) | SIGNOFF PASS (Decal slice sign-off 2) |
+| `oitc_slice_eco` | SIGNOFF PASS (Decal slice sign-off 1) | SIGNOFF PASS (Decal slice sign-off 2, and Decal slice sign-off 4 with the slice testbench) |
 | `oitc_top_eco` | SIGNOFF OPEN, 30 checks passed, `frozen` open (Decal top sign-off 1) | SIGNOFF PASS, 32 checks passed (Decal top sign-off 3) |
 
 Both revisions are signed off at both levels, and nothing stands in `signoff/pending`. The decal
@@ -79,8 +79,10 @@ files and the SRAM (see below).
 - Equivalence holds `scan_en` at 0 and compares no scan output. In the slice's final netlist 152 of
   23,059 compare points (tail merge results) rest on 20,000 random cycles rather than a proof.
 - Power comes from a run without cell delays, so glitch power is left out.
-- Mutants 20, 94, 102 and 112 survive the testbench; they cannot be seen at the top's ports
-  ([tb/README.rst](tb/README.rst)).
+- Slice mutants 20 and 112 and top mutant 94 survive; they cannot be seen at the top's ports
+  ([tb/README.rst](tb/README.rst)). Slice mutant 102 is caught by the slice testbench, which the
+  sign-off command runs for the slice's coverage and mutants but neither on the netlists nor at a
+  release, where 102 still counts as a survivor (Slice sign-off 5 and 6).
 - The SLVT check has only been seen counting SLVT cells on its bad inputs, as no level uses any.
 - The decal revision leaves two cases to the driver team (design review, rows D1 and D2): decals at the
   tail's depth or stacked beyond three slots blend under the tail, and a surface and a decal of equal
@@ -104,7 +106,8 @@ Closed:
 - protocol models of tile residency and of the lane pipeline, with the known-bad variants failing
   (`make model`)
 - reference model, generated cases and the top-level testbench: nine runs on the base and ten on the decal revision,
-  mutants within both bars at both levels of both revisions
+  mutants within both bars at both levels of both revisions, and a slice testbench of two runs with
+  beats that the top never sends
 - RTL of both levels, frozen at commit 6a3b7ed, and the decal revision as patches in `eco/`
 - both levels of the base through synthesis, floorplan, grid, scan, clock trees, routing, routed ECO,
   GDS and the hand-off views; the layout is built against the constraints that sign it off
@@ -150,7 +153,7 @@ whose commands stand only in `tools/`. Build output goes to `build/`.
 | `rtl/` | SystemVerilog RTL of the base, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `eco/` | the decal revision as patches to copies of the RTL, the reference model and the cases, and its function checks |
 | `macros/` | simulation models of the register files and the SRAM |
-| `tb/`, `tests/cases/`, `model/` | top-level testbench, reset simulation, generated cases, the reference model and case generator |
+| `tb/`, `tests/cases/`, `model/` | top-level and slice testbenches, reset simulation, generated cases, the reference model and case generator |
 | `formal/` | protocol models of tile residency and of the lane pipeline |
 | `constraints/` | timing constraints by level and mode |
 | `flow/`, `tools/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, view, flat timing, loop and simulation scripts |
