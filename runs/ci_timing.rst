@@ -28,6 +28,12 @@ Run 7, at commit 3600a81, had the steps of run 6. They took 1, 1, 1, 410, 153, 3
 99, 51 and 21 s in the order of run 6, and all 14 passed in 21 minutes, while the last sign-off run of
 Make sign-off, run 1 shared the machine.
 
+Run 8, at commit ec3dfe7, was the first with the slice testbench as an extra bench of both slices, so
+``check-slice`` and ``check-slice-eco`` run it for coverage and mutants. It was made from a clean clone
+with an empty home folder but with the shell's whole environment, not only ``PATH`` and ``CI``. Its
+steps took 1, 1, 1, 326, 136, 367, 175, 1, 1, 20, 12, 110, 51 and 22 s in the order of run 6, and all
+14 passed in 20 minutes, while Make sign-off, run 2 shared the machine.
+
 =====================  ==========  ==========  ==========  ==========  =================================================
 step                   run 1 (s)   run 2 (s)   run 3 (s)   run 4 (s)   contents
 =====================  ==========  ==========  ==========  ==========  =================================================

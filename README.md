@@ -122,7 +122,7 @@ Closed:
   `make eco-checks`, `make flat-timing`, `make flat-timing-eco`, `make flat-timing-bad`)
 - the loop restructurings with their slack before and after, and commit e02b3fb proven equal to its
   parent in functional mode (doc/loop.rst)
-- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 7 at commit 3600a81 passed in 21 minutes)
+- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 8 at commit ec3dfe7 passed in 20 minutes)
 
 Open:
 
