@@ -40,10 +40,13 @@ and it found no cell added, removed or moved and no net rerouted (Decal top sign
 ## Targets and results
 
 The targets are those of the requirements (section 3 and, for the decal revision, section 8) as the
-locked limits state them. The figures come from commit f96e62e: `make signoff` from a clean clone of
-it (Make sign-off 1) gave every sign-off figure of the runs named beside them again to the last digit,
-with the DEF, netlists and views of all four levels equal byte for byte to that build and the GDS equal
-in layout. `runs/` has each record. Figures marked *est.* rest on the typical-only views of the register
+locked limits state them. The figures come from commit f96e62e. `make signoff` from a clean clone of
+it (Make sign-off 1) and of commit 250da44 (Make sign-off 2, the first whole run that ended without
+error) gave every sign-off figure of the runs named beside them again, with the DEF, netlists and views
+of all four levels equal byte for byte to the checkout's build and the GDS equal in layout. Later
+commits added a make rule for the decal slice's chain report, the revision proof and the slice
+testbench in the slices' sign-off files, and changed no RTL or constraint and no layout that make
+builds. `runs/` has each record. Figures marked *est.* rest on the typical-only views of the register
 files and the SRAM (see below).
 
 | target | base revision | decal revision | run |
@@ -73,8 +76,9 @@ files and the SRAM (see below).
   them by 10% on each side, so every setup and hold figure above, at both levels and in both revisions,
   is an estimate for the paths that touch them. Power and the static drop take the memories' power from
   their typical Liberty and are estimates too.
-- Sign-off's DRC runs on sampled windows: 36 of the slice's 168 and 225 of the top's 1,122. The other
-  windows were not checked. The kit has no LVS deck, so LVS traces the metal to the cells' pins and
+- Sign-off's DRC runs on sampled windows: 36 of the slice's 168 and 225 of the top's 1,122. Four more
+  draws of the slice and two of the top passed (Further DRC draws 1), but draws can share windows and
+  the windows covered in all were not counted, so neither die is known to be clean as a whole. The kit has no LVS deck, so LVS traces the metal to the cells' pins and
   extracts no device.
 - Equivalence holds `scan_en` at 0 and compares no scan output. In the slice's final netlist 152 of
   23,059 compare points (tail merge results) rest on 20,000 random cycles rather than a proof.
@@ -87,10 +91,6 @@ files and the SRAM (see below).
 - The decal revision leaves two cases to the driver team (design review, rows D1 and D2): decals at the
   tail's depth or stacked beyond three slots blend under the tail, and a surface and a decal of equal
   depth in two passes over one tile are not reordered.
-- `make signoff` from a clean clone of commit f96e62e (Make sign-off 1, 219 minutes) built and signed
-  off all four levels (SIGNOFF PASS each) and passed the base's own checks, but stopped in the decal
-  revision's own checks on a chain report that no rule had built. Commit 2eb399e fixed the rule, and
-  those checks then passed in the same clone. A whole clean run after the fix has not been made.
 - Commit e02b3fb is proven equivalent to its parent by sequential miters of the two RTL versions
   (`make revision`, Revision proof 1 and 2) in functional mode only, with the register files starting
   equal, from any reset start and from any power-up start of the parent with a consistent drain mask.
@@ -123,12 +123,13 @@ Closed:
 - the loop restructurings with their slack before and after, and commit e02b3fb proven equal to its
   parent in functional mode (doc/loop.rst)
 - CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 8 at commit ec3dfe7 passed in 20 minutes)
+- `make signoff` from a clean clone: all four levels built, signed off (SIGNOFF PASS each) and put
+  through the own checks of both revisions, ending without error in 210 minutes, with the build equal
+  to the checkout's (Make sign-off 2, commit 250da44)
 
 Open:
 
 - the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
-- a whole `make signoff` from a clean checkout that ends without error (run 1 stopped in its last step,
-  see above)
 - the design review's rows D1 and D2, which wait for the driver team's decision
 
 ## Building and testing
