@@ -28,6 +28,7 @@ help:
 -include formal/model.mk
 -include signoff/signoff.mk
 -include checks/checks.mk
+-include checks/census.mk
 -include flow/sims.mk
 -include flow/flat.mk
 -include flow/congestion.mk

@@ -1,0 +1,85 @@
+# level and folders; the census reads the build and rebuilds nothing
+CENSUS_LEVEL ?= oitc_slice
+CENSUS_FROM ?= $(BUILD)/$(CENSUS_LEVEL)/final
+CENSUS_ROOT ?= $(BUILD)/census
+CENSUS_OUT ?= $(CENSUS_ROOT)/$(CENSUS_LEVEL)
+CENSUS_DB ?= $(CENSUS_FROM)/final.odb
+CENSUS_DEF ?= $(CENSUS_FROM)/final.def
+CENSUS_TIME_LIMIT := 1800
+
+# Flow logs in the order of the flow, the last one writing the final DEF. Every other log in the level's
+# folders must report no hold repair, so that a new stage cannot add hold cells unseen.
+CENSUS_SLICE_LOGS = $(SLICE_CTS)/cts.log $(SLICE_CTS)/repair.log $(SLICE_ROUTE)/global_route.log \
+  $(SLICE_ROUTE)/detailed_route.log $(SLICE_FINAL)/final.log
+CENSUS_TOP_LOGS = $(TOP_CTS)/cts.log $(TOP_ROUTE)/global_route.log $(TOP_ROUTE)/detailed_route.log \
+  $(TOP_ROUTE)/eco.log $(TOP_FINAL)/final.log
+census_logs.oitc_slice = $(CENSUS_SLICE_LOGS)
+census_logs.oitc_slice_eco = $(CENSUS_SLICE_LOGS) $(ECO_ROUTE)/eco_route.log $(ECO_FINAL)/final.log
+census_logs.oitc_top = $(CENSUS_TOP_LOGS)
+census_logs.oitc_top_eco = $(CENSUS_TOP_LOGS)
+census_folders.oitc_slice = $(BUILD)/oitc_slice
+census_folders.oitc_slice_eco = $(BUILD)/oitc_slice $(ECO_OUT)
+census_folders.oitc_top = $(BUILD)/oitc_top
+census_folders.oitc_top_eco = $(BUILD)/oitc_top $(BUILD)/oitc_top_eco
+census_slice.oitc_top = oitc_slice
+census_slice.oitc_top_eco = oitc_slice_eco
+CENSUS_LOGS ?= $(census_logs.$(CENSUS_LEVEL))
+CENSUS_LOG_FOLDERS ?= $(census_folders.$(CENSUS_LEVEL))
+
+# The top times its slices by their fast views, from the release or build folder that holds the top.
+CENSUS_SLICE_VIEWS ?= $(CENSUS_FROM)/../../$(census_slice.$(CENSUS_LEVEL))/views
+ifneq ($(filter oitc_top%,$(CENSUS_LEVEL)),)
+CENSUS_SPEF ?= $(CENSUS_FROM)/../views/oitc_top.spef
+census_libs = $(TOP_FAST_LIBS) $(CENSUS_SLICE_VIEWS)/oitc_slice.ff.lib
+census_lefs = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lef/$(sram).lef) \
+  $(CENSUS_SLICE_VIEWS)/oitc_slice.lef
+census_modes = func $(TOP_SDC) shift constraints/oitc_top/shift.sdc
+census_physical = $(TOP_PHYSICAL_CELLS)
+else
+CENSUS_SPEF ?= $(CENSUS_FROM)/$(SLICE_TOP).ff.spef
+census_libs = $(SLICE_FF_LIBS)
+census_lefs = $(SLICE_LEFS)
+census_modes = func $(SLICE_SDC) shift $(SLICE_SHIFT_SDC)
+census_physical = $(SLICE_PHYSICAL_CELLS)
+endif
+
+.PHONY: census census-bad
+census:
+	@test -n "$(census_logs.$(CENSUS_LEVEL))" || { echo "census: no level $(CENSUS_LEVEL)"; exit 1; }
+	@mkdir -p $(CENSUS_OUT)
+	@rm -f $(CENSUS_OUT)/dump.txt $(CENSUS_OUT)/census.txt $(CENSUS_OUT)/cells.tsv
+	@echo "census: $(CENSUS_LEVEL) from $(CENSUS_DB)"
+	@CENSUS_DB=$(CENSUS_DB) CENSUS_SPEF=$(CENSUS_SPEF) CENSUS_LIBS="$(census_libs)" CENSUS_LEFS="$(census_lefs)" \
+	CENSUS_MODES="$(census_modes)" CENSUS_PHYSICAL_CELLS="$(census_physical)" CENSUS_DUMP=$(CENSUS_OUT)/dump.txt \
+	  timeout $(CENSUS_TIME_LIMIT) $(PNR) checks/hold_census.tcl > $(CENSUS_OUT)/census.log 2>&1 \
+	  || { tail -5 $(CENSUS_OUT)/census.log; echo "census: the place-and-route session failed or ran out of time"; exit 1; }
+	@$(PYTHON) checks/hold_census.py --level $(CENSUS_LEVEL) --source $(CENSUS_DB) --dump $(CENSUS_OUT)/dump.txt \
+	  --def $(CENSUS_DEF) --out $(CENSUS_OUT)/census.txt --cells $(CENSUS_OUT)/cells.tsv \
+	  --logs $(CENSUS_LOGS) --log-folders $(CENSUS_LOG_FOLDERS)
+
+# The census must pass on the level, and fail on its dump with one report line garbled and on a copy of
+# its DEF with every hold instance renamed, while the logs still count the inserted cells.
+CENSUS_BAD := $(CENSUS_ROOT)/bad/$(CENSUS_LEVEL)
+census-bad:
+	@mkdir -p $(CENSUS_BAD)
+	@$(MAKE) --no-print-directory census CENSUS_OUT=$(CENSUS_BAD)/good > $(CENSUS_BAD)/good.out 2>&1 \
+	  || { tail -5 $(CENSUS_BAD)/good.out; echo "census-bad: the census fails on the level itself"; exit 1; }
+	@echo "census-bad: the level passes"
+	@mkdir -p $(CENSUS_BAD)/garbled
+	@awk '!done && /slack \(MET\)$$/ { sub(/slack/, "slack margin"); done = 1 } { print }' \
+	  $(CENSUS_BAD)/good/dump.txt > $(CENSUS_BAD)/garbled/dump.txt
+	@! cmp -s $(CENSUS_BAD)/good/dump.txt $(CENSUS_BAD)/garbled/dump.txt || { echo "census-bad: no line garbled"; exit 1; }
+	@! $(PYTHON) checks/hold_census.py --level $(CENSUS_LEVEL) --source $(CENSUS_DB) \
+	  --dump $(CENSUS_BAD)/garbled/dump.txt --def $(CENSUS_DEF) --out $(CENSUS_BAD)/garbled/census.txt \
+	  --logs $(CENSUS_LOGS) --log-folders $(CENSUS_LOG_FOLDERS) > $(CENSUS_BAD)/garbled/census.out
+	@grep "^FAIL: dump line [0-9]*, report of hold[0-9]*, not understood: .*slack margin" $(CENSUS_BAD)/garbled/census.txt \
+	  || { echo "census-bad: the garbled line was not reported"; exit 1; }
+	@echo "census-bad: the garbled report line fails the census"
+	@mkdir -p $(CENSUS_BAD)/renamed
+	@sed -E 's/(^ *- |\( )hold([0-9]+) /\1renamed\2 /g' $(CENSUS_DEF) > $(CENSUS_BAD)/renamed/final.def
+	@! grep -qE '(^ *- |\( )hold[0-9]+ ' $(CENSUS_BAD)/renamed/final.def || { echo "census-bad: a hold cell kept its name"; exit 1; }
+	@! $(MAKE) --no-print-directory census CENSUS_DB=$(CENSUS_BAD)/renamed/final.def \
+	  CENSUS_DEF=$(CENSUS_BAD)/renamed/final.def CENSUS_OUT=$(CENSUS_BAD)/renamed > $(CENSUS_BAD)/renamed/census.out 2>&1
+	@grep "^FAIL: no hold cell found while the logs report [1-9][0-9]* inserted" $(CENSUS_BAD)/renamed/census.txt \
+	  || { tail -5 $(CENSUS_BAD)/renamed/census.out; echo "census-bad: the renamed cells were not missed"; exit 1; }
+	@echo "census-bad: the DEF without hold cells fails the census"

@@ -1,0 +1,57 @@
+Hold census, run 1
+==================
+
+``make census`` on release 1.0's final slice and top, the build of commit d2b36b2 that Make sign-off,
+run 2 reproduced byte for byte. The census reads the final database with the level's own FF parasitics
+and functional constraints, counts the cells named ``hold*``, joins them into chains (a run of hold
+cells each driving the next as its only load), classifies each chain by its last cell's loads and by
+the start and clock skew of the worst hold path through it, and maps each cell to the repair call of the
+flow's logs that added it, by its number. Each census took 4 to 7 seconds. The full reports are in
+``runs/census/`` (written by ``checks/hold_census.py`` before its first line named the script).
+
+=========================== ==================== ======================
+figure                      ``oitc_slice``       ``oitc_top``
+=========================== ==================== ======================
+hold cells                  4,954                7,758
+chains                      2,487                4,637
+hold cell area              406.8 um2            544.7 um2
+standard cells              36,292, 5,349.1 um2  166,827, 35,097.1 um2
+routed ECO's port margin    --                   375 ``port_hold`` cells
+=========================== ==================== ======================
+
+The top's standard cells include its four slices. The ``port_hold`` cells are not named ``hold*`` and
+are listed apart.
+
+Where the chains end and start, in cells:
+
+============================= ========= ============================= ========
+slice, end                    cells     top, end                      cells
+============================= ========= ============================= ========
+register-file write pins      1,452     ``u_intake`` flop D           2,894
+other register-file pins      70        ``u_crossbar`` flop D         1,567
+logic (1,392 INV, 159 BUF)    1,551     logic (1,002 BUF, 522 INV)    2,219
+scan inputs                   1,079     ``port_hold`` cells           543
+``beat`` flop D               686       scan inputs                   201
+other flop D                  112       other                         334
+slice, start                            top, start
+flops (lanes 3,767)           4,241     fragment ports                4,183
+``in_data`` ports             686       ``u_intake`` flops            2,921
+other ports                   27        other                         654
+============================= ========= ============================= ========
+
+The skew of the worst hold path (capture less launch latency, an input port launching at its
+reference register) sits at +10 to +60 ps in the slice, 1,421 cells at +40 to +50 ps. In the top it
+splits into +10 to +30 ps (3,950 cells, the crossbar behind the port head's lead) and +70 to +90 ps
+(2,572 cells, the fragment ports against the whole tree's derates).
+
+Every cell came from a functional-mode repair: the slice's tree stage 89, its repair stage 3,816 and its
+global route 1,003, the top's tree stage 4,220 and global route 3,523. The shift-mode checks read
++10.0 and +10.1 ps, so no shift repair ran. No log names a corner, because one repair takes both
+corners at once, and the census says so. The found cells fell 5 (slice) and 7 (top) short of the logs'
+sums, within the 360 and 151 buffers that later repairs removed.
+
+The census was seen to fail twice on each level (``make census-bad``): on its dump with one report
+line garbled (``FAIL: dump line 19861, report of hold3881, not understood``) and on a copy of the
+final DEF with every hold instance renamed (``FAIL: no hold cell found while the logs report 4959
+inserted``, and 7765 for the top). It was also seen to fail on a missing SPEF, a missing log, logs out
+of order and another run's DEF.
