@@ -18,6 +18,8 @@ own-checks-slice:
 	  --placed $(SLICE_PLACE)/detailed_place.def --final $(SLICE_FINAL)/final.def || status=1; \
 	echo "slice: scan chain balance, with the rest of the floorplan check"; \
 	$(slice_check) --def $(SLICE_PLACE)/detailed_place.def --legal || status=1; \
+	echo "slice: scan chain balance after the chains were stitched again by clock leaf"; \
+	$(PYTHON) checks/scan_balance_check.py --chains $(SLICE_CHAINS) --count $(SLICE_SCAN_CHAINS) || status=1; \
 	exit $$status
 
 own-checks-top:

@@ -48,6 +48,7 @@ def main():
         core = (x1 - x0) * (y1 - y0)
         sizes = macro_sizes(args.lef)
         print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, {core:.1f} um2")
+        print("utilisation: standard cells, tap cells and register files over the core, fillers and decaps left out")
         used, percent = utilisation(args.placed, sizes, core, plan["die"])
     except (OSError, KeyError, ValueError, TypeError) as error:
         print(f"FAIL  placed: could not read ({error})")

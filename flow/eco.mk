@@ -160,16 +160,14 @@ eco-loop-check-cut: $(ECO_FINAL)/final.odb
 	! $(PYTHON) flow/eco/loop_check.py $(ECO_WORK)/loop_cut.txt --lanes $(ECO_LANES)
 
 # stitching report of the ECO slice: the base's chains with the new register behind its neighbour
-ECO_CHAIN := 5
-
-$(ECO_FINAL)/scan_chains.txt: $(SLICE_PLACE)/scan_chains.txt $(ECO_FINAL)/final.odb flow/eco/chains.py
-	$(PYTHON) flow/eco/chains.py --chains $< --chain $(ECO_CHAIN) --neighbour '$(ECO_NEIGHBOUR)' \
+$(ECO_FINAL)/scan_chains.txt: $(SLICE_CHAINS) $(ECO_FINAL)/final.odb flow/eco/chains.py
+	$(PYTHON) flow/eco/chains.py --chains $< --neighbour '$(ECO_NEIGHBOUR)' \
 	  --register '$(ECO_REGISTER)' --out $@.partial
 	@mv $@.partial $@
 
 # scan shift of the ECO netlist through every chain, and with chain 3 cut, which must fail on that chain alone
 ECO_SCAN_SHIFT := $(ECO_OUT)/scan_shift
-eco_scan_shift = $(subst --chains $(SLICE_PLACE)/scan_chains.txt,--chains $(ECO_FINAL)/scan_chains.txt,$(subst \
+eco_scan_shift = $(subst --chains $(SLICE_CHAINS),--chains $(ECO_FINAL)/scan_chains.txt,$(subst \
   --netlist $(SLICE_FINAL)/,--netlist $(ECO_FINAL)/,$(slice_scan_shift)))
 
 .PHONY: scan-shift-slice-eco scan-shift-slice-eco-cut

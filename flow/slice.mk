@@ -203,17 +203,40 @@ SLICE_MACRO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
 SLICE_PORT_BUFFER := BUFx2_ASAP7_75t_R
 SLICE_SETUP_MARGIN := 10
 SLICE_HOLD_MARGIN := 10
+# the kit's delay cells, barred elsewhere, give hold repair more delay for each cell and each um2
+# than the buffers that it took before
+SLICE_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# setup kept in hand on the insertion registers for the decal revision's ECO, which adds about 60 ps
+SLICE_REVISION_RESERVE := 60
+SLICE_REVISION_RESERVE_PINS := g_lane*.u_lane.result_list*/CLK g_lane*.u_lane.result_count*/CLK \
+  g_lane*.u_lane.evicted*/CLK
 
 export SLICE_SS_LIBS SLICE_FF_LIBS SLICE_TT_LIBS SLICE_SHIFT_SDC SLICE_CLOCK_WIRE_LAYER
 export SLICE_CTS_ROOT_BUFFER SLICE_CTS_BUFFERS SLICE_CTS_CLUSTER_SIZE SLICE_CTS_CLUSTER_DIAMETER
 export SLICE_MACRO_PIN_LAYER SLICE_MACRO_CLOCK_PINS SLICE_MACRO_CLOCK_BUFFER
-export SLICE_PORT_BUFFER SLICE_SETUP_MARGIN SLICE_HOLD_MARGIN
+export SLICE_PORT_BUFFER SLICE_SETUP_MARGIN SLICE_HOLD_MARGIN SLICE_HOLD_CELLS SLICE_REVISION_RESERVE
+export SLICE_REVISION_RESERVE_PINS
 
 .PHONY: cts-slice route-slice gds-slice views-slice slice
 
 $(eval $(call slice-stage,$(SLICE_CTS),macro_tracks,macro_tracks,$(SLICE_PLACE)/detailed_place))
 $(eval $(call slice-stage,$(SLICE_CTS),cts,cts,$(SLICE_CTS)/macro_tracks,flow/slice/corners.tcl $(SLICE_SHIFT_SDC)))
-$(eval $(call slice-stage,$(SLICE_CTS),repair,repair,$(SLICE_CTS)/cts,flow/slice/corners.tcl $(SLICE_SHIFT_SDC)))
+
+# chains stitched again by clock leaf once the tree stands: a hop between leaves may lose 5 ps of hold
+# against a hop within one, the derates spread a leaf's latency below the shared point by 10.5%, and a
+# leaf beyond the tolerance counts 5 um further for each ps
+SLICE_SCAN_HOLD_TOLERANCE := 5
+SLICE_SCAN_DERATE_SPREAD := 0.105
+SLICE_SCAN_LOSS_WEIGHT := 5
+SLICE_CHAINS := $(SLICE_CTS)/scan_chains.txt
+export SLICE_SCAN_HOLD_TOLERANCE SLICE_SCAN_DERATE_SPREAD SLICE_SCAN_LOSS_WEIGHT
+
+$(eval $(call slice-stage,$(SLICE_CTS),restitch,restitch,$(SLICE_CTS)/cts,\
+  flow/slice/corners.tcl flow/scan/stitch.tcl flow/scan/trace.tcl flow/scan/leaf_order.tcl,\
+  SLICE_SCAN_REPORT=$(SLICE_CHAINS)))
+$(SLICE_CHAINS): $(SLICE_CTS)/restitch.odb
+	@test -f $@
+$(eval $(call slice-stage,$(SLICE_CTS),repair,repair,$(SLICE_CTS)/restitch,flow/slice/corners.tcl $(SLICE_SHIFT_SDC)))
 
 cts-slice: $(SLICE_CTS)/repair.odb
 
@@ -275,7 +298,7 @@ slice: route-slice gds-slice views-slice scan-shift-slice scan-shift-slice-cut
 SLICE_CELL_MODELS := $(wildcard $(SLICE_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SLICE_SCAN_SHIFT := $(BUILD)/oitc_slice/scan_shift
 slice_scan_shift = $(PYTHON) flow/scan/scan_shift.py --netlist $(SLICE_FINAL)/$(SLICE_TOP).v --top $(SLICE_TOP) \
-  --chains $(SLICE_PLACE)/scan_chains.txt --cells $(SLICE_CELL_MODELS) --flavours "$(SLICE_VTS)" \
+  --chains $(SLICE_CHAINS) --cells $(SLICE_CELL_MODELS) --flavours "$(SLICE_VTS)" \
   --macro-model macros/$(SLICE_MACRO).v --clock clk --tie rst_n=1 --sim "$(SIM_FILELIST)"
 
 .PHONY: scan-shift-slice scan-shift-slice-cut

@@ -34,7 +34,7 @@ TOP_PICTURE_WIDTH := 2400
 # scan: mux-D registers after the floorplan, stitched by location into the slices' chains after a
 # seed placement; the slices' chain lengths come from the slice's stitching report
 TOP_SCAN := $(BUILD)/oitc_top/scan
-TOP_SLICE_CHAINS ?= $(BUILD)/oitc_slice/place/scan_chains.txt
+TOP_SLICE_CHAINS ?= $(BUILD)/oitc_slice/cts/scan_chains.txt
 TOP_SCAN_REPORT := $(TOP_SCAN)/scan_chains.txt
 TOP_SCAN_FROM := ^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$$
 TOP_SCAN_TO := SDFHx\1_ASAP7_75t_\2

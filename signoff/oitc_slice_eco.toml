@@ -39,11 +39,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
-# slice boundary: the top's register, flight and buffers take 650 ps of every port path
+# slice boundary: the top's register, flight and buffers take 650 ps of every port path, and its
+# earliest arrivals set the least delays (specification, Partition budgets)
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [0.02, 0.65]
+output_ns = [-0.016, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -33,8 +33,10 @@ set core [at_mean_arrival clk]
 
 # slice boundary
 # The top owns 650 ps of every port path (its register, flight and buffers), the slice the rest.
+# The earliest arrivals are the top's too: an input changes no sooner than 20 ps after the mean
+# register clock, and an output must hold until 16 ps after it, for the top's receivers.
 set boundary_in [all_inputs -no_clocks]
 set_input_delay {*}$core -max 650 $boundary_in
-set_input_delay {*}$core -min 0 $boundary_in
+set_input_delay {*}$core -min 20 $boundary_in
 set_output_delay {*}$core -max 650 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set_output_delay {*}$core -min -16 [all_outputs]

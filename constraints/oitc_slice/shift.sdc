@@ -40,6 +40,6 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set boundary_in [get_ports {rst_n in_* drain_credit}]
 set boundary_out [get_ports {drain_req drain_valid drain_last drain_data* free_*}]
 set_input_delay {*}$core -max 650 $boundary_in
-set_input_delay {*}$core -min 0 $boundary_in
+set_input_delay {*}$core -min 20 $boundary_in
 set_output_delay {*}$core -max 650 $boundary_out
-set_output_delay {*}$core -min 0 $boundary_out
+set_output_delay {*}$core -min -16 $boundary_out

@@ -13,13 +13,26 @@ def escaped(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", required=True, help="stitching report of the base")
-    parser.add_argument("--chain", type=int, required=True)
+    parser.add_argument("--chain", type=int, help="chain of the neighbour; by default the one that holds it")
     parser.add_argument("--neighbour", required=True, help="register that the new one follows")
     parser.add_argument("--register", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     lines = open(args.chains).read().splitlines()
+    if args.chain is None:
+        holders = []
+        current = None
+        for line in lines:
+            head = re.match(r"chain (\d+) ", line)
+            if head:
+                current = int(head.group(1))
+            elif line.strip().replace("\\", "") == args.neighbour:
+                holders.append(current)
+        if len(holders) != 1:
+            print(f"eco chains: {args.neighbour} found in chains {holders}, expected in one", file=sys.stderr)
+            sys.exit(1)
+        args.chain = holders[0]
     result = []
     current = None
     header = None

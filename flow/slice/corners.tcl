@@ -27,14 +27,43 @@ proc load_stage_at {odb corners} {
 # register views' scan checks in place. The shift mode is checked after the functional repair and
 # repaired only where it fails, because the repair would otherwise pad ends that already meet hold.
 proc repair_hold_both_modes {margin} {
-  repair_timing -hold -hold_margin $margin
+  repair_hold_with_delay_cells $margin
   read_sdc_strict $::env(SLICE_SHIFT_SDC)
   set worst [worst_slack -min]
   puts [format "shift mode: worst hold slack %.1f ps" $worst]
   if {$worst < 0} {
-    repair_timing -hold -hold_margin $margin
+    repair_hold_with_delay_cells $margin
   }
   read_sdc_strict $::env(SLICE_SDC)
+  reserve_revision_setup
+}
+
+# The decal revision puts a compare select into the insertion paths by an ECO on the routed slice,
+# so the repairs keep a reserve of setup on them: the insertion registers take that much more setup
+# uncertainty while the layout is repaired. Sign-off, the views and the ECO read the constraints alone.
+proc reserve_revision_setup {} {
+  set handle [open $::env(SLICE_SDC)]
+  set text [read $handle]
+  close $handle
+  if {![regexp {set_clock_uncertainty -setup (\S+)} $text -> uncertainty]} {
+    error "reserve: no setup uncertainty in $::env(SLICE_SDC)"
+  }
+  set pins [get_pins -quiet $::env(SLICE_REVISION_RESERVE_PINS)]
+  if {[llength $pins] == 0} {
+    error "reserve: no pin matches $::env(SLICE_REVISION_RESERVE_PINS)"
+  }
+  set_clock_uncertainty -setup [expr {$uncertainty + $::env(SLICE_REVISION_RESERVE)}] $pins
+  puts "reserve: $::env(SLICE_REVISION_RESERVE) ps of setup on [llength $pins] insertion registers"
+}
+
+# Hold repair takes the delay cells alone. Given the buffers too, it chose BUFx2 for most ends, which
+# gives the least delay for each cell and each um2.
+proc repair_hold_with_delay_cells {margin} {
+  set_dont_use [get_lib_cells {BUF*}]
+  unset_dont_use [get_lib_cells $::env(SLICE_HOLD_CELLS)]
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use [get_lib_cells {BUF*}]
+  set_dont_use $::env(SLICE_DONT_USE)
 }
 
 proc report_corners {file title} {

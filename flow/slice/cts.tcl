@@ -9,6 +9,7 @@ file delete $report
 # the registers that feed them. Their clock pins come off the net now and hang on the register tree.
 set block [ord::get_db_block]
 set macro_clocks {}
+set macro_buffers {}
 set macro_roots {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -115,6 +116,8 @@ foreach inst [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
   $buffer setPlacementStatus PLACED
   puts [format "clock tree: %s on %s, fed from %s %.1f um away" [$inst getName] [$net getName] \
     [$parent getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  set first [lindex $pins 0]
+  lappend macro_buffers $buffer "[[$first getInst] getName]/[[$first getMTerm] getName]"
   incr index
 }
 detailed_placement
@@ -123,13 +126,50 @@ repair_clock_nets
 set ::clock_tree_built 1
 read_sdc_strict $::env(SLICE_SDC)
 estimate_parasitics -placement
+
+# The register files ask 50 ps of hold on their write pins, and hung beside the leaves their clock
+# arrived some 50 ps after the registers that write them, so hold repair put two or three cells on
+# each of 700 write pins. Their buffers now hang from a head of their own, which stands beside the
+# root buffer and clocks them ahead of every register. The lead grows at SS with the tree, while the
+# read data's delay of the typical view does not. Hung straight on the root's net, the sixteen
+# buffers slowed the whole tree and the read paths missed hold at SS, and a head on the port's net
+# slowed it by 30 ps at SS through the port's driver.
+set root_net [[$block findBTerm clk] getNet]
+set root_buffer {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [regexp $::env(SLICE_BUFFER_CELLS) [[[$iterm getInst] getMaster] getName]]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+if {$root_buffer eq ""} {
+  error "clock tree: no root buffer on the clock port"
+}
+set head [odb::dbInst_create $block $macro_buffer macro_clock_head]
+set head_net [odb::dbNet_create $block macro_clock_head_net]
+$head_net setSigType CLOCK
+[$head findITerm A] connect [[$root_buffer findITerm Y] getNet]
+[$head findITerm Y] connect $head_net
+foreach {buffer pin} $macro_buffers {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $head_net
+}
+$head setLocation {*}[$root_buffer getLocation]
+$head setPlacementStatus PLACED
+detailed_placement
+repair_clock_nets
+estimate_parasitics -placement
+set earliest [tcl::mathfunc::min {*}[lmap pin [all_registers -edge_triggered -clock_pins] {
+  expr {[string match *u_macro* [get_full_name $pin]] ? [continue] : [get_property $pin arrival_min_rise]}}]]
+foreach {buffer pin} $macro_buffers {
+  puts [format "clock tree: %s at %.1f ps, the earliest register at %.1f ps" $pin \
+    [get_property [get_pins $pin] arrival_min_rise] $earliest]
+}
+estimate_parasitics -placement
 report_clock_skew -digits 1 >> $report
 report_corners $report "after the tree"
 
-repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN)
-detailed_placement
+# Timing repair waits for the repair stage, after the chains are stitched again by clock leaf. Done
+# here, it once rebuilt the logic at a chain's register, and a scan input then hung on a gate.
 check_placement -verbose
-estimate_parasitics -placement
-report_corners $report "after setup repair"
 
 save_stage $::env(SLICE_STAGE_OUT)

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 load_stage_at $::env(SLICE_STAGE_IN) {ss ff}
 set_dont_use $::env(SLICE_DONT_USE)
+reserve_revision_setup
 set out $::env(SLICE_STAGE_OUT)
 set report $out.rpt
 file delete $report $out.congestion.rpt $out.rejected.odb $out.rejected.def
