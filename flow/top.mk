@@ -118,9 +118,9 @@ TOP_FILL_CELLS := $(foreach vt,$(TOP_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx
   $(cell)_ASAP7_75t_$(vt)))
 
 # Every input port needs hold delay: port delays refer to one register's clock pin, and the derates
-# apply to the whole tree on both sides with no common path credited. The kit's hold buffers, barred
-# with the other fractional cells, do that in fewer cells.
-TOP_HOLD_CELLS := HB*xp67_ASAP7_75t_*
+# apply to the whole tree on both sides with no common path credited. The kit's two longest delay
+# cells, barred with the other fractional cells, give the most delay for each cell and each um2.
+TOP_HOLD_CELLS := HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 export TOP_NETLIST TOP_SDC TOP_TECH_LEF TOP_CELL_LEFS TOP_MACRO_LEFS TOP_LIBS TOP_RC_TCL TOP_TRACKS_TCL
 export TOP_DONT_USE TOP_GEOMETRY TOP_PINS

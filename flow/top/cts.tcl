@@ -192,7 +192,7 @@ read_constraints
 estimate_parasitics -placement
 repair_design -slew_margin $::env(TOP_CTS_SLEW_MARGIN) -cap_margin $::env(TOP_CTS_SLEW_MARGIN)
 repair_timing -setup -skip_pin_swap -setup_margin $::env(TOP_CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT)
+repair_hold_with_delay_cells $::env(TOP_CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -27,7 +27,7 @@ clock_hold_cells [clock_own_cells] 1
 clock_upper_layers [clock_own_cells] $::env(TOP_CTS_TRUNK_LAYERS)
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT)
+repair_hold_with_delay_cells $::env(TOP_ROUTE_HOLD_MARGIN)
 detailed_placement
 file delete -force $::env(TOP_CONGESTION_REPORT)
 global_route -end_incremental -congestion_report_file $::env(TOP_CONGESTION_REPORT)
