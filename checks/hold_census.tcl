@@ -97,7 +97,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
-  if {[lsearch -glob $physical $name] >= 0} {
+  set skip 0
+  foreach pattern $physical {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]

@@ -15,12 +15,15 @@ figure                      ``oitc_slice``       ``oitc_top``
 hold cells                  4,954                7,758
 chains                      2,487                4,637
 hold cell area              406.8 um2            544.7 um2
-standard cells              36,292, 5,349.1 um2  166,827, 35,097.1 um2
+standard cells              36,292, 5,349.1 um2  34,150, 4,874.6 um2
 routed ECO's port margin    --                   375 ``port_hold`` cells
 =========================== ==================== ======================
 
-The top's standard cells include its four slices. The ``port_hold`` cells are not named ``hold*`` and
-are listed apart.
+The top's line of standard cells in its report counted the fill and decap cells, because the census
+matched the flow's patterns of physical cells (``DECAP*``, ``FILLER*``) as names. The script was mended,
+and its session's dump of the same database gives the top 34,150 standard cells of 4,874.6 um2, which
+the table shows. The slice's physical cells are named in full, so its line stands. The ``port_hold``
+cells are not named ``hold*`` and are listed apart.
 
 Where the chains end and start, in cells:
 
