@@ -83,3 +83,24 @@ census-bad:
 	@grep "^FAIL: no hold cell found while the logs report [1-9][0-9]* inserted" $(CENSUS_BAD)/renamed/census.txt \
 	  || { tail -5 $(CENSUS_BAD)/renamed/census.out; echo "census-bad: the renamed cells were not missed"; exit 1; }
 	@echo "census-bad: the DEF without hold cells fails the census"
+
+# Each level's hold cells at most half of release 1.0's (slice 4,954, top 7,758); the revision keeps the
+# base's targets. Cells of the top's port margin, named port_hold, are printed beside them.
+HOLD_TARGETS := oitc_slice=2477 oitc_top=3879 oitc_slice_eco=2477 oitc_top_eco=3879
+HOLD_TARGET_ROOT := $(BUILD)/census/targets
+hold_target_items = $(foreach item,$(HOLD_TARGETS),$(word 1,$(subst =, ,$(item)))=$(HOLD_TARGET_ROOT)/$(word 1,$(subst =, ,$(item)))/census.txt=$(word 2,$(subst =, ,$(item))))
+
+.PHONY: hold-targets hold-targets-bad
+hold-targets:
+	@for item in $(HOLD_TARGETS); do \
+	  $(MAKE) --no-print-directory census CENSUS_LEVEL=$${item%%=*} CENSUS_ROOT=$(HOLD_TARGET_ROOT) > /dev/null 2>&1; \
+	done; $(PYTHON) checks/hold_target_check.py $(hold_target_items)
+
+# the slice's report held to a target below its count, which must fail for that and nothing else
+hold-targets-bad:
+	@$(MAKE) --no-print-directory census CENSUS_LEVEL=oitc_slice CENSUS_ROOT=$(HOLD_TARGET_ROOT) > /dev/null
+	@! $(PYTHON) checks/hold_target_check.py oitc_slice=$(HOLD_TARGET_ROOT)/oitc_slice/census.txt=100 \
+	  > $(HOLD_TARGET_ROOT)/bad.txt
+	@grep -q "^oitc_slice .* 100  FAIL  [0-9]* over$$" $(HOLD_TARGET_ROOT)/bad.txt \
+	  || { cat $(HOLD_TARGET_ROOT)/bad.txt; echo "hold-targets-bad: not failed for its count"; exit 1; }
+	@echo "hold-targets-bad: a target below the count fails"

@@ -40,11 +40,21 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 # slice boundary: the top's register, flight and buffers take 650 ps of every port path, and its
-# earliest arrivals set the least delays (specification, Partition budgets)
+# earliest arrivals set the least delays (specification, Least delays at the slice ports); in shift
+# the scan outputs keep their least delay of 0, the hop to the next chain's register
 [[timing.port]]
 name = "*"
+modes = ["func"]
 input_ns = [0.02, 0.65]
 output_ns = [-0.016, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 0.65]
+output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

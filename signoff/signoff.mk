@@ -55,9 +55,10 @@ test-commands:
 # Every level from the sources to GDS and its views, the sign-off of each in turn (the top's needs the
 # slice's verdict), then the project's own checks on what was built. Outside CI.
 # The decal revision follows: its slice through the ECO script on the base's routed slice, its top as
-# the base top with the revision's slices, each signed off and checked the same way.
+# the base top with the revision's slices, each signed off and checked the same way. The hold cells of
+# every level are held to their targets last.
 SIGNOFF_OWN := own-checks own-checks-bad flat-timing flat-timing-bad reset-x reset-x-synth reset-x-cut \
-  scan-shift-top scan-shift-top-cut congestion congestion-bad
+  scan-shift-top scan-shift-top-cut congestion congestion-bad census-bad
 SIGNOFF_ECO_OWN := eco-checks flat-timing-eco
 signoff:
 	$(MAKE) slice
@@ -70,6 +71,7 @@ signoff:
 	$(MAKE) top-eco
 	$(MAKE) signoff-top-eco
 	$(MAKE) $(SIGNOFF_ECO_OWN)
+	$(MAKE) hold-targets-bad hold-targets
 
 # whole runs, outside CI
 signoff-slice:
