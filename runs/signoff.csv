@@ -1,48 +1,48 @@
 name,figure,value
 oitc_slice,bench_cycles,3689
 oitc_slice,bench_frags_per_cycle,16
-oitc_slice,cell_area_um2,5349.07
+oitc_slice,cell_area_um2,5035.03
 oitc_slice,core_area_um2,14305.9
 oitc_slice,die_area_um2,16701.7
 oitc_slice,excepted_endpoints,0
 oitc_slice,exceptions,2
-oitc_slice,hold_slack_ns,0.009828
+oitc_slice,hold_slack_ns,0.007356
 oitc_slice,period_ns,1.111
-oitc_slice,power_mw,87.868
-oitc_slice,setup_slack_ns,0.037343
+oitc_slice,power_mw,87.6781
+oitc_slice,setup_slack_ns,0.038637
 oitc_slice,synth_cells,27707
 oitc_slice,timed_endpoints,30292
-oitc_slice,wire_length_um,310173
+oitc_slice,wire_length_um,314731
 oitc_slice_eco,bench_cycles,3689
 oitc_slice_eco,bench_frags_per_cycle,16
-oitc_slice_eco,cell_area_um2,5354.23
+oitc_slice_eco,cell_area_um2,5040.41
 oitc_slice_eco,core_area_um2,14305.9
 oitc_slice_eco,die_area_um2,16701.7
 oitc_slice_eco,excepted_endpoints,0
 oitc_slice_eco,exceptions,2
-oitc_slice_eco,hold_slack_ns,0.009834
+oitc_slice_eco,hold_slack_ns,0.007421
 oitc_slice_eco,moved_pct,0
 oitc_slice_eco,period_ns,1.111
-oitc_slice_eco,power_mw,87.8738
-oitc_slice_eco,setup_slack_ns,0.026732
+oitc_slice_eco,power_mw,87.6829
+oitc_slice_eco,setup_slack_ns,0.038638
 oitc_slice_eco,synth_cells,27718
 oitc_slice_eco,timed_endpoints,30296
-oitc_slice_eco,wire_length_um,310975
+oitc_slice_eco,wire_length_um,315286
 oitc_top,bench_cycles,3689
 oitc_top,bench_frags_per_cycle,16
-oitc_top,cell_area_um2,4874.58
+oitc_top,cell_area_um2,4894.9
 oitc_top,core_area_um2,106416
 oitc_top,die_area_um2,108396
 oitc_top,excepted_endpoints,118
 oitc_top,exceptions,14
-oitc_top,hold_slack_ns,0.009012
+oitc_top,hold_slack_ns,-0.001712
 oitc_top,max_delays_ns,0.909
 oitc_top,period_ns,1.111
-oitc_top,power_mw,374.899
-oitc_top,setup_slack_ns,0.036279
+oitc_top,power_mw,374.17
+oitc_top,setup_slack_ns,0.028188
 oitc_top,synth_cells,19500
 oitc_top,timed_endpoints,29828
-oitc_top,wire_length_um,486146
+oitc_top,wire_length_um,480922
 oitc_top_eco,bench_cycles,3689
 oitc_top_eco,bench_frags_per_cycle,16
 oitc_top_eco,cell_area_um2,4874.58
