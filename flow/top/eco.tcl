@@ -104,28 +104,6 @@ foreach path $paths {
 }
 puts $handle "port hold cells [llength $paths] endpoints below ${margin} ps, $added cells"
 
-# The slices' inputs keep a margin too. Their views ask for the hold that the slice's least input
-# delay leaves, and sign-off read one crossbar path into a slice 8.7 ps below this flow's +6.7 ps,
-# which read +15 ps or more here, before the slew step below sized its register up.
-set slice_margin $::env(TOP_ECO_SLICE_HOLD_MARGIN)
-set slice_inputs [get_pins -of_objects [get_cells u_slice*] -filter "direction == input"]
-set slice_inputs [lmap pin $slice_inputs {expr {[regexp {/(clk|scan_\w+)(\[|$)} [get_full_name $pin]] ? [continue] : $pin}}]
-set slice_paths [find_timing_paths -to $slice_inputs -path_delay min -corner fast \
-  -slack_max $slice_margin -group_path_count 1000 -endpoint_path_count 1]
-set slice_added 0
-foreach path $slice_paths {
-  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
-  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set count [expr {int(ceil(($slice_margin - [get_property $path slack]) / $::env(TOP_ECO_PORT_HOLD_STEP)))}]
-  for {set index 0} {$index < $count} {incr index} {
-    set name "slice_hold_[string map {\\ {} [ _ ] _ . _ / _} $pin]_$index"
-    set cell [clock_delay_before $iterm $::env(TOP_ECO_PORT_HOLD_CELL) $name]
-    lappend touched [[$cell findITerm A] getNet] [clock_output_net $cell]
-    incr added
-    incr slice_added
-  }
-}
-puts $handle "slice input hold cells [llength $slice_paths] endpoints below ${slice_margin} ps, $slice_added cells"
 if {$added > 0} {
   detailed_placement
   foreach net [lsort -unique $touched] {
@@ -205,6 +183,43 @@ if {[llength $resized] > 0} {
     }
   }
 }
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
+
+extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+# The slices' inputs keep a margin too, once the slew step has sized their drivers. Their views ask
+# for the hold that the slice's least input delay leaves, and sign-off read one crossbar path into a
+# slice at -1.7 ps where this flow read +6.7 ps, after the slew step had sized its register up.
+set slice_margin $::env(TOP_ECO_SLICE_HOLD_MARGIN)
+set slice_inputs [get_pins -of_objects [get_cells u_slice*] -filter "direction == input"]
+set slice_inputs [lmap pin $slice_inputs {expr {[regexp {/(clk|scan_\w+)(\[|$)} [get_full_name $pin]] ? [continue] : $pin}}]
+set slice_paths [find_timing_paths -to $slice_inputs -path_delay min -corner fast \
+  -slack_max $slice_margin -group_path_count 1000 -endpoint_path_count 1]
+set slice_added 0
+set touched {}
+global_route -start_incremental
+clock_hold_cells [clock_own_cells] 0
+foreach path $slice_paths {
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set count [expr {int(ceil(($slice_margin - [get_property $path slack]) / $::env(TOP_ECO_PORT_HOLD_STEP)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set name "slice_hold_[string map {\\ {} [ _ ] _ . _ / _} $pin]_$index"
+    set cell [clock_delay_before $iterm $::env(TOP_ECO_PORT_HOLD_CELL) $name]
+    lappend touched [[$cell findITerm A] getNet] [clock_output_net $cell]
+    incr slice_added
+  }
+}
+puts $handle "slice input hold cells [llength $slice_paths] endpoints below ${slice_margin} ps, $slice_added cells"
+if {$slice_added > 0} {
+  detailed_placement
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+clock_hold_cells [clock_own_cells] 1
 global_route -end_incremental
 detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 
