@@ -162,12 +162,19 @@ every copy to the same period, and its own estimate of each copy's worst path li
 delay and the setup time behind it take about 150 ps. No copy was placed more than once with a changed
 seed, so the spread between placements of one RTL is not known.
 
-The insertion loop of the signed-off slice, timed with the parasitics that the slice flow extracted
-and the built clock tree, has +75.4 ps of setup slack at SS on its worst path, from
+The insertion loop of release 1.0's signed-off slice, timed with the parasitics that the slice flow
+extracted and the built clock tree, has +75.4 ps of setup slack at SS on its worst path, from
 ``result_list[111]`` to ``result_list[134]`` of lane 0, and +37.6 ps of hold slack at FF (Loop
 restructurings, run 1). Four hold buffers at the head of that path take 125 ps of it. The same path
 has +86.4 ps in the timing of Slice sign-off, run 4, on the same layout, which extracts the
 layout itself.
+
+In release 1.1 the same measurement (``make loop-signoff``) gives the loop +93.3 ps on its worst path,
+from ``result_list[106]`` to ``result_list[67]`` of lane 1, with no hold cell on it, and the worst
+path into the insertion registers +78.0 ps (+74.0 ps in release 1.0). The repairs keep 60 ps of setup
+in hand on those registers for the decal revision (OIT fragment-list compressor: specification,
+section Hold), and its ECO leaves the loop +34.0 ps in the flow's timing, where release 1.0 left
++7.5 ps (Slice hold, run 1).
 
 Two earlier runs timed the frozen loops alone, at the slow corner with ideal clocks.
 

@@ -767,6 +767,11 @@ balanced against the slice's own insertion delay. The register-file clock pins h
 tree. ``l2_clk`` runs on a trunk in the south band to the south end of the centre column, about 325 um
 from its pin.
 
+In the slice, ``clk`` enters at the middle of the north edge and feeds a root buffer, from which the
+tree builder reaches the registers and the clock gates. The 16 register files are clocked apart from
+that tree. Each has a buffer of its own beside its clock pins, and the 16 buffers hang from a head
+beside the root buffer, so the register files are clocked ahead of every register (see `Hold`_).
+
 Power
 =====
 
@@ -806,6 +811,13 @@ slices are identical, balancing the slice's chains to within one flop and the to
 one flop meets it. The placed slice has chains of 861 and 862 flops (Slice placement, run 1). No chain
 ends on the first stage of a synchronizer. In the RTL the slice's ``scan_out`` is tied to 0 and
 ``scan_in`` is unused, and the chains are stitched in the layout.
+
+The slice's chains are stitched by location after a first placement and stitched again once the clock
+tree is built. The second stitching cuts the registers into chains in the order of the tree, keeping each
+chain's length, and visits them leaf by leaf from the latest clock to the earliest, nearest leaf first.
+A hop between leaves may lose at most 5 ps of hold against a hop within one leaf, reckoned from the rise
+in arrival and 10.5% of the capture leaf's latency below the point that the two leaves share, which is
+the spread of the 5% derates. A leaf beyond that counts 5 um further for each ps.
 
 Protocol models
 ***************
@@ -1001,6 +1013,14 @@ placement, narrower than the planned 146 um because three node slots need 16 reg
 20 (Slice placement, run 1). With four node slots the same rule gave a wider slice whose global route
 overflowed over its middle columns until it grew to 480 rows.
 
+The slice's utilisation is the area of its standard cells, tap cells and register files over its core
+(138.24 x 118.80 um, 16,422.9 um2), with fillers and decaps left out, as the utilisation check reads it.
+The placed slice of release 1.1 is at 52.6% and the final one at 54.1%, where release 1.0's final slice
+was at 56.0% (Slice hold, run 1). The sign-off command's figure ``utilisation_pct`` divides the cells and
+macros by the bounding box of the placement rows (120.42 x 118.80 um), which leaves out the two outer
+register-file columns but counts their area, so it reads higher (64.2% for release 1.0's final slice)
+and is not used for the bar.
+
 The top's cells come to 3,382.4 um2 after repair at placement (Top placement, run 1), and its three
 SRAMs to 894.4 um2. Both fit the centre column and the bands, which keep room for the repeaters of the
 north band flights (cell density held to 25% in the bands during global placement).
@@ -1097,3 +1117,46 @@ Timing budgets
      - 1111 ps less 650 ps and 33 ps, so the slice keeps pin-to-register paths short
 
 The hold uncertainty is 8 ps. Each interface's outside figure applies to its inputs and outputs alike.
+
+Least delays at the slice ports
+-------------------------------
+
+The slice's least port delays are the top's. A slice input changes no sooner than 20 ps after the slice's
+mean register clock at FF, and the top's receivers need each slice output held until 16 ps after it, so
+the slice's constraints set a least input delay of 20 ps and a least output delay of -16 ps, both against
+the mean register. The input figure is the earliest arrival at any slice input over the four placements
+of release 1.0, +30.0 ps (``drain_credit`` of ``u_slice1``), less a margin of 10 ps. The output figure is
+the latest time to which the top needed an output held, +15.8 ps (``drain_data`` of ``u_slice1``), which
+is the output's arrival less the hold slack of its path into the receiver. The slice's hold repair keeps
+its own 10 ps of margin on top of both. Flat timing checks both figures in all four placements
+(Flat timing, run 3).
+
+The unit's own ports keep their least delays of 0 ps. They are the neighbours' contract
+(OIT fragment-list compressor: integration notes, section Clocks).
+
+Hold
+====
+
+Hold is repaired in the layout flow in both modes, at both corners at once, with the kit's delay cells:
+``HB1xp67`` to ``HB4xp67`` in the slice and ``HB3xp67`` and ``HB4xp67`` in the top. Buffers are barred
+while hold is repaired, because they give the least delay for each cell and each um2. The slice's repair
+keeps 10 ps of hold, the top's keeps none, and the top's routed ECO keeps 35 ps at FF on every path from
+an input port, for the difference between sign-off's extraction and the flow's (Top routing, run 3).
+
+The following keep hold cells off paths that are not short:
+
+* The slice's scan chains are stitched again by clock leaf once the tree is built (`Scan`_).
+* The register files ask 50 ps of hold on their write pins. Clocked beside the leaves, they came some
+  50 ps after the registers that write them. Their head at the root clocks them up to 29 ps ahead of
+  the earliest register at FF. The write paths have some 300 ps of setup to spare, and the read paths
+  gain. The lead grows at SS with the tree while the read data's delay of the typical view (218 ps)
+  does not, so the head is not moved higher.
+* The slice's least port delays are the top's earliest arrivals (`Least delays at the slice ports`_).
+* The repairs keep 60 ps of setup in hand on the slice's insertion registers (``result_list``,
+  ``result_count`` and ``evicted``) for the decal revision, whose ECO adds a compare select to those
+  paths. A delay cell that hold repair puts on such a path can then not take the revision's margin.
+  Sign-off, the timing views and the ECO read the constraints alone.
+
+The input registers of the slice (``beat``) hang behind a clock gate whose enable comes from ``in_valid``,
+and the tree builder clocks that gate about 20 ps after the mean register so that the enable meets setup.
+Their hold cells stay, because a gate clocked earlier missed setup on that enable by 103 ps (Slice hold, run 1).

@@ -34,6 +34,13 @@ with an empty home folder but with the shell's whole environment, not only ``PAT
 steps took 1, 1, 1, 326, 136, 367, 175, 1, 1, 20, 12, 110, 51 and 22 s in the order of run 6, and all
 14 passed in 20 minutes, while Make sign-off, run 2 shared the machine.
 
+Run 9, at commit 6c73d3a, was the first on the flow of release 1.1, whose slice is stitched again by
+clock leaf after its tree and whose constraints carry the least port delays of the top. It was made
+from a clean clone with an empty home folder and only ``PATH`` and ``CI`` in the environment. Its steps
+took 1, 1, 1, 315, 132, 352, 159, 1, 1, 19, 12, 102, 45 and 24 s in the order of run 6, and all 14
+passed in 19 minutes, while the sign-off runs of the slice, the decal slice and the top shared the
+machine.
+
 =====================  ==========  ==========  ==========  ==========  =================================================
 step                   run 1 (s)   run 2 (s)   run 3 (s)   run 4 (s)   contents
 =====================  ==========  ==========  ==========  ==========  =================================================

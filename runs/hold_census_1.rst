@@ -1,5 +1,5 @@
-Hold census, run 1
-==================
+Hold census, runs 1 and 2
+=========================
 
 ``make census`` on release 1.0's final slice and top, the build of commit d2b36b2 that Make sign-off,
 run 2 reproduced byte for byte. The census reads the final database with the level's own FF parasitics
@@ -58,3 +58,25 @@ line garbled (``FAIL: dump line 19861, report of hold3881, not understood``) and
 final DEF with every hold instance renamed (``FAIL: no hold cell found while the logs report 4959
 inserted``, and 7765 for the top). It was also seen to fail on a missing SPEF, a missing log, logs out
 of order and another run's DEF.
+
+Run 2
+-----
+
+``make census`` on release 1.1's four levels at commit 3b0c665 (``runs/census/release_1.1``), each
+passing its check against the flow's logs. ``make hold-targets`` holds them to half of release 1.0's.
+
+=================== ============ ============ =============================================
+level               release 1.0  release 1.1  end points in release 1.1 (cells)
+=================== ============ ============ =============================================
+``oitc_slice``      4,954        1,407        ``beat`` D 452, lane flops 492, register-file
+                                              pins 328, logic 56, outputs 38
+``oitc_slice_eco``  4,954        1,407        the same as the base slice
+``oitc_top``        7,758        5,109        ``u_intake`` D 2,418, ``u_crossbar`` D 721,
+                                              logic 1,296, register files 152
+``oitc_top_eco``    7,758        5,109        the base top's layout
+=================== ============ ============ =============================================
+
+The top's routed ECO adds 327 ``port_hold`` cells (375 in release 1.0) and 10 ``slice_hold`` cells on
+paths into the slices, which the census lists apart. The slices meet the target of at most 2,477, and
+the tops miss theirs of at most 3,879 (Top hold, run 1). In the slice every cell is a delay cell but 19
+``BUFx2`` that hold passes inside setup repair put in, and 1,273 of them are ``HB1xp67``.
