@@ -51,6 +51,12 @@ balanced at the boundary.
    * - drain channels, both directions
      - 410 ps of the ``l2_clk`` period
 
+Every input may change as soon as the clock edge reaches the unit's mean register, and every output may
+change as soon as the edge reaches the neighbour's, so the least delay of each port is 0 ps in both
+directions. That is the neighbours' contract, and the unit's own hold repair keeps its input paths to
+it. The slices' least port delays inside the unit are budgets between the unit's own levels and do not
+reach its ports.
+
 Resets
 ******
 
@@ -241,51 +247,51 @@ those of the base top's netlist run again beside the revision's slices.
    * - ``oitc_slice``
      - final netlist against the synthesized netlist
      - 6 of 6 items
-     - Slice sign-off, run 4
+     - Slice sign-off, run 8
    * - ``oitc_slice``
      - final netlist against the RTL
      - 7 of 7 items
-     - Slice sign-off, run 4
+     - Slice sign-off, run 8
    * - ``oitc_slice``
      - stitched, placed netlist against the RTL
      - equivalent, 70 outputs
-     - CI run times, section Equivalence (run 2)
+     - CI run times, run 9
    * - ``oitc_top``
      - final netlist against the synthesized netlist
      - 6 of 6 items
-     - Top sign-off, run 6
+     - Top sign-off, run 10
    * - ``oitc_top``
      - final netlist against the RTL
      - 6 of 6 items
-     - Top sign-off, run 6
+     - Top sign-off, run 10
    * - ``oitc_slice_eco``
      - final netlist against the synthesized netlist of the patched RTL
      - 6 of 6 items
-     - Decal revision: slice sign-off, run 1
+     - Decal revision: slice sign-off, run 5
    * - ``oitc_slice_eco``
      - final netlist against the patched RTL
      - 7 of 7 items
-     - Decal revision: slice sign-off, run 1
+     - Decal revision: slice sign-off, run 5
    * - ``oitc_slice_eco``
      - synthesized netlist with the decal flop held at 0 against the base RTL
      - equivalent, 78 outputs
-     - Decal revision: equivalence, run 1
+     - Release 1.1, sign-off and checks
    * - ``oitc_slice_eco``
      - final netlist with the decal flop held at 0 against the base RTL
      - equivalent
-     - Decal revision: slice ECO, run 2
+     - Release 1.1, sign-off and checks
    * - ``oitc_slice_eco``
      - final netlist against the patched RTL (own proof)
      - equivalent
-     - Decal revision: slice ECO, run 2
+     - Release 1.1, sign-off and checks
    * - ``oitc_top_eco``
      - final netlist against the synthesized netlist
      - 6 of 6 items
-     - Decal revision: top sign-off, runs 1 and 3
+     - Decal revision: top sign-off, run 6
    * - ``oitc_top_eco``
      - final netlist against the RTL
      - 6 of 6 items
-     - Decal revision: top sign-off, runs 1 and 3
+     - Decal revision: top sign-off, run 6
 
 The proofs with the decal flop held at 0 show that the revision's slice differs from the base only
 through that flop, ``mode[1]``. The others show that its netlists implement the patched RTL, including
@@ -301,6 +307,6 @@ What the results leave out:
   proofs after three cycles of reset, with registers matched by behaviour rather than by name.
 - In the comparison of the slice's final netlist with its RTL, 152 of 23,059 compare points (tail
   merge results) rest on random simulation of 20,000 cycles rather than a proof (Slice sign-off, run
-  4), and 160 of 23,062 in the decal revision's slice (Decal revision: slice sign-off, run 1).
+  4), and 160 of 23,062 in the decal revision's slice (Decal revision: slice sign-off, run 5).
 - The decal bit at 1 in the proofs that hold it at 0.
 - Clock-domain crossings, which the crossing check of each sign-off run judges instead.

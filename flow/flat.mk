@@ -22,6 +22,11 @@ FLAT_ECO_SLICE_LEVEL ?= oitc_slice_eco
 FLAT_ss_LIBS = $(TOP_LIBS) $(filter-out $(TOP_LIBS),$(SLICE_SS_LIBS))
 FLAT_ff_LIBS = $(TOP_FAST_LIBS) $(filter-out $(TOP_FAST_LIBS),$(SLICE_FF_LIBS))
 
+# the slice's least port delays in ps (its constraints), which the boundary arrivals must keep
+FLAT_LEAST_INPUT := 20
+FLAT_LEAST_OUTPUT := -16
+flat_summary = $(PYTHON) flow/flat/summary.py --least-input $(FLAT_LEAST_INPUT) --least-output $(FLAT_LEAST_OUTPUT)
+
 # the run that must fail: the core clock at 70% of its period
 FLAT_BAD := $(FLAT)/bad
 FLAT_BAD_MODE := func
@@ -69,14 +74,19 @@ FLAT_ECO_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNER
 .PHONY: flat-timing flat-timing-eco flat-timing-bad
 flat-timing: $(addsuffix /timing.txt,$(FLAT_SESSIONS))
 	$(flat-tools)
-	@$(PYTHON) flow/flat/summary.py --out $(FLAT)/summary.txt $(FLAT_SESSIONS)
+	@$(flat_summary) --out $(FLAT)/summary.txt $(FLAT_SESSIONS)
 
 flat-timing-eco: $(addsuffix /timing.txt,$(FLAT_ECO_SESSIONS))
 	$(flat-tools)
-	@$(PYTHON) flow/flat/summary.py --out $(FLAT_ECO)/summary.txt $(FLAT_ECO_SESSIONS)
+	@$(flat_summary) --out $(FLAT_ECO)/summary.txt $(FLAT_ECO_SESSIONS)
 
-# The summary must refuse the run with the cut clock, for its negative slack and not for a broken report.
-flat-timing-bad: $(FLAT_BAD)/$(FLAT_BAD_MODE).$(FLAT_BAD_CORNER)/timing.txt
+# The summary must refuse the run with the cut clock, for its negative slack and not for a broken report,
+# and the base's hold session against least port delays 100 ps later than the slice's own.
+flat-timing-bad: $(FLAT_BAD)/$(FLAT_BAD_MODE).$(FLAT_BAD_CORNER)/timing.txt $(FLAT)/func.ff/timing.txt
 	$(flat-tools)
-	@! $(PYTHON) flow/flat/summary.py --out $(FLAT_BAD)/summary.txt $(FLAT_BAD)/$(FLAT_BAD_MODE).$(FLAT_BAD_CORNER)
+	@! $(flat_summary) --out $(FLAT_BAD)/summary.txt $(FLAT_BAD)/$(FLAT_BAD_MODE).$(FLAT_BAD_CORNER)
 	@grep -q "FAIL negative setup slack" $(FLAT_BAD)/summary.txt
+	@! $(PYTHON) flow/flat/summary.py --least-input $$(( $(FLAT_LEAST_INPUT) + 100 )) \
+	  --least-output $$(( $(FLAT_LEAST_OUTPUT) + 100 )) --out $(FLAT_BAD)/boundary.txt $(FLAT)/func.ff
+	@grep -q "changes .* ps after the mean register clock, before the slice's" $(FLAT_BAD)/boundary.txt
+	@grep -q "must hold .* ps after the mean register clock, beyond the slice's" $(FLAT_BAD)/boundary.txt

@@ -32,8 +32,8 @@ slice sign-off 4   release (PASS)    +37.3 ps         0     +9.8 ps       0     
 top sign-off 5     release (FAIL)    +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
 top sign-off 6     sign-off (PASS)   +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
 top sign-off 7     release (PASS)    +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
-decal slice ECO 1  GDS, views        -271.6 ps (flow) --    +5.7 ps (flow) --      0     172 cells added
-decal slice ECO 2  GDS, views        +7.5 ps (flow)   0     +5.7 ps (flow) --      0     42 cells added
+decal slice ECO 1  GDS, views        -271.6 ps (flow) --    +5.7 (flow)   --       0     172 cells added
+decal slice ECO 2  GDS, views        +7.5 ps (flow)   0     +5.7 (flow)   --       0     42 cells added
 decal slice s/o 1  sign-off (PASS)   +26.7 ps         0     +9.8 ps       0        0     9,196
 decal slice s/o 2  release (PASS)    +26.7 ps         0     +9.8 ps       0        0     9,196
 decal top s/o 1    sign-off (OPEN)   +36.3 ps         0     +9.0 ps       0        0     4,875 (cells)
@@ -43,6 +43,17 @@ slice sign-off 5   sign-off (PASS)   +37.3 ps         0     +9.8 ps       0     
 decal slice s/o 3  sign-off (PASS)   +26.7 ps         0     +9.8 ps       0        0     9,196
 slice sign-off 6   release (PASS)    +37.3 ps         0     +9.8 ps       0        0     9,191
 decal slice s/o 4  release (PASS)    +26.7 ps         0     +9.8 ps       0        0     9,196
+slice hold 1 (15)  GDS, views        +38.6 ps         0     +7.4 ps       0        0     8,780
+top hold 1 (C)     GDS, views        +14 ps (flow)    0     +7 ps (flow)  0        0     4,895 (cells)
+slice sign-off 7   sign-off (FAIL)   +38.6 ps         0     +7.4 ps       0        0     8,780
+slice sign-off 8   sign-off (PASS)   +38.6 ps         0     +7.4 ps       0        0     8,780
+decal slice s/o 5  sign-off (PASS)   +38.6 ps         0     +7.4 ps       0        0     8,786
+slice sign-off 9   release (PASS)    +38.6 ps         0     +7.4 ps       0        0     8,780
+decal slice s/o 6  release (PASS)    +38.6 ps         0     +7.4 ps       0        0     8,786
+top sign-off 8     sign-off (FAIL)   --               --    -1.7 ps       0        0     4,895 (cells)
+top sign-off 9     sign-off (FAIL)   --               --    -1.0 ps       0        0     4,896 (cells)
+top sign-off 10    sign-off (PASS)   +28.2 ps         0     +10.4 ps      0        0     4,896 (cells)
+decal top s/o 6    sign-off (PASS)   +28.2 ps         0     +10.4 ps      0        0     4,896 (cells)
 ================== ================= ================ ===== ============= ======== ===== ==========
 
 Own checks of the same layouts: ``flat_timing_1.rst`` and ``flat_timing_2.rst`` (flat timing across
@@ -60,6 +71,9 @@ decal slice's runs 3 and 4), ``top_place_1.rst``, ``top_route_1.rst`` to
 ``top_signoff_4.rst``, ``top_signoff_5.rst`` (runs 5 to 7), ``eco_function.rst``,
 ``eco_equivalence.rst``, ``slice_eco_1.rst``, ``slice_eco_2.rst``, ``slice_eco_signoff_1.rst`` (runs 1
 and 2), ``top_eco_signoff_1.rst`` (runs 1 to 3), ``flat_timing_1.rst``, ``flat_timing_2.rst``, ``exceptions_1.rst``,
-``loop_1.rst``, ``revision_1.rst`` (runs 1 and 2), ``make_signoff_1.rst``, ``make_signoff_2.rst``, ``drc_draws_1.rst``, ``congestion_1.rst``, ``ci_timing.rst``. ``signoff.csv`` holds the figures of the last
+``loop_1.rst``, ``revision_1.rst`` (runs 1 and 2), ``make_signoff_1.rst``, ``make_signoff_2.rst``, ``drc_draws_1.rst``, ``congestion_1.rst``, ``ci_timing.rst``, and for release 1.1 ``hold_census_1.rst`` (census run 1,
+release 1.0; run 2 is in ``census/release_1.1``), ``slice_hold_1.rst``, ``top_hold_1.rst`` and
+``release_1_1.rst`` (Slice sign-off 7 to 9, Decal slice sign-off 5 and 6, Top sign-off 8 to 10, Decal
+top sign-off 4 to 6). ``census/`` holds the census reports of both releases. ``signoff.csv`` holds the figures of the last
 recorded sign-off run of each level, and ``signoff/`` the check lines of the last sign-off run of each
 level.

@@ -198,6 +198,38 @@ dict for {from starts} $levels {
 }
 close $crossings
 
+# Boundary arrivals at FF, against each slice's mean register clock: the earliest change at its
+# inputs, and the time until which the top needs each output held, which is its arrival less the
+# hold slack of the worst path through it. The slice's least port delays are held to these.
+if {$check eq "hold"} {
+  foreach slice $slices {
+    set clocks [lmap pin [all_registers -clock_pins] {
+      expr {[string match $slice/* [get_full_name $pin]] ? [get_property $pin arrival_min_rise] : [continue]}}]
+    set reference [expr {[tcl::mathop::+ {*}$clocks] / [llength $clocks]}]
+    set earliest {}
+    set needed {}
+    foreach pin [get_pins $slice/*] {
+      set name [get_full_name $pin]
+      if {[regexp {/(clk|scan_\w+)(\[|$)} $name]} {
+        continue
+      }
+      set arrival [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+      if {[get_property $pin direction] eq "input"} {
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+          set earliest [list $arrival $name]
+        }
+      } else {
+        set held [expr {$arrival - [get_property $pin slack_min]}]
+        if {$needed eq "" || $held > [lindex $needed 0]} {
+          set needed [list $held $name]
+        }
+      }
+    }
+    puts $summary [format "boundary %s %.1f %.1f %s %.1f %s" $slice $reference \
+      [expr {[lindex $earliest 0] - $reference}] [lindex $earliest 1] [expr {[lindex $needed 0] - $reference}] [lindex $needed 1]]
+  }
+}
+
 puts $summary "seconds [expr {[clock seconds] - $started}]"
 puts $summary "complete"
 close $summary

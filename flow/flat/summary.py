@@ -21,6 +21,7 @@ PATTERNS = {
     "unconstrained": re.compile(r"unconstrained (\d+)$"),
     "worst": re.compile(rf"worst {NUMBER} {NAME} {NAME}$"),
     "level": re.compile(rf"level {NAME} {NAME} (?:none|{NUMBER} {NAME} {NAME})$"),
+    "boundary": re.compile(rf"boundary {NAME} {NUMBER} {NUMBER} {NAME} {NUMBER} {NAME}$"),
     "seconds": re.compile(r"seconds (\d+)$"),
     "complete": re.compile(r"complete$"),
 }
@@ -40,7 +41,7 @@ def read_session(folder):
     path = folder / "timing.txt"
     if not path.is_file():
         raise Unreadable(f"missing {path}")
-    session = {"clock": {}, "input": {}, "level": {}}
+    session = {"clock": {}, "input": {}, "level": {}, "boundary": {}}
     lines = path.read_text().splitlines()
     for number, line in enumerate(lines, 1):
         for key, pattern in PATTERNS.items():
@@ -59,6 +60,9 @@ def read_session(folder):
             if start not in LEVELS or end not in LEVELS:
                 raise Unreadable(f"{path} line {number} names no level: {line!r}")
             session["level"][start, end] = None if slack is None else (float(slack), start_pin, end_pin)
+        elif key == "boundary":
+            slice_name, reference, earliest, input_pin, held, output_pin = values
+            session["boundary"][slice_name] = (float(reference), float(earliest), input_pin, float(held), output_pin)
         elif key == "worst":
             session["worst"] = (float(values[0]), values[1], values[2])
         elif key == "unannotated":
@@ -71,7 +75,10 @@ def read_session(folder):
             session[key] = number == len(lines)
         else:
             session[key] = values[0]
-    missing = [key for key in PATTERNS if key != "complete" and (key not in session or session[key] == {})]
+    optional = ("complete", "boundary")
+    missing = [key for key in PATTERNS if key not in optional and (key not in session or session[key] == {})]
+    if session.get("check") == "hold" and sorted(session["boundary"]) != list(SLICES):
+        missing.append("the boundary of every slice")
     if not session.get("complete"):
         missing.append("the closing line")
     if missing:
@@ -89,7 +96,7 @@ def read_session(folder):
     return session
 
 
-def judge(session):
+def judge(session, least_input, least_output):
     """Figures of one session, and the reasons it fails."""
     levels = session["level"]
     inside = {level: levels[level, level][0] for level in LEVELS if levels[level, level]}
@@ -103,6 +110,13 @@ def judge(session):
     slacks = [session["worst"][0]] + [value[0] for value in levels.values() if value]
     if min(slacks) < 0:
         failures.append(f"negative {session['check']} slack {min(slacks):.1f} ps")
+    for slice_name, (_, earliest, input_pin, held, output_pin) in sorted(session["boundary"].items()):
+        if earliest < least_input:
+            failures.append(f"{input_pin} changes {earliest:.1f} ps after the mean register clock, "
+                            f"before the slice's {least_input:.0f} ps")
+        if held > -least_output:
+            failures.append(f"{output_pin} must hold {held:.1f} ps after the mean register clock, "
+                            f"beyond the slice's {-least_output:.0f} ps")
     if session["unannotated"][2] > 0:
         failures.append(f"{session['unannotated'][2]} loaded nets without parasitics")
     return {
@@ -121,6 +135,8 @@ def figure(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--least-input", type=float, required=True, help="slice's least input delay, ps")
+    parser.add_argument("--least-output", type=float, required=True, help="slice's least output delay, ps")
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
     arguments = parser.parse_args()
 
@@ -138,7 +154,7 @@ def main():
             failed = True
             lines.append(columns.format(mode, corner, "", "", "", "", "", "", "", f"FAIL {reason}"))
             continue
-        result = judge(session)
+        result = judge(session, arguments.least_input, arguments.least_output)
         failed = failed or bool(result["failures"])
         lines.append(columns.format(
             mode, corner, session["check"], figure(session["worst"][0]), figure(result["top"]),
@@ -152,6 +168,9 @@ def main():
         notes.append("  crossings worse than both levels' own worst: "
                      + (", ".join(result["worse"]) if result["worse"] else "none"))
         notes.append("  port delays refer to " + ", ".join(session["references"]))
+        for slice_name, (reference, earliest, input_pin, held, output_pin) in sorted(session["boundary"].items()):
+            notes.append(f"  {slice_name}: mean register clock {reference:.1f} ps, earliest input {earliest:+.1f} ps "
+                         f"({input_pin}), outputs held to {held:+.1f} ps ({output_pin})")
     lines.append("")
     lines.extend(notes)
     lines.append("")

@@ -1,0 +1,95 @@
+Release 1.1, sign-off and checks
+=================================
+
+The four levels of release 1.1 were built by ``make slice``, ``make top``, ``make slice-eco`` and
+``make top-eco`` from the checkout, and judged by the sign-off command at four threads, each run with
+``--record`` and then, where time allowed, with ``--release`` into a folder of its own. Hold census,
+run 2 is the census of the same build (``runs/census/release_1.1``).
+
+===================== ========================= ============================================
+level                 run                       verdict
+===================== ========================= ============================================
+``oitc_slice``        Slice sign-off 7          FAIL, ``sdc``: the budget's least output
+                                                delay of -16 ps took in the scan outputs in
+                                                shift, whose least delay stays 0
+``oitc_slice``        Slice sign-off 8          PASS, 28 checks, recorded
+``oitc_slice``        Slice sign-off 9          PASS, 29 checks, ``--release``
+``oitc_slice_eco``    Decal slice sign-off 5    PASS, 29 checks, recorded
+``oitc_slice_eco``    Decal slice sign-off 6    PASS, 30 checks, ``--release``
+``oitc_top``          Top sign-off 8            FAIL, ``slack``: hold -1.7 ps at FF in both
+                                                modes into ``u_slice1/in_data[176]``
+``oitc_top``          Top sign-off 9            FAIL, ``slack``: the same path, -1.0 ps
+``oitc_top``          Top sign-off 10           PASS, 30 checks, recorded
+``oitc_top_eco``      Decal top sign-off 4      stopped by hand when run 8 failed
+``oitc_top_eco``      Decal top sign-off 5      stopped by hand when run 9 failed
+``oitc_top_eco``      Decal top sign-off 6      PASS, 31 checks, recorded
+===================== ========================= ============================================
+
+Slice sign-off 7 failed one item of ``sdc``::
+
+    fail output_delay/shift: scan_out[0], scan_out[1], scan_out[2] and 5 more: [0, 2.5] ns against the
+    mean clock arrival at SS (min at most -0.016, max at least 0.65)
+
+The sign-off files now give the slices' port budget by mode, with the scan outputs' least delay of 0 in
+shift, and run 8 passed on the same layout.
+
+Top sign-off 8 failed on one path::
+
+    fail hold/func/FF: -0.001712 ns (at least 0), u_crossbar.in_data[454]$_DFF_P_/QN to u_slice1/in_data[176]
+
+The flow read that path at +6.7 ps on its final extraction. The slice's timing view now asks for the
+hold that its least input delay leaves. The routed ECO was given a margin of 30 ps at FF on every path
+into a slice's inputs, and run 9 missed on the same path by 1.0 ps: the margin was taken before the
+ECO's slew step, which then sized ``u_crossbar.in_data[454]`` up to ``SDFHx4``. The margin is now taken
+after that step, with a routing pass of its own, and put 10 cells on paths into the slices, that path
+among them.
+
+From the runs that passed:
+
+========================================== ============= =============
+figure                                     slice         decal slice
+========================================== ============= =============
+setup at SS                                +38.6 ps      +38.6 ps
+hold at FF                                 +7.4 ps       +7.4 ps
+insertion paths, setup at SS               +93.9 ps      +52.0 ps
+clock latency, skew, port skew (SS)        227, 27, 13   227, 27, 13
+power at TT, workload run                  87.68 mW      87.68 mW
+static drop VDD                            0.52%         0.52%
+standard cells, area                       32,613,       32,655,
+                                           5,035.0 um2   5,040.4 um2
+wire length                                314,731 um    315,290 um
+========================================== ============= =============
+
+The decal slice's goals passed with 42 gates and one flop added, one cell removed and none moved, its
+``frozen`` check with the one change to the clock tree that the new flop makes. The worst insertion path
+of the decal slice, from ``g_lane[0].u_lane.node4[47]`` to ``result_list[175]``, has +52.0 ps at sign-off
+(release 1.0: +26.7 ps on lane 2).
+
+The own proofs of the decal revision ran again on the rebuilt netlists: the synthesized and final
+netlists with the decal flop held at 0 against the base RTL (equivalent), the same with it at 1 (not
+equivalent, as required), the patched RTL against the revision's synthesized and final netlists
+(equivalent) and against the base's (not equivalent, as required), and the placed slice and the ECO
+slice against their RTL (equivalent). The scan shift of the routed slice passed on all 8 chains and
+failed on chain 3 when it was cut. ``make own-checks-slice`` passed: SLVT 0%, utilisation 52.6% placed
+and 54.1% final, the chains 861 and 862 registers long at placement and after the second stitching.
+CI run 9 passed all 14 steps in 19 minutes.
+
+Top sign-off 10 and Decal top sign-off 6 passed on the top of commit 3b0c665: setup +28.2 ps at SS
+(release 1.0: +36.3 ps), hold +10.4 ps at FF, port skew ``clk`` 47.4 ps of 55.6, static drop 0.86%,
+power 374.17 mW (374.19 mW with the revision's slices), 130,287 cells in all levels (130,331). The
+setup is more than 2 ps below release 1.0's and stands in ``signoff/pending``. The tops' release runs
+were not made.
+
+``make flat-timing`` on these runs' parasitics (both modes, SS and FF, all four slices) gave setup
++23.5 ps at SS, hold +10.4 ps at FF and +13.7 ps across the boundary, and failed its new boundary
+check in both hold sessions::
+
+    func   ff     hold       10.4     10.4     13.1      13.7             0        8  FAIL u_slice1/in_data[233]
+      changes 5.8 ps after the mean register clock, before the slice's 20 ps
+    u_slice1: mean register clock 349.0 ps, earliest input +5.8 ps (u_slice1/in_data[233]),
+      outputs held to +2.9 ps (u_slice1/drain_data[6])
+
+The outputs' budget (held to +16 ps) holds in all four placements. The slice's least input delay of
++20 ps, taken from release 1.0's top, does not hold in ``u_slice1``'s placement, where the slice's own
+hold margin still leaves +13.7 ps; it stands in ``signoff/pending``. The bad inputs of the boundary
+check (``make flat-timing-bad``) and flat timing of the decal revision were not run.

@@ -19,52 +19,78 @@ slices, the centre column with the intake, crossbar, residency and drain logic a
 the beat and drain buses in the north and south bands. The routed slice is in
 [doc/images/slice.png](doc/images/slice.png).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 of both revisions is declared at this commit. Every level is built by make from this
-repository and judged by the sign-off command:
+Release 1.1 of both revisions spends the unit's hold cells where paths really are short. It is built
+by make from this repository and judged by the sign-off command, as release 1.0 was. Release 1.0
+stays buildable from commit d2b36b2.
 
 | level | recorded run | release run (`--release`) |
 |---|---|---|
-| `oitc_slice` | SIGNOFF PASS (Slice sign-off 3) | SIGNOFF PASS (Slice sign-off 4, and Slice sign-off 6 with the slice testbench) |
-| `oitc_top` | SIGNOFF PASS (Top sign-off 6) | SIGNOFF PASS (Top sign-off 7) |
-| `oitc_slice_eco` | SIGNOFF PASS (Decal slice sign-off 1) | SIGNOFF PASS (Decal slice sign-off 2, and Decal slice sign-off 4 with the slice testbench) |
-| `oitc_top_eco` | SIGNOFF OPEN, 30 checks passed, `frozen` open (Decal top sign-off 1) | SIGNOFF PASS, 32 checks passed (Decal top sign-off 3) |
+| `oitc_slice` | SIGNOFF PASS, 28 checks (Slice sign-off 8) | SIGNOFF PASS, 29 checks (Slice sign-off 9) |
+| `oitc_top` | SIGNOFF PASS, 30 checks (Top sign-off 10) | not run |
+| `oitc_slice_eco` | SIGNOFF PASS, 29 checks (Decal slice sign-off 5) | SIGNOFF PASS, 30 checks (Decal slice sign-off 6) |
+| `oitc_top_eco` | SIGNOFF PASS, 31 checks (Decal top sign-off 6) | not run |
 
-Both revisions are signed off at both levels, and nothing stands in `signoff/pending`. The decal
-revision's top is the base top's layout unchanged. Its frozen check starts from the base top's routed
-layout before filler cells, because the sign-off command refuses a start equal to the final layout,
-and it found no cell added, removed or moved and no net rerouted (Decal top sign-off 3).
-`make frozen-top-eco` compares the whole final DEF, netlist, LEF and SPEF with the base top's as well.
+Every level ended SIGNOFF PASS. The top's release runs, flat timing of the decal revision, the top's own
+checks and `make signoff` from a clean checkout have not been run on release 1.1, so release 1.1 is not
+signed off at this commit. Three targets of the job are missed and stand in `signoff/pending`: the top's
+hold cells (three attempts, Top hold, run 1), the top's setup at sign-off (+28.2 ps against release
+1.0's +36.3 ps, more than 2 ps worse) and the slice's least input delay of +20 ps, which flat timing
+found broken in `u_slice1`'s placement (+5.8 ps) though hold across the boundary stays positive there
+(+13.7 ps, Release 1.1, sign-off and checks).
+
+The slice's hold cells were removed at their causes (specification, section Hold): the register files
+are clocked from a head of their own ahead of the registers that write them, the scan chains are
+stitched again by clock leaf once the tree stands, the slice's least port delays are the top's earliest
+arrivals (specification, section Least delays at the slice ports), and hold is repaired with the kit's
+delay cells alone. The repairs keep 60 ps of setup on the insertion registers for the decal ECO. The top
+repairs hold with its two longest delay cells, and its routed ECO keeps 30 ps of hold on the paths into
+the slices. Figures from the census (`make census`, Hold census, runs 1 and 2) and from sign-off:
+
+| figure | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 | decal slice 1.0 | decal slice 1.1 |
+|---|---|---|---|---|---|---|
+| hold cells (target: half of 1.0) | 4,954 | 1,407 | 7,758 and 375 port hold | 5,109, 327 port hold, 10 slice-input hold | 4,954 | 1,407 |
+| standard cells, area | 36,292, 5,349.1 um2 | 32,613, 5,035.0 um2 | 34,150, 4,874.6 um2 | 32,854, 4,895.8 um2 | 36,333, 5,354.2 um2 | 32,655, 5,040.4 um2 |
+| power at TT, workload run (*est.*) | 87.87 mW | 87.68 mW | 374.90 mW | 374.17 mW | 87.87 mW | 87.68 mW |
+| setup at SS, sign-off | +37.3 ps | +38.6 ps | +36.3 ps | +28.2 ps | +26.7 ps | +38.6 ps |
+| hold at FF, sign-off | +9.8 ps | +7.4 ps | +9.0 ps | +10.4 ps | +9.8 ps | +7.4 ps |
+| port skew `clk` at SS | 44.0 ps | 12.8 ps | 37.1 ps | 47.4 ps | 43.9 ps | 12.8 ps |
+| insertion paths, setup at SS, sign-off | +84.7 ps | +93.9 ps | -- | -- | +26.7 ps | +52.0 ps |
+| insertion loop alone (base) and the ECO's loop check (decal), flow's extraction | +75.4 ps, four hold cells on it | +93.3 ps, none on it | -- | -- | +7.5 ps (flow) | +34.0 ps (flow) |
+
+Runs: Slice sign-off 4 and 8, Top sign-off 6 and 10, Decal slice sign-off 1 and 5, `make
+loop-signoff`, `make eco-report` (Slice hold, run 1). The slice's utilisation by the utilisation
+check's definition (standard cells, tap cells and register files over the core) is 52.6% placed and
+54.1% final, where release 1.0 ended at 56.0%. Sign-off's own `utilisation_pct` divides by the
+placement rows' bounding box and reads 62.0% (64.2% for release 1.0), see the specification, section
+Area and utilisation.
 
 ## Targets and results
 
 The targets are those of the requirements (section 3 and, for the decal revision, section 8) as the
-locked limits state them. The figures come from commit f96e62e. `make signoff` from a clean clone of
-it (Make sign-off 1) and of commit 250da44 (Make sign-off 2, the first whole run that ended without
-error) gave every sign-off figure of the runs named beside them again, with the DEF, netlists and views
-of all four levels equal byte for byte to the checkout's build and the GDS equal in layout. Later
-commits added a make rule for the decal slice's chain report, the revision proof and the slice
-testbench in the slices' sign-off files, and changed no RTL or constraint and no layout that make
-builds. `runs/` has each record. Figures marked *est.* rest on the typical-only views of the register
-files and the SRAM (see below).
+locked limits state them. The figures come from the layouts of commit 3b0c665, which make builds from
+the RTL, except the rows marked *1.0*, which give release 1.0's figures (commit f96e62e, reproduced by
+Make sign-off 1 and 2) because they were not measured again on release 1.1. The RTL is unchanged since
+release 1.0. `runs/` has each record. Figures marked *est.* rest on the typical-only views of the
+register files and the SRAM (see below).
 
 | target | base revision | decal revision | run |
 |---|---|---|---|
-| core clock 900 MHz (1111 ps), SS with 5% OCV, 33 ps setup uncertainty | slice: setup +37.3 ps at SS, hold +9.8 ps at FF; top: setup +36.3 ps, hold +9.0 ps, both modes (*est.*) | slice: setup +26.7 ps, hold +9.8 ps; top: setup +36.3 ps, hold +9.0 ps (*est.*) | Slice sign-off 4, Top sign-off 6 and 7; Decal slice sign-off 1 and 2, Decal top sign-off 1 and 3 |
+| core clock 900 MHz (1111 ps), SS with 5% OCV, 33 ps setup uncertainty | slice: setup +38.6 ps at SS, hold +7.4 ps at FF; top: +28.2 ps and +10.4 ps, both modes (*est.*) | slice: setup +38.6 ps, hold +7.4 ps; top: +28.2 ps and +10.4 ps (*est.*) | Slice sign-off 8 and 9, Top sign-off 10; Decal slice sign-off 5 and 6, Decal top sign-off 6 |
 | L2 clock 1.1 GHz (909 ps), asynchronous | met in the top's slack; the four synchronized crossings and the scan lockup crossing bounded to 909 ps | the same layout and constraints | Top sign-off 6; Decal top sign-off 1 |
-| flat timing across the hierarchy, on sign-off's parasitics | setup +34.2 ps at SS, hold +9.0 ps at FF, both modes, all four slices; worst crossing +206.7 ps and +17.0 ps (*est.*) | setup +20.6 ps at SS (lane 2 of each slice), hold +9.0 ps at FF, both modes; worst crossing +205.8 ps and +17.0 ps (*est.*) | Flat timing 2 |
-| fragment input delay 450 ps, drain output delay 410 ps, port skew | held by the constraints; port skew `clk` 37.1 ps of 55.6, `l2_clk` 25.4 ps of 45.5 | the same top layout | Top sign-off 6; Top routing 8 |
+| flat timing across the hierarchy, on sign-off's parasitics | setup +23.5 ps at SS, hold +10.4 ps at FF, all four slices; worst crossing +115.3 ps and +13.7 ps; the slice's least input delay broken in `u_slice1` (*est.*) | not run on release 1.1 | Release 1.1, sign-off and checks |
+| fragment input delay 450 ps, drain output delay 410 ps, port skew | held by the constraints; top port skew `clk` 47.4 ps of 55.6; slice 12.8 ps | the same top layout | Top sign-off 10; Slice sign-off 8 |
 | SLVT at most 32% of cells | 0% at both levels | 0% at both levels | own check (`make own-checks`, `make eco-checks`) |
-| slice utilisation 52% | 52.6% placed; 56.0% on the core after the tree and hold buffers | the base placement with 42 cells added | own check; Decal slice ECO 2 |
+| slice utilisation 52% | 52.6% placed, 54.1% final (cells, taps and register files over the core) | the base placement with 43 cells added | utilisation check (`make own-checks`) |
 | channels between partitions at most 12 um | 7.6 um | the same top layout | top floorplan check |
-| static drop 3% a rail, 1.5% slice and 1.5% top | slice 0.52% and 0.50%, top 0.80% and 0.73%, added 1.32% (VDD) and 1.23% (VSS) (*est.*) | slice 0.52% and 0.50%, top 0.80% and 0.73%, added 1.32% and 1.23% (*est.*) | Slice sign-off 4, Top sign-off 6, own check |
+| static drop 3% a rail, 1.5% slice and 1.5% top | slice 0.52%; top 0.86% (*est.*) | slice 0.52%; top 0.86% (*est.*) | Slice sign-off 8, Top sign-off 10 |
 | scan chains within 5% | slice 861 and 862; top 4,281 and 4,282 (0.02%) | slice 861 to 863; top 4,281 to 4,285 (0.09%) | own checks |
 | 16 fragments a cycle sustained | 16.000 (`FIGURE frags_per_cycle`) | 16.000 | testbench run `workload` in each sign-off |
-| power | 374.9 mW at TT on the workload run, each slice 87.87 mW (*est.*) | 374.9 mW at TT, each slice 87.87 mW (*est.*) | Top sign-off 6; Decal top sign-off 1 |
+| power | 374.17 mW at TT on the workload run, each slice 87.68 mW (*est.*) | 374.19 mW, each slice 87.68 mW (*est.*) | Top sign-off 10; Decal top sign-off 6 |
 | outline | slice 16,702 um2 (goal 16,250 to 16,900); top 108,396 um2 (goal at most 111,000) | the same outlines | Slice sign-off 4, Top sign-off 6, the decal sign-offs |
-| ECO: at most 150 gates and one flop, at most 2% of the instances moved | -- | 41 gates and one flop added, one cell removed, none moved (`goals`, `frozen`); the top unchanged (`frozen`) | Decal slice sign-off 1, Decal top sign-off 3 |
-| ECO: insertion loop's setup positive at SS with no exception | -- | +26.7 ps at sign-off (`g_lane[2].u_lane.node4[42]` to `evicted[36]`), +7.5 ps in the flow's timing | Decal slice sign-off 1, Decal slice ECO 2 |
+| ECO: at most 150 gates and one flop, at most 2% of the instances moved | -- | 42 gates and one flop added, one cell removed, none moved (`goals`, `frozen`) | Decal slice sign-off 5 |
+| ECO: insertion loop's setup positive at SS with no exception | -- | +52.0 ps at sign-off (`g_lane[0].u_lane.node4[47]` to `result_list[175]`), +34.0 ps in the flow's timing | Decal slice sign-off 5, `make eco-report` |
 | ECO: scan shift through every chain of the ECO netlist | -- | 8 of 8 slice chains; 8 of 8 top chains through the revision's slices | Decal slice ECO 2, own check |
 | unit about 126,000 cells and 83 macros | 130,287 cells and 67 macros at three node slots: the top's own logic is 5,500 cells over its plan, and three slots need 16 register files a slice instead of 20 (specification, Sizes and margins) | the same, with 42 cells added to each slice by the ECO | Top sign-off 6 (`all_levels_cells`) |
 | slice about 28,000 cells, 3 to 4 node slots | 27,707 cells at 3 node slots (31,559 at 4) | 27,718 | slice synthesis in sign-off |
@@ -95,8 +121,12 @@ files and the SRAM (see below).
   (`make revision`, Revision proof 1 and 2) in functional mode only, with the register files starting
   equal, from any reset start and from any power-up start of the parent with a consistent drain mask.
   Scan mode and revision start states with two kind bits in one stage are not covered (doc/loop.rst).
-- In the decal slice, lane 2's insertion loop keeps +7.5 ps of setup slack in the flow's timing and
-  +26.7 ps at sign-off, the revision's thinnest margin.
+- In the decal slice, the insertion paths keep +34.0 ps of setup slack in the flow's timing and
+  +52.0 ps at sign-off. The base repairs keep 60 ps in hand on them for the ECO, a figure set from
+  release 1.0's ECO and not searched further.
+- The slice's least port delays (+20 ps in, -16 ps out) come from release 1.0's top. Flat timing of
+  release 1.1 finds the earliest input of `u_slice1` at +5.8 ps, so that budget does not hold there.
+- The top's hold cells stay above their target (`signoff/pending`, Top hold, run 1).
 
 ## Status
 
@@ -122,13 +152,24 @@ Closed:
   `make eco-checks`, `make flat-timing`, `make flat-timing-eco`, `make flat-timing-bad`)
 - the loop restructurings with their slack before and after, and commit e02b3fb proven equal to its
   parent in functional mode (doc/loop.rst)
-- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 8 at commit ec3dfe7 passed in 20 minutes)
-- `make signoff` from a clean clone: all four levels built, signed off (SIGNOFF PASS each) and put
-  through the own checks of both revisions, ending without error in 210 minutes, with the build equal
-  to the checkout's (Make sign-off 2, commit 250da44)
+- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 9 at commit 6c73d3a passed in 19 minutes)
+- hold census of every level (`make census`), release 1.0's as the before row, and the causes of the
+  slice's hold cells removed: 4,954 to 1,407 in each slice of both revisions (Hold census, runs 1 and 2;
+  Slice hold, run 1)
+- release 1.1 of both slices: recorded and released (SIGNOFF PASS), with the revision's ECO rebuilt on
+  the new base and its own proofs and scan shift run again (Release 1.1, sign-off and checks)
+- `make signoff` from a clean clone of release 1.0: all four levels built, signed off (SIGNOFF PASS each)
+  and put through the own checks of both revisions, ending without error in 210 minutes, with the build
+  equal to the checkout's (Make sign-off 2, commit 250da44)
 
 Open:
 
+- the top's hold cells, 5,109 against the target of 3,879, after three attempts (`signoff/pending`)
+- the top's setup at sign-off, +28.2 ps against release 1.0's +36.3 ps (`signoff/pending`)
+- the slice's least input delay, which flat timing finds broken by 14.2 ps in `u_slice1`'s placement
+  (`signoff/pending`)
+- the tops' release runs, flat timing of the decal revision, the top's own checks on release 1.1,
+  and `make signoff` from a clean clone of release 1.1
 - the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
 - the design review's rows D1 and D2, which wait for the driver team's decision
 
