@@ -11,6 +11,8 @@ EQUIV_INPUTS := tools/equiv.py
 
 # place and route, with OpenROAD's command line
 PNR := laypnr -no_init -no_splash -threads 4 -exit
+# the option of its hold repair that mends the ends that miss and pads none that meet
+PNR_HOLD_MISSED_ONLY := -hold_missed_only
 
 # simulation
 SIM := poppy sim
