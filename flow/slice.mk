@@ -288,9 +288,14 @@ $(SLICE_VIEWS)/$(SLICE_TOP).%: $(SLICE_VIEWS)/views.stamp $(SLICE_FINAL)/final.o
 	@SLICE_VIEW=$(basename $*) SLICE_FINAL_DB=$(SLICE_FINAL)/final SLICE_VIEW_FOLDER=$(SLICE_VIEWS) \
 	  $(slice_run) flow/slice/views.tcl > $(SLICE_VIEWS)/$*.log 2>&1 || { tail -5 $(SLICE_VIEWS)/$*.log; exit 1; }
 
+# each timing view's session also writes the registers' mean clock latency at its corner
+$(SLICE_VIEWS)/$(SLICE_TOP).%.clock: $(SLICE_VIEWS)/$(SLICE_TOP).%.lib
+	@test -f $@ || { echo "slice: $@ was not written with its view"; exit 1; }
+
 gds-slice: $(SLICE_FINAL)/final.gds
 
-views-slice: $(SLICE_VIEWS)/$(SLICE_TOP).lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/$(SLICE_TOP).$(corner).lib)
+views-slice: $(SLICE_VIEWS)/$(SLICE_TOP).lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/$(SLICE_TOP).$(corner).lib \
+  $(SLICE_VIEWS)/$(SLICE_TOP).$(corner).clock)
 
 slice: route-slice gds-slice views-slice scan-shift-slice scan-shift-slice-cut
 

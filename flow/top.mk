@@ -53,6 +53,7 @@ TOP_FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(TOP_LIBS))
 TOP_SLICE_VIEWS ?= $(BUILD)/oitc_slice/views
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/oitc_slice.ss.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/oitc_slice.ff.lib
+TOP_SLICE_CLOCK_FAST ?= $(TOP_SLICE_VIEWS)/oitc_slice.ff.clock
 TOP_SLICE_LIB_TIME_SCALE := 1
 
 # clock trees: own trunks and slice branches of BUFx16f every 160 um, the tree builder below them;
@@ -86,6 +87,11 @@ TOP_CTS_HOLD_BUFFER_PERCENT := 100
 TOP_ROUTE := $(BUILD)/oitc_top/route
 TOP_ROUTE_SETUP_MARGIN := 0
 TOP_ROUTE_HOLD_MARGIN := 0
+# Hold repair on global routes mends the ends that miss and pads no others (it had put 1,548 cells
+# on ends that met, for two that missed); then each delay cell goes out again whose paths keep this
+# margin at both corners without it (hold_recovery.tcl)
+TOP_ROUTE_HOLD_OPTIONS := $(PNR_HOLD_MISSED_ONLY)
+TOP_ROUTE_HOLD_RECOVERY_MARGIN := 15
 TOP_ROUTE_ITERATIONS := 64
 # rounds of the routed ECO that evens out the slice branches on extracted wires
 TOP_ECO_ROUNDS := 2
@@ -95,6 +101,11 @@ TOP_ECO_PORT_HOLD_CELL := HB3xp67_ASAP7_75t_R
 TOP_ECO_PORT_HOLD_STEP := 25
 # hold kept on paths into the slices' inputs at FF after routing
 TOP_ECO_SLICE_HOLD_MARGIN := 30
+# and no input changes before the slice's least input delay after its registers' clock, with a margin
+TOP_ECO_SLICE_LEAST_INPUT := 20
+TOP_ECO_SLICE_LEAST_MARGIN := 5
+# and every other end, on extracted wires at FF
+TOP_ECO_HOLD_MARGIN := 5
 # the buffer that takes a long wire from a driver with no larger size
 TOP_ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_R
 # the cells' own slew limit at SS, and the share of it kept in hand after routing
@@ -129,11 +140,11 @@ export TOP_DONT_USE TOP_GEOMETRY TOP_PINS
 export TOP_SLICE_CHAINS TOP_SCAN_REPORT TOP_SCAN_FROM TOP_SCAN_TO TOP_SCAN_CHAINS TOP_SCAN_BAND TOP_SCAN_LOCKUP
 export TOP_SCAN_END_BUFFER TOP_SCAN_END_INVERTER TOP_SCAN_TREE_BUFFER TOP_SCAN_TREE_FANOUT
 export TOP_BUFFER_CELLS TOP_INVERTER_CELLS
-export TOP_FAST_LIBS TOP_SLICE_LIB_SLOW TOP_SLICE_LIB_FAST TOP_SLICE_LIB_TIME_SCALE
+export TOP_FAST_LIBS TOP_SLICE_LIB_SLOW TOP_SLICE_LIB_FAST TOP_SLICE_CLOCK_FAST TOP_SLICE_LIB_TIME_SCALE
 export TOP_CTS_WIRE_LAYER TOP_CTS_TRUNK_BUFFER TOP_CTS_TRUNK_STEP TOP_CTS_TRUNK_LAYERS TOP_CTS_BRANCH_SIZES TOP_CTS_DELAY_BUFFER
 export TOP_CTS_TOLERANCE TOP_CTS_PORT_ADVANCE TOP_CTS_DELAY_STEP TOP_CTS_SLICE_INSERTION TOP_CTS_MAX_SKEW TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER
-export TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ECO_ROUNDS TOP_ECO_SLEW_LIMIT TOP_ECO_SLEW_MARGIN
-export TOP_ECO_PORT_HOLD_MARGIN TOP_ECO_PORT_HOLD_CELL TOP_ECO_PORT_HOLD_STEP TOP_ECO_SLICE_HOLD_MARGIN TOP_ECO_SLEW_BUFFER TOP_FILL_CELLS TOP_RCX_RULES TOP_PHYSICAL_CELLS
+export TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ROUTE_HOLD_RECOVERY_MARGIN TOP_ROUTE_HOLD_OPTIONS TOP_ROUTE_ITERATIONS TOP_ECO_ROUNDS TOP_ECO_SLEW_LIMIT TOP_ECO_SLEW_MARGIN
+export TOP_ECO_PORT_HOLD_MARGIN TOP_ECO_PORT_HOLD_CELL TOP_ECO_PORT_HOLD_STEP TOP_ECO_SLICE_HOLD_MARGIN TOP_ECO_SLICE_LEAST_INPUT TOP_ECO_SLICE_LEAST_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SLEW_BUFFER TOP_FILL_CELLS TOP_RCX_RULES TOP_PHYSICAL_CELLS
 export TOP_CTS_SETUP_MARGIN TOP_CTS_SLEW_MARGIN TOP_CTS_HOLD_MARGIN TOP_CTS_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS
 
 # stages after placement stamp their own settings on top of these, so that a change there leaves
@@ -284,10 +295,12 @@ cts-top: $(TOP_CTS)/cts.odb
 
 TOP_ROUTE_SETTINGS := $(TOP_CTS_SETTINGS) TOP_ROUTE%
 $(eval $(call top-late-stage,$(TOP_ROUTE),global_route,$(TOP_CTS)/cts,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
-  flow/top/clock_report.tcl flow/top/report.tcl,$(TOP_ROUTE_SETTINGS)))
+  flow/top/clock_report.tcl flow/top/report.tcl flow/top/hold_recovery.tcl,$(TOP_ROUTE_SETTINGS) TOP_ECO_PORT_HOLD_MARGIN \
+  TOP_ECO_SLICE_HOLD_MARGIN))
 $(eval $(call top-late-stage,$(TOP_ROUTE),detailed_route,$(TOP_ROUTE)/global_route,$(TOP_CORNER_FILES),$(TOP_ROUTE_SETTINGS)))
+$(TOP_ROUTE)/eco.stamp: $(TOP_SLICE_CLOCK_FAST)
 $(eval $(call top-late-stage,$(TOP_ROUTE),eco,$(TOP_ROUTE)/detailed_route,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
-  flow/top/clock_report.tcl,$(TOP_ROUTE_SETTINGS) TOP_ECO%))
+  flow/top/clock_report.tcl $(TOP_SLICE_CLOCK_FAST),$(TOP_ROUTE_SETTINGS) TOP_ECO%))
 
 TOP_FINAL_SETTINGS := $(TOP_ROUTE_SETTINGS) TOP_ECO% TOP_FILL_CELLS
 $(eval $(call top-late-stage,$(TOP_FINAL),final,$(TOP_ROUTE)/eco,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \

@@ -52,9 +52,9 @@ proc report_violations {file} {
 
 # Hold repair takes the delay cells alone. Given the buffers too, it chose BUFx2 and BUFx4 for most
 # ends, the least delay for each cell and each um2, and needed a quarter more cells (Top hold, run 1).
-proc repair_hold_with_delay_cells {margin} {
+proc repair_hold_with_delay_cells {margin args} {
   set_dont_use [get_lib_cells {BUF*}]
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT)
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT) {*}$args
   unset_dont_use [get_lib_cells {BUF*}]
   set_dont_use $::env(TOP_DONT_USE)
   unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]

@@ -190,27 +190,79 @@ extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 # The slices' inputs keep a margin too, once the slew step has sized their drivers. Their views ask
 # for the hold that the slice's least input delay leaves, and sign-off read one crossbar path into a
 # slice at -1.7 ps where this flow read +6.7 ps, after the slew step had sized its register up.
+# Each input also changes no earlier than the slice's least input delay after the slice's mean
+# register clock at FF: its clock pin's arrival and the mean latency that the slice's views stage
+# reads inside it. Flat timing of release 1.1 found u_slice1's inputs 5.8 ps after that clock
+# against the 20 ps that the slice was repaired for, with hold in the views still met.
 set slice_margin $::env(TOP_ECO_SLICE_HOLD_MARGIN)
-set slice_inputs [get_pins -of_objects [get_cells u_slice*] -filter "direction == input"]
+set slice_least [expr {$::env(TOP_ECO_SLICE_LEAST_INPUT) + $::env(TOP_ECO_SLICE_LEAST_MARGIN)}]
+set clock_file [open $::env(TOP_SLICE_CLOCK_FAST)]
+set clock_text [read $clock_file]
+close $clock_file
+if {![regexp {register_clock_mean_ps ([0-9.]+)} $clock_text -> fast_insertion]} {
+  error "eco: no register_clock_mean_ps in $::env(TOP_SLICE_CLOCK_FAST)"
+}
+set slice_inputs [get_pins -of_objects [get_cells -filter "ref_name == oitc_slice" u_slice*] -filter "direction == input"]
 set slice_inputs [lmap pin $slice_inputs {expr {[regexp {/(clk|scan_\w+)(\[|$)} [get_full_name $pin]] ? [continue] : $pin}}]
-set slice_paths [find_timing_paths -to $slice_inputs -path_delay min -corner fast \
-  -slack_max $slice_margin -group_path_count 1000 -endpoint_path_count 1]
+# Every other end keeps a least margin of its own: the delay cells that hold repair took out again on
+# global routes (hold_recovery.tcl) left their paths 15 ps there, which routing can take.
+set end_margin $::env(TOP_ECO_HOLD_MARGIN)
+set needs [dict create]
+foreach path [find_timing_paths -to $slice_inputs -path_delay min -corner fast \
+    -slack_max $slice_margin -group_path_count 1000 -endpoint_path_count 1] {
+  dict set needs [sta::sta_to_db_pin [get_property $path endpoint]] [expr {$slice_margin - [get_property $path slack]}]
+}
+set budget_pins 0
+foreach pin $slice_inputs {
+  set name [get_full_name $pin]
+  set reference [expr {[get_property [get_pins [file dirname $name]/clk] arrival_min_rise] + $fast_insertion}]
+  set arrival [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+  set short [expr {$slice_least - ($arrival - $reference)}]
+  set iterm [$block findITerm $name]
+  if {$short > 0} {
+    incr budget_pins
+    if {![dict exists $needs $iterm] || [dict get $needs $iterm] < $short} {
+      dict set needs $iterm $short
+    }
+  }
+}
+set slice_count [dict size $needs]
+set end_count 0
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $end_margin -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$iterm eq "NULL" || $iterm eq "" || [dict exists $needs $iterm]} {
+    continue
+  }
+  dict set needs $iterm [expr {$end_margin - [get_property $path slack]}]
+  incr end_count
+}
 set slice_added 0
+set end_added 0
 set touched {}
 global_route -start_incremental
 clock_hold_cells [clock_own_cells] 0
-foreach path $slice_paths {
-  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+dict for {iterm need} $needs {
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set count [expr {int(ceil(($slice_margin - [get_property $path slack]) / $::env(TOP_ECO_PORT_HOLD_STEP)))}]
+  set prefix [expr {[string match u_slice* $pin] ? "slice_hold" : "end_hold"}]
+  set count [expr {int(ceil($need / $::env(TOP_ECO_PORT_HOLD_STEP)))}]
   for {set index 0} {$index < $count} {incr index} {
-    set name "slice_hold_[string map {\\ {} [ _ ] _ . _ / _} $pin]_$index"
+    set name "${prefix}_[string map {\\ {} [ _ ] _ . _ / _} $pin]_$index"
     set cell [clock_delay_before $iterm $::env(TOP_ECO_PORT_HOLD_CELL) $name]
     lappend touched [[$cell findITerm A] getNet] [clock_output_net $cell]
-    incr slice_added
+    if {$prefix eq "slice_hold"} {
+      incr slice_added
+    } else {
+      incr end_added
+    }
   }
 }
-puts $handle "slice input hold cells [llength $slice_paths] endpoints below ${slice_margin} ps, $slice_added cells"
+puts $handle "slice input hold cells $slice_count inputs below ${slice_margin} ps or the least input delay\
+  (of these $budget_pins by the delay), $slice_added cells"
+puts $handle "slice registers' mean latency at FF [format %.1f $fast_insertion] ps, their clock at\
+  [lmap pin $slice_pins {format %.1f [expr {[get_property [get_pins $pin] arrival_min_rise] + $fast_insertion}]}] ps"
+puts $handle "end hold cells $end_count ends below ${end_margin} ps, $end_added cells"
+set slice_added [expr {$slice_added + $end_added}]
 if {$slice_added > 0} {
   detailed_placement
   foreach net [lsort -unique $touched] {

@@ -1,6 +1,7 @@
 source flow/top/corners.tcl
 source flow/top/clock_tree.tcl
 source flow/top/clock_report.tcl
+source flow/top/hold_recovery.tcl
 set ::clock_tree_built 1
 open_corner_stage
 
@@ -27,7 +28,11 @@ clock_hold_cells [clock_own_cells] 1
 clock_upper_layers [clock_own_cells] $::env(TOP_CTS_TRUNK_LAYERS)
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN)
-repair_hold_with_delay_cells $::env(TOP_ROUTE_HOLD_MARGIN)
+repair_hold_with_delay_cells $::env(TOP_ROUTE_HOLD_MARGIN) {*}$::env(TOP_ROUTE_HOLD_OPTIONS)
+set slice_inputs [get_pins -of_objects [get_cells -filter "ref_name == oitc_slice" u_slice*] -filter "direction == input"]
+set slice_inputs [lmap pin $slice_inputs {expr {[regexp {/(clk|scan_\w+)(\[|$)} [get_full_name $pin]] ? [continue] : $pin}}]
+lassign [recover_hold_cells hold $::env(TOP_HOLD_CELLS) $::env(TOP_ROUTE_HOLD_RECOVERY_MARGIN) {fast slow} \
+  $::env(TOP_ECO_PORT_HOLD_MARGIN) $slice_inputs $::env(TOP_ECO_SLICE_HOLD_MARGIN)] recovered kept
 detailed_placement
 file delete -force $::env(TOP_CONGESTION_REPORT)
 global_route -end_incremental -congestion_report_file $::env(TOP_CONGESTION_REPORT)
@@ -38,6 +43,7 @@ set report $::env(TOP_REPORT)
 set handle [open $report a]
 puts $handle "first_route_overflow $overflow"
 puts $handle "overflow [report_violations $::env(TOP_CONGESTION_REPORT)]"
+puts $handle "hold cells recovered $recovered kept $kept"
 close $handle
 clock_report [file join [file dirname $report] clocks.txt] $slice_pins [slice_insertion]
 report_corner_timing $report
