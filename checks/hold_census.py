@@ -172,9 +172,10 @@ def read_report(head, lines, failures):
 LOG_READ = re.compile(r"^read (\S+) generated-by: ")
 LOG_WROTE = re.compile(r"^wrote (\S+) sha256=([0-9a-f]{64}) generated-by: ")
 LOG_HOLD = re.compile(r"^\[INFO RSZ-0032\] Inserted (\d+) hold buffers?\.$")
-LOG_REMOVED = re.compile(r"^\[INFO RSZ-0059\] Removed (\d+) buffers?\.$")
+# buffers that setup repair (RSZ-0059) or a removal by name (RSZ-0026, the top's hold recovery) took out
+LOG_REMOVED = re.compile(r"^\[INFO RSZ-00(?:59|26)\] Removed (\d+) buffers?\.$")
 LOG_SHIFT = re.compile(rf"^shift mode: worst hold slack ({NUMBER}) ps$")
-LOG_WATCHED = re.compile(r"hold buffer|RSZ-0032|RSZ-0059|^shift mode")
+LOG_WATCHED = re.compile(r"hold buffer|RSZ-0032|RSZ-0059|RSZ-0026|^shift mode")
 
 
 def read_logs(logs, failures):
