@@ -101,9 +101,11 @@ TOP_ECO_PORT_HOLD_CELL := HB3xp67_ASAP7_75t_R
 TOP_ECO_PORT_HOLD_STEP := 25
 # hold kept on paths into the slices' inputs at FF after routing
 TOP_ECO_SLICE_HOLD_MARGIN := 30
-# and no input changes before the slice's least input delay after its registers' clock, with a margin
+# and no input changes before the slice's least input delay after its registers' clock, with a margin:
+# against this flow's extraction, flat timing on sign-off's parasitics put u_slice1's clock pin 11 ps
+# later and its earliest input 7 ps sooner (Top hold, run 2)
 TOP_ECO_SLICE_LEAST_INPUT := 20
-TOP_ECO_SLICE_LEAST_MARGIN := 5
+TOP_ECO_SLICE_LEAST_MARGIN := 25
 # and every other end, on extracted wires at FF
 TOP_ECO_HOLD_MARGIN := 5
 # the buffer that takes a long wire from a driver with no larger size

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set slice_pins [lmap index {0 1 2 3} {format u_slice%d/clk $index}]
 set step $::env(TOP_CTS_DELAY_STEP)
 set handle [open $::env(TOP_REPORT) w]
+set ::eco_report $handle
 for {set round 0} {$round < $::env(TOP_ECO_ROUNDS)} {incr round} {
   extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
   set arrivals [lmap pin $slice_pins {clock_arrival $pin}]
@@ -119,72 +120,76 @@ detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 # Drivers whose loads see a slew within a margin of its limit on extracted wires take a size of
 # at least twice their drive (four at the least): repair after the tree saw these nets on
 # placement's estimate alone. The fractional sizes stay out, as in every other step.
-extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
-set_max_transition [expr {$::env(TOP_ECO_SLEW_LIMIT) * (1 - $::env(TOP_ECO_SLEW_MARGIN) / 100.0)}] [current_design]
-set report [with_output_to_variable text {report_check_types -max_slew -violators}]
-set touched {}
-set resized {}
-global_route -start_incremental
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    continue
-  }
-  set driver [clock_net_driver [$iterm getNet]]
-  if {$driver eq "" || [lsearch -exact $resized $driver] >= 0 || [$driver isDoNotTouch]} {
-    continue
-  }
-  set name [[$driver getMaster] getName]
-  if {![regexp {^([A-Z0-9]+)x[0-9a-z]+(_ASAP7_75t_[RLS]+)$} $name -> function vt]} {
-    continue
-  }
-  if {![regexp {x(\d+)} $name -> current]} {
-    set current 1
-  }
-  set drives {}
-  foreach master [get_lib_cells */${function}x*$vt] {
-    if {[regexp "^${function}x(\\d+)\[a-z\]*$vt\$" [get_name $master] -> drive]} {
-      lappend drives [list $drive [get_name $master]]
+# The step runs again after the last hold cells, which may drive a long wire to a slice pin.
+proc eco_slew_step {step} {
+  extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+  set_max_transition [expr {$::env(TOP_ECO_SLEW_LIMIT) * (1 - $::env(TOP_ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+  set report [with_output_to_variable text {report_check_types -max_slew -violators}]
+  set touched {}
+  set resized {}
+  global_route -start_incremental
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      continue
     }
-  }
-  set drives [lsort -integer -index 0 $drives]
-  set largest [lindex $drives end 1]
-  foreach item $drives {
-    if {[lindex $item 0] >= max(2 * $current, 4)} {
-      set largest [lindex $item 1]
-      break
+    set driver [clock_net_driver [$iterm getNet]]
+    if {$driver eq "" || [lsearch -exact $resized $driver] >= 0 || [$driver isDoNotTouch]} {
+      continue
     }
-  }
-  # A hold cell has no larger size, so a buffer beside it takes over the long wire.
-  if {$largest eq "" || $largest eq $name} {
-    set net [$iterm getNet]
-    set cell [insert_buffer -buffer_cell $::env(TOP_ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
-      -location [clock_pin_center [lindex [lmap other [$driver getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]] \
-      -buffer_name eco_slew_[$driver getName] -net_name eco_slew_[$driver getName]_net]
-    set cell [$block findInst [get_full_name $cell]]
+    set name [[$driver getMaster] getName]
+    if {![regexp {^([A-Z0-9]+)x[0-9a-z]+(_ASAP7_75t_[RLS]+)$} $name -> function vt]} {
+      continue
+    }
+    if {![regexp {x(\d+)} $name -> current]} {
+      set current 1
+    }
+    set drives {}
+    foreach master [get_lib_cells */${function}x*$vt] {
+      if {[regexp "^${function}x(\\d+)\[a-z\]*$vt\$" [get_name $master] -> drive]} {
+        lappend drives [list $drive [get_name $master]]
+      }
+    }
+    set drives [lsort -integer -index 0 $drives]
+    set largest [lindex $drives end 1]
+    foreach item $drives {
+      if {[lindex $item 0] >= max(2 * $current, 4)} {
+        set largest [lindex $item 1]
+        break
+      }
+    }
+    # A hold cell has no larger size, so a buffer beside it takes over the long wire.
+    if {$largest eq "" || $largest eq $name} {
+      set net [$iterm getNet]
+      set cell [insert_buffer -buffer_cell $::env(TOP_ECO_SLEW_BUFFER) -net [get_nets [$net getName]] \
+        -location [clock_pin_center [lindex [lmap other [$driver getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]] \
+        -buffer_name eco_slew_[$driver getName] -net_name eco_slew_[$driver getName]_net]
+      set cell [[ord::get_db_block] findInst [get_full_name $cell]]
+      lappend resized $driver
+      lappend touched $net [clock_output_net $cell]
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $largest]
     lappend resized $driver
-    lappend touched $net [clock_output_net $cell]
-    continue
-  }
-  $driver swapMaster [[ord::get_db] findMaster $largest]
-  lappend resized $driver
-  foreach other [$driver getITerms] {
-    if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
-      lappend touched [$other getNet]
+    foreach other [$driver getITerms] {
+      if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$other getNet]
+      }
     }
   }
-}
-puts $handle "slew drivers resized [llength $resized]"
-if {[llength $resized] > 0} {
-  detailed_placement
-  foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  puts $::eco_report "slew drivers resized [llength $resized] ($step)"
+  if {[llength $resized] > 0} {
+    detailed_placement
+    foreach net [lsort -unique $touched] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 }
-global_route -end_incremental
-detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
+eco_slew_step "after the port hold cells"
 
 extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 # The slices' inputs keep a margin too, once the slew step has sized their drivers. Their views ask
@@ -274,6 +279,8 @@ if {$slice_added > 0} {
 clock_hold_cells [clock_own_cells] 1
 global_route -end_incremental
 detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
+
+eco_slew_step "after the slice input and end hold cells"
 
 set folder [file dirname $::env(TOP_STAGE_OUT)]
 file delete -force [file join $folder eco_drc.rpt]

@@ -21,7 +21,7 @@ source flow/top/clock_report.tcl
 extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 file delete -force $::env(TOP_REPORT)
 report_corner_timing $::env(TOP_REPORT)
-set text [with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}]
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
 set handle [open $::env(TOP_REPORT) a]
 puts $handle "slew_capacitance_violations [regexp -all {\(VIOLATED\)} $text]"
 close $handle
