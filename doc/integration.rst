@@ -259,11 +259,11 @@ those of the base top's netlist run again beside the revision's slices.
    * - ``oitc_top``
      - final netlist against the synthesized netlist
      - 6 of 6 items
-     - Top sign-off, run 10
+     - Top sign-off, run 13
    * - ``oitc_top``
      - final netlist against the RTL
      - 6 of 6 items
-     - Top sign-off, run 10
+     - Top sign-off, run 13
    * - ``oitc_slice_eco``
      - final netlist against the synthesized netlist of the patched RTL
      - 6 of 6 items
@@ -287,11 +287,11 @@ those of the base top's netlist run again beside the revision's slices.
    * - ``oitc_top_eco``
      - final netlist against the synthesized netlist
      - 6 of 6 items
-     - Decal revision: top sign-off, run 6
+     - Decal revision: top sign-off, run 9
    * - ``oitc_top_eco``
      - final netlist against the RTL
      - 6 of 6 items
-     - Decal revision: top sign-off, run 6
+     - Decal revision: top sign-off, run 9
 
 The proofs with the decal flop held at 0 show that the revision's slice differs from the base only
 through that flop, ``mode[1]``. The others show that its netlists implement the patched RTL, including

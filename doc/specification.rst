@@ -1131,6 +1131,13 @@ is the output's arrival less the hold slack of its path into the receiver. The s
 its own 10 ps of margin on top of both. Flat timing checks both figures in all four placements
 (Flat timing, run 3).
 
+The top keeps the input figure. Its routed ECO puts a delay cell before each slice input that changes
+sooner than 20 ps after the slice's registers' mean clock at FF, with a margin of 25 ps. It takes that
+clock as the slice's clock pin plus the registers' mean latency inside the slice, which the slice's
+views stage reads at each corner (116.0 ps at FF, over 6,911 registers). The margin covers the
+difference between the flow's extraction and sign-off's: against the flow, flat timing put
+``u_slice1``'s clock pin 11 ps later and its earliest input 7 ps sooner (Top hold, run 2).
+
 The unit's own ports keep their least delays of 0 ps. They are the neighbours' contract
 (OIT fragment-list compressor: integration notes, section Clocks).
 
@@ -1140,8 +1147,22 @@ Hold
 Hold is repaired in the layout flow in both modes, at both corners at once, with the kit's delay cells:
 ``HB1xp67`` to ``HB4xp67`` in the slice and ``HB3xp67`` and ``HB4xp67`` in the top. Buffers are barred
 while hold is repaired, because they give the least delay for each cell and each um2. The slice's repair
-keeps 10 ps of hold, the top's keeps none, and the top's routed ECO keeps 35 ps at FF on every path from
-an input port, for the difference between sign-off's extraction and the flow's (Top routing, run 3).
+keeps 10 ps of hold. The top's repair keeps none.
+
+The top's hold cells are handled in three steps:
+
+* On global routes, the top's repair mends only the ends that miss. It had put 1,548 cells on ends that
+  met, for two that missed.
+* A recovery step then takes out each delay cell of repair whose paths all keep their margin without
+  it. The margins are 15 ps at SS and FF, 35 ps at FF on paths from the input ports, and 30 ps at FF
+  on paths into the slices' inputs (Top hold, run 2).
+* The routed ECO keeps three margins at FF, for the difference between sign-off's extraction and the
+  flow's (Top routing, run 3):
+
+  * 35 ps on every path from an input port;
+  * 30 ps on every path into a slice's input, besides that input's least delay (`Least delays at the
+    slice ports`_);
+  * 5 ps at every other end.
 
 The following keep hold cells off paths that are not short:
 
@@ -1152,6 +1173,8 @@ The following keep hold cells off paths that are not short:
   gain. The lead grows at SS with the tree while the read data's delay of the typical view (218 ps)
   does not, so the head is not moved higher.
 * The slice's least port delays are the top's earliest arrivals (`Least delays at the slice ports`_).
+* The top's recovery step takes out the delay cells that its repair put on paths with hold to spare,
+  among them the crossbar's output registers, where the residency's paths are the top's slowest.
 * The repairs keep 60 ps of setup in hand on the slice's insertion registers (``result_list``,
   ``result_count`` and ``evicted``) for the decal revision, whose ECO adds a compare select to those
   paths. A delay cell that hold repair puts on such a path can then not take the revision's margin.

@@ -54,6 +54,15 @@ top sign-off 8     sign-off (FAIL)   --               --    -1.7 ps       0     
 top sign-off 9     sign-off (FAIL)   --               --    -1.0 ps       0        0     4,896 (cells)
 top sign-off 10    sign-off (PASS)   +28.2 ps         0     +10.4 ps      0        0     4,896 (cells)
 decal top s/o 6    sign-off (PASS)   +28.2 ps         0     +10.4 ps      0        0     4,896 (cells)
+top hold 2 (J)     GDS, views        +38 ps (flow)    0     +8 ps (flow)  0        0     4,785 (cells)
+top sign-off 11    sign-off (FAIL)   --               --    --            0        0     --
+decal top s/o 7    stopped           --               --    --            0        0     --
+top sign-off 12    stopped           --               --    --            0        0     --
+decal top s/o 8    stopped           --               --    --            0        0     --
+top sign-off 13    sign-off (PASS)   +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
+decal top s/o 9    sign-off (PASS)   +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
+top sign-off 14    release (PASS)    +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
+decal top s/o 10   release (PASS)    +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
 ================== ================= ================ ===== ============= ======== ===== ==========
 
 Own checks of the same layouts: ``flat_timing_1.rst`` and ``flat_timing_2.rst`` (flat timing across
@@ -72,8 +81,8 @@ decal slice's runs 3 and 4), ``top_place_1.rst``, ``top_route_1.rst`` to
 ``eco_equivalence.rst``, ``slice_eco_1.rst``, ``slice_eco_2.rst``, ``slice_eco_signoff_1.rst`` (runs 1
 and 2), ``top_eco_signoff_1.rst`` (runs 1 to 3), ``flat_timing_1.rst``, ``flat_timing_2.rst``, ``exceptions_1.rst``,
 ``loop_1.rst``, ``revision_1.rst`` (runs 1 and 2), ``make_signoff_1.rst``, ``make_signoff_2.rst``, ``drc_draws_1.rst``, ``congestion_1.rst``, ``ci_timing.rst``, and for release 1.1 ``hold_census_1.rst`` (census run 1,
-release 1.0; run 2 is in ``census/release_1.1``), ``slice_hold_1.rst``, ``top_hold_1.rst`` and
-``release_1_1.rst`` (Slice sign-off 7 to 9, Decal slice sign-off 5 and 6, Top sign-off 8 to 10, Decal
-top sign-off 4 to 6). ``census/`` holds the census reports of both releases. ``signoff.csv`` holds the figures of the last
+release 1.0; runs 2 and 3 are in ``census/release_1.1``), ``slice_hold_1.rst``, ``top_hold_1.rst``,
+``top_hold_2.rst`` and ``release_1_1.rst`` (Slice sign-off 7 to 9, Decal slice sign-off 5 and 6, Top
+sign-off 8 to 14, Decal top sign-off 4 to 10, Flat timing, runs 3 to 5). ``census/`` holds the census reports of both releases. ``signoff.csv`` holds the figures of the last
 recorded sign-off run of each level, and ``signoff/`` the check lines of the last sign-off run of each
 level.

@@ -80,3 +80,29 @@ The top's routed ECO adds 327 ``port_hold`` cells (375 in release 1.0) and 10 ``
 paths into the slices, which the census lists apart. The slices meet the target of at most 2,477, and
 the tops miss theirs of at most 3,879 (Top hold, run 1). In the slice every cell is a delay cell but 19
 ``BUFx2`` that hold passes inside setup repair put in, and 1,273 of them are ``HB1xp67``.
+
+Run 3
+-----
+
+``make census`` on the tops of commit 4deef64 (Top hold, run 2, build J). Its reports replace run 2's
+top reports in ``runs/census/release_1.1``; run 2's top figures stand in the table above. The census
+now also counts the buffers that a removal by name reports (the top's hold recovery). Without them it
+failed on this top: ``FAIL: 3185 hold cells found of 3588 inserted: the 403 missing exceed the 134
+buffers that later repairs report removed``. With them it passes, and ``make hold-targets`` passes at
+all four levels.
+
+=================== ============ ============ =============================================
+level               release 1.0  release 1.1  end points in release 1.1 (cells)
+=================== ============ ============ =============================================
+``oitc_top``        7,758        3,185        flop D 1,725 (``u_intake`` 1,407), port and
+                                              slice hold cells 705, logic 514, macro pins 116
+``oitc_top_eco``    7,758        3,185        the base top's layout
+=================== ============ ============ =============================================
+
+The chains of the new top:
+
+- 2,575 chains hold 3,185 cells: 2,623 ``HB3xp67``, 553 ``HB4xp67``, and 9 buffers that setup repair
+  put in.
+- Of them, 1,917 chains and 2,511 cells start at the fragment and scan ports.
+- The routed ECO adds cells that the census lists apart: 860 ``port_hold``, 123 ``slice_hold``, and 5
+  slew buffers beside these.

@@ -93,3 +93,80 @@ The outputs' budget (held to +16 ps) holds in all four placements. The slice's l
 +20 ps, taken from release 1.0's top, does not hold in ``u_slice1``'s placement, where the slice's own
 hold margin still leaves +13.7 ps; it stands in ``signoff/pending``. The bad inputs of the boundary
 check (``make flat-timing-bad``) and flat timing of the decal revision were not run.
+
+The tops of commit 4deef64
+--------------------------
+
+Top hold, run 2 rebuilt the top for its setup, its hold cells and the slices' least input delay (build
+J). The slices stayed as they were, and their runs above stand. These runs used seven and six threads,
+side by side:
+
+===================== ========================= ============================================
+level                 run                       verdict
+===================== ========================= ============================================
+``oitc_top``          Top sign-off 11           FAIL, ``electrical`` (build H): a slice-input
+                                                hold cell drove ``u_slice2/in_data[126]`` at
+                                                322 ps against 297.5 ps; stopped
+``oitc_top_eco``      Decal top sign-off 7      stopped with run 11
+``oitc_top``          Top sign-off 12           stopped once its parasitics were written
+                                                (build I); flat timing on them failed the
+                                                slices' least input delay in ``u_slice1``
+``oitc_top_eco``      Decal top sign-off 8      stopped with run 12
+``oitc_top``          Top sign-off 13           PASS, 30 checks, recorded
+``oitc_top_eco``      Decal top sign-off 9      PASS, 31 checks, recorded
+``oitc_top``          Top sign-off 14           PASS, 31 checks, ``--release``
+``oitc_top_eco``      Decal top sign-off 10     PASS, 32 checks, ``--release``
+===================== ========================= ============================================
+
+Between builds, ``signoff run --only slack,electrical`` checked builds I and J in about two minutes each,
+each into a folder of its own. Build J's passed, at setup +52.7 ps and hold +7.3 ps.
+
+Top sign-off 13 and Decal top sign-off 9 gave these figures:
+
+- setup +52.7 ps at SS (release 1.0: +36.3 ps);
+- hold +7.3 ps at FF;
+- port skew ``clk`` 47.8 ps of 55.6, clock skew 91.1 ps;
+- static drop 0.86%;
+- power 374.10 mW (374.12 mW with the revision's slices);
+- standard cells 31,579, 4,784.7 um2, wire 479,643 um;
+- 130,287 cells in all levels.
+
+The census of this top gives 3,185 hold cells against the target of 3,879 (Hold census, run 3).
+``signoff/pending`` is empty, and the release runs were made with it so.
+
+Flat timing, run 4 is ``make flat-timing`` on the parasitics of Top sign-off 13 and Slice sign-off 8.
+Flat timing, run 5 is ``make flat-timing-eco`` on Decal top sign-off 9 and Decal slice sign-off 5.
+Both passed in both modes, at SS and FF, with all four slices::
+
+    func   ss     setup      37.7     47.7     37.7     102.2             0        7  pass
+    func   ff     hold        7.3      7.3     13.1      20.5             0        7  pass
+    u_slice0: mean register clock 366.4 ps, earliest input +40.1 ps (u_slice0/drain_credit), outputs held to -46.7 ps
+    u_slice1: mean register clock 350.8 ps, earliest input +23.3 ps (u_slice1/in_data[187]), outputs held to +4.2 ps
+    u_slice2: mean register clock 359.6 ps, earliest input +27.2 ps (u_slice2/in_data[54]), outputs held to -12.9 ps
+    u_slice3: mean register clock 362.7 ps, earliest input +39.1 ps (u_slice3/in_data[7]), outputs held to -30.5 ps
+
+(The decal revision: the same to 0.1 ps; crossings +102.3 ps and +20.5 ps.) Each slice's inputs change
+at least 3.3 ps after the least input delay of +20 ps, and the outputs hold within the -16 ps budget.
+
+``make flat-timing-bad`` failed both bad inputs, as it must. It was run here for the first time:
+
+- the run with the core clock cut to 70%, at -295.6 ps;
+- the hold session against least delays 100 ps later, on every slice's input and output.
+
+``make own-checks``, ``make own-checks-bad`` and ``make eco-checks`` passed on these layouts:
+
+- SLVT 0% of the top's 31,579 cells;
+- the top's chains 4,281 and 4,282 long (0.02%), and the revision's 4,281 to 4,286 (0.12%);
+- the drop of both levels added, VDD 1.376% and VSS 1.230%;
+- the false paths' hold check in both modes;
+- the decal slice's checks as before.
+
+Scan shift ran on every chain of the routed top and of the revision's top: 8 of 8 passed, and a cut
+chain failed. The routing check passed as well (``make congestion`` and ``congestion-bad``). The reset
+simulation of the revision passed, as did ``frozen-top-eco`` and its bad input. ``make hold-targets``
+passed at all four levels, and ``make census-bad`` failed on both bad inputs, as it must.
+
+The check lines of the recorded runs 13 and 9 are in ``runs/signoff/record_1.1``. Those of the release
+runs 14 and 10 are in ``runs/signoff``.
+
+``make signoff`` from a clean clone was not run on release 1.1.

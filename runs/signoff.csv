@@ -30,31 +30,31 @@ oitc_slice_eco,timed_endpoints,30296
 oitc_slice_eco,wire_length_um,315286
 oitc_top,bench_cycles,3689
 oitc_top,bench_frags_per_cycle,16
-oitc_top,cell_area_um2,4895.77
+oitc_top,cell_area_um2,4784.7
 oitc_top,core_area_um2,106416
 oitc_top,die_area_um2,108396
 oitc_top,excepted_endpoints,118
 oitc_top,exceptions,14
-oitc_top,hold_slack_ns,0.010412
+oitc_top,hold_slack_ns,0.007339
 oitc_top,max_delays_ns,0.909
 oitc_top,period_ns,1.111
-oitc_top,power_mw,374.17
-oitc_top,setup_slack_ns,0.028188
+oitc_top,power_mw,374.104
+oitc_top,setup_slack_ns,0.05269
 oitc_top,synth_cells,19500
 oitc_top,timed_endpoints,29828
-oitc_top,wire_length_um,480930
+oitc_top,wire_length_um,479643
 oitc_top_eco,bench_cycles,3689
 oitc_top_eco,bench_frags_per_cycle,16
-oitc_top_eco,cell_area_um2,4895.77
+oitc_top_eco,cell_area_um2,4784.7
 oitc_top_eco,core_area_um2,106416
 oitc_top_eco,die_area_um2,108396
 oitc_top_eco,excepted_endpoints,118
 oitc_top_eco,exceptions,14
-oitc_top_eco,hold_slack_ns,0.010412
+oitc_top_eco,hold_slack_ns,0.007339
 oitc_top_eco,max_delays_ns,0.909
 oitc_top_eco,period_ns,1.111
-oitc_top_eco,power_mw,374.189
-oitc_top_eco,setup_slack_ns,0.028188
+oitc_top_eco,power_mw,374.123
+oitc_top_eco,setup_slack_ns,0.05269
 oitc_top_eco,synth_cells,19500
 oitc_top_eco,timed_endpoints,29828
-oitc_top_eco,wire_length_um,480930
+oitc_top_eco,wire_length_um,479643

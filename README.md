@@ -14,7 +14,7 @@ and the hand-off of both revisions is described in [doc/integration.rst](doc/int
 
 ![Routed top](doc/images/top.png)
 
-The picture is the routed top (`make picture-top`, Top routing, run 8) without its supply mesh: the four
+The picture is the routed top (`make picture-top`, Top hold, run 2, build J) without its supply mesh: the four
 slices, the centre column with the intake, crossbar, residency and drain logic and its three SRAMs, and
 the beat and drain buses in the north and south bands. The routed slice is in
 [doc/images/slice.png](doc/images/slice.png).
@@ -28,38 +28,45 @@ stays buildable from commit d2b36b2.
 | level | recorded run | release run (`--release`) |
 |---|---|---|
 | `oitc_slice` | SIGNOFF PASS, 28 checks (Slice sign-off 8) | SIGNOFF PASS, 29 checks (Slice sign-off 9) |
-| `oitc_top` | SIGNOFF PASS, 30 checks (Top sign-off 10) | not run |
+| `oitc_top` | SIGNOFF PASS, 30 checks (Top sign-off 13) | SIGNOFF PASS, 31 checks (Top sign-off 14) |
 | `oitc_slice_eco` | SIGNOFF PASS, 29 checks (Decal slice sign-off 5) | SIGNOFF PASS, 30 checks (Decal slice sign-off 6) |
-| `oitc_top_eco` | SIGNOFF PASS, 31 checks (Decal top sign-off 6) | not run |
+| `oitc_top_eco` | SIGNOFF PASS, 31 checks (Decal top sign-off 9) | SIGNOFF PASS, 32 checks (Decal top sign-off 10) |
 
-Every level ended SIGNOFF PASS. The top's release runs, flat timing of the decal revision, the top's own
-checks and `make signoff` from a clean checkout have not been run on release 1.1, so release 1.1 is not
-signed off at this commit. Three targets of the job are missed and stand in `signoff/pending`: the top's
-hold cells (three attempts, Top hold, run 1), the top's setup at sign-off (+28.2 ps against release
-1.0's +36.3 ps, more than 2 ps worse) and the slice's least input delay of +20 ps, which flat timing
-found broken in `u_slice1`'s placement (+5.8 ps) though hold across the boundary stays positive there
-(+13.7 ps, Release 1.1, sign-off and checks).
+Every level ended SIGNOFF PASS, in its recorded run and in its release run. Flat timing of both
+revisions and the own checks of both revisions passed on these layouts (Release 1.1, sign-off and
+checks). `make signoff` from a clean checkout has not been run on release 1.1. The job's targets are
+met and `signoff/pending` is empty.
 
 The slice's hold cells were removed at their causes (specification, section Hold): the register files
 are clocked from a head of their own ahead of the registers that write them, the scan chains are
 stitched again by clock leaf once the tree stands, the slice's least port delays are the top's earliest
 arrivals (specification, section Least delays at the slice ports), and hold is repaired with the kit's
-delay cells alone. The repairs keep 60 ps of setup on the insertion registers for the decal ECO. The top
-repairs hold with its two longest delay cells, and its routed ECO keeps 30 ps of hold on the paths into
-the slices. Figures from the census (`make census`, Hold census, runs 1 and 2) and from sign-off:
+delay cells alone. The repairs keep 60 ps of setup on the insertion registers for the decal ECO.
+
+The top's changes (Top hold, runs 1 and 2):
+
+- Hold is repaired with its two longest delay cells.
+- On global routes, repair mends only the ends that miss.
+- Each delay cell whose paths keep their margin without it goes out again. This also lifted the
+  crossbar's paths from the residency, which carried cells that hold did not need: setup went from
+  +28.2 ps to +52.7 ps.
+- The routed ECO holds every slice input to the slice's least input delay after the slice's registers'
+  clock.
+
+Figures from the census (`make census`, Hold census, runs 1 to 3) and from sign-off:
 
 | figure | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 | decal slice 1.0 | decal slice 1.1 |
 |---|---|---|---|---|---|---|
-| hold cells (target: half of 1.0) | 4,954 | 1,407 | 7,758 and 375 port hold | 5,109, 327 port hold, 10 slice-input hold | 4,954 | 1,407 |
-| standard cells, area | 36,292, 5,349.1 um2 | 32,613, 5,035.0 um2 | 34,150, 4,874.6 um2 | 32,854, 4,895.8 um2 | 36,333, 5,354.2 um2 | 32,655, 5,040.4 um2 |
-| power at TT, workload run (*est.*) | 87.87 mW | 87.68 mW | 374.90 mW | 374.17 mW | 87.87 mW | 87.68 mW |
-| setup at SS, sign-off | +37.3 ps | +38.6 ps | +36.3 ps | +28.2 ps | +26.7 ps | +38.6 ps |
-| hold at FF, sign-off | +9.8 ps | +7.4 ps | +9.0 ps | +10.4 ps | +9.8 ps | +7.4 ps |
-| port skew `clk` at SS | 44.0 ps | 12.8 ps | 37.1 ps | 47.4 ps | 43.9 ps | 12.8 ps |
+| hold cells (target: half of 1.0) | 4,954 | 1,407 | 7,758 and 375 port hold | 3,185, 860 port hold, 123 slice-input hold | 4,954 | 1,407 |
+| standard cells, area | 36,292, 5,349.1 um2 | 32,613, 5,035.0 um2 | 34,150, 4,874.6 um2 | 31,579, 4,784.7 um2 | 36,333, 5,354.2 um2 | 32,655, 5,040.4 um2 |
+| power at TT, workload run (*est.*) | 87.87 mW | 87.68 mW | 374.90 mW | 374.10 mW | 87.87 mW | 87.68 mW |
+| setup at SS, sign-off | +37.3 ps | +38.6 ps | +36.3 ps | +52.7 ps | +26.7 ps | +38.6 ps |
+| hold at FF, sign-off | +9.8 ps | +7.4 ps | +9.0 ps | +7.3 ps | +9.8 ps | +7.4 ps |
+| port skew `clk` at SS | 44.0 ps | 12.8 ps | 37.1 ps | 47.8 ps | 43.9 ps | 12.8 ps |
 | insertion paths, setup at SS, sign-off | +84.7 ps | +93.9 ps | -- | -- | +26.7 ps | +52.0 ps |
 | insertion loop alone (base) and the ECO's loop check (decal), flow's extraction | +75.4 ps, four hold cells on it | +93.3 ps, none on it | -- | -- | +7.5 ps (flow) | +34.0 ps (flow) |
 
-Runs: Slice sign-off 4 and 8, Top sign-off 6 and 10, Decal slice sign-off 1 and 5, `make
+Runs: Slice sign-off 4 and 8, Top sign-off 6 and 13, Decal slice sign-off 1 and 5, `make
 loop-signoff`, `make eco-report` (Slice hold, run 1). The slice's utilisation by the utilisation
 check's definition (standard cells, tap cells and register files over the core) is 52.6% placed and
 54.1% final, where release 1.0 ended at 56.0%. Sign-off's own `utilisation_pct` divides by the
@@ -69,25 +76,26 @@ Area and utilisation.
 ## Targets and results
 
 The targets are those of the requirements (section 3 and, for the decal revision, section 8) as the
-locked limits state them. The figures come from the layouts of commit 3b0c665, which make builds from
-the RTL, except the rows marked *1.0*, which give release 1.0's figures (commit f96e62e, reproduced by
-Make sign-off 1 and 2) because they were not measured again on release 1.1. The RTL is unchanged since
+locked limits state them. The figures come from the layouts of commit 4deef64, whose slices are those
+of commit 3b0c665, unchanged. Make builds them from the RTL. The rows marked *1.0* give release 1.0's
+figures (commit f96e62e, reproduced by Make sign-off 1 and 2), because they were not measured again on
+release 1.1. The RTL is unchanged since
 release 1.0. `runs/` has each record. Figures marked *est.* rest on the typical-only views of the
 register files and the SRAM (see below).
 
 | target | base revision | decal revision | run |
 |---|---|---|---|
-| core clock 900 MHz (1111 ps), SS with 5% OCV, 33 ps setup uncertainty | slice: setup +38.6 ps at SS, hold +7.4 ps at FF; top: +28.2 ps and +10.4 ps, both modes (*est.*) | slice: setup +38.6 ps, hold +7.4 ps; top: +28.2 ps and +10.4 ps (*est.*) | Slice sign-off 8 and 9, Top sign-off 10; Decal slice sign-off 5 and 6, Decal top sign-off 6 |
+| core clock 900 MHz (1111 ps), SS with 5% OCV, 33 ps setup uncertainty | slice: setup +38.6 ps at SS, hold +7.4 ps at FF; top: +52.7 ps and +7.3 ps, both modes (*est.*) | slice: setup +38.6 ps, hold +7.4 ps; top: +52.7 ps and +7.3 ps (*est.*) | Slice sign-off 8 and 9, Top sign-off 13 and 14; Decal slice sign-off 5 and 6, Decal top sign-off 9 and 10 |
 | L2 clock 1.1 GHz (909 ps), asynchronous | met in the top's slack; the four synchronized crossings and the scan lockup crossing bounded to 909 ps | the same layout and constraints | Top sign-off 6; Decal top sign-off 1 |
-| flat timing across the hierarchy, on sign-off's parasitics | setup +23.5 ps at SS, hold +10.4 ps at FF, all four slices; worst crossing +115.3 ps and +13.7 ps; the slice's least input delay broken in `u_slice1` (*est.*) | not run on release 1.1 | Release 1.1, sign-off and checks |
-| fragment input delay 450 ps, drain output delay 410 ps, port skew | held by the constraints; top port skew `clk` 47.4 ps of 55.6; slice 12.8 ps | the same top layout | Top sign-off 10; Slice sign-off 8 |
+| flat timing across the hierarchy, on sign-off's parasitics | setup +37.7 ps at SS, hold +7.3 ps at FF, all four slices, both modes; worst crossing +102.2 ps and +20.5 ps; the slices' earliest inputs +23.3 to +40.1 ps after their registers' mean clock, against the least input delay of +20 ps (*est.*) | setup +37.7 ps, hold +7.3 ps; crossings +102.3 ps and +20.5 ps; earliest inputs +23.3 to +40.0 ps (*est.*) | Flat timing, runs 4 and 5 (Release 1.1, sign-off and checks) |
+| fragment input delay 450 ps, drain output delay 410 ps, port skew | held by the constraints; top port skew `clk` 47.8 ps of 55.6; slice 12.8 ps | the same top layout | Top sign-off 13; Slice sign-off 8 |
 | SLVT at most 32% of cells | 0% at both levels | 0% at both levels | own check (`make own-checks`, `make eco-checks`) |
 | slice utilisation 52% | 52.6% placed, 54.1% final (cells, taps and register files over the core) | the base placement with 43 cells added | utilisation check (`make own-checks`) |
 | channels between partitions at most 12 um | 7.6 um | the same top layout | top floorplan check |
-| static drop 3% a rail, 1.5% slice and 1.5% top | slice 0.52%; top 0.86% (*est.*) | slice 0.52%; top 0.86% (*est.*) | Slice sign-off 8, Top sign-off 10 |
+| static drop 3% a rail, 1.5% slice and 1.5% top | slice 0.52%; top 0.86% (*est.*) | slice 0.52%; top 0.86% (*est.*) | Slice sign-off 8, Top sign-off 13 |
 | scan chains within 5% | slice 861 and 862; top 4,281 and 4,282 (0.02%) | slice 861 to 863; top 4,281 to 4,285 (0.09%) | own checks |
 | 16 fragments a cycle sustained | 16.000 (`FIGURE frags_per_cycle`) | 16.000 | testbench run `workload` in each sign-off |
-| power | 374.17 mW at TT on the workload run, each slice 87.68 mW (*est.*) | 374.19 mW, each slice 87.68 mW (*est.*) | Top sign-off 10; Decal top sign-off 6 |
+| power | 374.10 mW at TT on the workload run, each slice 87.68 mW (*est.*) | 374.12 mW, each slice 87.68 mW (*est.*) | Top sign-off 13; Decal top sign-off 9 |
 | outline | slice 16,702 um2 (goal 16,250 to 16,900); top 108,396 um2 (goal at most 111,000) | the same outlines | Slice sign-off 4, Top sign-off 6, the decal sign-offs |
 | ECO: at most 150 gates and one flop, at most 2% of the instances moved | -- | 42 gates and one flop added, one cell removed, none moved (`goals`, `frozen`) | Decal slice sign-off 5 |
 | ECO: insertion loop's setup positive at SS with no exception | -- | +52.0 ps at sign-off (`g_lane[0].u_lane.node4[47]` to `result_list[175]`), +34.0 ps in the flow's timing | Decal slice sign-off 5, `make eco-report` |
@@ -124,9 +132,12 @@ register files and the SRAM (see below).
 - In the decal slice, the insertion paths keep +34.0 ps of setup slack in the flow's timing and
   +52.0 ps at sign-off. The base repairs keep 60 ps in hand on them for the ECO, a figure set from
   release 1.0's ECO and not searched further.
-- The slice's least port delays (+20 ps in, -16 ps out) come from release 1.0's top. Flat timing of
-  release 1.1 finds the earliest input of `u_slice1` at +5.8 ps, so that budget does not hold there.
-- The top's hold cells stay above their target (`signoff/pending`, Top hold, run 1).
+- The slice's least port delays (+20 ps in, -16 ps out) come from release 1.0's top. The top's routed
+  ECO keeps the input figure by its own reading of the slices' register clock, with a margin of 25 ps
+  set from one comparison with flat timing (Top hold, run 2), and flat timing confirms it on this
+  layout. A later layout change can move that difference.
+- The top's hold recovery judges each cell on global routes, with 15 ps kept. The ECO's least margin of
+  5 ps at every end on extracted wires backs it, and sign-off reads hold +7.3 ps at FF.
 
 ## Status
 
@@ -154,22 +165,19 @@ Closed:
   parent in functional mode (doc/loop.rst)
 - CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 9 at commit 6c73d3a passed in 19 minutes)
 - hold census of every level (`make census`), release 1.0's as the before row, and the causes of the
-  slice's hold cells removed: 4,954 to 1,407 in each slice of both revisions (Hold census, runs 1 and 2;
-  Slice hold, run 1)
-- release 1.1 of both slices: recorded and released (SIGNOFF PASS), with the revision's ECO rebuilt on
-  the new base and its own proofs and scan shift run again (Release 1.1, sign-off and checks)
+  slice's hold cells removed: 4,954 to 1,407 in each slice of both revisions, and the top's 7,758 to
+  3,185 (Hold census, runs 1 to 3; Slice hold, run 1; Top hold, runs 1 and 2)
+- release 1.1 of all four levels: recorded and released (SIGNOFF PASS), with the revision's ECO rebuilt
+  on the new base and its own proofs and scan shift run again; the hold cells of every level at most
+  half of release 1.0's, the top's setup at sign-off +52.7 ps (release 1.0: +36.3 ps), and the slices'
+  least input delay kept in all four placements (Release 1.1, sign-off and checks; Top hold, run 2)
 - `make signoff` from a clean clone of release 1.0: all four levels built, signed off (SIGNOFF PASS each)
   and put through the own checks of both revisions, ending without error in 210 minutes, with the build
   equal to the checkout's (Make sign-off 2, commit 250da44)
 
 Open:
 
-- the top's hold cells, 5,109 against the target of 3,879, after three attempts (`signoff/pending`)
-- the top's setup at sign-off, +28.2 ps against release 1.0's +36.3 ps (`signoff/pending`)
-- the slice's least input delay, which flat timing finds broken by 14.2 ps in `u_slice1`'s placement
-  (`signoff/pending`)
-- the tops' release runs, flat timing of the decal revision, the top's own checks on release 1.1,
-  and `make signoff` from a clean clone of release 1.1
+- `make signoff` from a clean clone of release 1.1
 - the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
 - the design review's rows D1 and D2, which wait for the driver team's decision
 
