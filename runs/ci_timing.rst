@@ -96,6 +96,15 @@ Outside CI, at commit 27e3841, the same job failed (exit 1, not equivalent) on a
 netlist in which one AND2 gate was made an OR2, and stopped with exit 5 when asked to remove an
 output that the slice lacks.
 
+Run 10
+------
+
+Run 10, at commit b68e809 (release 1.1's tops), ran ``.ci/run`` in a clean clone under ``/var/cache``
+with an empty home folder, ``PATH`` and ``CI`` alone. A rebuild of all four layouts in another clone
+shared the machine. All 14 steps passed in 20 minutes: ``check-top`` 360 s, ``check-slice`` 157 s,
+``check-top-eco`` 360 s, ``check-slice-eco`` 140 s, ``early-slice`` 121 s, ``early-top`` 57 s,
+``place-top`` 25 s, ``ci-slice-place`` 20 s, ``equiv-slice-place`` 12 s, and the rest under 2 s each.
+
 Not checked
 -----------
 

@@ -34,8 +34,9 @@ stays buildable from commit d2b36b2.
 
 Every level ended SIGNOFF PASS, in its recorded run and in its release run. Flat timing of both
 revisions and the own checks of both revisions passed on these layouts (Release 1.1, sign-off and
-checks). `make signoff` from a clean checkout has not been run on release 1.1. The job's targets are
-met and `signoff/pending` is empty.
+checks). `make signoff` from a clean checkout has not been run on release 1.1. A clean clone rebuilt all
+four layouts equal to those signed off, but the sign-off runs were not repeated there. The job's
+targets are met and `signoff/pending` is empty.
 
 The slice's hold cells were removed at their causes (specification, section Hold): the register files
 are clocked from a head of their own ahead of the registers that write them, the scan chains are
@@ -163,7 +164,7 @@ Closed:
   `make eco-checks`, `make flat-timing`, `make flat-timing-eco`, `make flat-timing-bad`)
 - the loop restructurings with their slack before and after, and commit e02b3fb proven equal to its
   parent in functional mode (doc/loop.rst)
-- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 9 at commit 6c73d3a passed in 19 minutes)
+- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 10 at commit b68e809 passed in 20 minutes)
 - hold census of every level (`make census`), release 1.0's as the before row, and the causes of the
   slice's hold cells removed: 4,954 to 1,407 in each slice of both revisions, and the top's 7,758 to
   3,185 (Hold census, runs 1 to 3; Slice hold, run 1; Top hold, runs 1 and 2)
