@@ -70,8 +70,8 @@ the hierarchy, all four slices, both modes, SS and FF; run 2 on sign-off's paras
 ``congestion_1.rst`` (routing use of the slice's strips and columns and of the top's bands) and
 ``exceptions_1.rst`` (the hold paths that the top's false paths remove). ``loop_1.rst`` measures the
 loop restructurings on placed copies of the slice, and ``revision_1.rst`` proves commit e02b3fb against
-its parent. ``make_signoff_1.rst`` and ``make_signoff_2.rst`` record ``make signoff`` from a clean clone, all four
-levels, and ``drc_draws_1.rst`` further DRC draws of the base slice and top.
+its parent. ``make_signoff_1.rst`` and ``make_signoff_2.rst`` record ``make signoff`` from a clean clone of release 1.0,
+``make_signoff_3.rst`` of release 1.1, all four levels, and ``drc_draws_1.rst`` further DRC draws of the base slice and top.
 
 Records: ``slice_place_1.rst``, ``slice_route_1.rst``, ``slice_route_2.rst`` (runs 2 and 3),
 ``slice_signoff_1.rst`` to ``slice_signoff_4.rst``, ``slice_signoff_5.rst`` (runs 5 and 6 and the
@@ -82,7 +82,7 @@ decal slice's runs 3 and 4), ``top_place_1.rst``, ``top_route_1.rst`` to
 and 2), ``top_eco_signoff_1.rst`` (runs 1 to 3), ``flat_timing_1.rst``, ``flat_timing_2.rst``, ``exceptions_1.rst``,
 ``loop_1.rst``, ``revision_1.rst`` (runs 1 and 2), ``make_signoff_1.rst``, ``make_signoff_2.rst``, ``drc_draws_1.rst``, ``congestion_1.rst``, ``ci_timing.rst``, and for release 1.1 ``hold_census_1.rst`` (census run 1,
 release 1.0; runs 2 and 3 are in ``census/release_1.1``), ``slice_hold_1.rst``, ``top_hold_1.rst``,
-``top_hold_2.rst`` and ``release_1_1.rst`` (Slice sign-off 7 to 9, Decal slice sign-off 5 and 6, Top
+``top_hold_2.rst``, ``make_signoff_3.rst`` and ``release_1_1.rst`` (Slice sign-off 7 to 9, Decal slice sign-off 5 and 6, Top
 sign-off 8 to 14, Decal top sign-off 4 to 10, Flat timing, runs 3 to 5). ``census/`` holds the census reports of both releases. ``signoff.csv`` holds the figures of the last
 recorded sign-off run of each level, and ``signoff/`` the check lines of the last sign-off run of each
 level.

@@ -169,9 +169,8 @@ passed at all four levels, and ``make census-bad`` failed on both bad inputs, as
 The check lines of the recorded runs 13 and 9 are in ``runs/signoff/record_1.1``. Those of the release
 runs 14 and 10 are in ``runs/signoff``.
 
-``make signoff`` from a clean clone was not run on release 1.1. In its place, ``make slice top
-slice-eco top-eco`` ran in a clean clone of commit b68e809, with a build folder of its own under
-``/var/cache``, at the default four threads. It took 14 minutes, while a CI run shared the machine.
+First, ``make slice top slice-eco top-eco`` alone ran in a clean clone of commit b68e809, with a build
+folder of its own under ``/var/cache``, at the default four threads. It took 14 minutes, while a CI run shared the machine.
 The layouts were equal to those that were signed off:
 
 - the final DEFs of the slice, the top and the decal slice were equal byte for byte, as were the top's
@@ -179,4 +178,6 @@ The layouts were equal to those that were signed off:
 - the GDS of the slice, the top and the decal top were equal cell for cell (``flow/compare_gds.py``).
   Their files differ in the time stamps that the stream writer puts in.
 
-The sign-off runs were not repeated on that clone.
+``make signoff`` from a clean clone of commit 6b1ed5b then ran whole (Make sign-off, run 3): all four
+levels built, SIGNOFF PASS at each with every ``record`` check passing, the own checks of both revisions
+and the hold targets passed, exit status 0 after 203 minutes, and the build equal to the checkout's.

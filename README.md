@@ -34,9 +34,10 @@ stays buildable from commit d2b36b2.
 
 Every level ended SIGNOFF PASS, in its recorded run and in its release run. Flat timing of both
 revisions and the own checks of both revisions passed on these layouts (Release 1.1, sign-off and
-checks). `make signoff` from a clean checkout has not been run on release 1.1. A clean clone rebuilt all
-four layouts equal to those signed off, but the sign-off runs were not repeated there. The job's
-targets are met and `signoff/pending` is empty.
+checks). `make signoff` from a clean clone of commit 6b1ed5b rebuilt all four levels, signed each off
+(SIGNOFF PASS, every `record` check passing), ran the own checks of both revisions and the hold
+targets, and ended without error in 203 minutes, with layouts equal to the checkout's (Make sign-off
+3). The job's targets are met and `signoff/pending` is empty.
 
 The slice's hold cells were removed at their causes (specification, section Hold): the register files
 are clocked from a head of their own ahead of the registers that write them, the scan chains are
@@ -80,7 +81,8 @@ The targets are those of the requirements (section 3 and, for the decal revision
 locked limits state them. The figures come from the layouts of commit 4deef64, whose slices are those
 of commit 3b0c665, unchanged. Make builds them from the RTL. The rows marked *1.0* give release 1.0's
 figures (commit f96e62e, reproduced by Make sign-off 1 and 2), because they were not measured again on
-release 1.1. The RTL is unchanged since
+release 1.1. Make sign-off 3 reproduced the figures of release 1.1 from a clean clone of commit 6b1ed5b.
+The RTL is unchanged since
 release 1.0. `runs/` has each record. Figures marked *est.* rest on the typical-only views of the
 register files and the SRAM (see below).
 
@@ -153,7 +155,7 @@ Closed:
 - RTL of both levels, frozen at commit 6a3b7ed, and the decal revision as patches in `eco/`
 - both levels of the base through synthesis, floorplan, grid, scan, clock trees, routing, routed ECO,
   GDS and the hand-off views; the layout is built against the constraints that sign it off
-- the decal revision's slice as a scripted ECO on the routed base slice (41 gates and one flop), and
+- the decal revision's slice as a scripted ECO on the routed base slice (42 gates and one flop in release 1.1), and
   its top as the base top's layout with those slices, with GDS and views of both
 - equivalence of both revisions' netlists with their RTL, and of the decal slice with the bit held at 0
   against the base (doc/integration.rst, section Equivalence results)
@@ -175,10 +177,12 @@ Closed:
 - `make signoff` from a clean clone of release 1.0: all four levels built, signed off (SIGNOFF PASS each)
   and put through the own checks of both revisions, ending without error in 210 minutes, with the build
   equal to the checkout's (Make sign-off 2, commit 250da44)
+- `make signoff` from a clean clone of release 1.1: the same, with the hold targets of every level,
+  ending without error in 203 minutes, with the build equal to the checkout's (Make sign-off 3, commit
+  6b1ed5b)
 
 Open:
 
-- `make signoff` from a clean clone of release 1.1
 - the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
 - the design review's rows D1 and D2, which wait for the driver team's decision
 
