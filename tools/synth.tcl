@@ -1,4 +1,4 @@
-# words: top= out= libs= sdc= resets= boxes= (lists with commas), then the sources
+# words: top= out= libs= sdc= resets= boxes= defines= (lists with commas), then the sources
 set sources {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -7,7 +7,7 @@ foreach word $argv {
     lappend sources $word
   }
 }
-foreach key {resets boxes} {
+foreach key {resets boxes defines} {
   if {![info exists setting($key)]} {
     set setting($key) {}
   }
@@ -41,6 +41,9 @@ set_dont_use {
 set read_options {}
 foreach box $setting(boxes) {
   lappend read_options -blackbox $box
+}
+foreach define $setting(defines) {
+  lappend read_options -define $define
 }
 read_rtl -top $top {*}$read_options $sources
 if {[llength $setting(resets)]} {
