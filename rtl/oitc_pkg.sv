@@ -1,7 +1,12 @@
 package oitc_pkg;
 
-  // list size: 3 or 4 accepted; 3 brings the slice nearest its planned 28,000 cells
+  // list size: 3 or 4 accepted; 3 brings the slice nearest its planned 28,000 cells, and the
+  // four-slot levels define OITC_NODE_SLOTS in their design description
+`ifdef OITC_NODE_SLOTS
+  parameter int NODE_SLOTS = `OITC_NODE_SLOTS;
+`else
   parameter int NODE_SLOTS = 3;
+`endif
 
   parameter int LANES = 4;
   parameter int SLICES = 4;
