@@ -14,7 +14,7 @@ FREE_VALUE_KINDS = {"x", "undriven", "full_case", "parallel_case"}
 
 def parse(words):
     settings = {"clocks": "", "resets": "", "reset_cycles": "2", "threads": "4", "budget": "3600",
-                "constants": "", "remove_outputs": ""}
+                "constants": "", "remove_outputs": "", "defines": ""}
     sources = []
     for word in words:
         key, sep, value = word.partition("=")
@@ -89,6 +89,8 @@ def main():
         reference += ["--lib", library]
     for name in outputs:
         reference += ["--remove-port", name]
+    for define in listed(settings["defines"]):
+        reference += ["-D", define]
     run = subprocess.run(reference + sources, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(os.path.join(work, "reference.log"), "w") as log:
         log.write(run.stdout)
