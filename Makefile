@@ -1,6 +1,15 @@
 BUILD := build
 export BUILD
 
+# node slots a list: 3 builds release 1.1's levels, 4 the four-slot derivative's (make SLOTS=4 ...)
+SLOTS ?= 3
+LEVEL_PREFIX := $(if $(filter 4,$(SLOTS)),oitc4,oitc)
+SLICE_LEVEL := $(LEVEL_PREFIX)_slice
+TOP_LEVEL := $(LEVEL_PREFIX)_top
+SLICE_ECO_LEVEL := $(LEVEL_PREFIX)_slice_eco
+TOP_ECO_LEVEL := $(LEVEL_PREFIX)_top_eco
+SLOTS_DEFINES := $(if $(filter 4,$(SLOTS)),OITC_NODE_SLOTS=4)
+
 # open tools of the layout flow
 OPENROAD ?= openroad
 PYTHON ?= python3

@@ -1,6 +1,6 @@
 CHECKS_OUT := $(BUILD)/own_checks
-CHECKS_SLICE_REPORT ?= $(BUILD)/signoff/oitc_slice/report.json
-CHECKS_TOP_REPORT ?= $(BUILD)/signoff/oitc_top/report.json
+CHECKS_SLICE_REPORT ?= $(BUILD)/signoff/$(SLICE_LEVEL)/report.json
+CHECKS_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_LEVEL)/report.json
 CHECKS_BAD := tests/checks
 
 .PHONY: own-checks own-checks-slice own-checks-top own-checks-bad eco-checks
@@ -41,8 +41,8 @@ own-checks-top:
 
 # The decal revision: the slice of the ECO script, and the base top with the revision's slices. Its
 # utilisation is held on the base's placement, which the ECO keeps, and printed for the ECO's layout.
-CHECKS_ECO_SLICE_REPORT ?= $(BUILD)/signoff/oitc_slice_eco/report.json
-CHECKS_ECO_TOP_REPORT ?= $(BUILD)/signoff/oitc_top_eco/report.json
+CHECKS_ECO_SLICE_REPORT ?= $(BUILD)/signoff/$(SLICE_ECO_LEVEL)/report.json
+CHECKS_ECO_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_ECO_LEVEL)/report.json
 eco-checks:
 	@status=0; \
 	echo "slice, decal revision: SLVT share"; \

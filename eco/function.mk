@@ -76,8 +76,8 @@ $(ECO_FUNCTION)/$(1)/done: $(ECO_FUNCTION)/$(1)/inputs.stamp | $$(SYNTH_LIBS)
 endef
 
 # netlists of the decal revision's own flow, and the base's
-ECO_SLICE_SYNTH := $(BUILD)/oitc_slice_eco/synth
-ECO_SLICE_FINAL := $(BUILD)/oitc_slice_eco/final/oitc_slice.v
+ECO_SLICE_SYNTH := $(BUILD)/$(SLICE_ECO_LEVEL)/synth
+ECO_SLICE_FINAL := $(BUILD)/$(SLICE_ECO_LEVEL)/final/oitc_slice.v
 ECO_SLICE_RTL := $(SYNTH_SLICE_RTL:rtl/%=$(ECO_RTL)/%)
 ECO_LAYOUT_SETTINGS := constants=scan_en:0 remove_outputs=scan_out
 

@@ -1,9 +1,9 @@
 CONGESTION := $(BUILD)/congestion
 CONGESTION_BAD := $(CONGESTION)/bad
-CONGESTION_SLICE_DEF ?= $(BUILD)/oitc_slice/final/final.def
-CONGESTION_SLICE_PLAN ?= $(BUILD)/oitc_slice/floorplan/plan.json
-CONGESTION_TOP_DEF ?= $(BUILD)/oitc_top/final/final.def
-CONGESTION_TOP_GEOMETRY ?= $(BUILD)/oitc_top/floorplan/geometry.json
+CONGESTION_SLICE_DEF ?= $(BUILD)/$(SLICE_LEVEL)/final/final.def
+CONGESTION_SLICE_PLAN ?= $(BUILD)/$(SLICE_LEVEL)/floorplan/plan.json
+CONGESTION_TOP_DEF ?= $(BUILD)/$(TOP_LEVEL)/final/final.def
+CONGESTION_TOP_GEOMETRY ?= $(BUILD)/$(TOP_LEVEL)/floorplan/geometry.json
 
 .PHONY: congestion congestion-bad
 

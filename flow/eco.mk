@@ -1,6 +1,6 @@
 ECO_TOP := $(SLICE_TOP)
-ECO_BASE := $(BUILD)/oitc_slice/final
-ECO_OUT := $(BUILD)/oitc_slice_eco
+ECO_BASE := $(BUILD)/$(SLICE_LEVEL)/final
+ECO_OUT := $(BUILD)/$(SLICE_ECO_LEVEL)
 ECO_WORK := $(BUILD)/eco/work
 
 # synthesis of the patched RTL with the slice's own settings

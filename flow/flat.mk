@@ -14,7 +14,7 @@ FLAT_PHYSICAL_CELLS = $(TOP_PHYSICAL_CELLS)
 
 # the decal revision: the base top's layout with the revision's slices, each on its own sign-off
 FLAT_ECO := $(BUILD)/flat_eco
-FLAT_ECO_SLICE_NETLIST ?= $(BUILD)/oitc_slice_eco/final/$(SLICE_TOP).v
+FLAT_ECO_SLICE_NETLIST ?= $(BUILD)/$(SLICE_ECO_LEVEL)/final/$(SLICE_TOP).v
 FLAT_ECO_TOP_LEVEL ?= oitc_top_eco
 FLAT_ECO_SLICE_LEVEL ?= oitc_slice_eco
 

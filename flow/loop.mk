@@ -125,6 +125,21 @@ loop-signoff: flow/loop/loop_paths.tcl
 	@mv $(LOOP)/signoff/paths.txt.partial $(LOOP)/signoff/paths.txt
 	@grep -E "^(into (insertion|result_list|result_count|evicted|evicted_valid),all|loop insertion)" $(LOOP)/signoff/paths.txt
 
+# the current level's slice at placement and after the tree, with placement parasitics at SS
+define loop-stage
+.PHONY: loop-at-$(1)
+loop-at-$(1): $(2) flow/loop/loop_paths.tcl
+	@mkdir -p $(LOOP)/$(SLICE_LEVEL)_$(1)
+	@echo "loop: paths of $(SLICE_LEVEL) at $(1)"
+	@LOOP_STAGE_IN=$(2) $(3) LOOP_REPORT=$(LOOP)/$(SLICE_LEVEL)_$(1)/paths.rpt \
+	  LOOP_SUMMARY=$(LOOP)/$(SLICE_LEVEL)_$(1)/paths.txt $$(PNR) flow/loop/loop_paths.tcl \
+	  > $(LOOP)/$(SLICE_LEVEL)_$(1)/paths.log 2>&1 || { tail -5 $(LOOP)/$(SLICE_LEVEL)_$(1)/paths.log; exit 1; }
+	@grep -E "^(into (insertion|merge),all|loop)" $(LOOP)/$(SLICE_LEVEL)_$(1)/paths.txt
+endef
+
+$(eval $(call loop-stage,place,$(SLICE_PLACE)/detailed_place.odb))
+$(eval $(call loop-stage,cts,$(SLICE_CTS)/repair.odb,LOOP_CLOCK_TREE=1))
+
 # Revision e02b3fb recoded the stage control of the lane and the slice, and the drain buffer stopped
 # storing its present mask. The registers of the two sides do not correspond, so each side's RTL is
 # proven against the other side's netlist with free registers, and each netlist against its own RTL.

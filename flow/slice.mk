@@ -1,8 +1,8 @@
 SLICE_TOP := oitc_slice
-SLICE_NETLIST ?= $(BUILD)/oitc_slice/synth/synth.v
+SLICE_NETLIST ?= $(BUILD)/$(SLICE_LEVEL)/synth/synth.v
 SLICE_SDC ?= constraints/oitc_slice/func.sdc
-SLICE_FLOORPLAN := $(BUILD)/oitc_slice/floorplan
-SLICE_PLACE := $(BUILD)/oitc_slice/place
+SLICE_FLOORPLAN := $(BUILD)/$(SLICE_LEVEL)/floorplan
+SLICE_PLACE := $(BUILD)/$(SLICE_LEVEL)/place
 
 # kit views: slow corner, the Vt flavours of synthesis
 SLICE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -20,7 +20,7 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # floorplan: four SRAMs of 28 um a column with channels between them; with four node slots the
 # wires across the two middle columns overflowed M6 at 440 rows (480 routed), with three they route
-SLICE_ROWS := 440
+SLICE_ROWS := $(if $(filter 4,$(SLOTS)),480,440)
 SLICE_CORE_MARGIN := 0.54
 SLICE_UTILISATION := 0.52
 SLICE_STRIP_WEIGHTS := 2 2 1.5
@@ -162,6 +162,13 @@ $(SLICE_PLACE)/global.v: $(SLICE_PLACE)/global.odb flow/slice/netlist.tcl flow/s
 
 floorplan-slice: $(SLICE_FLOORPLAN)/pdn.odb
 
+# nets across each wall of register-file columns between two strips, after placement and global route
+$(SLICE_PLACE)/crossing.txt: $(SLICE_PLACE)/detailed_place.odb flow/slice/crossing.tcl
+	@SLICE_STAGE_IN=$< SLICE_CROSSING_REPORT=$@.partial $(slice_run) flow/slice/crossing.tcl \
+	  > $(SLICE_PLACE)/crossing.log 2>&1 || { tail -5 $(SLICE_PLACE)/crossing.log; exit 1; }
+	@mv $@.partial $@
+	@cat $@
+
 # floorplan and scan targets on the placed slice
 slice_check = $(PYTHON) checks/floorplan_check.py --plan $(SLICE_FLOORPLAN)/plan.json \
   --chains $(SLICE_PLACE)/scan_chains.txt --settings flow/slice.mk $(addprefix --lef ,$(SLICE_LEFS))
@@ -184,10 +191,10 @@ SLICE_SS_LIBS := $(call slice_corner_libs,SS)
 SLICE_FF_LIBS := $(call slice_corner_libs,FF)
 SLICE_TT_LIBS := $(call slice_corner_libs,TT)
 SLICE_SHIFT_SDC := constraints/oitc_slice/shift.sdc
-SLICE_CTS := $(BUILD)/oitc_slice/cts
-SLICE_ROUTE := $(BUILD)/oitc_slice/route
-SLICE_FINAL := $(BUILD)/oitc_slice/final
-SLICE_VIEWS := $(BUILD)/oitc_slice/views
+SLICE_CTS := $(BUILD)/$(SLICE_LEVEL)/cts
+SLICE_ROUTE := $(BUILD)/$(SLICE_LEVEL)/route
+SLICE_FINAL := $(BUILD)/$(SLICE_LEVEL)/final
+SLICE_VIEWS := $(BUILD)/$(SLICE_LEVEL)/views
 
 # clock tree: BUFx12 root and LVT buffers, estimated on M5 (19 ohm/um against the platform's 51)
 SLICE_CLOCK_WIRE_LAYER := M5
@@ -244,13 +251,24 @@ cts-slice: $(SLICE_CTS)/repair.odb
 # track reserve for pin access, a share of each layer's tracks, kept below the platform's 0.25: with
 # that, the 1.35 um channels and bands beside the register files overflowed by a few tracks on M2 and
 # M4. M6 keeps all its tracks, since it holds no cell pins and it alone crosses the register files.
-SLICE_ROUTE_ADJUSTMENTS := M2 0.1 M3 0.2 M4 0.15 M5 0.2 M6 0
+# At four node slots the channels are 3.24 um, and a reserve of 0.15 left M4 one track short at the
+# foot of the middle pair of columns, where the drain and the lanes' wires cross.
+SLICE_ROUTE_ADJUSTMENTS := M2 0.1 M3 0.2 M4 $(if $(filter 4,$(SLOTS)),0.1,0.15) M5 0.2 M6 0
 SLICE_ROUTE_ITERATIONS := 100
 SLICE_ROUTE_SLACK_FLOOR := -20
 export SLICE_ROUTE_ADJUSTMENTS SLICE_ROUTE_ITERATIONS SLICE_ROUTE_SLACK_FLOOR
 
 $(eval $(call slice-stage,$(SLICE_ROUTE),global_route,global_route,$(SLICE_CTS)/repair,flow/slice/corners.tcl $(SLICE_SHIFT_SDC)))
 $(eval $(call slice-stage,$(SLICE_ROUTE),detailed_route,detailed_route,$(SLICE_ROUTE)/global_route,flow/slice/corners.tcl))
+
+$(SLICE_ROUTE)/crossing.txt: $(SLICE_ROUTE)/global_route.odb flow/slice/crossing.tcl
+	@SLICE_STAGE_IN=$< SLICE_CROSSING_REPORT=$@.partial $(slice_run) flow/slice/crossing.tcl \
+	  > $(SLICE_ROUTE)/crossing.log 2>&1 || { tail -5 $(SLICE_ROUTE)/crossing.log; exit 1; }
+	@mv $@.partial $@
+	@cat $@
+
+.PHONY: crossing-slice
+crossing-slice: $(SLICE_PLACE)/crossing.txt $(SLICE_ROUTE)/crossing.txt
 
 route-slice: $(SLICE_ROUTE)/detailed_route.odb
 
@@ -301,7 +319,7 @@ slice: route-slice gds-slice views-slice scan-shift-slice scan-shift-slice-cut
 
 # scan shift of the routed netlist through every chain
 SLICE_CELL_MODELS := $(wildcard $(SLICE_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-SLICE_SCAN_SHIFT := $(BUILD)/oitc_slice/scan_shift
+SLICE_SCAN_SHIFT := $(BUILD)/$(SLICE_LEVEL)/scan_shift
 slice_scan_shift = $(PYTHON) flow/scan/scan_shift.py --netlist $(SLICE_FINAL)/$(SLICE_TOP).v --top $(SLICE_TOP) \
   --chains $(SLICE_CHAINS) --cells $(SLICE_CELL_MODELS) --flavours "$(SLICE_VTS)" \
   --macro-model macros/$(SLICE_MACRO).v --clock clk --tie rst_n=1 --sim "$(SIM_FILELIST)"

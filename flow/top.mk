@@ -1,8 +1,8 @@
-TOP_NETLIST ?= $(BUILD)/oitc_top/synth/synth.v
+TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/synth/synth.v
 TOP_SDC ?= constraints/oitc_top/func.sdc
-TOP_FLOORPLAN := $(BUILD)/oitc_top/floorplan
-TOP_PLACE := $(BUILD)/oitc_top/place
-TOP_ABSTRACT := $(BUILD)/oitc_top/abstract
+TOP_FLOORPLAN := $(BUILD)/$(TOP_LEVEL)/floorplan
+TOP_PLACE := $(BUILD)/$(TOP_LEVEL)/place
+TOP_ABSTRACT := $(BUILD)/$(TOP_LEVEL)/abstract
 
 # kit views: slow corner, the Vt flavours of synthesis
 TOP_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -18,7 +18,7 @@ TOP_TRACKS_TCL := $(TOP_PLATFORM)/openRoad/make_tracks.tcl
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # slice abstract, written from the slice's placed database, or given as a file
-TOP_SLICE_DB ?= $(BUILD)/oitc_slice/place/detailed_place.odb
+TOP_SLICE_DB ?= $(BUILD)/$(SLICE_LEVEL)/place/detailed_place.odb
 TOP_SLICE_VIEW_LEFS := $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef
 TOP_SLICE_LEF ?= $(TOP_ABSTRACT)/oitc_slice.lef
 TOP_MACRO_LEFS := $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lef/$(sram).lef) $(TOP_SLICE_LEF)
@@ -33,8 +33,8 @@ TOP_PICTURE_WIDTH := 2400
 
 # scan: mux-D registers after the floorplan, stitched by location into the slices' chains after a
 # seed placement; the slices' chain lengths come from the slice's stitching report
-TOP_SCAN := $(BUILD)/oitc_top/scan
-TOP_SLICE_CHAINS ?= $(BUILD)/oitc_slice/cts/scan_chains.txt
+TOP_SCAN := $(BUILD)/$(TOP_LEVEL)/scan
+TOP_SLICE_CHAINS ?= $(BUILD)/$(SLICE_LEVEL)/cts/scan_chains.txt
 TOP_SCAN_REPORT := $(TOP_SCAN)/scan_chains.txt
 TOP_SCAN_FROM := ^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$$
 TOP_SCAN_TO := SDFHx\1_ASAP7_75t_\2
@@ -50,7 +50,7 @@ TOP_INVERTER_CELLS := ^INV
 
 # corners after placement: setup at SS, hold at FF, the slice by its own views
 TOP_FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(TOP_LIBS))
-TOP_SLICE_VIEWS ?= $(BUILD)/oitc_slice/views
+TOP_SLICE_VIEWS ?= $(BUILD)/$(SLICE_LEVEL)/views
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/oitc_slice.ss.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/oitc_slice.ff.lib
 TOP_SLICE_CLOCK_FAST ?= $(TOP_SLICE_VIEWS)/oitc_slice.ff.clock
@@ -59,7 +59,7 @@ TOP_SLICE_LIB_TIME_SCALE := 1
 # clock trees: own trunks and slice branches of BUFx16f every 160 um, the tree builder below them;
 # the slice's insertion comes from its slow view, or is taken as 200 ps where the view is left out
 # (TOP_SLICE_LIB_SLOW= on the command line)
-TOP_CTS := $(BUILD)/oitc_top/cts
+TOP_CTS := $(BUILD)/$(TOP_LEVEL)/cts
 TOP_CTS_WIRE_LAYER := M5
 TOP_CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_R
 TOP_CTS_TRUNK_STEP := 160
@@ -84,7 +84,7 @@ TOP_CTS_HOLD_MARGIN := 0
 TOP_CTS_HOLD_BUFFER_PERCENT := 100
 
 # global route and its repair; the stage report carries the demand across the bands
-TOP_ROUTE := $(BUILD)/oitc_top/route
+TOP_ROUTE := $(BUILD)/$(TOP_LEVEL)/route
 TOP_ROUTE_SETUP_MARGIN := 0
 TOP_ROUTE_HOLD_MARGIN := 0
 # Hold repair on global routes mends the ends that miss and pads no others (it had put 1,548 cells
@@ -116,19 +116,19 @@ TOP_ECO_SLEW_MARGIN := 10
 
 # GDS: every cell and block from its own layout, the slice's once it has one; the SRAMs have none.
 # Pins stream on datatype 251 alone, and are copied to the drawn datatype that the deck traces.
-TOP_SLICE_GDS ?= $(BUILD)/oitc_slice/final/final.gds
+TOP_SLICE_GDS ?= $(BUILD)/$(SLICE_LEVEL)/final/final.gds
 TOP_GDS_LAYOUTS := $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)
 TOP_GDS_TECH := $(TOP_PLATFORM)/KLayout/asap7.lyt
 TOP_GDS_EMPTY := ^(fakeram7_|fakeregfile_)$(if $(TOP_SLICE_GDS),,|^oitc_slice$$)
 TOP_GDS_PIN_COPY := 251 0
 
 # hand-off views of the routed top
-TOP_VIEWS := $(BUILD)/oitc_top/views
+TOP_VIEWS := $(BUILD)/$(TOP_LEVEL)/views
 TOP_RCX_RULES := $(TOP_PLATFORM)/rcx_patterns.rules
 TOP_PHYSICAL_CELLS := TAPCELL* DECAP* FILLER*
 
 # every row filled, in each Vt's own cells: decaps where they fit, the half-site filler elsewhere
-TOP_FINAL := $(BUILD)/oitc_top/final
+TOP_FINAL := $(BUILD)/$(TOP_LEVEL)/final
 TOP_FILL_CELLS := $(foreach vt,$(TOP_VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5, \
   $(cell)_ASAP7_75t_$(vt)))
 

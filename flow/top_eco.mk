@@ -1,8 +1,8 @@
 # The top of the decal revision is the base top's layout with the revision's slices in it: its GDS is
 # merged again with the revision's slice layout, and its timing views are written again over the
 # revision's slice views. The database, netlist, LEF, SPEF and SDC are copies of the base top's.
-TOP_ECO_OUT := $(BUILD)/oitc_top_eco
-TOP_ECO_SLICE := $(BUILD)/oitc_slice_eco
+TOP_ECO_OUT := $(BUILD)/$(TOP_ECO_LEVEL)
+TOP_ECO_SLICE := $(BUILD)/$(SLICE_ECO_LEVEL)
 TOP_ECO_FINAL := $(TOP_ECO_OUT)/final
 TOP_ECO_VIEWS := $(TOP_ECO_OUT)/views
 TOP_ECO_GDS_LAYOUTS := $(filter-out $(TOP_SLICE_GDS),$(TOP_GDS_LAYOUTS)) $(TOP_ECO_SLICE)/final/final.gds
@@ -52,10 +52,10 @@ frozen_decal_top = status=0; for file in $(FROZEN_DECAL_TOP_FILES); do \
 
 .PHONY: frozen-top-eco frozen-top-eco-bad
 frozen-top-eco: $(TOP_ECO_FINAL)/final.def $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_BASE_VIEWS))
-	@$(call frozen_decal_top,$(BUILD)/oitc_top)
+	@$(call frozen_decal_top,$(BUILD)/$(TOP_LEVEL))
 
 # the base top with one placed instance moved by a site must fail
-FROZEN_DECAL_TOP_BAD := $(BUILD)/oitc_top_eco/frozen_bad
+FROZEN_DECAL_TOP_BAD := $(BUILD)/$(TOP_ECO_LEVEL)/frozen_bad
 frozen-top-eco-bad: $(TOP_ECO_FINAL)/final.def $(addprefix $(TOP_ECO_VIEWS)/,$(TOP_ECO_BASE_VIEWS))
 	@rm -rf $(FROZEN_DECAL_TOP_BAD) && mkdir -p $(FROZEN_DECAL_TOP_BAD)/final $(FROZEN_DECAL_TOP_BAD)/views
 	@cp $(addprefix $(TOP_VIEWS)/,oitc_top.v oitc_top.lef oitc_top.spef) $(FROZEN_DECAL_TOP_BAD)/views

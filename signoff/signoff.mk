@@ -1,6 +1,6 @@
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
-CI_OUT := $(BUILD)/ci
+CI_OUT := $(BUILD)/ci$(if $(filter 4,$(SLOTS)),4)
 
 .PHONY: ci test test-steps test-commands check-top check-slice check-top-eco check-slice-eco early-top early-slice signoff signoff-top signoff-slice \
   signoff-slice-eco signoff-top-eco
@@ -19,24 +19,24 @@ endef
 CHECK_GROUPS := --only lock,design,bench,coverage,mutants
 
 check-top:
-	$(call signoff-run,signoff/oitc_top.toml,PARTIAL,$(CI_OUT)/top,$(CHECK_GROUPS))
+	$(call signoff-run,signoff/$(TOP_LEVEL).toml,PARTIAL,$(CI_OUT)/top,$(CHECK_GROUPS))
 
 check-slice:
-	$(call signoff-run,signoff/oitc_slice.toml,PARTIAL,$(CI_OUT)/slice,$(CHECK_GROUPS))
+	$(call signoff-run,signoff/$(SLICE_LEVEL).toml,PARTIAL,$(CI_OUT)/slice,$(CHECK_GROUPS))
 
 # the same of the decal revision, on its patched copy of the RTL
 check-top-eco: $(ECO_SOURCE)/patched
-	$(call signoff-run,signoff/oitc_top_eco.toml,PARTIAL,$(CI_OUT)/top_eco,$(CHECK_GROUPS))
+	$(call signoff-run,signoff/$(TOP_ECO_LEVEL).toml,PARTIAL,$(CI_OUT)/top_eco,$(CHECK_GROUPS))
 
 check-slice-eco: $(ECO_SOURCE)/patched
-	$(call signoff-run,signoff/oitc_slice_eco.toml,PARTIAL,$(CI_OUT)/slice_eco,$(CHECK_GROUPS))
+	$(call signoff-run,signoff/$(SLICE_ECO_LEVEL).toml,PARTIAL,$(CI_OUT)/slice_eco,$(CHECK_GROUPS))
 
 # constraints before routing: the top on its netlist, the slice once stitched and placed
 early-top: $(SYNTH_TOP_OUT)/synth.v
-	$(call signoff-run,signoff/oitc_top.toml,PARTIAL,$(CI_OUT)/top_early,--early $<)
+	$(call signoff-run,signoff/$(TOP_LEVEL).toml,PARTIAL,$(CI_OUT)/top_early,--early $<)
 
 early-slice: $(SLICE_PLACE)/global.odb
-	$(call signoff-run,signoff/oitc_slice.toml,PARTIAL,$(CI_OUT)/slice_early,--early $(SLICE_PLACE)/global.def)
+	$(call signoff-run,signoff/$(SLICE_LEVEL).toml,PARTIAL,$(CI_OUT)/slice_early,--early $(SLICE_PLACE)/global.def)
 
 # what CI runs, in this order
 TEST_STEPS := check-top check-slice check-top-eco check-slice-eco reset-x reset-x-cut ci-slice-place equiv-slice-place early-slice early-top place-top
@@ -75,13 +75,13 @@ signoff:
 
 # whole runs, outside CI
 signoff-slice:
-	$(SIGNOFF) run signoff/oitc_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(SLICE_LEVEL).toml -j $(SIGNOFF_CORES)
 
 signoff-top:
-	$(SIGNOFF) run signoff/oitc_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_CORES)
 
 signoff-slice-eco: $(ECO_SOURCE)/patched
-	$(SIGNOFF) run signoff/oitc_slice_eco.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(SLICE_ECO_LEVEL).toml -j $(SIGNOFF_CORES)
 
 signoff-top-eco: $(ECO_SOURCE)/patched
-	$(SIGNOFF) run signoff/oitc_top_eco.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP_ECO_LEVEL).toml -j $(SIGNOFF_CORES)

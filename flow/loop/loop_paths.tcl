@@ -4,7 +4,7 @@ set report $::env(LOOP_REPORT)
 set summary $::env(LOOP_SUMMARY)
 
 # A placed slice is timed as the placement report times it, with placement parasitics and ideal
-# clocks. The signed-off slice is timed from its extraction with the built tree at SS, and at FF for hold.
+# clocks, or with the built tree once it stands. The signed-off slice is timed from its extraction with the built tree at SS, and at FF for hold.
 if {[info exists ::env(LOOP_SPEF_FOLDER)]} {
   set ::clock_tree_built 1
   load_stage_at $::env(LOOP_STAGE_IN) {ss ff}
@@ -13,6 +13,9 @@ if {[info exists ::env(LOOP_SPEF_FOLDER)]} {
   }
   set checks {{max ss} {min ff}}
 } else {
+  if {[info exists ::env(LOOP_CLOCK_TREE)]} {
+    set ::clock_tree_built 1
+  }
   load_stage $::env(LOOP_STAGE_IN)
   estimate_parasitics -placement
   set checks {{max {}}}
