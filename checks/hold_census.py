@@ -41,7 +41,7 @@ class Dump:
         self.paths = {}
         self.reports = {}
         self.no_path = set()
-        self.other_holds = Counter()
+        self.added = []
         self.heads = None
         self.complete = False
 
@@ -61,9 +61,8 @@ def read_dump_line(dump, fields, number, failures):
         pass
     elif key == "cell" and len(fields) == 4:
         dump.cells[fields[1]] = (fields[2], float(fields[3]))
-    elif key == "other_hold" and len(fields) == 3:
-        found = re.match(r"^(.*?hold)", fields[1])
-        dump.other_holds[(found.group(1), fields[2])] += 1
+    elif key == "added" and len(fields) == 4:
+        dump.added.append((fields[1], fields[2], float(fields[3])))
     elif key == "standard" and len(fields) == 3:
         dump.standard = (int(fields[1]), float(fields[2]))
     elif key == "odd_pins" and len(fields) == 4:
@@ -241,20 +240,101 @@ def check_logs_belong(logs, written, def_path, failures):
         failures.append(f"{def_path} is not the final.def that {last} wrote: the logs belong to another run")
 
 
-def check_logs_complete(logs, folders, failures):
-    listed = {os.path.realpath(log) for log in logs}
+def unlisted_matches(listed, folders, suffix, pattern):
+    listed = {os.path.realpath(path) for path in listed}
     for folder in folders:
-        if not os.path.isdir(folder):
-            failures.append(f"log folder {folder} is missing")
-            continue
         for root, _, names in os.walk(folder):
             for name in sorted(names):
                 path = os.path.join(root, name)
-                if not name.endswith(".log") or os.path.realpath(path) in listed:
+                if not name.endswith(suffix) or os.path.realpath(path) in listed:
                     continue
                 with open(path, errors="replace") as handle:
-                    if any(LOG_HOLD.match(line.rstrip("\n")) for line in handle):
-                        failures.append(f"{path} reports hold buffers inserted but is not among the census logs")
+                    if any(pattern.search(line.rstrip("\n")) for line in handle):
+                        yield path
+
+
+def check_logs_complete(logs, folders, failures):
+    for folder in folders:
+        if not os.path.isdir(folder):
+            failures.append(f"log folder {folder} is missing")
+    for path in unlisted_matches(logs, folders, ".log", LOG_HOLD):
+        failures.append(f"{path} reports hold buffers inserted but is not among the census logs")
+
+
+# hold steps after repair
+
+# The routed ECO's hold steps, by the prefix of their cells' names and the line of the stage report
+# that counts the cells each step added.
+ECO_STEPS = [
+    ("port_hold", "routed ECO, port margin", re.compile(r"^port hold cells \d+ endpoints .*, (\d+) cells$")),
+    ("slice_hold", "routed ECO, slice inputs", re.compile(r"^slice input hold cells \d+ inputs .*, (\d+) cells$")),
+    ("end_hold", "routed ECO, other ends", re.compile(r"^end hold cells \d+ ends .*, (\d+) cells$")),
+]
+# Cells of other steps that use a delay cell or carry hold in their names. They are not counted.
+OTHER_STEPS = [
+    ("eco_slew_", "slew buffers of the routed ECO"),
+    ("rebuffer", "setup repair"),
+    ("load_slew", "slew repair"),
+]
+# a line that begins with the name of a hold step, and one that also counts the cells it added
+REPORT_HOLD = re.compile(r"^[\w ]*\bhold cells\b")
+REPORT_ADDED = re.compile(r"^[\w ]*\bhold cells\b.*\b\d+ cells$")
+
+
+def read_reports(reports, logs, failures):
+    reported = {}
+    last_log = next((log for log in reversed(logs) if os.path.isfile(log)), None)
+    for report in reports:
+        if not os.path.isfile(report):
+            failures.append(f"stage report {report} is missing")
+            continue
+        if last_log and os.path.getmtime(report) > os.path.getmtime(last_log):
+            failures.append(f"stage report {report} is newer than {last_log}: it is not of the same run")
+        with open(report, errors="replace") as handle:
+            for number, line in enumerate(handle, 1):
+                line = line.rstrip("\n")
+                if not REPORT_HOLD.search(line):
+                    continue
+                for prefix, _, pattern in ECO_STEPS:
+                    found = pattern.match(line)
+                    if found:
+                        reported[prefix] = reported.get(prefix, 0) + int(found.group(1))
+                        break
+                else:
+                    failures.append(f"{report} line {number}, a count of hold cells, not understood: {line}")
+    return reported
+
+
+def check_reports_complete(reports, folders, failures):
+    for path in unlisted_matches(reports, folders, ".txt", REPORT_ADDED):
+        failures.append(f"{path} counts hold cells added but is not among the census reports")
+
+
+def sort_added(dump, reported, have_reports, failures):
+    steps = {prefix: [] for prefix, _, _ in ECO_STEPS}
+    others = defaultdict(list)
+    unknown = []
+    for name, master, area in dump.added:
+        prefix = next((prefix for prefix, _, _ in ECO_STEPS if name.startswith(prefix + "_")), None)
+        if prefix:
+            steps[prefix].append((name, master, area))
+            continue
+        other = next((label for start, label in OTHER_STEPS if name.startswith(start)), None)
+        if other:
+            others[(other, master)].append(name)
+        else:
+            unknown.append(f"{name} ({master})")
+    if unknown:
+        failures.append(f"{len(unknown)} delay cells or cells with hold in their names belong to no known step "
+                        f"of the flow: {', '.join(unknown[:5])}" + (" and more" if len(unknown) > 5 else ""))
+    for prefix, label, _ in ECO_STEPS:
+        found = len(steps[prefix])
+        if not have_reports and found:
+            failures.append(f"{found} {prefix} cells ({label}) found, but no stage report of the level counts them")
+        elif have_reports and found != reported.get(prefix, 0):
+            failures.append(f"{found} {prefix} cells ({label}) found, while the stage report counts "
+                            f"{reported.get(prefix, 0)} added")
+    return steps, others
 
 
 # chains
@@ -454,6 +534,8 @@ def main():
     parser.add_argument("--logs", nargs="*", default=[], help="flow logs in the order of the flow")
     parser.add_argument("--log-folders", nargs="*", default=[],
                         help="folders whose other logs must report no hold repair")
+    parser.add_argument("--reports", nargs="*", default=[],
+                        help="stage reports that count the cells of hold steps after repair")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cells", help="one line a hold cell")
     args = parser.parse_args()
@@ -483,6 +565,9 @@ def main():
     logged = sum(call["count"] for call in calls)
     if args.logs and dump.complete:
         check_counts(found, logged, removed_after, failures)
+    reported = read_reports(args.reports, args.logs, failures)
+    check_reports_complete(args.reports, args.log_folders, failures)
+    steps, others = sort_added(dump, reported, bool(args.reports), failures)
     candidates = assign_calls(dump, calls, logged)
     call_cells = defaultdict(list)
     for name in dump.cells:
@@ -497,19 +582,28 @@ def main():
         masters[master][0] += 1
         masters[master][1] += area
     hold_area = sum(area for _, area in dump.cells.values())
+    step_rows = [[f"  {prefix}* ({label})", len(steps[prefix]), f"{sum(cell[2] for cell in steps[prefix]):.1f}"]
+                 for prefix, label, _ in ECO_STEPS]
+    every = found + sum(row[1] for row in step_rows)
+    every_area = hold_area + sum(float(row[2]) for row in step_rows)
     linked = sum(1 for name in dump.cells for load in dump.loads.get(name, []) if load[4] == "hold")
     standard_cells, standard_area = dump.standard or (0, 0.0)
 
     out = [f"hold census of {args.level}, written by checks/hold_census.py", f"database {args.source}",
            "timing: fast corner (ff) with the level's own parasitics, worst hold path through each chain, "
            "functional constraints, shift constraints for chains that the functional ones leave untimed", ""]
-    out += table([["hold cells", found, f"{hold_area:.1f}"],
-                  ["chains", len(chains), ""],
+    out += table([["hold cells of every step", every, f"{every_area:.1f}"],
+                  ["  hold* (hold repair)", found, f"{hold_area:.1f}"],
+                  *step_rows,
+                  ["chains of hold repair's cells", len(chains), ""],
                   ["standard cells of the level", standard_cells, f"{standard_area:.1f}"],
-                  ["hold share", f"{100.0 * found / max(standard_cells, 1):.1f}%",
-                   f"{100.0 * hold_area / max(standard_area, 1e-9):.1f}%"]], ["totals", "cells", "area um2"])
-    out += ["", "Standard cells leave out fill, decap and tap cells. A chain is a run of hold cells each driving "
-            "the next as its only load.",
+                  ["hold share", f"{100.0 * every / max(standard_cells, 1):.1f}%",
+                   f"{100.0 * every_area / max(standard_area, 1e-9):.1f}%"]], ["totals", "cells", "area um2"])
+    out += ["", "Hold cells are the cells that the flow's hold steps add: repair, named hold<N>, and the routed ECO's "
+            "steps, each checked against the count of its stage report. Every other delay cell and every other "
+            "cell with hold in its name must belong to a known step that is not for hold.",
+            "Standard cells leave out fill, decap and tap cells. The tables below cover the cells of hold repair. "
+            "A chain is a run of hold cells each driving the next as its only load.",
             f"{linked - (found - len(chains))} links run from a hold cell that drives other loads too; counted "
             f"as links, they would make {found - linked} chains.", ""]
     out += table([[master, count, f"{area:.1f}"] for master, (count, area) in
@@ -517,9 +611,9 @@ def main():
     lengths = Counter(len(chain) for chain in chains)
     out += [""] + table([[size, count, size * count] for size, count in sorted(lengths.items())],
                         ["chain length", "chains", "cells"])
-    if dump.other_holds:
-        out += ["", "cells with hold inside their names, not counted: " + ", ".join(
-            f"{prefix}* {count} ({master})" for (prefix, master), count in sorted(dump.other_holds.items()))]
+    if others:
+        out += ["", "cells of other steps, not counted: " + ", ".join(
+            f"{label} {len(names)} ({master})" for (label, master), names in sorted(others.items()))]
 
     out += ["", "end points: the loads of each chain's last cell, flops by unit"]
     out += grouped(ends, ["end point", "chains", "cells"])
@@ -568,7 +662,7 @@ def main():
             out.append(f"FAIL: and {len(failures) - 50} more")
         out.append(f"census: FAIL, {len(failures)} problems")
     else:
-        out.append("census: PASS, the hold cells found agree with the repair logs")
+        out.append("census: PASS, the hold cells found agree with the repair logs and the stage reports")
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow slice common.tcl]
 
-foreach name {CENSUS_DB CENSUS_SPEF CENSUS_LIBS CENSUS_LEFS CENSUS_MODES CENSUS_PHYSICAL_CELLS CENSUS_DUMP} {
+foreach name {CENSUS_DB CENSUS_SPEF CENSUS_LIBS CENSUS_LEFS CENSUS_MODES CENSUS_PHYSICAL_CELLS CENSUS_DELAY_CELLS CENSUS_DUMP} {
   if {![info exists ::env($name)]} {
     error "census: $name is not set"
   }
@@ -86,6 +86,17 @@ proc describe {iterm} {
   return [join [list pin [plain [$inst getName]] [plain [[$iterm getMTerm] getName]] $master $class]]
 }
 
+# Every delay cell and every cell with hold in its name goes to the dump, so that a hold step of the
+# flow is seen whatever it names its cells.
+proc is_delay_cell {master} {
+  foreach pattern $::env(CENSUS_DELAY_CELLS) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # standard cells and hold cells with their drivers and loads
 set physical $::env(CENSUS_PHYSICAL_CELLS)
 set cells 0
@@ -112,8 +123,8 @@ foreach inst [$block getInsts] {
   if {[is_hold $inst]} {
     lappend holds $inst
     puts $dump [format "cell %s %s %.5f" [$inst getName] $name $area]
-  } elseif {[string match *hold* [$inst getName]]} {
-    puts $dump "other_hold [plain [$inst getName]] $name"
+  } elseif {[string match *hold* [$inst getName]] || [is_delay_cell $name]} {
+    puts $dump [format "added %s %s %.5f" [plain [$inst getName]] $name $area]
   }
 }
 puts $dump [format "standard %d %.3f" $cells $cell_area]

@@ -63,6 +63,7 @@ top sign-off 13    sign-off (PASS)   +52.7 ps         0     +7.3 ps       0     
 decal top s/o 9    sign-off (PASS)   +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
 top sign-off 14    release (PASS)    +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
 decal top s/o 10   release (PASS)    +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
+hold census 4      targets (FAIL)    --               --    --            --       --    4,785 (cells)
 ================== ================= ================ ===== ============= ======== ===== ==========
 
 Own checks of the same layouts: ``flat_timing_1.rst`` and ``flat_timing_2.rst`` (flat timing across

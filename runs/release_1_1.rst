@@ -131,8 +131,11 @@ Top sign-off 13 and Decal top sign-off 9 gave these figures:
 - standard cells 31,579, 4,784.7 um2, wire 479,643 um;
 - 130,287 cells in all levels.
 
-The census of this top gives 3,185 hold cells against the target of 3,879 (Hold census, run 3).
-``signoff/pending`` is empty, and the release runs were made with it so.
+The census of run 3 counted 3,185 hold cells, those of hold repair, against the target of 3,879
+(Hold census, run 3). ``signoff/pending`` was empty, and the release runs were made with it so. That
+count left out the routed ECO's own hold cells, 860 ``port_hold`` and 123 ``slice_hold``. Counted with
+them, the top holds 4,168 hold cells against at most 4,066, half of release 1.0's 8,133, and misses its
+target by 102 in both revisions (Hold census, run 4). The miss now stands in ``signoff/pending``.
 
 Flat timing, run 4 is ``make flat-timing`` on the parasitics of Top sign-off 13 and Slice sign-off 8.
 Flat timing, run 5 is ``make flat-timing-eco`` on Decal top sign-off 9 and Decal slice sign-off 5.
@@ -164,7 +167,8 @@ at least 3.3 ps after the least input delay of +20 ps, and the outputs hold with
 Scan shift ran on every chain of the routed top and of the revision's top: 8 of 8 passed, and a cut
 chain failed. The routing check passed as well (``make congestion`` and ``congestion-bad``). The reset
 simulation of the revision passed, as did ``frozen-top-eco`` and its bad input. ``make hold-targets``
-passed at all four levels, and ``make census-bad`` failed on both bad inputs, as it must.
+passed at all four levels on the count of hold repair alone, and ``make census-bad`` failed on both bad
+inputs, as it must.
 
 The check lines of the recorded runs 13 and 9 are in ``runs/signoff/record_1.1``. Those of the release
 runs 14 and 10 are in ``runs/signoff``.
@@ -181,3 +185,78 @@ The layouts were equal to those that were signed off:
 ``make signoff`` from a clean clone of commit 6b1ed5b then ran whole (Make sign-off, run 3): all four
 levels built, SIGNOFF PASS at each with every ``record`` check passing, the own checks of both revisions
 and the hold targets passed, exit status 0 after 203 minutes, and the build equal to the checkout's.
+The hold targets then counted hold repair's cells alone. With every hold step counted, the tops miss
+theirs (Hold census, run 4), so ``make signoff`` now ends with an error at ``make hold-targets``.
+
+Port skew of ``clk``
+--------------------
+
+Sign-off's clock check holds every register on a port path to within 5% of the period (55.6 ps) of
+the mean clock arrival of all the top's ``clk`` registers, at each corner. Each arrival is midway
+between the early and the late latency. The figure rose from 37.1 ps in release 1.0 to 47.8 ps in
+release 1.1, set at SS in both releases by the same register, the earliest of the port group::
+
+    release 1.0, Top sign-off 6
+    port_skew/func/SS/clk : 0.037069 ns (at most 0.05555), u_intake.g_link[0].u_buffer.u_skid.q[33]$_DFF_P_/CLK at 0.576, mean 0.6131; 0 of 2237 port registers over
+    release 1.1, Top sign-off 13
+    port_skew/func/SS/clk : 0.047761 ns (at most 0.05555), u_intake.g_link[0].u_buffer.u_skid.q[33]$_DFF_P_/CLK at 0.5086, mean 0.5563; 0 of 2237 port registers over
+
+The top's tree has three heads for ``clk``. The port head drives the 2,237 port registers, the gate
+head the clock gates of 2,288 other registers, and the register head the remaining 1,609. The flow
+balances the three groups and the slices' registers with delay cells in front of the heads, round by
+round, and keeps the port group 50 ps ahead (``clock_balance_all`` in ``flow/top/clock_tree.tcl``). The
+skew is the port group's lead on the mean of all 6,134 registers plus the earliest port register's
+distance below the port group's own mean.
+
+Sign-off's timing folder of release 1.0 was not kept. The arrival at every ``clk`` register was
+therefore measured again, in a place-and-route session of its own that reads each release's final
+database, sign-off's SS views and the functional constraints. Release 1.0 was read with the flow's
+own parasitics, and release 1.1 with the flow's and with sign-off's. On sign-off's parasitics the
+session gives sign-off's figure (47.7 ps, ``q[33]`` at 508.6 ps, mean 556.3 ps), and the flow's
+parasitics read 2 to 3 ps low in both releases:
+
+============================================== ============== ============== ==============
+SS, midway latency                             1.0, flow      1.1, flow      1.1, sign-off
+============================================== ============== ============== ==============
+mean of all 6,134 registers                    610.8 ps       548.5 ps       556.3 ps
+port group (2,237), mean                       588.7 ps       514.3 ps       519.7 ps
+gated group (2,288), mean                      615.8 ps       572.7 ps       582.4 ps
+register group (1,609), mean                   634.5 ps       561.7 ps       570.1 ps
+port group's lead on the mean of all           22.1 ps        34.2 ps        36.6 ps
+earliest port register below the port mean     11.6 ps        11.6 ps        11.1 ps
+port skew                                      33.7 ps        45.8 ps        47.7 ps
+delay cells in front of the gate, port and     6, 7, 8        4, 4, 5        4, 4, 5
+register heads
+gate head's output less the port head's        -15.4 ps       +14.4 ps       +15.0 ps
+============================================== ============== ============== ==============
+
+The whole rise is in the port group's lead on the mean. The spread inside the port group did not move,
+and neither did the tree below the heads. Every port register hangs on the same leaf buffer as in
+release 1.0, 1,881 of the 2,237 on leaves at the same place, and the latency below the port head
+changed by -4.7 to +0.3 ps. The latency below the gate head is unchanged on the mean, and that below
+the register head fell by 4.5 ps. The hold cells, fewer and placed differently in release 1.1, did not
+move the port registers' clocks.
+
+What moved is the balance of the groups. In release 1.0 the gate head had one delay cell fewer than
+the port head, and in release 1.1 it has as many. The gated group now arrives 58.4 ps after the port
+group, against 27.1 ps in release 1.0 (flow parasitics). Because the gated group holds 37% of the
+registers, those 31.3 ps put the mean of all registers 11.7 ps later against the port group, nearly
+all of the rise of 12.1 ps on the flow's parasitics. The global-route stage's log of release 1.1 shows the round that did it::
+
+    clock: group arrivals register=645.4 gated=638.4 port=644.7 slices=657.8
+    clock: group arrivals register=645.4 gated=663.2 port=644.7 slices=657.8
+    clock: group arrivals register=645.4 gated=663.2 port=669.6 slices=657.8
+
+(the port group's figure includes its 50 ps lead). The gated group was the earliest and took a delay
+cell, which narrowed the spread of the four groups from 19.4 ps to 18.5 ps and so was kept, although it
+put the gated group about 18 ps behind the port and register groups. The next cell, on the port head,
+widened the spread and was taken out, and balancing stopped. The spread counts the slices' group,
+whose figure is its pins' arrival plus the slice's own insertion. That insertion fell from 229.6 ps to
+182.5 ps with release 1.1's slice clock tree, so the heads carry 13 delay cells instead of 21, and the
+rounds ended in a different place. Release 1.0's stage logs were not kept, so its rounds were not
+compared. Its final DEF shows one cell of the global-route stage in front of each of the three heads.
+
+Without that one cell the gated group would arrive about 25 ps sooner and the skew would be about
+9 ps smaller (2,288 of 6,134 registers). This was worked out from the table and not measured. The
+sign-off command itself was not run again for this comparison, and no layout was changed.
+

@@ -37,7 +37,7 @@ revisions and the own checks of both revisions passed on these layouts (Release 
 checks). `make signoff` from a clean clone of commit 6b1ed5b rebuilt all four levels, signed each off
 (SIGNOFF PASS, every `record` check passing), ran the own checks of both revisions and the hold
 targets, and ended without error in 203 minutes, with layouts equal to the checkout's (Make sign-off
-3). The job's targets are met and `signoff/pending` is empty.
+3). The top's hold target is missed in both revisions (see below) and stands in `signoff/pending`.
 
 The slice's hold cells were removed at their causes (specification, section Hold): the register files
 are clocked from a head of their own ahead of the registers that write them, the scan chains are
@@ -55,11 +55,17 @@ The top's changes (Top hold, runs 1 and 2):
 - The routed ECO holds every slice input to the slice's least input delay after the slice's registers'
   clock.
 
-Figures from the census (`make census`, Hold census, runs 1 to 3) and from sign-off:
+The targets count the cells of every hold step, those of hold repair and those of the top's routed
+ECO. Release 1.1's top holds 4,168 hold cells against at most 4,066, half of release 1.0's 8,133, and
+misses its target by 102 in both revisions (`make hold-targets`, Hold census, run 4). Part of the cut
+moved from the repair on global routes to the routed ECO's port cells, which the earlier count by name
+left out. The slices hold 1,407 against at most 2,477.
+
+Figures from the census (`make census`, Hold census, runs 1 to 4) and from sign-off:
 
 | figure | slice 1.0 | slice 1.1 | top 1.0 | top 1.1 | decal slice 1.0 | decal slice 1.1 |
 |---|---|---|---|---|---|---|
-| hold cells (target: half of 1.0) | 4,954 | 1,407 | 7,758 and 375 port hold | 3,185, 860 port hold, 123 slice-input hold | 4,954 | 1,407 |
+| hold cells of every step (target: half of 1.0) | 4,954 | 1,407 | 8,133 (7,758 of repair, 375 port hold) | 4,168 (3,185 of repair, 860 port hold, 123 slice-input hold), target 4,066 missed | 4,954 | 1,407 |
 | standard cells, area | 36,292, 5,349.1 um2 | 32,613, 5,035.0 um2 | 34,150, 4,874.6 um2 | 31,579, 4,784.7 um2 | 36,333, 5,354.2 um2 | 32,655, 5,040.4 um2 |
 | power at TT, workload run (*est.*) | 87.87 mW | 87.68 mW | 374.90 mW | 374.10 mW | 87.87 mW | 87.68 mW |
 | setup at SS, sign-off | +37.3 ps | +38.6 ps | +36.3 ps | +52.7 ps | +26.7 ps | +38.6 ps |
@@ -167,22 +173,25 @@ Closed:
 - the loop restructurings with their slack before and after, and commit e02b3fb proven equal to its
   parent in functional mode (doc/loop.rst)
 - CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 10 at commit b68e809 passed in 20 minutes)
-- hold census of every level (`make census`), release 1.0's as the before row, and the causes of the
-  slice's hold cells removed: 4,954 to 1,407 in each slice of both revisions, and the top's 7,758 to
-  3,185 (Hold census, runs 1 to 3; Slice hold, run 1; Top hold, runs 1 and 2)
+- hold census of every level (`make census`), release 1.0's as the before row, counting the cells of
+  every hold step, and the causes of the slice's hold cells removed: 4,954 to 1,407 in each slice of both
+  revisions, and the top's 8,133 to 4,168 (Hold census, runs 1 to 4; Slice hold, run 1; Top hold, runs 1
+  and 2)
 - release 1.1 of all four levels: recorded and released (SIGNOFF PASS), with the revision's ECO rebuilt
-  on the new base and its own proofs and scan shift run again; the hold cells of every level at most
-  half of release 1.0's, the top's setup at sign-off +52.7 ps (release 1.0: +36.3 ps), and the slices'
+  on the new base and its own proofs and scan shift run again; the slices' hold cells at most half of
+  release 1.0's, the top's setup at sign-off +52.7 ps (release 1.0: +36.3 ps), and the slices'
   least input delay kept in all four placements (Release 1.1, sign-off and checks; Top hold, run 2)
 - `make signoff` from a clean clone of release 1.0: all four levels built, signed off (SIGNOFF PASS each)
   and put through the own checks of both revisions, ending without error in 210 minutes, with the build
   equal to the checkout's (Make sign-off 2, commit 250da44)
-- `make signoff` from a clean clone of release 1.1: the same, with the hold targets of every level,
-  ending without error in 203 minutes, with the build equal to the checkout's (Make sign-off 3, commit
-  6b1ed5b)
+- `make signoff` from a clean clone of release 1.1: the same, with the hold targets of every level as
+  they were then counted (hold repair's cells alone), ending without error in 203 minutes, with the
+  build equal to the checkout's (Make sign-off 3, commit 6b1ed5b)
 
 Open:
 
+- the top's hold target in both revisions: 4,168 hold cells of every step against at most 4,066, 102
+  over (Hold census, run 4, `signoff/pending`)
 - the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
 - the design review's rows D1 and D2, which wait for the driver team's decision
 
