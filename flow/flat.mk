@@ -90,3 +90,65 @@ flat-timing-bad: $(FLAT_BAD)/$(FLAT_BAD_MODE).$(FLAT_BAD_CORNER)/timing.txt $(FL
 	  --least-output $$(( $(FLAT_LEAST_OUTPUT) + 100 )) --out $(FLAT_BAD)/boundary.txt $(FLAT)/func.ff
 	@grep -q "changes .* ps after the mean register clock, before the slice's" $(FLAT_BAD)/boundary.txt
 	@grep -q "must hold .* ps after the mean register clock, beyond the slice's" $(FLAT_BAD)/boundary.txt
+
+# Boundary budget: what the routed top spends on each slice port path at SS, against the slice's
+# reference register, and the split of the port budget that a flight longer by the difference of
+# BUDGET_FLIGHTS asks for. Each level reads sign-off's parasitics where it has been signed off, else
+# the flow's own extraction, and the slice's port delays refer to sign-off's reference register where
+# there is one.
+BUDGET := $(BUILD)/budget/$(TOP_LEVEL)
+BUDGET_FLIGHTS ?= 260 280
+BUDGET_TOP_SPEF ?= $(firstword $(wildcard $(call flat_spef,$(TOP_LEVEL),ss)) $(TOP_VIEWS)/oitc_top.spef)
+BUDGET_SLICE_DB ?= $(SLICE_FINAL)/final.odb
+BUDGET_SLICE_SPEF ?= $(firstword $(wildcard $(call flat_spef,$(SLICE_LEVEL),ss)) $(SLICE_FINAL)/$(SLICE_TOP).ss.spef)
+BUDGET_SLICE_SIGNOFF ?= $(wildcard $(FLAT_SIGNOFF)/$(SLICE_LEVEL)/timing/func/SS/sta.tsv)
+BUDGET_SLICE_CONSTANT := scan_en
+
+# the top's session; $(1) folder, $(2) the slice's view at SS, $(3) the top's database, $(4) its parasitics,
+# $(5) the flights
+budget_top = for view in $(3) $(2) $(4) $(BUDGET)/slice_ports.txt; do \
+  test -s $$view || { echo "boundary budget: no view $$view"; exit 1; }; done; \
+  mkdir -p $(1) && TOP_STAGE_IN=$(3) TOP_SLICE_LIB_SLOW=$(2) BUDGET_REPORTS=$(1) BUDGET_TOP_SPEF=$(4) \
+  BUDGET_SLICE_PORTS=$(BUDGET)/slice_ports.txt BUDGET_FLIGHTS="$(5)" \
+  $(PNR) flow/flat/boundary_budget.tcl > $(1)/budget.log 2>&1
+
+$(BUDGET)/slice_ports.txt: flow/flat/boundary_slice.tcl $(SLICE_SDC) FORCE
+	$(flat-tools)
+	@for view in $(BUDGET_SLICE_DB) $(BUDGET_SLICE_SPEF) $(BUDGET_SLICE_SIGNOFF); do \
+	  test -s $$view || { echo "boundary budget: no view $$view"; exit 1; }; done
+	@mkdir -p $(BUDGET)
+	@BUDGET_SLICE_DB=$(BUDGET_SLICE_DB) BUDGET_SLICE_SPEF=$(BUDGET_SLICE_SPEF) BUDGET_SLICE_SIGNOFF="$(BUDGET_SLICE_SIGNOFF)" \
+	  BUDGET_SLICE_CONSTANT="$(BUDGET_SLICE_CONSTANT)" BUDGET_SLICE_PORTS=$@ \
+	  $(PNR) flow/flat/boundary_slice.tcl > $(BUDGET)/slice.log 2>&1 || { tail -5 $(BUDGET)/slice.log; exit 1; }
+
+.PHONY: boundary-budget boundary-budget-bad
+boundary-budget: $(BUDGET)/slice_ports.txt
+	$(flat-tools)
+	@echo "boundary budget: $(TOP_LEVEL) on $(BUDGET_TOP_SPEF)"
+	@$(call budget_top,$(BUDGET)/top,$(TOP_SLICE_LIB_SLOW),$(TOP_FINAL)/final.odb,$(BUDGET_TOP_SPEF),$(BUDGET_FLIGHTS)) \
+	  || { tail -5 $(BUDGET)/top/budget.log; exit 1; }
+	@cat $(BUDGET)/top/budget.txt
+
+# Every session here must fail: the slice's view missing, the slice's parasitics read as the top's,
+# a copy of the top with its slices taken out, and a flight 140 um longer, whose split the slice's
+# own port paths can't meet.
+BUDGET_BAD := $(BUDGET)/bad
+boundary-budget-bad: $(BUDGET)/slice_ports.txt
+	$(flat-tools)
+	@mkdir -p $(BUDGET_BAD)
+	@! ( $(call budget_top,$(BUDGET_BAD)/missing,$(BUDGET_BAD)/missing.ss.lib,$(TOP_FINAL)/final.odb,$(BUDGET_TOP_SPEF),$(BUDGET_FLIGHTS)) ) \
+	  > $(BUDGET_BAD)/missing.txt 2>&1
+	@grep -q "boundary budget: no view $(BUDGET_BAD)/missing.ss.lib" $(BUDGET_BAD)/missing.txt
+	@! ( $(call budget_top,$(BUDGET_BAD)/wires,$(TOP_SLICE_LIB_SLOW),$(TOP_FINAL)/final.odb,$(BUDGET_SLICE_SPEF),$(BUDGET_FLIGHTS)) )
+	@grep -q "drivers of slice pin nets have no parasitics" $(BUDGET_BAD)/wires/budget.log
+	@printf '%s\n' 'source flow/top/common.tcl' 'read_lefs' 'read_db $(TOP_FINAL)/final.odb' \
+	  'foreach net [[ord::get_db_block] getNets] { $$net setDoNotTouch 0 }' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[string match u_slice* [$$inst getName]]} { $$inst setDoNotTouch 0; odb::dbInst_destroy $$inst }' '}' \
+	  'write_db $(BUDGET_BAD)/bare.odb' > $(BUDGET_BAD)/bare.tcl
+	@$(PNR) $(BUDGET_BAD)/bare.tcl > $(BUDGET_BAD)/bare.log 2>&1 || { tail -5 $(BUDGET_BAD)/bare.log; exit 1; }
+	@! ( $(call budget_top,$(BUDGET_BAD)/bare,$(TOP_SLICE_LIB_SLOW),$(BUDGET_BAD)/bare.odb,$(BUDGET_TOP_SPEF),$(BUDGET_FLIGHTS)) )
+	@grep -q "boundary budget: no instance of $(SLICE_TOP) in " $(BUDGET_BAD)/bare/budget.log
+	@! ( $(call budget_top,$(BUDGET_BAD)/far,$(TOP_SLICE_LIB_SLOW),$(TOP_FINAL)/final.odb,$(BUDGET_TOP_SPEF),260 400) )
+	@grep -q "misses the proposed slice side" $(BUDGET_BAD)/far/budget.log
+	@echo "boundary budget: every bad input refused"
