@@ -39,6 +39,7 @@ help:
 -include checks/checks.mk
 -include checks/census.mk
 -include flow/sims.mk
+-include model/cases.mk
 -include flow/flat.mk
 -include flow/congestion.mk
 -include flow/loop.mk

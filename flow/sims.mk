@@ -12,13 +12,16 @@ $(SIMS)/cells.stamp: flow/scan/scan_shift.py
 	@$(PYTHON) flow/scan/scan_shift.py --models-only --work $(SIMS) --cells $(SIMS_CELL_SOURCES) --flavours "$(SIMS_VTS)"
 	@touch $@
 
-# reset from unknown registers: $(1) run folder, $(2) design files
-RESET_X := $(SIMS)/reset_x
-RESET_X_RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("signoff/designs/oitc_top.json"))["files"])')
+# reset from unknown registers: $(1) run folder, $(2) design files. A four-slot level's define goes to
+# the simulator as -D words, and its runs lie in a folder of their own.
+RESET_X := $(SIMS)/reset_x$(if $(SLOTS_DEFINES),_$(TOP_LEVEL))
+RESET_X_RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("signoff/designs/$(TOP_LEVEL).json"))["files"])')
+RESET_X_DEFINES := $(addprefix -D,$(SLOTS_DEFINES))
 
 define reset-x-run
 	@rm -rf $(RESET_X)/$(1) && mkdir -p $(RESET_X)/$(1)
 	@cp $(SIMS)/cells/cells.f $(RESET_X)/$(1)/files.f
+	$(if $(RESET_X_DEFINES),@printf '%s\n' $(RESET_X_DEFINES) >> $(RESET_X)/$(1)/files.f)
 	@for file in $(SIMS_MACROS) $(2) tb/reset_x_tb.sv; do realpath $$file; done >> $(RESET_X)/$(1)/files.f
 	@cd $(RESET_X)/$(1) && $(SIM_FILELIST) files.f reset_x_tb > sim.log 2>&1; echo $$? > status
 endef

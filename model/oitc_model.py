@@ -23,13 +23,36 @@ OP_CLEAR = 2
 OP_NOP = 3
 
 
-def package_node_slots(root=None):
+def preprocess(text, defines):
+    """The lines that `ifdef, `ifndef, `else and `endif keep under the given defines, with `NAME replaced."""
+    kept = []
+    stack = []
+    for line in text.splitlines():
+        directive = re.match(r"\s*`(ifdef|ifndef|else|endif)\b\s*(\w*)", line)
+        if directive:
+            word, name = directive.groups()
+            if word in ("ifdef", "ifndef"):
+                stack.append((name in defines) == (word == "ifdef"))
+            elif word == "else":
+                stack[-1] = not stack[-1]
+            else:
+                stack.pop()
+            continue
+        if all(stack):
+            kept.append(re.sub(r"`(\w+)", lambda m: str(defines.get(m.group(1), m.group(0))), line))
+    if stack:
+        raise RuntimeError("`ifdef without `endif in the package")
+    return "\n".join(kept)
+
+
+def package_node_slots(root=None, defines=None):
+    """NODE_SLOTS as the package sets it under the given defines ({"OITC_NODE_SLOTS": 4}, or none)."""
     root = Path(root) if root else Path(__file__).resolve().parent.parent
-    text = (root / "rtl" / "oitc_pkg.sv").read_text()
-    match = re.search(r"parameter\s+int\s+NODE_SLOTS\s*=\s*(\d+)", text)
-    if not match:
-        raise RuntimeError("NODE_SLOTS not found in the package")
-    return int(match.group(1))
+    text = preprocess((root / "rtl" / "oitc_pkg.sv").read_text(), defines or {})
+    found = re.findall(r"parameter\s+int\s+NODE_SLOTS\s*=\s*([^;]*);", text)
+    if len(found) != 1 or not found[0].strip().isdigit():
+        raise RuntimeError(f"NODE_SLOTS not found once as a number in the package: {found}")
+    return int(found[0])
 
 
 # node fields

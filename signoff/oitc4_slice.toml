@@ -1,0 +1,60 @@
+include = "signoff/oitc4_slice.limits.toml"
+design = "signoff/designs/oitc4_slice.json"
+
+[files]
+synth = "build/oitc4_slice/synth/synth.v"
+def = "build/oitc4_slice/final/final.def"
+gds = "build/oitc4_slice/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oitc_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oitc_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# the top's memories, for the top-level testbench that tests the slice where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+# the slice alone, with beats that the top never sends
+[[extra_bench]]
+top = "oitc_slice_tb"
+files = ["tb/oitc_slice_tb.sv"]
+defines = ["OITC_NODE_SLOTS=4"]
+plusargs = ["+test=serial", "+test=overlap"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# slice boundary: the top's register, flight and buffers take 650 ps of every port path, and its
+# earliest arrivals set the least delays (specification, Least delays at the slice ports); in shift
+# the scan outputs keep their least delay of 0, the hop to the next chain's register
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.65]
+output_ns = [-0.016, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
