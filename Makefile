@@ -9,6 +9,8 @@ TOP_LEVEL := $(LEVEL_PREFIX)_top
 SLICE_ECO_LEVEL := $(LEVEL_PREFIX)_slice_eco
 TOP_ECO_LEVEL := $(LEVEL_PREFIX)_top_eco
 SLOTS_DEFINES := $(if $(filter 4,$(SLOTS)),OITC_NODE_SLOTS=4)
+# the four-slot levels' own folders for runs that serve both sizes
+SIZE_SUFFIX := $(if $(filter 4,$(SLOTS)),_four_slots)
 
 # open tools of the layout flow
 OPENROAD ?= openroad

@@ -1,7 +1,7 @@
 # level and folders; the census reads the build and rebuilds nothing
 CENSUS_LEVEL ?= oitc_slice
 CENSUS_FROM ?= $(BUILD)/$(CENSUS_LEVEL)/final
-CENSUS_ROOT ?= $(BUILD)/census
+CENSUS_ROOT ?= $(BUILD)/census$(SIZE_SUFFIX)
 CENSUS_OUT ?= $(CENSUS_ROOT)/$(CENSUS_LEVEL)
 CENSUS_DB ?= $(CENSUS_FROM)/final.odb
 CENSUS_DEF ?= $(CENSUS_FROM)/final.def
@@ -23,6 +23,17 @@ census_folders.oitc_top = $(BUILD)/$(TOP_LEVEL)
 census_folders.oitc_top_eco = $(BUILD)/$(TOP_LEVEL) $(BUILD)/$(TOP_ECO_LEVEL)
 census_slice.oitc_top = oitc_slice
 census_slice.oitc_top_eco = oitc_slice_eco
+# the four-slot levels: the same steps in their own folders
+census_logs.oitc4_slice = $(census_logs.oitc_slice)
+census_logs.oitc4_slice_eco = $(census_logs.oitc_slice_eco)
+census_logs.oitc4_top = $(census_logs.oitc_top)
+census_logs.oitc4_top_eco = $(census_logs.oitc_top_eco)
+census_folders.oitc4_slice = $(census_folders.oitc_slice)
+census_folders.oitc4_slice_eco = $(census_folders.oitc_slice_eco)
+census_folders.oitc4_top = $(census_folders.oitc_top)
+census_folders.oitc4_top_eco = $(census_folders.oitc_top_eco)
+census_slice.oitc4_top = oitc4_slice
+census_slice.oitc4_top_eco = oitc4_slice_eco
 CENSUS_LOGS ?= $(census_logs.$(CENSUS_LEVEL))
 CENSUS_LOG_FOLDERS ?= $(census_folders.$(CENSUS_LEVEL))
 
@@ -30,12 +41,14 @@ CENSUS_LOG_FOLDERS ?= $(census_folders.$(CENSUS_LEVEL))
 # cell that no hold step accounts for must belong to a known step of another kind.
 census_reports.oitc_top = $(TOP_ROUTE)/eco.txt
 census_reports.oitc_top_eco = $(TOP_ROUTE)/eco.txt
+census_reports.oitc4_top = $(TOP_ROUTE)/eco.txt
+census_reports.oitc4_top_eco = $(TOP_ROUTE)/eco.txt
 CENSUS_REPORTS ?= $(census_reports.$(CENSUS_LEVEL))
 CENSUS_DELAY_CELLS := HB*xp67_ASAP7_75t_*
 
 # The top times its slices by their fast views, from the release or build folder that holds the top.
 CENSUS_SLICE_VIEWS ?= $(CENSUS_FROM)/../../$(census_slice.$(CENSUS_LEVEL))/views
-ifneq ($(filter oitc_top%,$(CENSUS_LEVEL)),)
+ifneq ($(filter oitc_top% oitc4_top%,$(CENSUS_LEVEL)),)
 CENSUS_SPEF ?= $(CENSUS_FROM)/../views/oitc_top.spef
 census_libs = $(TOP_FAST_LIBS) $(CENSUS_SLICE_VIEWS)/oitc_slice.ff.lib
 census_lefs = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lef/$(sram).lef) \
@@ -106,9 +119,12 @@ census-bad:
 
 # Each level's hold cells of every step at most half of release 1.0's: the slice's 4,954 and the top's
 # 8,133, of which 375 are the routed ECO's port_hold cells (Hold census, run 4). The revision keeps the
-# base's targets.
-HOLD_TARGETS := oitc_slice=2477 oitc_top=4066 oitc_slice_eco=2477 oitc_top_eco=4066
-HOLD_TARGET_ROOT := $(BUILD)/census/targets
+# base's targets. The four-slot slice's target is the slice's scaled by its flops (7,931 against
+# 6,895), and the four-slot top's is the top's, whose own logic is the same.
+HOLD_TARGETS_3 := oitc_slice=2477 oitc_top=4066 oitc_slice_eco=2477 oitc_top_eco=4066
+HOLD_TARGETS_4 := oitc4_slice=2849 oitc4_top=4066 oitc4_slice_eco=2849 oitc4_top_eco=4066
+HOLD_TARGETS := $(HOLD_TARGETS_$(SLOTS))
+HOLD_TARGET_ROOT := $(BUILD)/census$(SIZE_SUFFIX)/targets
 hold_target_items = $(foreach item,$(HOLD_TARGETS),$(word 1,$(subst =, ,$(item)))=$(HOLD_TARGET_ROOT)/$(word 1,$(subst =, ,$(item)))/census.txt=$(word 2,$(subst =, ,$(item))))
 
 .PHONY: hold-targets hold-targets-bad
@@ -122,21 +138,21 @@ hold-targets:
 # census that counts by name alone (release 1.0's record) must be refused.
 HOLD_TARGET_RECORD := runs/census/release_1.0/oitc_top.txt
 hold-targets-bad:
-	@$(MAKE) --no-print-directory census CENSUS_LEVEL=oitc_slice CENSUS_ROOT=$(HOLD_TARGET_ROOT) > /dev/null
-	@! $(PYTHON) checks/hold_target_check.py oitc_slice=$(HOLD_TARGET_ROOT)/oitc_slice/census.txt=100 \
+	@$(MAKE) --no-print-directory census CENSUS_LEVEL=$(SLICE_LEVEL) CENSUS_ROOT=$(HOLD_TARGET_ROOT) > /dev/null
+	@! $(PYTHON) checks/hold_target_check.py $(SLICE_LEVEL)=$(HOLD_TARGET_ROOT)/$(SLICE_LEVEL)/census.txt=100 \
 	  > $(HOLD_TARGET_ROOT)/bad.txt
-	@grep -q "^oitc_slice .* 100  FAIL  [0-9]* over$$" $(HOLD_TARGET_ROOT)/bad.txt \
+	@grep -q "^$(SLICE_LEVEL) .* 100  FAIL  [0-9]* over$$" $(HOLD_TARGET_ROOT)/bad.txt \
 	  || { cat $(HOLD_TARGET_ROOT)/bad.txt; echo "hold-targets-bad: not failed for its count"; exit 1; }
 	@echo "hold-targets-bad: a target below the count fails"
-	@$(MAKE) --no-print-directory census CENSUS_LEVEL=oitc_top CENSUS_ROOT=$(HOLD_TARGET_ROOT) > /dev/null
-	@census=$(HOLD_TARGET_ROOT)/oitc_top/census.txt; \
+	@$(MAKE) --no-print-directory census CENSUS_LEVEL=$(TOP_LEVEL) CENSUS_ROOT=$(HOLD_TARGET_ROOT) > /dev/null
+	@census=$(HOLD_TARGET_ROOT)/$(TOP_LEVEL)/census.txt; \
 	every=$$(sed -n 's/^hold cells of every step *\([0-9]*\) .*/\1/p' $$census); \
 	repair=$$(sed -n 's/^  hold\* (hold repair) *\([0-9]*\) .*/\1/p' $$census); \
 	[ -n "$$every" ] && [ -n "$$repair" ] && [ $$every -gt $$repair ] \
 	  || { echo "hold-targets-bad: the top's census has no cells after repair to test with"; exit 1; }; \
-	! $(PYTHON) checks/hold_target_check.py oitc_top=$$census=$$repair > $(HOLD_TARGET_ROOT)/bad_later.txt \
+	! $(PYTHON) checks/hold_target_check.py $(TOP_LEVEL)=$$census=$$repair > $(HOLD_TARGET_ROOT)/bad_later.txt \
 	  || { cat $(HOLD_TARGET_ROOT)/bad_later.txt; echo "hold-targets-bad: the top passed at its hold repair's count"; exit 1; }; \
-	grep -q "^oitc_top .* $$repair  FAIL  $$((every - repair)) over$$" $(HOLD_TARGET_ROOT)/bad_later.txt \
+	grep -q "^$(TOP_LEVEL) .* $$repair  FAIL  $$((every - repair)) over$$" $(HOLD_TARGET_ROOT)/bad_later.txt \
 	  || { cat $(HOLD_TARGET_ROOT)/bad_later.txt; echo "hold-targets-bad: the later steps' cells were not counted"; exit 1; }
 	@echo "hold-targets-bad: the top held to its hold repair's count fails by the later steps' cells"
 	@! $(PYTHON) checks/hold_target_check.py oitc_top=$(HOLD_TARGET_RECORD)=100000 > $(HOLD_TARGET_ROOT)/bad_record.txt

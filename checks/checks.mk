@@ -1,4 +1,4 @@
-CHECKS_OUT := $(BUILD)/own_checks
+CHECKS_OUT := $(BUILD)/own_checks$(SIZE_SUFFIX)
 CHECKS_SLICE_REPORT ?= $(BUILD)/signoff/$(SLICE_LEVEL)/report.json
 CHECKS_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_LEVEL)/report.json
 CHECKS_BAD := tests/checks

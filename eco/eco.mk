@@ -1,7 +1,7 @@
 # The decal revision: the frozen RTL with the patches of eco/ applied to a copy. rtl/ and the base's
 # build stay as they are, so that make still rebuilds the base exactly.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE := $(BUILD)/eco/source
+ECO_SOURCE := $(BUILD)/eco$(SIZE_SUFFIX)/source
 ECO_RTL := $(ECO_SOURCE)/rtl
 
 .PHONY: eco-rtl

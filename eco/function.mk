@@ -1,4 +1,4 @@
-ECO_FUNCTION := $(BUILD)/eco/function
+ECO_FUNCTION := $(BUILD)/eco$(SIZE_SUFFIX)/function
 
 .PHONY: decal-ecorun decal-base-fails equiv-decal-off equiv-decal-off-final equiv-decal-on-bad \
   equiv-decal-on-bad-final equiv-decal-rtl equiv-decal-rtl-final equiv-decal-rtl-bad equiv-decal-rtl-bad-final

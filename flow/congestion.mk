@@ -1,4 +1,4 @@
-CONGESTION := $(BUILD)/congestion
+CONGESTION := $(BUILD)/congestion$(SIZE_SUFFIX)
 CONGESTION_BAD := $(CONGESTION)/bad
 CONGESTION_SLICE_DEF ?= $(BUILD)/$(SLICE_LEVEL)/final/final.def
 CONGESTION_SLICE_PLAN ?= $(BUILD)/$(SLICE_LEVEL)/floorplan/plan.json

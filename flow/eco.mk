@@ -1,7 +1,7 @@
 ECO_TOP := $(SLICE_TOP)
 ECO_BASE := $(BUILD)/$(SLICE_LEVEL)/final
 ECO_OUT := $(BUILD)/$(SLICE_ECO_LEVEL)
-ECO_WORK := $(BUILD)/eco/work
+ECO_WORK := $(BUILD)/eco$(SIZE_SUFFIX)/work
 
 # synthesis of the patched RTL with the slice's own settings
 SYNTH_ECO_RTL := $(SYNTH_SLICE_RTL:rtl/%=$(ECO_RTL)/%)

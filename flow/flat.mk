@@ -1,30 +1,30 @@
 # Flat timing of the top with the four slices linked from their routed netlists, on the parasitics
 # that each level's sign-off run extracted, so that the figure handed over is the one signed off.
-FLAT := $(BUILD)/flat
+FLAT := $(BUILD)/flat$(SIZE_SUFFIX)
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 FLAT_SDC_DIR := constraints/oitc_top
 FLAT_SIGNOFF := $(BUILD)/signoff
 FLAT_TOP_NETLIST ?= $(TOP_VIEWS)/oitc_top.v
 FLAT_SLICE_NETLIST ?= $(SLICE_FINAL)/$(SLICE_TOP).v
-FLAT_TOP_LEVEL ?= oitc_top
-FLAT_SLICE_LEVEL ?= oitc_slice
+FLAT_TOP_LEVEL ?= $(TOP_LEVEL)
+FLAT_SLICE_LEVEL ?= $(SLICE_LEVEL)
 flat_spef = $(FLAT_SIGNOFF)/$(1)/parasitics/$(shell echo $(2) | tr a-z A-Z).spef
 FLAT_PHYSICAL_CELLS = $(TOP_PHYSICAL_CELLS)
 
 # the decal revision: the base top's layout with the revision's slices, each on its own sign-off
-FLAT_ECO := $(BUILD)/flat_eco
+FLAT_ECO := $(BUILD)/flat_eco$(SIZE_SUFFIX)
 FLAT_ECO_SLICE_NETLIST ?= $(BUILD)/$(SLICE_ECO_LEVEL)/final/$(SLICE_TOP).v
-FLAT_ECO_TOP_LEVEL ?= oitc_top_eco
-FLAT_ECO_SLICE_LEVEL ?= oitc_slice_eco
+FLAT_ECO_TOP_LEVEL ?= $(TOP_ECO_LEVEL)
+FLAT_ECO_SLICE_LEVEL ?= $(SLICE_ECO_LEVEL)
 
 # each corner's views: the top's cells and SRAMs, then what the slice adds
 FLAT_ss_LIBS = $(TOP_LIBS) $(filter-out $(TOP_LIBS),$(SLICE_SS_LIBS))
 FLAT_ff_LIBS = $(TOP_FAST_LIBS) $(filter-out $(TOP_FAST_LIBS),$(SLICE_FF_LIBS))
 
 # the slice's least port delays in ps (its constraints), which the boundary arrivals must keep
-FLAT_LEAST_INPUT := 20
-FLAT_LEAST_OUTPUT := -16
+FLAT_LEAST_INPUT := $(if $(SLICE_PORT_BUDGETS),$(word 2,$(SLICE_PORT_BUDGETS)),20)
+FLAT_LEAST_OUTPUT := $(if $(SLICE_PORT_BUDGETS),$(word 3,$(SLICE_PORT_BUDGETS)),-16)
 flat_summary = $(PYTHON) flow/flat/summary.py --least-input $(FLAT_LEAST_INPUT) --least-output $(FLAT_LEAST_OUTPUT)
 
 # the run that must fail: the core clock at 70% of its period

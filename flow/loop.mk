@@ -114,16 +114,17 @@ loop-sim-bad: $(LOOP)/bypass_left_out/workload/status $(LOOP)/frozen/workload/st
 	  || { echo "loop: the run without the insertion bypass did not fail both checks"; exit 1; }
 
 # the signed-off slice, read in place and never rebuilt from here
+LOOP_SIGNOFF := $(LOOP)/$(if $(filter 4,$(SLOTS)),$(SLICE_LEVEL)_)signoff
 loop-signoff: flow/loop/loop_paths.tcl
 	@test -f $(SLICE_FINAL)/final.odb -a -f $(SLICE_FINAL)/$(SLICE_TOP).ss.spef -a -f $(SLICE_FINAL)/$(SLICE_TOP).ff.spef \
 	  || { echo "loop: no signed-off slice in $(SLICE_FINAL)"; exit 1; }
-	@mkdir -p $(LOOP)/signoff
+	@mkdir -p $(LOOP_SIGNOFF)
 	@echo "loop: paths of the signed-off slice"
-	@LOOP_STAGE_IN=$(SLICE_FINAL)/final.odb LOOP_SPEF_FOLDER=$(SLICE_FINAL) LOOP_REPORT=$(LOOP)/signoff/paths.rpt \
-	  LOOP_SUMMARY=$(LOOP)/signoff/paths.txt.partial $(PNR) flow/loop/loop_paths.tcl > $(LOOP)/signoff/paths.log 2>&1 \
-	  || { tail -5 $(LOOP)/signoff/paths.log; exit 1; }
-	@mv $(LOOP)/signoff/paths.txt.partial $(LOOP)/signoff/paths.txt
-	@grep -E "^(into (insertion|result_list|result_count|evicted|evicted_valid),all|loop insertion)" $(LOOP)/signoff/paths.txt
+	@LOOP_STAGE_IN=$(SLICE_FINAL)/final.odb LOOP_SPEF_FOLDER=$(SLICE_FINAL) LOOP_REPORT=$(LOOP_SIGNOFF)/paths.rpt \
+	  LOOP_SUMMARY=$(LOOP_SIGNOFF)/paths.txt.partial $(PNR) flow/loop/loop_paths.tcl > $(LOOP_SIGNOFF)/paths.log 2>&1 \
+	  || { tail -5 $(LOOP_SIGNOFF)/paths.log; exit 1; }
+	@mv $(LOOP_SIGNOFF)/paths.txt.partial $(LOOP_SIGNOFF)/paths.txt
+	@grep -E "^(into (insertion|result_list|result_count|evicted|evicted_valid),all|loop insertion)" $(LOOP_SIGNOFF)/paths.txt
 
 # the current level's slice at placement and after the tree, with placement parasitics at SS
 define loop-stage

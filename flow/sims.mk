@@ -1,4 +1,4 @@
-SIMS := $(BUILD)/sims
+SIMS := $(BUILD)/sims$(SIZE_SUFFIX)
 SIMS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SIMS_VTS ?= R L
 SIMS_CELL_SOURCES = $(wildcard $(SIMS_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \

@@ -31,6 +31,13 @@ SLICE_HOLD_BAND_DENSITY := 0.5
 SLICE_SIGNAL_LAYERS := M2-M6
 SLICE_CLOCK_LAYERS := M4-M6
 
+# port budgets of the four-slot slice in ps, read by its constraints: the top's share of each port
+# path for flights of up to 280 um, and the least input and output delays from its own top
+ifeq ($(SLOTS),4)
+SLICE_PORT_BUDGETS := 671 20 -16
+export SLICE_PORT_BUDGETS
+endif
+
 # pins on the long edges, clear of the M5 straps
 SLICE_PIN_LAYER := M5
 SLICE_PIN_TRACK := 0.012 0.048

@@ -24,7 +24,8 @@ $(SYNTH_LIB)/%.lib:
 # one level from its prefix: _OUT folder, _SDC, _RTL and the script's _SETTINGS
 define synthesis
 $$($(1)_OUT)/inputs.stamp: FORCE
-	@$$(STAMP) $$@ --text "$$(SYNTH) $$($(1)_SETTINGS)" $$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_INPUTS)
+	@$$(STAMP) $$@ --text "$$(SYNTH) $$($(1)_SETTINGS)$$(if $$(SLICE_PORT_BUDGETS), budgets $$(SLICE_PORT_BUDGETS))" \
+	  $$($(1)_RTL) $$($(1)_SDC) $$(SYNTH_INPUTS)
 
 $$($(1)_OUT)/synth.v: $$($(1)_OUT)/inputs.stamp | $$(SYNTH_LIBS)
 	rm -f $$@

@@ -104,7 +104,7 @@ TOP_ECO_SLICE_HOLD_MARGIN := 30
 # and no input changes before the slice's least input delay after its registers' clock, with a margin:
 # against this flow's extraction, flat timing on sign-off's parasitics put u_slice1's clock pin 11 ps
 # later and its earliest input 7 ps sooner (Top hold, run 2)
-TOP_ECO_SLICE_LEAST_INPUT := 20
+TOP_ECO_SLICE_LEAST_INPUT := $(if $(SLICE_PORT_BUDGETS),$(word 2,$(SLICE_PORT_BUDGETS)),20)
 TOP_ECO_SLICE_LEAST_MARGIN := 25
 # and every other end, on extracted wires at FF
 TOP_ECO_HOLD_MARGIN := 5
@@ -226,10 +226,13 @@ power-sources-top: $(TOP_FLOORPLAN)/power_sources.toml
 	@cat $<
 
 # static drop of the placed top at assumed slice and SRAM powers, an estimate for the grid's design
+# the four-slot slice's power, about 20 register files at 4.98 mW at the workload and 10 mW of logic
+ESTIMATE_SLICE_POWER := $(if $(filter 4,$(SLOTS)),TOP_SLICE_POWER_W=0.110)
+
 $(TOP_PLACE)/grid_estimate.txt: $(TOP_PLACE)/place.odb $(TOP_FLOORPLAN)/power_sources.toml flow/top/grid_estimate.tcl
 	$(top-tools)
 	@echo "top: grid estimate"
-	@TOP_STAGE_IN=$(TOP_PLACE)/place.odb TOP_VSRC_DIR=$(TOP_FLOORPLAN) $(top_run) flow/top/grid_estimate.tcl \
+	@TOP_STAGE_IN=$(TOP_PLACE)/place.odb TOP_VSRC_DIR=$(TOP_FLOORPLAN) $(ESTIMATE_SLICE_POWER) $(top_run) flow/top/grid_estimate.tcl \
 	  > $(TOP_PLACE)/grid_estimate.log 2>&1 || { tail -5 $(TOP_PLACE)/grid_estimate.log; exit 1; }
 	@grep -E "^(Net|Worstcase IR drop|Percentage drop) *:" $(TOP_PLACE)/grid_estimate.log > $@.new
 	@test $$(grep -c "Percentage drop" $@.new) -eq 2 || { echo "top: grid estimate incomplete"; exit 1; }

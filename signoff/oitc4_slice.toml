@@ -6,13 +6,17 @@ synth = "build/oitc4_slice/synth/synth.v"
 def = "build/oitc4_slice/final/final.def"
 gds = "build/oitc4_slice/final/final.gds"
 
+# the four-slot slice's port budgets in ps (specification, Timing budgets): the top's share, the least
+# input delay and the least output delay
 [[mode]]
 name = "func"
 sdc = ["constraints/oitc_slice/func.sdc"]
+vars = { SLICE_PORT_BUDGETS = "671 20 -16" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/oitc_slice/shift.sdc"]
+vars = { SLICE_PORT_BUDGETS = "671 20 -16" }
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -40,21 +44,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
-# slice boundary: the top's register, flight and buffers take 650 ps of every port path, and its
+# slice boundary: the top's register, flight and buffers take 671 ps of every port path, and its
 # earliest arrivals set the least delays (specification, Least delays at the slice ports); in shift
 # the scan outputs keep their least delay of 0, the hop to the next chain's register
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.02, 0.65]
-output_ns = [-0.016, 0.65]
+input_ns = [0.02, 0.671]
+output_ns = [-0.016, 0.671]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.02, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [0.02, 0.671]
+output_ns = [0.0, 0.671]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

@@ -35,8 +35,16 @@ set core [at_mean_arrival clk]
 # The top owns 650 ps of every port path (its register, flight and buffers), the slice the rest.
 # The earliest arrivals are the top's too: an input changes no sooner than 20 ps after the mean
 # register clock, and an output must hold until 16 ps after it, for the top's receivers.
+# A level with longer flights gives its own figures in SLICE_PORT_BUDGETS: the top's share, the least
+# input delay and the least output delay, in ps.
+set budgets {650 20 -16}
+if {[info exists ::env(SLICE_PORT_BUDGETS)]} {
+  set budgets $::env(SLICE_PORT_BUDGETS)
+}
+lassign $budgets top_share least_input least_output
+
 set boundary_in [all_inputs -no_clocks]
-set_input_delay {*}$core -max 650 $boundary_in
-set_input_delay {*}$core -min 20 $boundary_in
-set_output_delay {*}$core -max 650 [all_outputs]
-set_output_delay {*}$core -min -16 [all_outputs]
+set_input_delay {*}$core -max $top_share $boundary_in
+set_input_delay {*}$core -min $least_input $boundary_in
+set_output_delay {*}$core -max $top_share [all_outputs]
+set_output_delay {*}$core -min $least_output [all_outputs]

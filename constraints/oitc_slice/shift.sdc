@@ -39,7 +39,15 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # other ports keep the functional boundary split
 set boundary_in [get_ports {rst_n in_* drain_credit}]
 set boundary_out [get_ports {drain_req drain_valid drain_last drain_data* free_*}]
-set_input_delay {*}$core -max 650 $boundary_in
-set_input_delay {*}$core -min 20 $boundary_in
-set_output_delay {*}$core -max 650 $boundary_out
-set_output_delay {*}$core -min -16 $boundary_out
+# A level with longer flights gives its own figures in SLICE_PORT_BUDGETS: the top's share, the least
+# input delay and the least output delay, in ps.
+set budgets {650 20 -16}
+if {[info exists ::env(SLICE_PORT_BUDGETS)]} {
+  set budgets $::env(SLICE_PORT_BUDGETS)
+}
+lassign $budgets top_share least_input least_output
+
+set_input_delay {*}$core -max $top_share $boundary_in
+set_input_delay {*}$core -min $least_input $boundary_in
+set_output_delay {*}$core -max $top_share $boundary_out
+set_output_delay {*}$core -min $least_output $boundary_out

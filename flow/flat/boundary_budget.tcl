@@ -10,9 +10,13 @@ set text [read $handle]
 close $handle
 if {![regexp {create_clock -name clk -period ([0-9.]+)} $text -> period]
     || ![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> uncertainty]
-    || ![regexp {set_input_delay \{\*\}\$core -max ([0-9.]+)} $text -> given]} {
-  error "boundary budget: no period, setup uncertainty or input budget in $::env(SLICE_SDC)"
+    || ![regexp {set budgets \{([-0-9. ]+)\}} $text -> budgets]} {
+  error "boundary budget: no period, setup uncertainty or port budgets in $::env(SLICE_SDC)"
 }
+if {[info exists ::env(SLICE_PORT_BUDGETS)]} {
+  set budgets $::env(SLICE_PORT_BUDGETS)
+}
+set given [lindex $budgets 0]
 
 open_corner_stage
 read_spef $::env(BUDGET_TOP_SPEF)

@@ -19,6 +19,10 @@ foreach name {M8 M9} {
   [$tech findLayer $name] setResistance [[$tech findLayer M7] getResistance]
 }
 
+# a slice of another size brings its own power
+if {[info exists ::env(TOP_SLICE_POWER_W)]} {
+  set estimate_slice_w $::env(TOP_SLICE_POWER_W)
+}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "oitc_slice"} {
