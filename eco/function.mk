@@ -17,7 +17,8 @@ define decal-run
 	@rm -rf $(ECO_FUNCTION)/$(1) && mkdir -p $(ECO_FUNCTION)/$(1)
 	@cp $(ECO_FUNCTION)/cells/cells.f $(ECO_FUNCTION)/$(1)/files.f
 	@for file in $(SIMS_MACROS) $(ECO_BENCH_RTL:rtl/%=$(2)/%) tb/oitc_top_tb.sv; do realpath $$file; done >> $(ECO_FUNCTION)/$(1)/files.f
-	@printf '%s\n' +test=$(3) +cases=$(abspath $(ECO_SOURCE))/tests/cases >> $(ECO_FUNCTION)/$(1)/files.f
+	$(if $(SLOTS_DEFINES),@printf '%s\n' $(addprefix -D,$(SLOTS_DEFINES)) >> $(ECO_FUNCTION)/$(1)/files.f)
+	@printf '%s\n' +test=$(3) +cases=$(abspath $(ECO_SOURCE))/$(ECO_CASES) >> $(ECO_FUNCTION)/$(1)/files.f
 	@cd $(ECO_FUNCTION)/$(1) && $(SIM_FILELIST) files.f oitc_top_tb > sim.log 2>&1; echo $$? > status
 	@grep "^BENCH" $(ECO_FUNCTION)/$(1)/sim.log; echo "$(3) on $(2): simulation exit $$(cat $(ECO_FUNCTION)/$(1)/status)"
 endef

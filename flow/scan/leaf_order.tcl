@@ -243,7 +243,7 @@ proc scan_drop_unloaded {name buffers inverters} {
 # chains anew by clock leaf once the tree is built, each of its old length, so that every end cell
 # keeps its polarity; the registers are cut into chains in the tree's depth-first order, which keeps
 # a leaf in one chain except where a cut falls, and each chain is ordered by scan_leaf_order
-proc scan_restitch {chains in_port out_port si_pin out_pin clock_pin buffers inverters tolerance spread weight report} {
+proc scan_restitch {chains in_port out_port si_pin out_pin clock_pin buffers inverters end_buffer end_inverter tolerance spread weight report} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set lengths [scan_trace $chains $in_port $out_port $si_pin $out_pin $buffers $inverters]
@@ -258,8 +258,11 @@ proc scan_restitch {chains in_port out_port si_pin out_pin clock_pin buffers inv
     set in_net [[$block findBTerm "$in_port\[$k\]"] getNet]
     set registers [scan_chain_registers $in_net [lindex $lengths $k] $si_pin $out_port $out_pin $buffers $inverters]
     set last [[[lindex $registers end] findITerm $out_pin] getNet]
-    set cell [[scan_net_driver [[$block findBTerm "$out_port\[$k\]"] getNet]] getInst]
+    # the path back from the scan output to the last register, one step a cell: {cell input sink}
+    set sink [$block findBTerm "$out_port\[$k\]"]
+    set steps {}
     while 1 {
+      set cell [[scan_net_driver [$sink getNet]] getInst]
       if {![regexp $buffers [[$cell getMaster] getName]] && ![regexp $inverters [[$cell getMaster] getName]]} {
         error "scan: [$cell getName] stands between chain $k and $out_port\[$k\]"
       }
@@ -268,12 +271,13 @@ proc scan_restitch {chains in_port out_port si_pin out_pin clock_pin buffers inv
           set input $iterm
         }
       }
+      lappend steps [list $cell $input $sink]
       if {[$input getNet] eq $last} {
         break
       }
-      set cell [[scan_net_driver [$input getNet]] getInst]
+      set sink $input
     }
-    lappend ends [list $cell $input]
+    lappend ends $steps
     lappend ports [list $in_net [lrange [[$block findBTerm "$in_port\[$k\]"] getFirstPinLocation] 1 2] \
       [lrange [[$block findBTerm "$out_port\[$k\]"] getFirstPinLocation] 1 2]]
 
@@ -336,9 +340,44 @@ proc scan_restitch {chains in_port out_port si_pin out_pin clock_pin buffers inv
       $si connect $previous
       set previous [[[lindex $flop 0] findITerm $out_pin] getNet]
     }
-    lassign [lindex $ends $k] cell input
-    lappend stale [[$input getNet] getName]
-    $input disconnect
+    # Repair may have merged cells of the path into functional ones on the same nets. The path is
+    # cut at the first net from the output that feeds more than the chain, and a cell of its own,
+    # inverting as the part behind it did, takes the chain there, so that relinking moves no function.
+    set steps [lindex $ends $k]
+    set cut [llength $steps]
+    for {set step 0} {$step < [llength $steps]} {incr step} {
+      set net [[lindex $steps $step 2] getNet]
+      if {[llength [$net getBTerms]] + [llength [$net getITerms]] > 2} {
+        set cut $step
+        break
+      }
+    }
+    if {$cut < [llength $steps]} {
+      set parity 0
+      foreach item [lrange $steps $cut end] {
+        if {[regexp $inverters [[[lindex $item 0] getMaster] getName]]} {
+          set parity [expr {!$parity}]
+        }
+      }
+      set master [[ord::get_db] findMaster [expr {$parity ? $end_inverter : $end_buffer}]]
+      set cell [odb::dbInst_create $block $master "${out_port}_end_$k"]
+      set net [odb::dbNet_create $block "${out_port}_end_${k}_net"]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        } elseif {[$iterm isInputSignal] && ![$iterm isSpecial]} {
+          set input $iterm
+        }
+      }
+      set sink [lindex $steps $cut 2]
+      $sink disconnect
+      $sink connect $net
+      puts "scan: chain $k left the function's cells at [[lindex $steps $cut 0] getName]; [$cell getName] takes the chain"
+    } else {
+      lassign [lindex $steps end] cell input
+      lappend stale [[$input getNet] getName]
+      $input disconnect
+    }
     $input connect $previous
     $cell setLocation {*}[[lindex $order end 0] getLocation]
     $cell setPlacementStatus PLACED

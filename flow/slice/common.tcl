@@ -51,3 +51,21 @@ proc read_sdc_strict {file} {
     }
   }
 }
+
+# the data inputs, the clock left out
+proc data_inputs {} {
+  set inputs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ne "clk"} {
+      lappend inputs $bterm
+    }
+  }
+  return $inputs
+}
+
+proc buffer_port {bterm} {
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(SLICE_PORT_BUFFER) \
+    -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]]
+  set_dont_touch $buffer
+}

@@ -21,6 +21,22 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN)
 repair_hold_both_modes $::env(SLICE_HOLD_MARGIN)
+
+# Sign-off wants a buffer between every input and its registers too. Hold repair puts a delay cell
+# in front of nearly every one, and an input that it left bare gets a port buffer here.
+foreach bterm [data_inputs] {
+  set bare 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp $::env(SLICE_BUFFER_CELLS) $master] && ![regexp $::env(SLICE_INVERTER_CELLS) $master]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    buffer_port $bterm
+    puts "global route: buffer on port [$bterm getName], which hold repair left bare"
+  }
+}
 detailed_placement
 global_connect
 global_route -end_incremental

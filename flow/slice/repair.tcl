@@ -15,22 +15,15 @@ proc port_side_cell {inst} {
                 [$inst findITerm SI] ne "NULL"}]
 }
 
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
-    continue
-  }
+foreach bterm [data_inputs] {
   set logic 0
-  foreach iterm [$net getITerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
     if {![port_side_cell [$iterm getInst]]} {
       set logic 1
     }
   }
   if {$logic} {
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(SLICE_PORT_BUFFER) \
-      -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]]
-    set_dont_touch $buffer
+    buffer_port $bterm
     puts "repair: buffer on port [$bterm getName]"
   }
 }

@@ -9,7 +9,7 @@ load_stage_at $::env(SLICE_STAGE_IN) {ss ff}
 estimate_parasitics -placement
 
 scan_restitch $::env(SLICE_SCAN_CHAINS) scan_in scan_out SI QN CLK \
-  $::env(SLICE_BUFFER_CELLS) $::env(SLICE_INVERTER_CELLS) \
+  $::env(SLICE_BUFFER_CELLS) $::env(SLICE_INVERTER_CELLS) $::env(SLICE_SCAN_END_BUFFER) $::env(SLICE_SCAN_END_INVERTER) \
   $::env(SLICE_SCAN_HOLD_TOLERANCE) $::env(SLICE_SCAN_DERATE_SPREAD) $::env(SLICE_SCAN_LOSS_WEIGHT) \
   $::env(SLICE_SCAN_REPORT)
 detailed_placement
