@@ -258,9 +258,10 @@ cts-slice: $(SLICE_CTS)/repair.odb
 # track reserve for pin access, a share of each layer's tracks, kept below the platform's 0.25: with
 # that, the 1.35 um channels and bands beside the register files overflowed by a few tracks on M2 and
 # M4. M6 keeps all its tracks, since it holds no cell pins and it alone crosses the register files.
-# At four node slots the channels are 3.24 um, and a reserve of 0.15 left M4 one track short at the
-# foot of the middle pair of columns, where the drain and the lanes' wires cross.
-SLICE_ROUTE_ADJUSTMENTS := M2 0.1 M3 0.2 M4 $(if $(filter 4,$(SLOTS)),0.1,0.15) M5 0.2 M6 0
+# At four node slots the channels are 3.24 um, and the three-slot reserves left M4 and then M2 one
+# track short at the foot of the middle pair of columns, where the drain and the lanes' wires cross
+# in the band below the register files.
+SLICE_ROUTE_ADJUSTMENTS := M2 $(if $(filter 4,$(SLOTS)),0.05,0.1) M3 0.2 M4 $(if $(filter 4,$(SLOTS)),0.1,0.15) M5 0.2 M6 0
 SLICE_ROUTE_ITERATIONS := 100
 SLICE_ROUTE_SLACK_FLOOR := -20
 export SLICE_ROUTE_ADJUSTMENTS SLICE_ROUTE_ITERATIONS SLICE_ROUTE_SLACK_FLOOR
