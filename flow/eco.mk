@@ -24,11 +24,11 @@ ECO_PATCH_FILES := flow/eco/patch.py flow/eco/flip.py flow/eco/netlist.py $(SYNT
   $(ECO_BASE)/$(ECO_TOP).v $(ECO_BASE)/final.def
 
 $(ECO_PATCH)/patch.stamp: $(SYNTH_ECO_OUT)/synth.v FORCE
-	@$(STAMP) $@ --text '$(ECO_METHOD) $(ECO_NEIGHBOUR) $(SLICE_SCAN_FROM) $(SLICE_SCAN_TO)' $(ECO_PATCH_FILES)
+	@$(STAMP) $@ --text '$(ECO_METHOD) $(ECO_NEIGHBOUR) $(SLICE_SCAN_FROM) $(SLICE_SCAN_TO)$(if $(filter 4,$(SLOTS)), slots 4)' $(ECO_PATCH_FILES)
 
 $(ECO_PATCH)/patch.txt: $(ECO_PATCH)/patch.stamp | $(SYNTH_LIBS)
 	@echo "eco: patch"
-	@$(PYTHON) flow/eco/patch.py --method $(ECO_METHOD) --new $(SYNTH_ECO_OUT)/synth.v --base $(ECO_BASE)/$(ECO_TOP).v \
+	@$(PYTHON) flow/eco/patch.py --method $(ECO_METHOD) --slots $(SLOTS) --new $(SYNTH_ECO_OUT)/synth.v --base $(ECO_BASE)/$(ECO_TOP).v \
 	  --def $(ECO_BASE)/final.def --top $(ECO_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
 	  --neighbour '$(ECO_NEIGHBOUR)' --hold scan_en=0 --drop-output scan_out \
 	  --scan-from '$(SLICE_SCAN_FROM)' --scan-to '$(SLICE_SCAN_TO)' \
