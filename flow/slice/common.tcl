@@ -64,8 +64,10 @@ proc data_inputs {} {
   return $inputs
 }
 
+# a bus bit's brackets would end up escaped in the cell's name, which extraction cannot match
 proc buffer_port {bterm} {
+  set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $::env(SLICE_PORT_BUFFER) \
-    -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]]
+    -buffer_name port_buffer_$name -net_name port_net_$name]
   set_dont_touch $buffer
 }
