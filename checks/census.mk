@@ -1,5 +1,5 @@
 # level and folders; the census reads the build and rebuilds nothing
-CENSUS_LEVEL ?= oitc_slice
+CENSUS_LEVEL ?= $(SLICE_LEVEL)
 CENSUS_FROM ?= $(BUILD)/$(CENSUS_LEVEL)/final
 CENSUS_ROOT ?= $(BUILD)/census$(SIZE_SUFFIX)
 CENSUS_OUT ?= $(CENSUS_ROOT)/$(CENSUS_LEVEL)

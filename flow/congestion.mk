@@ -22,14 +22,16 @@ congestion: flow/congestion.py
 # bad inputs, each derived from the slice's DEF
 congestion_slice = $(PYTHON) flow/congestion.py --plan $(CONGESTION_SLICE_PLAN)
 
-# a region along the die's east edge (edge, must pass), then one 1 nm past it
-congestion_edge = $(congestion_slice) --def $(CONGESTION_SLICE_DEF) --region east=130,0,139.32,119.88
-congestion_edge_line = east: x 130.000 to 139.320 um
+# a region along the die's east edge (edge, must pass), then one 1 nm past it; the die from the plan
+congestion_die = $(shell $(PYTHON) -c 'import json; die = json.load(open("$(CONGESTION_SLICE_PLAN)"))["die"]; \
+  print(f"{die[2]:g} {die[3]:g} {die[2] + 0.001:g} {die[2]:.3f}")')
+congestion_edge = $(congestion_slice) --def $(CONGESTION_SLICE_DEF) --region east=130,0,$(word 1,$(congestion_die)),$(word 2,$(congestion_die))
+congestion_edge_line = east: x 130.000 to $(word 4,$(congestion_die)) um
 congestion_edge_exit = 0
-congestion_outside = $(congestion_slice) --def $(CONGESTION_SLICE_DEF) --region east=130,0,139.321,119.88
+congestion_outside = $(congestion_slice) --def $(CONGESTION_SLICE_DEF) --region east=130,0,$(word 3,$(congestion_die)),$(word 2,$(congestion_die))
 congestion_outside_line = is not inside the die
 # a region with three values
-congestion_region = $(congestion_slice) --def $(CONGESTION_SLICE_DEF) --region east=130,0,139.32
+congestion_region = $(congestion_slice) --def $(CONGESTION_SLICE_DEF) --region east=130,0,$(word 1,$(congestion_die))
 congestion_region_line = is not NAME=X0,Y0,X1,Y1
 # every TRACKS statement removed
 congestion_no_tracks = $(congestion_slice) --def $(CONGESTION_BAD)/no_tracks.def

@@ -38,10 +38,23 @@ early-top: $(SYNTH_TOP_OUT)/synth.v
 early-slice: $(SLICE_PLACE)/global.odb
 	$(call signoff-run,signoff/$(SLICE_LEVEL).toml,PARTIAL,$(CI_OUT)/slice_early,--early $(SLICE_PLACE)/global.def)
 
-# what CI runs, in this order
-TEST_STEPS := check-top check-slice check-top-eco check-slice-eco reset-x reset-x-cut ci-slice-place equiv-slice-place early-slice early-top place-top
+# a level's early run on its synthesized netlist, where CI places none of it
+early-slice-synth: $(SYNTH_SLICE_OUT)/synth.v
+	$(call signoff-run,signoff/$(SLICE_LEVEL).toml,PARTIAL,$(CI_OUT)/slice_early,--early $<)
 
-test: $(TEST_STEPS)
+# what CI runs, in this order; the four-slot levels' steps run with SLOTS=4 beside them, and CI's
+# layout stays on the three-slot slice
+TEST_STEPS := check-top check-slice check-top-eco check-slice-eco reset-x reset-x-cut ci-slice-place equiv-slice-place early-slice early-top place-top
+TEST_STEPS_FOUR_SLOTS := check-top check-slice check-top-eco check-slice-eco reset-x reset-x-cut early-slice-synth early-top
+
+.PHONY: test-four-slots test-steps-four-slots early-slice-synth
+test: $(TEST_STEPS) test-four-slots
+
+test-four-slots:
+	$(MAKE) SLOTS=4 $(TEST_STEPS_FOUR_SLOTS)
+
+test-steps-four-slots:
+	@echo $(TEST_STEPS_FOUR_SLOTS)
 
 ci:
 	bash .ci/run
@@ -52,15 +65,27 @@ test-steps:
 test-commands:
 	@echo $(TOOL_COMMANDS) $(OPENROAD) $(PYTHON) $(SIGNOFF) verilator patch
 
-# Every level from the sources to GDS and its views, the sign-off of each in turn (the top's needs the
-# slice's verdict), then the project's own checks on what was built. Outside CI.
+# Every level of a size from the sources to GDS and its views, the sign-off of each in turn (the top's
+# needs the slice's verdict), then the project's own checks on what was built. Outside CI.
 # The decal revision follows: its slice through the ECO script on the base's routed slice, its top as
 # the base top with the revision's slices, each signed off and checked the same way. The hold cells of
 # every level are held to their targets last.
 SIGNOFF_OWN := own-checks own-checks-bad flat-timing flat-timing-bad reset-x reset-x-synth reset-x-cut \
   scan-shift-top scan-shift-top-cut congestion congestion-bad census-bad
 SIGNOFF_ECO_OWN := eco-checks flat-timing-eco
-signoff:
+
+# both sizes side by side, each level of a size in turn
+.PHONY: signoff-levels signoff-three-slots signoff-four-slots
+signoff: | $(SYNTH_LIBS)
+	$(MAKE) -j 2 signoff-three-slots signoff-four-slots
+
+signoff-three-slots:
+	$(MAKE) -j 1 SLOTS=3 signoff-levels
+
+signoff-four-slots:
+	$(MAKE) -j 1 SLOTS=4 signoff-levels
+
+signoff-levels:
 	$(MAKE) slice
 	$(MAKE) signoff-slice
 	$(MAKE) top
