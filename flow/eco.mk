@@ -98,7 +98,7 @@ slice-eco: eco-final eco-views $(ECO_FINAL)/scan_chains.txt
 EQUIV_ECO_OUT := $(ECO_OUT)/equiv
 EQUIV_ECO_NETLIST := $(ECO_FINAL)/$(SLICE_TOP).v
 EQUIV_ECO_SETTINGS := top=$(SLICE_TOP) hints=$(SYNTH_ECO_OUT)/hints libs=$(SYNTH_LIB) clocks=clk resets=rst_n \
-  reset_cycles=3 netlist=$(EQUIV_ECO_NETLIST) work=$(EQUIV_ECO_OUT) constants=scan_en:0 remove_outputs=scan_out
+  reset_cycles=3 netlist=$(EQUIV_ECO_NETLIST) work=$(EQUIV_ECO_OUT) constants=scan_en:0 remove_outputs=scan_out$(SYNTH_DEFINES)
 
 $(EQUIV_ECO_OUT)/inputs.stamp: $(EQUIV_ECO_NETLIST) FORCE
 	@mkdir -p $(@D)

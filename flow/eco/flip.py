@@ -139,56 +139,76 @@ class FlipPatch(Patch):
         self.reconnected = []
         self.term_of = []
         for lane in range(self.args.lanes):
-            words = self.lane_words(lane)
-            cuts = []
-            for slot in range(self.args.slots):
-                first_above, keep = self.select_words(lane, slot, words)
-                with_count = decal & words["above"][slot]
-                with_active = with_count & words["active"]
-                first_tops = [net for net, _ in self.tops(first_above)]
-                keep_tops = [net for net, _ in self.tops(keep)]
-                cuts.append((first_tops, keep_tops, with_count, with_active))
-                self.cut_words[(lane, slot)] = (with_count, with_active)
-                after_first = self.transitive_fanout(self.base, first_tops)
-                own = [{net: (slot, False) for net in first_tops}, {net: (slot, True) for net in keep_tops},
-                       dict({net: (slot, False) for net in first_tops},
-                            **{net: (slot, True) for net in keep_tops if net not in after_first})]
-                candidates = [(None, choice) for choice in own]
-                for earlier in range(slot + 1):
-                    tops = cuts[earlier][0] + cuts[earlier][1]
-                    for net in self.cone(tops, 3):
-                        after = self.transitive_fanout(self.base, [net])
-                        for active in (False, True):
-                            if earlier == slot:
-                                candidates.append((None, {net: (slot, active)}))
-                                candidates.append((None, dict({net: (slot, active)}, **{
-                                    top: (slot, True) for top in keep_tops if top not in after})))
-                            else:
-                                candidates += [(earlier, dict({net: (earlier, active)}, **choice)) for choice in own]
-                ends = [point for earlier in range(slot + 1) for point in self.slot_ends(lane, earlier)]
-                misses = []
-                found = self.attempt(lane, slot, candidates, ends, [], misses)
-                if not found:
-                    for option in self.reconnections(lane, slot, words, first_tops):
-                        for name, pin, net in option:
-                            self.base.connect(self.base.netlist.instances[name], pin, net)
-                        found = self.attempt(lane, slot, candidates, ends, option, misses)
-                        if found:
-                            self.reconnected += option
-                            for name, pin, net in option:
-                                self.log.append(f"lane {lane} slot {slot}: {name} {pin} moved to {net}")
-                            break
-                        for name, pin, net in option:
-                            self.base.connect(self.base.netlist.instances[name], pin, dict(self.term_of)[(name, pin)])
-                if not found:
-                    fail(f"lane {lane} slot {slot}: no candidate cut takes the XOR: " + "; ".join(misses))
-                replaced, chosen = found
-                if replaced is not None:
-                    self.choices[(lane, replaced)] = {}
-                self.choices[(lane, slot)] = chosen
-                self.log.append(f"lane {lane} slot {slot}: XOR on " + " ".join(
-                    f"{net} ({'keep' if active else 'first above'} of slot {source})"
-                    for net, (source, active) in chosen.items()))
+            self.correct_lane(lane, decal)
+
+    def correct_lane(self, lane, decal):
+        words = self.lane_words(lane)
+        cuts = []
+        owns = []
+        for slot in range(self.args.slots):
+            first_above, keep = self.select_words(lane, slot, words)
+            with_count = decal & words["above"][slot]
+            with_active = with_count & words["active"]
+            first_tops = [net for net, _ in self.tops(first_above)]
+            keep_tops = [net for net, _ in self.tops(keep)]
+            cuts.append((first_tops, keep_tops, with_count, with_active))
+            self.cut_words[(lane, slot)] = (with_count, with_active)
+            after_first = self.transitive_fanout(self.base, first_tops)
+            own = [{net: (slot, False) for net in first_tops}, {net: (slot, True) for net in keep_tops},
+                   dict({net: (slot, False) for net in first_tops},
+                        **{net: (slot, True) for net in keep_tops if net not in after_first})]
+            owns.append([choice for choice in own if choice])
+            candidates = [(None, choice) for choice in owns[slot]]
+            for earlier in range(slot + 1):
+                tops = cuts[earlier][0] + cuts[earlier][1]
+                for net in self.cone(tops, 3):
+                    after = self.transitive_fanout(self.base, [net])
+                    for active in (False, True):
+                        if earlier == slot:
+                            candidates.append((None, {net: (slot, active)}))
+                            candidates.append((None, dict({net: (slot, active)}, **{
+                                top: (slot, True) for top in keep_tops if top not in after})))
+                        else:
+                            candidates += [(earlier, dict({net: (earlier, active)}, **choice)) for choice in own]
+            ends = [point for earlier in range(slot + 1) for point in self.slot_ends(lane, earlier)]
+            misses = []
+            found = self.search(lane, slot, words, first_tops, candidates, ends, misses)
+
+            # A later select may take an earlier slot's first-above term where that slot corrected only
+            # its keep, or the reverse. The earlier slot then takes another of its own cuts, tried last
+            # so that a select which the cuts above close keeps them.
+            if not found:
+                again = [(earlier, dict(choice, **mine)) for earlier in range(slot) for choice in owns[earlier]
+                         if choice != self.choices.get((lane, earlier)) for mine in owns[slot]]
+                found = self.search(lane, slot, words, first_tops, again, ends, misses)
+            if not found:
+                fail(f"lane {lane} slot {slot}: no candidate cut takes the XOR: " + "; ".join(misses))
+            replaced, chosen = found
+            if replaced is not None:
+                self.choices[(lane, replaced)] = {}
+            self.choices[(lane, slot)] = chosen
+            self.log.append(f"lane {lane} slot {slot}: XOR on " + " ".join(
+                f"{net} ({'keep' if active else 'first above'} of slot {source})"
+                for net, (source, active) in chosen.items()))
+
+    def search(self, lane, slot, words, first_tops, candidates, ends, misses):
+        """The first candidate that takes the XOR as the netlist stands, else with the first
+        reconnection that lets one take it."""
+        found = self.attempt(lane, slot, candidates, ends, [], misses)
+        if found:
+            return found
+        for option in self.reconnections(lane, slot, words, first_tops):
+            for name, pin, net in option:
+                self.base.connect(self.base.netlist.instances[name], pin, net)
+            found = self.attempt(lane, slot, candidates, ends, option, misses)
+            if found:
+                self.reconnected += option
+                for name, pin, net in option:
+                    self.log.append(f"lane {lane} slot {slot}: {name} {pin} moved to {net}")
+                return found
+            for name, pin, net in option:
+                self.base.connect(self.base.netlist.instances[name], pin, dict(self.term_of)[(name, pin)])
+        return None
 
     def attempt(self, lane, slot, candidates, ends, option, misses):
         """The first candidate whose trial gives every end of the slots so far, or None."""
@@ -251,7 +271,30 @@ class FlipPatch(Patch):
                 together.setdefault((user, pin), set()).add(net)
         if len(options) > 1 and all(len(nets) == 1 for nets in together.values()):
             options.append([(user, pin, net) for (user, pin), (net,) in together.items()])
+
+        # A gate may take the terms as the complement of the corrected net (the last slot's selects
+        # take not first_above of the slot before). An inverter that the corrected net drives already
+        # gives that, so these options need no cell either.
+        for net, group in by_source.items():
+            inverse = self.inverse(net)
+            if inverse is None:
+                continue
+            flipped = [[(user, pin, inverse) for user, pin, _ in pins] for pins in group]
+            options += flipped
+            if len(flipped) > 1:
+                options.append([move for pins in flipped for move in pins])
         return options
+
+    def inverse(self, net):
+        """Output of an inverter that a net drives, the one with the fewest loads, or None."""
+        found = []
+        for name, pin in self.base.loads.get(net, []):
+            instance = self.base.netlist.instances.get(name)
+            if instance is None or not re.match(self.args.inverter_cells, instance.cell):
+                continue
+            output = [inner for inner_pin, inner in instance.pins.items() if inner_pin != pin][0]
+            found.append((len(self.base.loads.get(output, [])), output))
+        return min(found)[1] if found else None
 
     def count_terms(self, lane, slot, words, location):
         """Routed nets, all in their own polarity, whose OR is the count above the slot."""
@@ -271,6 +314,28 @@ class FlipPatch(Patch):
                     union |= word
                 if union == target:
                     return [net for _, net in group]
+
+        # At four slots no routed net holds count[0] and count[1], which the count above slot 2 needs.
+        # One AND-OR of the routed pieces then makes it, shared by every correction of the slot.
+        if (lane, slot) in self.counts_built:
+            return [self.counts_built[(lane, slot)]]
+        gates = {0: "AND2x2", 1: "AO21x1", 2: "AO211x2"}
+        for size in (0, 1, 2):
+            for pair in self.groups(available, 2):
+                for group in self.groups(available, size):
+                    union = pair[0][0] & pair[1][0]
+                    for word, _ in group:
+                        union |= word
+                    if union != target:
+                        continue
+                    if size:
+                        pins = dict(A1=pair[0][1], A2=pair[1][1], **dict(zip("BC", [net for _, net in group])))
+                    else:
+                        pins = dict(A=pair[0][1], B=pair[1][1])
+                    self.counts_built[(lane, slot)] = self.gate(gates[size], location, **pins)
+                    self.log.append(f"lane {lane} slot {slot}: count above the slot by {gates[size]} of "
+                                    f"{' '.join(pins.values())}")
+                    return [self.counts_built[(lane, slot)]]
         fail(f"lane {lane} slot {slot}: the count above the slot is not an OR of routed nets")
 
     @staticmethod
@@ -292,6 +357,7 @@ class FlipPatch(Patch):
         return best[1]
 
     def build(self):
+        self.counts_built = {}
         for lane in range(self.args.lanes):
             words = self.lane_words(lane)
             places = [self.location(net) for slot in range(self.args.slots) for net in self.choices[(lane, slot)]]
