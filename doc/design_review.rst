@@ -8,7 +8,7 @@ review of the architecture plan found the four faults S1 to S4, whose fixes firs
 specification. Rows M1 to M4 are faults found later by the protocol models and the testbench. Rows D1 to
 D8 come from a review of the decal revision (Requirements, section 8), made from the requirements, the
 specification and the interface alone, and rows D9 and D10 from the decal revision's own testbench
-work.
+work. Rows V1 and V2 come from the review of the plan's four-slot derivative.
 
 The last column names what covers each fix as the design now stands. A testbench run is named by its
 ``+test`` name (Top-level testbench, section Runs). A model is the residency or the lane model of
@@ -276,3 +276,26 @@ that nothing covers yet.
        expected blocks, in place of ``config``.
      - Runs ``config_decal`` and ``decal`` in the function checks of ``oitc_slice_eco`` and
        ``oitc_top_eco`` (Decal revision: function, run 1)
+   * - V1
+     - At four slots each lane adds 65 flops to each of the read-data, result and copy registers, 64 to
+       the drain buffer and 64 for a third count bit, so the slice has about 8,190 flops and a placed
+       area of about 10,320 um2. The 480-row trial core of 150.7 x 129.6 um is then above 52%, the
+       strip grows to about 717 um, and the longest beat flight to about 280 um, where the top's 650 ps
+       share of a slice port path was sized for 260 um. About 1,573 nets cross the middle pair of
+       register-file columns on about 1,636 M6 tracks.
+     - medium
+     - The core is sized from the four-slot synthesis at 52%. The top's share of a slice port path is
+       derived again for 280 um (671 ps, the slice's 407 ps) before the slice is hardened, and the
+       crossing is measured at placement and global route.
+     - Four-slot slice, runs 1 to 4 (placed utilisation 52.6%, no overflow, 1,400 nets across the
+       middle pair on 1,809 free M6 tracks on global routes) and Boundary budget, run 1. Flat timing of
+       the four placements: planned.
+   * - V2
+     - The RTL at four slots is already frozen, but the plan left the outline out of the limits until
+       after the first placement, so the first placement had no outline to be held to.
+     - medium
+     - The four-slot limits carry the outline goals from the start (slice die 19,400 to 20,200 um2, top
+       die at most 128,000 um2), and the utilisation check holds 52%.
+     - the goals check of every sign-off run of ``oitc4_slice`` and ``oitc4_top`` (Four-slot slice
+       sign-off 3: 19,766 um2) and the utilisation check of the four-slot own checks. CI's
+       utilisation check runs on the three-slot slice.

@@ -12,7 +12,9 @@ The unit is one top partition, ``oitc_top``, and four placed copies of one harde
 the tile residency state and the drain path to the L2 fabric. Each slice holds four insertion lanes, one
 for each pixel of a quad, and a drain unit. ``NODE_SLOTS`` is 3. The design also works at 4
 (Requirements, section 2), but the first synthesis at commit fd1c2ff gave 31,559 cells a slice at four
-node slots and 28,106 at three, against the planned 28,000. Throughput does not depend on it.
+node slots and 28,106 at three, against the planned 28,000. Throughput does not depend on it. The same
+RTL is also built at four node slots as a derivative, `oitc4_slice` and `oitc4_top` (`Four-node-slot
+derivative`_).
 
 The ports, beat formats and the behaviour seen at the ports are given in OIT fragment-list compressor:
 interface. The two single-cycle loops of a lane are described in OIT fragment-list compressor: insertion
@@ -1183,3 +1185,105 @@ The following keep hold cells off paths that are not short:
 The input registers of the slice (``beat``) hang behind a clock gate whose enable comes from ``in_valid``,
 and the tree builder clocks that gate about 20 ps after the mean register so that the enable meets setup.
 Their hold cells stay, because a gate clocked earlier missed setup on that enable by 103 ps (Slice hold, run 1).
+
+Four-node-slot derivative
+*************************
+
+The derivative is the frozen RTL built with ``NODE_SLOTS`` at 4: the define ``OITC_NODE_SLOTS=4`` in the
+design description of each of its levels (``oitc4_slice``, ``oitc4_top``, and the decal revision's
+``oitc4_slice_eco`` and ``oitc4_top_eco``), for the RTL and for the testbench. Modules, instances, clocks,
+modes, resets and ports keep their names, and no parameter of the hardened slice is overridden. The
+testbench reads the cases of ``tests/cases/four_slots``, which the reference model writes at four slots.
+``make SLOTS=4`` builds every level of the derivative in folders of its own, and the three-slot levels of
+release 1.1 come out of the same sources unchanged (synthesis and final DEF of both levels byte for
+byte, before and after the define was added).
+
+Each lane holds five register files, one for each node slot and one for its tails, so a slice holds 20
+and the unit 83. The lane's loop compares the new depth with four nodes and shifts a 256-bit list, and
+the drain buffer holds 1,280 bits (blocks of up to 21 words).
+
+Derivative sizes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 28 24
+
+   * - item
+     - plan
+     - from a run
+     - run
+   * - slice cells, flops
+     - 31,559, about 8,190
+     - 31,029 and 7,931
+     - four-slot synthesis
+   * - slice area, cells and macros
+     - --
+     - 9,255.6 um2 (register files 4,586.5)
+     - four-slot synthesis
+   * - slice placed area (cells, taps, register files)
+     - about 10,320 um2
+     - 10,230.0 um2
+     - Four-slot slice, run 4
+   * - slice die
+     - about 154.3 x 130.7 um
+     - 151.254 x 130.680 um, 19,766.9 um2 (480 rows)
+     - Four-slot slice, run 4
+   * - slice utilisation
+     - 52%
+     - 52.6% placed, 54.1% final
+     - Four-slot slice, run 4
+   * - slice scan chains
+     - about 1,025
+     - 991 and 992
+     - Four-slot slice, run 4
+
+The four-slot slice has 1,036 flops more than the three-slot one (6,895), where the plan's estimate
+counted about 1,290.
+
+Derivative floorplan
+====================
+
+The slice's floorplan is the three-slot scripts' at four slots: five register-file columns by four rows,
+row ``l`` holding lane ``l`` and column ``k`` node slot ``k``. Columns 0 and 1 face the first strip,
+columns 2 and 3 the second, and the tail column the third, so columns 1 and 2 stand back to back in the
+middle. The core is 480 rows high, and its width comes from the four-slot synthesis at 52%. The spare
+height is shared out as channels of 3.24 um between the lanes' rows and bands of 3.78 um at the top and
+bottom. Each lane's loop reads and writes its register files on both sides of the middle pair, and the
+placer puts the loop in the lane's own row across the pair. No region fences the loops or the drain
+buffer, because every fence that was tried raised the nets across the middle pair (Four-slot slice,
+runs 1 to 4). About 1,400 nets cross the pair on M6 on global routes, 77% of the M6 tracks that the
+straps leave free there, and the route has no overflow.
+
+The route reserves are lower than at three slots on M2 (0.05) and M4 (0.1). With the three-slot
+reserves, one gcell edge at the foot of the middle pair was one track short.
+
+Derivative boundary budgets
+===========================
+
+The slices are 11.8 um wider, so the top's longest beat flight grows from about 260 um to about 280 um.
+The top's share of each slice port path was derived again from release 1.1's routed top at SS (Boundary
+budget, run 1): buffered flights take 0.865 ps/um to a slice input and 1.006 ps/um from a slice output,
+and release 1.1's 650 ps kept 84.2 ps over its worst buffered path. Keeping that margin over 20 um more
+of flight at the steeper slope gives 671 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - path
+     - budget inside
+     - derivation
+   * - top side of each slice port, four slots
+     - 671 ps
+     - clock to output and up to 280 um of buffered flight, 650 ps and 1.0 ps for each um more
+   * - slice side of each slice port, four slots
+     - 407 ps
+     - 1111 ps less 671 ps and 33 ps
+
+On the derivative's first routed top, the worst buffered input flight was 279.6 um and spent 665.8 ps
+of the 671 (``in_data[103]`` of ``u_slice0``, on the flow's extraction). The slice's constraints take
+the three figures from ``SLICE_PORT_BUDGETS`` (671, 20 and -16 ps). The least input and output delays
+keep release 1.1's 20 ps and -16 ps: the top's routed ECO holds every slice input to the least input
+delay after the slices' registers' mean clock with a margin of 25 ps, as in release 1.1.
+

@@ -64,6 +64,15 @@ decal top s/o 9    sign-off (PASS)   +52.7 ps         0     +7.3 ps       0     
 top sign-off 14    release (PASS)    +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
 decal top s/o 10   release (PASS)    +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
 hold census 4      targets (FAIL)    --               --    --            --       --    4,785 (cells)
+slice4 route 1     GDS, views        +44.4 ps (flow)  0     +6.9 (flow)   0        0     10,520
+slice4 route 2     GDS, views        +27.0 ps (flow)  0     +8.4 (flow)   0        0     10,511
+slice4 s/o 1       sign-off (FAIL)   --               --    --            0        0     10,511
+slice4 route 3     global route      +30.3 ps (flow)  0     +12.9 (flow)  1        --    --
+slice4 route 4     GDS, views        +40.1 ps (flow)  0     +13.1 (flow)  0        0     10,532
+slice4 s/o 2       stopped (FAIL)    --               --    -19.7 ps      0        0     10,532
+slice4 route 5     GDS, views        +40.1 ps (flow)  0     +13.1 (flow)  0        0     10,532
+slice4 s/o 3       sign-off (FAIL)   +48.9 ps         0     +10.7 ps      0        0     10,532
+slice4 s/o 4       sign-off (PASS)   +48.9 ps         0     +10.7 ps      0        0     10,532
 ================== ================= ================ ===== ============= ======== ===== ==========
 
 Own checks of the same layouts: ``flat_timing_1.rst`` and ``flat_timing_2.rst`` (flat timing across
@@ -84,6 +93,9 @@ and 2), ``top_eco_signoff_1.rst`` (runs 1 to 3), ``flat_timing_1.rst``, ``flat_t
 ``loop_1.rst``, ``revision_1.rst`` (runs 1 and 2), ``make_signoff_1.rst``, ``make_signoff_2.rst``, ``drc_draws_1.rst``, ``congestion_1.rst``, ``ci_timing.rst``, and for release 1.1 ``hold_census_1.rst`` (census run 1,
 release 1.0; runs 2 and 3 are in ``census/release_1.1``), ``slice_hold_1.rst``, ``top_hold_1.rst``,
 ``top_hold_2.rst``, ``make_signoff_3.rst`` and ``release_1_1.rst`` (Slice sign-off 7 to 9, Decal slice sign-off 5 and 6, Top
-sign-off 8 to 14, Decal top sign-off 4 to 10, Flat timing, runs 3 to 5). ``census/`` holds the census reports of both releases. ``signoff.csv`` holds the figures of the last
+sign-off 8 to 14, Decal top sign-off 4 to 10, Flat timing, runs 3 to 5). ``census/`` holds the census reports of both releases. The four-slot derivative's records are
+``cases_four_slots_1.rst``, ``boundary_budget_1.rst``, ``slice4_route_1.rst`` (slice4 route 1 to 5 and
+sign-off 1 to 3), ``slice_eco_four_slots_1.rst`` and ``top4_route_1.rst``; ``signoff/record_2.0`` holds
+the check lines of its recorded runs. ``signoff.csv`` holds the figures of the last
 recorded sign-off run of each level, and ``signoff/`` the check lines of the last sign-off run of each
 level.

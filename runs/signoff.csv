@@ -1,4 +1,18 @@
 name,figure,value
+oitc4_slice,bench_cycles,4218
+oitc4_slice,bench_frags_per_cycle,16
+oitc4_slice,cell_area_um2,5747.87
+oitc4_slice,core_area_um2,19462.6
+oitc4_slice,die_area_um2,19765.9
+oitc4_slice,excepted_endpoints,0
+oitc4_slice,exceptions,2
+oitc4_slice,hold_slack_ns,0.010659
+oitc4_slice,period_ns,1.111
+oitc4_slice,power_mw,107.799
+oitc4_slice,setup_slack_ns,0.048857
+oitc4_slice,synth_cells,31009
+oitc4_slice,timed_endpoints,35060
+oitc4_slice,wire_length_um,367442
 oitc_slice,bench_cycles,3689
 oitc_slice,bench_frags_per_cycle,16
 oitc_slice,cell_area_um2,5035.03
