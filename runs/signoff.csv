@@ -13,6 +13,21 @@ oitc4_slice,setup_slack_ns,0.048857
 oitc4_slice,synth_cells,31009
 oitc4_slice,timed_endpoints,35060
 oitc4_slice,wire_length_um,367442
+oitc4_slice_eco,bench_cycles,4218
+oitc4_slice_eco,bench_frags_per_cycle,16
+oitc4_slice_eco,cell_area_um2,5754.9
+oitc4_slice_eco,core_area_um2,19462.6
+oitc4_slice_eco,die_area_um2,19765.9
+oitc4_slice_eco,excepted_endpoints,0
+oitc4_slice_eco,exceptions,2
+oitc4_slice_eco,hold_slack_ns,0.010893
+oitc4_slice_eco,moved_pct,0
+oitc4_slice_eco,period_ns,1.111
+oitc4_slice_eco,power_mw,107.804
+oitc4_slice_eco,setup_slack_ns,0.048665
+oitc4_slice_eco,synth_cells,31312
+oitc4_slice_eco,timed_endpoints,35064
+oitc4_slice_eco,wire_length_um,367954
 oitc_slice,bench_cycles,3689
 oitc_slice,bench_frags_per_cycle,16
 oitc_slice,cell_area_um2,5035.03
