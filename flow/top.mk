@@ -149,6 +149,27 @@ export TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN TOP_ROUTE_HOLD_RECOVERY_MARG
 export TOP_ECO_PORT_HOLD_MARGIN TOP_ECO_PORT_HOLD_CELL TOP_ECO_PORT_HOLD_STEP TOP_ECO_SLICE_HOLD_MARGIN TOP_ECO_SLICE_LEAST_INPUT TOP_ECO_SLICE_LEAST_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SLEW_BUFFER TOP_FILL_CELLS TOP_RCX_RULES TOP_PHYSICAL_CELLS
 export TOP_CTS_SETUP_MARGIN TOP_CTS_SLEW_MARGIN TOP_CTS_HOLD_MARGIN TOP_CTS_HOLD_BUFFER_PERCENT TOP_HOLD_CELLS
 
+# The four-slot settings. They stand apart because every TOP_ variable enters the stage stamps, and the
+# three-slot top must build as it did. The wider slice put fifo0's pins across M3 and M5 tracks, and
+# 314 router violations stayed beside its supply rails (Four-slot top routing, run 1).
+ifeq ($(SLOTS),4)
+TOP_FLOORPLAN_OPTIONS := --tracks $(TOP_TRACKS_TCL)
+# Sign-off holds every port register within 55.6 ps of the mean clock arrival at SS, midway between
+# early and late, and release 1.0 kept 37.1 ps. The global-route stage and the routed ECO delay the
+# port clock gates that come sooner than this many ps of late arrival before the mean, which is about
+# 32 ps midway.
+TOP_CTS_PORT_SKEW := 34
+# Hold kept at FF on paths from clk's ports into the top's own registers, on global routes and after
+# routing. These read within 2.5 ps of sign-off's extraction (Four-slot top routing, run 1).
+TOP_ECO_PORT_REGISTER_HOLD_MARGIN := 10
+# The tree builder took hold repair's delay cells for clock buffers, which the hold census counts as
+# cells of no known step, and the recovery on global routes took out over 1,000 cells, after which the
+# tool no longer logs the removals that the census reads.
+TOP_CTS_BARRED_CELLS := $(TOP_HOLD_CELLS)
+TOP_ROUTE_HOLD_RECOVERY_BATCH := 100
+export TOP_CTS_PORT_SKEW TOP_ECO_PORT_REGISTER_HOLD_MARGIN TOP_CTS_BARRED_CELLS TOP_ROUTE_HOLD_RECOVERY_BATCH
+endif
+
 # stages after placement stamp their own settings on top of these, so that a change there leaves
 # the floorplan and placement as they are
 TOP_LATER_SETTINGS := TOP_LATER_SETTINGS TOP_CORNER_FILES TOP_SCAN_% TOP_SLICE_CHAINS TOP_BUFFER_CELLS TOP_INVERTER_CELLS TOP_FAST_LIBS \
@@ -192,7 +213,7 @@ $(TOP_FLOORPLAN)/floorplan.stamp: $(TOP_NETLIST) $(TOP_SLICE_LEF) FORCE
 $(TOP_FLOORPLAN)/floorplan.odb: $(TOP_FLOORPLAN)/floorplan.stamp
 	$(top-tools)
 	@echo "top: floorplan"
-	@$(PYTHON) flow/top/floorplan.py --settings $(TOP_SETTINGS) --lef $(TOP_MACRO_LEFS) --out $(TOP_FLOORPLAN)
+	@$(PYTHON) flow/top/floorplan.py --settings $(TOP_SETTINGS) --lef $(TOP_MACRO_LEFS) --out $(TOP_FLOORPLAN)$(if $(TOP_FLOORPLAN_OPTIONS), $(TOP_FLOORPLAN_OPTIONS))
 	@$(PYTHON) flow/top/pins.py --settings $(TOP_SETTINGS) --geometry $(TOP_FLOORPLAN)/geometry.json \
 	  --netlist $(TOP_NETLIST) --tracks $(TOP_TRACKS_TCL) --out $(TOP_PINS) --order $(TOP_FLOORPLAN)
 	@TOP_STAGE_OUT=$(TOP_FLOORPLAN)/floorplan $(top_run) flow/top/floorplan.tcl \
@@ -301,7 +322,7 @@ cts-top: $(TOP_CTS)/cts.odb
 TOP_ROUTE_SETTINGS := $(TOP_CTS_SETTINGS) TOP_ROUTE%
 $(eval $(call top-late-stage,$(TOP_ROUTE),global_route,$(TOP_CTS)/cts,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \
   flow/top/clock_report.tcl flow/top/report.tcl flow/top/hold_recovery.tcl,$(TOP_ROUTE_SETTINGS) TOP_ECO_PORT_HOLD_MARGIN \
-  TOP_ECO_SLICE_HOLD_MARGIN))
+  TOP_ECO_SLICE_HOLD_MARGIN TOP_ECO_PORT_REGISTER_HOLD_MARGIN))
 $(eval $(call top-late-stage,$(TOP_ROUTE),detailed_route,$(TOP_ROUTE)/global_route,$(TOP_CORNER_FILES),$(TOP_ROUTE_SETTINGS)))
 $(TOP_ROUTE)/eco.stamp: $(TOP_SLICE_CLOCK_FAST)
 $(eval $(call top-late-stage,$(TOP_ROUTE),eco,$(TOP_ROUTE)/detailed_route,$(TOP_CORNER_FILES) flow/top/clock_tree.tcl \

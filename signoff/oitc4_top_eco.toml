@@ -1,5 +1,5 @@
-# the feed points are generated from the top's grid by flow/top/power_sources.py (make power-sources-top)
-include = "signoff/oitc4_top_eco.limits.toml"
+# the feed points are generated from the top's grid by flow/top/power_sources.py (make SLOTS=4 power-sources-top)
+include = ["signoff/oitc4_top_eco.limits.toml", "signoff/oitc4_top.power.toml"]
 design = "signoff/designs/oitc4_top_eco.json"
 
 [files]
@@ -83,11 +83,11 @@ reason = "tile y[0] and x[1:0] are fixed by the interleave of tiles over the GPU
 
 # the pin order handed to the neighbours must be the one the floorplan gives
 [[rebuilt]]
-committed = "doc/pins/north.csv"
+committed = "doc/pins/four_slots/north.csv"
 built = "build/oitc4_top/floorplan/pin_order_north.csv"
 
 [[rebuilt]]
-committed = "doc/pins/south.csv"
+committed = "doc/pins/four_slots/south.csv"
 built = "build/oitc4_top/floorplan/pin_order_south.csv"
 
 # the top is the base top's layout, with the decal revision's slices in it. The start is the base top's

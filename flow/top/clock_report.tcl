@@ -46,6 +46,12 @@ proc port_register_pins {} {
   return $clock_pins
 }
 
+# the clock pins of a clock's port registers, without the clock gates in front of them
+proc port_register_sinks {clock} {
+  set sinks [clock_sink_pins $clock]
+  return [lmap pin [port_register_pins] {expr {[lsearch -exact $sinks $pin] >= 0 ? $pin : [continue]}}]
+}
+
 # Arrivals at every register and macro clock pin of each clock, late at the slow corner and early at
 # the fast one, and at the slices' clock pins against the registers less the slice's own insertion.
 proc clock_report {file slice_pins insertion} {

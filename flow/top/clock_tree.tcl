@@ -384,3 +384,68 @@ proc clock_balance_leaves {pins head delay_cell step estimate} {
   }
   return $added
 }
+
+# the clock pin in front of a port register that the port skew step delays: its clock gate's, or its
+# leaf's where it has no gate; "" where the register hangs on a head
+proc clock_port_front {pin} {
+  set leaf [clock_net_driver [[[ord::get_db_block] findITerm $pin] getNet]]
+  set front $leaf
+  while {$front ne "" && ![string match *_head [$front getName]]} {
+    if {[string match ICG* [[$front getMaster] getName]]} {
+      return [$front findITerm CLK]
+    }
+    set front [clock_net_driver [[$front findITerm A] getNet]]
+  }
+  return [expr {$leaf eq "" || [string match *_head [$leaf getName]] ? "" : [$leaf findITerm A]}]
+}
+
+# Sign-off holds every port register near the mean clock arrival of all the top's registers. Each
+# port clock gate, or leaf of ungated port registers, whose earliest register comes more than the
+# limit before that mean gets delay cells in front of its clock pin, on the parasitics already
+# estimated. The cells move the mean too, so the floor is found from the mean that they will give.
+proc clock_port_floor {limit delay_cell step tag} {
+  set arrivals [clock_sink_arrivals clk]
+  set mean [clock_mean $arrivals]
+  set fronts [dict create]
+  foreach pin [port_register_sinks clk] {
+    set front [clock_port_front $pin]
+    if {$front eq ""} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    set members 0
+    if {[dict exists $fronts $front]} {
+      lassign [dict get $fronts $front] earliest members
+      set arrival [expr {min($earliest, $arrival)}]
+    }
+    dict set fronts $front [list $arrival [incr members]]
+  }
+  set predicted $mean
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set floor [expr {$predicted - $limit}]
+    set counts [dict create]
+    set shift 0.0
+    dict for {front entry} $fronts {
+      lassign $entry earliest members
+      set count [expr {max(0, int(ceil(($floor - $earliest) / $step)))}]
+      dict set counts $front $count
+      set shift [expr {$shift + $count * $step * $members}]
+    }
+    set next [expr {$mean + $shift / [llength $arrivals]}]
+    if {abs($next - $predicted) < 0.5} {
+      break
+    }
+    set predicted $next
+  }
+  puts [format "clock: port registers from %.1f ps, mean %.1f ps, floor %.1f ps" \
+    [tcl::mathfunc::min {*}[lmap entry [dict values $fronts] {lindex $entry 0}]] $mean $floor]
+  set cells {}
+  dict for {front count} $counts {
+    for {set index 0} {$index < $count} {incr index} {
+      set cell [clock_delay_before $front $delay_cell "clk_port_delay_${tag}_[llength $cells]"]
+      lappend cells $cell
+      set front [$cell findITerm A]
+    }
+  }
+  return $cells
+}

@@ -126,8 +126,16 @@ set held [lmap cell [concat $clock_cells {*}[dict values $branches]] {
 }]
 clock_hold_cells $held 1
 clock_upper_layers $held $::env(TOP_CTS_TRUNK_LAYERS)
+# The delay cells are free for hold repair, and the tree builder took two of them for clock buffers on
+# the four-slot top: TOP_CTS_BARRED_CELLS are barred while it runs.
+if {[info exists ::env(TOP_CTS_BARRED_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(TOP_CTS_BARRED_CELLS)]
+}
 clock_tree_synthesis -max_skew $::env(TOP_CTS_MAX_SKEW) \
   -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER)
+if {[info exists ::env(TOP_CTS_BARRED_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(TOP_CTS_BARRED_CELLS)]
+}
 clock_hold_cells $held 0
 
 # The port registers sit behind eight clock gates and on a few leaves of their own, and the tree

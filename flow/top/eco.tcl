@@ -79,14 +79,57 @@ detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
 extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 puts $handle "sized slice pins [lmap pin $slice_pins {format %.1f [clock_arrival $pin]}]"
 
+# the port registers held to TOP_CTS_PORT_SKEW on extracted wires, after the slice branches
+if {[info exists ::env(TOP_CTS_PORT_SKEW)]} {
+  for {set round 0} {$round < 3} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
+    global_route -start_incremental
+    clock_hold_cells [clock_own_cells] 0
+    set cells [clock_port_floor $::env(TOP_CTS_PORT_SKEW) $::env(TOP_CTS_DELAY_BUFFER) $step eco_$round]
+    puts $handle "port skew round $round delay cells [llength $cells]"
+    if {[llength $cells] == 0} {
+      global_route -end_incremental
+      break
+    }
+    detailed_placement
+    clock_hold_cells [clock_own_cells] 1
+    clock_upper_layers [clock_own_cells] $::env(TOP_CTS_TRUNK_LAYERS)
+    foreach net [lsort -unique [concat {*}[lmap cell $cells {list [[$cell findITerm A] getNet] [clock_output_net $cell]}]]] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) -verbose 0
+  }
+}
+
+# Paths from clk's ports into the top's own registers read within 2.5 ps of sign-off's extraction at FF
+# on release 1.1's top, where the l2_clk ports read 21 to 26 ps and the slices' scan inputs 14 to 16
+# ps below it (Four-slot top routing, run 1): with TOP_ECO_PORT_REGISTER_HOLD_MARGIN those paths keep
+# that margin, and the others the port margin.
+proc port_hold_need {path margin} {
+  if {[info exists ::env(TOP_ECO_PORT_REGISTER_HOLD_MARGIN)] && [get_name [get_property $path endpoint_clock]] eq "clk"
+      && ![string match u_slice* [get_full_name [get_property $path endpoint]]]} {
+    return $::env(TOP_ECO_PORT_REGISTER_HOLD_MARGIN)
+  }
+  return $margin
+}
+
 # Port paths keep a hold margin of their own at the fast corner. Each port's delay counts from the
 # register nearest the mean clock arrival, and sign-off's extraction put that register 18 ps earlier
 # and the slice clock pins 14 ps later than this flow's, so the slices' scan inputs missed hold by
 # 7 ps there while the flow read +27 ps. Hold cells go in front of each such endpoint.
 extract_parasitics -for_timing -ext_model_file $::env(TOP_RCX_RULES)
 set margin $::env(TOP_ECO_PORT_HOLD_MARGIN)
-set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner fast \
-  -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+if {[info exists ::env(TOP_ECO_PORT_REGISTER_HOLD_MARGIN)]} {
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner fast \
+    -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+  set paths [lmap path $paths {expr {[get_property $path slack] < [port_hold_need $path $margin] ? $path : [continue]}}]
+} else {
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner fast \
+    -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+}
 set touched {}
 set added 0
 global_route -start_incremental
@@ -95,7 +138,7 @@ foreach path $paths {
   set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set slack [get_property $path slack]
-  set count [expr {int(ceil(($margin - $slack) / $::env(TOP_ECO_PORT_HOLD_STEP)))}]
+  set count [expr {int(ceil(([port_hold_need $path $margin] - $slack) / $::env(TOP_ECO_PORT_HOLD_STEP)))}]
   for {set index 0} {$index < $count} {incr index} {
     set name "port_hold_[string map {\\ {} [ _ ] _ . _ / _} $pin]_$index"
     set cell [clock_delay_before $iterm $::env(TOP_ECO_PORT_HOLD_CELL) $name]

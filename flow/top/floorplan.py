@@ -2,18 +2,41 @@
 import argparse
 import json
 import math
+import re
 import sys
 import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout import macro_sizes
+from pins import read_tracks
 
 
 def macro_size(sizes, master, lef_files):
     if master not in sizes:
         sys.exit(f"floorplan: no SIZE for {master} in {' '.join(lef_files)}")
     return sizes[master]
+
+
+def pin_span(lef_files, master):
+    low, high = None, None
+    for lef in lef_files:
+        current = pin = None
+        for line in Path(lef).read_text().splitlines():
+            found = re.match(r"^\s*MACRO\s+(\S+)", line)
+            if found:
+                current = found.group(1)
+            found = re.match(r"^\s*PIN\s+(\S+)", line)
+            if found:
+                pin = found.group(1)
+            found = re.match(r"^\s*RECT\s+(\S+)\s+\S+\s+(\S+)", line)
+            if found and current == master and pin not in (None, "VDD", "VSS"):
+                x0, x1 = float(found.group(1)), float(found.group(2))
+                low = x0 if low is None else min(low, x0)
+                high = x1 if high is None else max(high, x1)
+    if low is None:
+        sys.exit(f"floorplan: no signal pins for {master} in {' '.join(lef_files)}")
+    return low, high
 
 
 def snap_up(value, grid):
@@ -29,6 +52,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--tracks", help="routing tracks, to keep the SRAM pins clear of the access layers' tracks")
+    parser.add_argument("--access-layers", nargs="+", default=["M3", "M5"])
     args = parser.parse_args()
 
     settings = tomllib.loads(Path(args.settings).read_text())
@@ -71,6 +96,26 @@ def main():
             sram_x = snap(column[1] - gap - width, site)
         else:
             sram_x = snap_up(column[0] + gap, site)
+        # A via on an M3 or M5 track across the M4 pins comes within the spacing of the SRAM's supply
+        # rails, which end 24 nm inside the pins, and the router cannot close there: the SRAM moves by
+        # sites away from its slice until no such track crosses its pins.
+        if args.tracks:
+            tracks = read_tracks(args.tracks)
+            low, high = pin_span(args.lef, item["master"])
+            if item["orientation"] == "MY":
+                low, high = width - high, width - low
+            step = site if item["side"] == "west" else -site
+            for _ in range(9):
+                crossed = False
+                for layer in args.access_layers:
+                    offset, pitch = tracks[layer][:2]
+                    first = math.ceil(round((sram_x + low - offset) / pitch, 6))
+                    crossed = crossed or offset + first * pitch <= sram_x + high
+                if not crossed:
+                    break
+                sram_x += step
+            else:
+                sys.exit(f"floorplan: {role}'s pins stay across {' and '.join(args.access_layers)} tracks")
         if item["anchor"] == "top":
             sram_y = snap(slice_y + slice_h - height, row)
         else:

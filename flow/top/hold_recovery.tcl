@@ -29,12 +29,27 @@ proc hold_through {pin corner args} {
   return [list [get_property $path slack] [expr {$output_arrival - $input_arrival}]]
 }
 
+# whether a cell drives the data pins of registers and macros alone, so that no path runs through it
+# and another cell
+proc hold_cell_is_leaf {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isSequential] && ![$master isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Removes the delay cells of hold repair (by the prefix that repair gives them and their masters)
 # whose paths keep their margins without them, the last added first, and returns the counts removed
 # and kept. Every path keeps margin at each corner; at the fast corner, paths from the input ports
 # keep port_margin and paths into the slices' inputs keep slice_margin, which the routed ECO
 # restores on extracted wires anyway. Buffers that repair named alike drive long wires and stay.
-proc recover_hold_cells {prefix masters margin corners port_margin slice_inputs slice_margin} {
+# With a batch size, cells that drive only the ends of paths go out that many at a time, since no path
+# runs through two of them. The tool logs each removal, and stops logging them after 1,000, which the
+# hold census must read.
+proc recover_hold_cells {prefix masters margin corners port_margin slice_inputs slice_margin {batch_size 0}} {
   set block [ord::get_db_block]
   set cells {}
   foreach inst [$block getInsts] {
@@ -51,8 +66,14 @@ proc recover_hold_cells {prefix masters margin corners port_margin slice_inputs 
   lappend checks [list fast $slice_margin [list -to $slice_inputs]]
   set removed 0
   set kept 0
+  set batch {}
   foreach entry [lsort -integer -decreasing -index 0 $cells] {
     set name [lindex $entry 1]
+    set leaf [expr {$batch_size > 0 && [hold_cell_is_leaf [$block findInst $name]]}]
+    if {!$leaf && [llength $batch] > 0} {
+      remove_buffers {*}$batch
+      set batch {}
+    }
     set pin [get_pins $name/Y]
     set free 1
     set timed 0
@@ -69,12 +90,22 @@ proc recover_hold_cells {prefix masters margin corners port_margin slice_inputs 
         break
       }
     }
-    if {$free && $timed > 0} {
+    if {$free && $timed > 0 && $leaf} {
+      lappend batch $name
+      if {[llength $batch] >= $batch_size} {
+        remove_buffers {*}$batch
+        set batch {}
+      }
+      incr removed
+    } elseif {$free && $timed > 0} {
       remove_buffers $name
       incr removed
     } else {
       incr kept
     }
+  }
+  if {[llength $batch] > 0} {
+    remove_buffers {*}$batch
   }
   return [list $removed $kept]
 }
