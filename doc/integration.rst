@@ -310,3 +310,56 @@ What the results leave out:
   4), and 160 of 23,062 in the decal revision's slice (Decal revision: slice sign-off, run 5).
 - The decal bit at 1 in the proofs that hold it at 0.
 - Clock-domain crossings, which the crossing check of each sign-off run judges instead.
+
+Four-node-slot derivative
+*************************
+
+The derivative (release 2.0) is the same unit built at four node slots a list: ``oitc4_top`` with four
+``oitc4_slice`` copies for the base revision, ``oitc4_top_eco`` with ``oitc4_slice_eco`` copies for the
+decal revision. Its ports, clocks, resets, modes, scan ports and port budgets are those of the
+three-slot unit, so OIT fragment-list compressor: interface applies unchanged. Its cells and module
+names are the same, so the hard block keeps the name ``oitc_top`` in its views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - three slots (release 1.1)
+     - four slots (release 2.0)
+   * - outline
+     - 655.99 x 165.24 um
+     - 704.214 x 176.040 um (123,969 um2), 4.0:1
+   * - slice
+     - 139.32 x 119.88 um, 16 register files
+     - 151.254 x 130.680 um, 20 register files
+   * - macros in the unit
+     - 67
+     - 83
+   * - north pins
+     - 1,116, x 293.5 to 362.7 um
+     - 1,116, x 317.4 to 386.6 um, the same order
+   * - south pins
+     - 134, x 323.9 to 332.3 um
+     - 134, x 347.8 to 356.2 um, the same order
+   * - scan chain length
+     - 4,281 and 4,282 flops
+     - 4,799 and 4,800 flops
+
+The pin order for each neighbour is in ``doc/pins/four_slots/north.csv`` and ``south.csv``, held by
+sign-off to the derivative's floorplan. The pins lie on the same edges and in the same order as the
+three-slot unit's, shifted east with the wider slices, and the clock, reset and scan pins stay on the
+west edge. The power mesh and its feed points follow the same rule, with the points of the derivative's
+own grid (``signoff/oitc4_top.power.toml``).
+
+``make SLOTS=4 top`` and the other targets of `Hand-off views`_ build the derivative's views under
+``build/oitc4_top``, ``build/oitc4_slice``, ``build/oitc4_top_eco`` and ``build/oitc4_slice_eco``, with
+the same file names. ``make signoff`` builds and signs off both sizes side by side.
+
+Inside the unit the top owns 671 ps of each slice port path and the slice 407 ps, for the longer beat
+flight (OIT fragment-list compressor: specification, section Derivative boundary budgets). The
+equivalence of every netlist with its RTL at four slots was proven by sign-off's ``equiv`` and ``rtl``
+checks of each level, and the decal slice's ECO netlist by the project's equivalence script against the
+patched RTL (Decal revision at four slots, slice ECO, run 1). The derivative's slice power at the
+workload is 107.8 mW at TT (Four-slot slice sign-off 4), an estimate as at three slots.
+

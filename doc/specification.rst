@@ -1258,6 +1258,27 @@ straps leave free there, and the route has no overflow.
 The route reserves are lower than at three slots on M2 (0.05) and M4 (0.1). With the three-slot
 reserves, one gcell edge at the foot of the middle pair was one track short.
 
+The top's floorplan is release 1.1's, stretched to the wider slices by the same script: four slices in
+a row, channels of 7.722 um, the centre column of 80.298 um with the intake, crossbar, residency and
+drain logic and its three SRAMs, the north band of beat buses and the south band of drain buses. The die
+is 704.214 x 176.040 um, 4.0:1. The pins keep their edges and their order, and lie 24 um further east
+with the column. Each SRAM beside the column is moved by whole sites away from its slice until no M3 or
+M5 track crosses its pins, because at fifo0's first place the router's vias on those tracks came within
+the spacing of the register file's M4 rail ends (Four-slot top routing, run 1).
+
+Derivative clocking
+===================
+
+The clock trees are built as in release 1.1. At four slots the eight clock gates of the port registers
+lay up to 35 ps apart, and the earliest set a port skew of 50.7 ps. The derivative's flow holds every
+port clock gate, or leaf of ungated port registers, to at most 34 ps of late arrival at SS before the
+mean of all the top's registers. A gate whose earliest register comes sooner gets delay cells in front
+of its clock pin, on global routes before hold repair and again in the routed ECO, and the floor is
+taken from the mean that those cells give. Paths from the ``clk`` ports into the top's own registers
+keep 10 ps of hold margin in the routed ECO instead of 35 ps, because their hold read within 2.5 ps of
+sign-off's extraction on release 1.1 and within 3.3 ps on the derivative's top. The port skew is 30.2 ps
+on sign-off's SS parasitics (27.6 ps on the flow's), below release 1.0's 37.1 ps.
+
 Derivative boundary budgets
 ===========================
 

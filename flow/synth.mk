@@ -16,6 +16,9 @@ SYNTH_LIB_NAMES := $(foreach vt,RVT LVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120 asap
   fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32
 SYNTH_LIBS := $(SYNTH_LIB_NAMES:%=$(SYNTH_LIB)/%.lib)
 
+.PHONY: synth-libs
+synth-libs: $(SYNTH_LIBS)
+
 $(SYNTH_LIB)/%.lib:
 	@mkdir -p $(@D)
 	if [ -f $(SYNTH_KIT_LIB)/$*.lib.gz ]; then gunzip -c $(SYNTH_KIT_LIB)/$*.lib.gz > $@.partial; else cp $(SYNTH_KIT_LIB)/$*.lib $@.partial; fi
