@@ -275,6 +275,7 @@ OTHER_STEPS = [
     ("eco_slew_", "slew buffers of the routed ECO"),
     ("rebuffer", "setup repair"),
     ("load_slew", "slew repair"),
+    ("scan_out_", "scan chain ends of the stitch, resized by repair"),
 ]
 # a line that begins with the name of a hold step, and one that also counts the cells it added
 REPORT_HOLD = re.compile(r"^[\w ]*\bhold cells\b")

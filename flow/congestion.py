@@ -404,9 +404,11 @@ def slice_regions(plan, units):
     edges = [core[0]] + [edge for strip in strips for edge in strip["x"]] + [core[2]]
     for low, high in zip(edges[0::2], edges[1::2]):
         inside = {macro["column"] for macro in plan["macros"] if low - 1.0 / units <= macro["x"] < high}
-        if len(inside) != 1:
-            raise LayoutError(f"the gap from x {low} to {high} um holds columns {sorted(map(str, inside))}")
-        regions.append((f"column {inside.pop()}", [low, die[1], high, die[3]], ""))
+        if not inside:
+            raise LayoutError(f"the gap from x {low} to {high} um holds no register-file column")
+        names = sorted(map(str, inside))
+        label = f"column {names[0]}" if len(names) == 1 else f"columns {' and '.join(names)}"
+        regions.append((label, [low, die[1], high, die[3]], ""))
     return regions
 
 
