@@ -1304,7 +1304,13 @@ of flight at the steeper slope gives 671 ps.
 
 On the derivative's first routed top, the worst buffered input flight was 279.6 um and spent 665.8 ps
 of the 671 (``in_data[103]`` of ``u_slice0``, on the flow's extraction). The slice's constraints take
-the three figures from ``SLICE_PORT_BUDGETS`` (671, 20 and -16 ps). The least input and output delays
-keep release 1.1's 20 ps and -16 ps: the top's routed ECO holds every slice input to the least input
-delay after the slices' registers' mean clock with a margin of 25 ps, as in release 1.1.
+the three figures from ``SLICE_PORT_BUDGETS`` (671, 20 and -16 ps).
+
+The least port delays come from the derivative's own top at FF, by flat timing on sign-off's
+parasitics (Four-slot flat timing, run 1). The earliest arrival at any slice input over the four
+placements is +30.0 ps after the slice's mean register clock (``in_data[218]`` of ``u_slice2``), and the
+least input delay of 20 ps keeps 10 ps of margin below it, as release 1.1's rule does. The latest time
+to which the top needs a slice output held is -17.5 ps (``drain_data[5]`` of ``u_slice1``), which the
+least output delay of -16 ps covers. The top's routed ECO holds every slice input to the least input
+delay with a margin of 25 ps, as in release 1.1.
 
