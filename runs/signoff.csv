@@ -28,6 +28,36 @@ oitc4_slice_eco,setup_slack_ns,0.048665
 oitc4_slice_eco,synth_cells,31312
 oitc4_slice_eco,timed_endpoints,35064
 oitc4_slice_eco,wire_length_um,367954
+oitc4_top,bench_cycles,4218
+oitc4_top,bench_frags_per_cycle,16
+oitc4_top,cell_area_um2,4635.74
+oitc4_top,core_area_um2,121848
+oitc4_top,die_area_um2,123970
+oitc4_top,excepted_endpoints,118
+oitc4_top,exceptions,14
+oitc4_top,hold_slack_ns,0.004993
+oitc4_top,max_delays_ns,0.909
+oitc4_top,period_ns,1.111
+oitc4_top,power_mw,454.389
+oitc4_top,setup_slack_ns,0.05377
+oitc4_top,synth_cells,19500
+oitc4_top,timed_endpoints,29828
+oitc4_top,wire_length_um,498921
+oitc4_top_eco,bench_cycles,4218
+oitc4_top_eco,bench_frags_per_cycle,16
+oitc4_top_eco,cell_area_um2,4635.74
+oitc4_top_eco,core_area_um2,121848
+oitc4_top_eco,die_area_um2,123970
+oitc4_top_eco,excepted_endpoints,118
+oitc4_top_eco,exceptions,14
+oitc4_top_eco,hold_slack_ns,0.004993
+oitc4_top_eco,max_delays_ns,0.909
+oitc4_top_eco,period_ns,1.111
+oitc4_top_eco,power_mw,454.408
+oitc4_top_eco,setup_slack_ns,0.05377
+oitc4_top_eco,synth_cells,19500
+oitc4_top_eco,timed_endpoints,29828
+oitc4_top_eco,wire_length_um,498921
 oitc_slice,bench_cycles,3689
 oitc_slice,bench_frags_per_cycle,16
 oitc_slice,cell_area_um2,5035.03
