@@ -11,6 +11,8 @@ TOP_ECO_LEVEL := $(LEVEL_PREFIX)_top_eco
 SLOTS_DEFINES := $(if $(filter 4,$(SLOTS)),OITC_NODE_SLOTS=4)
 # the four-slot levels' own folders for runs that serve both sizes
 SIZE_SUFFIX := $(if $(filter 4,$(SLOTS)),_four_slots)
+# the README's layout pictures of each size
+PICTURE_DIR := doc/images$(if $(filter 4,$(SLOTS)),/four_slots)
 
 # open tools of the layout flow
 OPENROAD ?= openroad

@@ -340,7 +340,7 @@ scan-shift-slice: $(SLICE_FINAL)/final.odb
 scan-shift-slice-cut: $(SLICE_FINAL)/final.odb
 	! $(slice_scan_shift) --work $(SLICE_SCAN_SHIFT)/cut --cut 3
 
-# picture of the routed slice for the README (doc/images/slice.png is this file, committed)
+# picture of the routed slice for the README ($(PICTURE_DIR)/slice.png is this file, committed)
 $(SLICE_FINAL)/slice.png: $(SLICE_FINAL)/final.odb flow/slice/picture.tcl
 	@echo "slice: routed picture"
 	@QT_QPA_PLATFORM=offscreen SLICE_PICTURE_DEF=$(SLICE_FINAL)/final.def SLICE_PICTURE=$@ SLICE_PICTURE_RESOLUTION=0.2 \
@@ -349,5 +349,5 @@ $(SLICE_FINAL)/slice.png: $(SLICE_FINAL)/final.odb flow/slice/picture.tcl
 
 .PHONY: picture-slice
 picture-slice: $(SLICE_FINAL)/slice.png
-	mkdir -p doc/images
-	convert $< -resize 560x -colors 64 PNG8:doc/images/slice.png
+	mkdir -p $(PICTURE_DIR)
+	convert $< -resize 560x -colors 64 PNG8:$(PICTURE_DIR)/slice.png

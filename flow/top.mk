@@ -273,13 +273,15 @@ $(TOP_PLACE)/top.png: $(TOP_PLACE)/place.odb flow/top/picture.tcl
 	$(top-tools)
 	@$(call top_picture,$(TOP_PLACE)/place.def,$@,density)
 
-# picture of the routed top for the README (doc/images/top.png is this file, committed)
+# picture of the routed top for the README ($(PICTURE_DIR)/top.png is this file, committed)
 $(TOP_FINAL)/top.png: $(TOP_FINAL)/final.odb flow/top/picture.tcl
 	$(top-tools)
 	@$(call top_picture,$(TOP_FINAL)/final.def,$@,layout)
 
 .PHONY: picture-top
 picture-top: $(TOP_FINAL)/top.png
+	mkdir -p $(PICTURE_DIR)
+	cp $< $(PICTURE_DIR)/top.png
 
 # floorplan targets on the layout and the settings
 top_check = $(PYTHON) checks/top_floorplan_check.py --settings $(TOP_SETTINGS) \
