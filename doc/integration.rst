@@ -360,6 +360,11 @@ Inside the unit the top owns 671 ps of each slice port path and the slice 407 ps
 flight (OIT fragment-list compressor: specification, section Derivative boundary budgets). The
 equivalence of every netlist with its RTL at four slots was proven by sign-off's ``equiv`` and ``rtl``
 checks of each level, and the decal slice's ECO netlist by the project's equivalence script against the
-patched RTL (Decal revision at four slots, slice ECO, run 1). The derivative's slice power at the
-workload is 107.8 mW at TT (Four-slot slice sign-off 4), an estimate as at three slots.
+patched RTL (Decal revision at four slots: slice ECO, run 1). The decal slice's own proofs ran again at
+four slots (Release 2.0, sign-off and checks): its synthesized and final netlists with the decal flop
+held at 0 are equivalent to the base RTL and differ from it with the flop at 1, and both are equivalent
+to the patched RTL, from which the base netlists differ. The derivative's slice power at the workload
+is 107.8 mW at TT (Four-slot slice sign-off 4) and the unit's 454.4 mW (Four-slot top sign-off 1),
+estimates as at three slots. Sign-off reads setup +53.8 ps at SS and hold +5.0 ps at FF at the top of
+both revisions, and +48.9 ps and +10.7 ps in the slice (+48.7 ps and +10.9 ps in the decal slice).
 

@@ -197,6 +197,40 @@ Its four latest register paths all end in ``tail_result``. The third, +6.9 ps, s
 node register. The placement figure is from the netlist of commit fd1c2ff, placed at commit 7ade9da,
 with placement parasitics and no clock tree. Neither run had routing or extraction.
 
+Four node slots
+***************
+
+At four node slots (release 2.0) each lane's insertion loop has four depth compares, the insert
+position's select over four slots and a 256-bit shift, and one bypassed list feeds four comparators.
+The same RTL was measured on the four-slot slice at SS, with scan registers, clock gates, OCV and
+uncertainty in (Four-slot slice, runs 1 to 4, and Release 2.0, sign-off and checks):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stage
+     - insertion loop
+     - source
+   * - placement, ideal clocks
+     - +116.2 ps
+     - ``make SLOTS=4 loop-at-place``
+   * - after the clock tree
+     - +127.0 ps
+     - ``make SLOTS=4 loop-at-cts``
+   * - after routing, the flow's extraction
+     - +106.1 ps
+     - ``make SLOTS=4 loop-signoff``
+   * - sign-off, worst path into the insertion registers
+     - +116.6 ps
+     - Four-slot slice sign-off 6, slack table at SS (``result_list[172]`` to ``result_list[133]`` of
+       lane 1)
+
+The loop keeps more than 5% of the period (55.6 ps) at placement, so no four-slot restructuring was
+made and the list of restructurings above is the whole list at both sizes. In the four-slot decal
+slice the ECO leaves lane 0's loop +18.0 ps in the flow's timing, +31.7 ps in flat timing and +49.4 ps
+at sign-off (``node4[41]`` to ``result_list[223]``).
+
 Revisions and their checks
 **************************
 

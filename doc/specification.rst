@@ -1276,8 +1276,10 @@ mean of all the top's registers. A gate whose earliest register comes sooner get
 of its clock pin, on global routes before hold repair and again in the routed ECO, and the floor is
 taken from the mean that those cells give. Paths from the ``clk`` ports into the top's own registers
 keep 10 ps of hold margin in the routed ECO instead of 35 ps, because their hold read within 2.5 ps of
-sign-off's extraction on release 1.1 and within 3.3 ps on the derivative's top. The port skew is 30.2 ps
-on sign-off's SS parasitics (27.6 ps on the flow's), below release 1.0's 37.1 ps.
+sign-off's extraction on release 1.1 and within 3.3 ps on the derivative's top. Sign-off's ``clocks``
+check reads a port skew of 32.0 ps (Four-slot top sign-off 1), below release 1.0's 37.1 ps; the
+project's own measure read 30.2 ps on sign-off's SS parasitics and 27.6 ps on the flow's (Four-slot
+top routing, run 1).
 
 Derivative boundary budgets
 ===========================

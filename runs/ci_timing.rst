@@ -105,6 +105,19 @@ shared the machine. All 14 steps passed in 20 minutes: ``check-top`` 360 s, ``ch
 ``check-top-eco`` 360 s, ``check-slice-eco`` 140 s, ``early-slice`` 121 s, ``early-top`` 57 s,
 ``place-top`` 25 s, ``ci-slice-place`` 20 s, ``equiv-slice-place`` 12 s, and the rest under 2 s each.
 
+Run 11
+------
+
+Run 11, at commit 41cb30d, was the first with the four-slot levels' steps, which run beside the
+three-slot ones in a shell of their own. It ran ``.ci/run`` in a clean clone under ``/var/cache`` with an
+empty home folder, ``PATH`` and ``CI`` alone, while two sign-off runs of the four-slot tops and the
+project's own checks shared the machine. All 23 steps passed in 27 minutes. Three-slot steps:
+``check-top`` 487 s, ``check-slice`` 199 s, ``check-top-eco`` 441 s, ``check-slice-eco`` 191 s,
+``early-slice`` 129 s, ``early-top`` 63 s, ``place-top`` 36 s, ``ci-slice-place`` 27 s,
+``equiv-slice-place`` 13 s, and the rest under 3 s each. Four-slot steps (``make SLOTS=4``):
+``check-top`` 561 s, ``check-slice`` 213 s, ``check-top-eco`` 516 s, ``check-slice-eco`` 196 s,
+``early-slice-synth`` 75 s, ``early-top`` 60 s, ``reset-x`` and ``reset-x-cut`` 1 s each.
+
 Not checked
 -----------
 
