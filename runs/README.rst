@@ -73,6 +73,17 @@ slice4 s/o 2       stopped (FAIL)    --               --    -19.7 ps      0     
 slice4 route 5     GDS, views        +40.1 ps (flow)  0     +13.1 (flow)  0        0     10,532
 slice4 s/o 3       sign-off (FAIL)   +48.9 ps         0     +10.7 ps      0        0     10,532
 slice4 s/o 4       sign-off (PASS)   +48.9 ps         0     +10.7 ps      0        0     10,532
+slice4 s/o 5       release (PASS)    +48.9 ps         0     +10.7 ps      0        0     10,532
+decal slice4 ECO 1 GDS, views        +18.0 ps (flow)  0     +13.1 (flow)  --       0     55 cells added
+decal slice4 s/o 1 sign-off (PASS)   +48.7 ps         0     +10.9 ps      0        0     10,539
+decal slice4 s/o 2 release (PASS)    +48.7 ps         0     +10.9 ps      0        0     10,539
+top4 route 1 (J)   GDS, views        +44 ps (flow)    0     +5 ps (flow)  0        0     4,636 (cells)
+slice4 s/o 6       sign-off (PASS)   +48.9 ps         0     +10.7 ps      0        0     10,532
+decal slice4 s/o 3 sign-off (PASS)   +48.7 ps         0     +10.9 ps      0        0     10,539
+top4 s/o 1         sign-off (PASS)   +53.8 ps         0     +5.0 ps       0        0     4,636 (cells)
+decal top4 s/o 1   sign-off (PASS)   +53.8 ps         0     +5.0 ps       0        0     4,636 (cells)
+top4 s/o 2         release (PASS)    +53.8 ps         0     +5.0 ps       0        0     4,636 (cells)
+decal top4 s/o 2   release (PASS)    +53.8 ps         0     +5.0 ps       0        0     4,636 (cells)
 ================== ================= ================ ===== ============= ======== ===== ==========
 
 Own checks of the same layouts: ``flat_timing_1.rst`` and ``flat_timing_2.rst`` (flat timing across
@@ -95,7 +106,9 @@ release 1.0; runs 2 and 3 are in ``census/release_1.1``), ``slice_hold_1.rst``, 
 ``top_hold_2.rst``, ``make_signoff_3.rst`` and ``release_1_1.rst`` (Slice sign-off 7 to 9, Decal slice sign-off 5 and 6, Top
 sign-off 8 to 14, Decal top sign-off 4 to 10, Flat timing, runs 3 to 5). ``census/`` holds the census reports of both releases. The four-slot derivative's records are
 ``cases_four_slots_1.rst``, ``boundary_budget_1.rst``, ``slice4_route_1.rst`` (slice4 route 1 to 5 and
-sign-off 1 to 3), ``slice_eco_four_slots_1.rst`` and ``top4_route_1.rst``; ``signoff/record_2.0`` holds
+sign-off 1 to 3), ``slice_eco_four_slots_1.rst``, ``top4_route_1.rst``, ``flat_timing_four_slots_1.rst``,
+``hold_census_4.rst``, ``define_equality_1.rst`` (Size define, run 1) and ``release_2_0.rst`` (slice4 s/o
+6, decal slice4 s/o 3, top4 and decal top4 s/o 1 and 2, and the own checks); ``signoff/record_2.0`` holds
 the check lines of its recorded runs. ``signoff.csv`` holds the figures of the last
 recorded sign-off run of each level, and ``signoff/`` the check lines of the last sign-off run of each
 level.

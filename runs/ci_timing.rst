@@ -118,6 +118,16 @@ project's own checks shared the machine. All 23 steps passed in 27 minutes. Thre
 ``check-top`` 561 s, ``check-slice`` 213 s, ``check-top-eco`` 516 s, ``check-slice-eco`` 196 s,
 ``early-slice-synth`` 75 s, ``early-top`` 60 s, ``reset-x`` and ``reset-x-cut`` 1 s each.
 
+Run 12
+------
+
+Run 12, at commit 8305616 (the layout picture targets of each size), ran the same way as run 11, while
+the two release runs of the four-slot tops shared the machine. All 23 steps passed in 19 minutes:
+``check-top`` 355 s, ``check-slice`` 154 s, ``check-top-eco`` 323 s, ``check-slice-eco`` 136 s,
+``early-slice`` 88 s, ``early-top`` 40 s, ``ci-slice-place`` 17 s, ``place-top`` 16 s,
+``equiv-slice-place`` 9 s; at four slots ``check-top`` 420 s, ``check-slice`` 161 s, ``check-top-eco``
+363 s, ``check-slice-eco`` 137 s, ``early-slice-synth`` 45 s, ``early-top`` 40 s; the rest 1 s each.
+
 Not checked
 -----------
 

@@ -8,7 +8,9 @@ through two two-clock FIFOs. The unit is one top partition, `oitc_top`, with fou
 hardened slice `oitc_slice`. It comes in two revisions: the base, and the decal revision, which sorts a
 fragment of equal depth ahead of the existing node while bit 1 of the mode byte is set. The decal
 revision is an ECO on the routed base slice (`oitc_slice_eco`), and its top is the base top's layout
-with those slices in it (`oitc_top_eco`). The specification is
+with those slices in it (`oitc_top_eco`). Release 2.0 adds the four-node-slot derivative of both
+revisions (`oitc4_slice`, `oitc4_top`, `oitc4_slice_eco`, `oitc4_top_eco`), built from the same RTL.
+The specification is
 [doc/specification.rst](doc/specification.rst), the ports are in [doc/interface.rst](doc/interface.rst),
 and the hand-off of both revisions is described in [doc/integration.rst](doc/integration.rst).
 
@@ -81,6 +83,61 @@ check's definition (standard cells, tap cells and register files over the core) 
 placement rows' bounding box and reads 62.0% (64.2% for release 1.0), see the specification, section
 Area and utilisation.
 
+## Release 2.0: the four-slot derivative
+
+Release 2.0 builds the same frozen RTL at four node slots a list, the plan's own size: the levels
+`oitc4_slice` and `oitc4_top` and the decal revision's `oitc4_slice_eco` and `oitc4_top_eco`, with 20
+register files a slice and 83 macros in the unit. The size is set by the define `OITC_NODE_SLOTS=4`
+in each level's design description, `make SLOTS=4` builds every level in folders of its own, and
+release 1.1 is built from the same sources unchanged: its netlists, DEFs and views are equal byte for
+byte before and after the define's commit and at commit 41cb30d, and its GDS layouts cell for cell
+(Size define, run 1; specification, section Four-node-slot derivative). The figures below come from the
+layouts of commit 41cb30d, rebuilt by make from an empty build folder and signed off at that commit
+(Release 2.0, sign-off and checks); later commits add records and documents only.
+
+| level | recorded run | release run (`--release`) |
+|---|---|---|
+| `oitc4_slice` | SIGNOFF PASS, 28 checks (Four-slot slice sign-off 4) | SIGNOFF PASS, 29 checks (Four-slot slice sign-off 5) |
+| `oitc4_top` | SIGNOFF PASS, 30 checks (Four-slot top sign-off 1) | SIGNOFF PASS, 31 checks (Four-slot top sign-off 2) |
+| `oitc4_slice_eco` | SIGNOFF PASS, 29 checks (Four-slot decal slice sign-off 1) | SIGNOFF PASS, 30 checks (Four-slot decal slice sign-off 2) |
+| `oitc4_top_eco` | SIGNOFF PASS, 31 checks (Four-slot decal top sign-off 1) | SIGNOFF PASS, 32 checks (Four-slot decal top sign-off 2) |
+
+The rebuilt slices were signed off again on the same figures (Four-slot slice sign-off 6, Four-slot
+decal slice sign-off 3, each SIGNOFF PASS with its `record` check met).
+
+| target | base revision | decal revision | run |
+|---|---|---|---|
+| core clock 900 MHz, SS with 5% OCV, 33 ps setup uncertainty | slice: setup +48.9 ps at SS, hold +10.7 ps at FF; top: +53.8 ps and +5.0 ps (*est.*) | slice: +48.7 ps and +10.9 ps; top: +53.8 ps and +5.0 ps (*est.*) | the sign-off runs above |
+| flat timing across the hierarchy, on sign-off's parasitics | setup +48.5 ps at SS, hold +5.0 ps at FF, all four slices, both modes; crossings +140.1 ps and +14.8 ps; every slice input at least +30.0 ps after its registers' mean clock, against the least input delay of +20 ps | setup +31.7 ps at SS (lane 0's loop in `u_slice0`, the ECO's path), hold +5.0 ps at FF; crossings +140.1 ps and +14.8 ps; earliest inputs as in the base | Four-slot flat timing, run 1; Release 2.0, sign-off and checks |
+| insertion loop with no exception | +116.2, +127.0 and +106.1 ps at SS at placement, after the tree and after routing; +116.6 ps at sign-off; no restructuring needed | the ECO's loop check +18.0 ps (flow); +49.4 ps at sign-off | Four-slot slice, runs 1 to 4; Release 2.0, sign-off and checks |
+| slice utilisation 52% | 52.6% placed, 54.1% final | the base placement, nothing moved | utilisation check |
+| outline goals | slice 151.254 x 130.680 um, 19,766 um2 (19,400 to 20,200); top 704.214 x 176.040 um, 123,970 um2 (at most 128,000) | the same | sign-off `goals` |
+| channels at most 12 um | 7.722 um | the same | top floorplan check |
+| top `clk` port skew at or below release 1.0's 37.1 ps | 32.0 ps (sign-off's `clocks` check) | the same layout | Four-slot top sign-off 1 |
+| static drop 3% a rail | VDD 1.067% (slice 0.501%, top 0.566%), VSS 1.343% (*est.*) | the same | own check of both levels |
+| hold cells of every step | slice 2,176 of at most 2,849; top 2,856 of at most 4,066 | the same | `make SLOTS=4 hold-targets` |
+| scan chains within 5%, scan shift of every chain | slice 991 and 992; top 4,799 and 4,800; 8 of 8 chains shift at both levels | slice 991 to 992; top 4,799 to 4,803; 8 of 8 at both levels | own checks |
+| 16 fragments a cycle | 16.000 | 16.000 | testbench run `workload` in each sign-off |
+| power at TT on the workload run | slice 107.8 mW; unit 454.39 mW (*est.*) | 107.8 mW; 454.41 mW (*est.*) | the sign-off runs above |
+| ECO: at most 150 gates and one flop, at most 2% moved | -- | 54 gates and one flop, one cell removed, none moved; clock tree, macros and pins frozen | Decal revision at four slots: slice ECO, run 1; `goals` and `frozen` |
+| unit size against the plan's 126,000 cells and 83 macros | 143,495 cells and 83 macros | 144,707 cells | `all_levels_cells` of the top's sign-off |
+
+The boundary between the top and the slices was derived again for the longer beat flight: the top
+owns 671 ps of each slice port path and the slice 407 ps (Boundary budget, run 1; specification,
+section Derivative boundary budgets), and the least port delays of +20 ps and -16 ps keep 10 ps and
+1.5 ps on the derivative's own top at FF (Four-slot flat timing, run 1). The nets across the slice's
+middle pair of register-file columns were measured at placement and global route (1,210 and 1,400 on
+M6 of 1,809 free tracks), and none of the fences that were tried for the lanes' loops or the drain
+buffer cut them below the placer's own placement, so the crossing was not cut (Four-slot slice, runs 1
+to 4). Records: `runs/`, the rows from slice4 route 1.
+
+![Routed four-slot top](doc/images/four_slots/top.png)
+
+The routed four-slot top (`make SLOTS=4 picture-top`, the layout of Four-slot top sign-off 1): the
+four wider slices, the centre column and the two bands, as in release 1.1. The routed four-slot slice,
+with its five register-file columns, is in
+[doc/images/four_slots/slice.png](doc/images/four_slots/slice.png) (`make SLOTS=4 picture-slice`).
+
 ## Targets and results
 
 The targets are those of the requirements (section 3 and, for the decal revision, section 8) as the
@@ -148,6 +205,13 @@ register files and the SRAM (see below).
 - The top's hold recovery judges each cell on global routes, with 15 ps kept. The ECO's least margin of
   5 ps at every end on extracted wires backs it, and sign-off reads hold +7.3 ps at FF.
 
+- Release 2.0 shares these limits. Its DRC ran on 45 of the slice's 224 windows and 256 of the top's
+  1,278. Its surviving mutants are the slice's 20 and 112 and the top's 94, as at three slots, and the
+  top's 24, which no case can reach: it changes the full compare only at a count of 6, and counts stop
+  at 4 (Four-slot cases, run 1). In its decal slice, lane 0's insertion loop keeps +18.0 ps of setup in
+  the flow's timing, +31.7 ps in flat timing and +49.4 ps at sign-off; a cut that would shorten it was
+  not tried (Decal revision at four slots: slice ECO, run 1).
+
 ## Status
 
 Closed:
@@ -172,7 +236,7 @@ Closed:
   `make eco-checks`, `make flat-timing`, `make flat-timing-eco`, `make flat-timing-bad`)
 - the loop restructurings with their slack before and after, and commit e02b3fb proven equal to its
   parent in functional mode (doc/loop.rst)
-- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 10 at commit b68e809 passed in 20 minutes)
+- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 12 at commit 8305616 passed its 23 steps in 19 minutes)
 - hold census of every level (`make census`), release 1.0's as the before row, counting the cells of
   every hold step, and the causes of the slice's hold cells removed: 4,954 to 1,407 in each slice of both
   revisions, and the top's 8,133 to 4,168 (Hold census, runs 1 to 4; Slice hold, run 1; Top hold, runs 1
@@ -188,8 +252,22 @@ Closed:
   they were then counted (hold repair's cells alone), ending without error in 203 minutes, with the
   build equal to the checkout's (Make sign-off 3, commit 6b1ed5b)
 
+- release 2.0, the four-slot derivative: the size by a define with release 1.1's build unchanged (Size
+  define, run 1), the cases at four slots with every run passing (Four-slot cases, run 1), the
+  floorplans of both levels from the same scripts, the boundary budget and least port delays derived
+  again and confirmed by flat timing, the loop with no restructuring, the full flow of both levels, the
+  decal ECO on the four-slot base, the own checks of both revisions and the hold targets, and all four
+  levels recorded and released (SIGNOFF PASS); CI runs the four-slot levels' function checks, reset
+  simulations and early runs beside the three-slot steps (`runs/ci_timing.rst`, run 12 at commit
+  8305616 passed its 23 steps in 19 minutes)
+
 Open:
 
+- release 2.0: the nets across the four-slot slice's middle pair of register-file columns were not cut
+  below the placer's own placement by fencing the lanes' loops or the drain buffer (six fences and one blockage
+  tried on placement, each raised the crossing; Four-slot slice, runs 1 to 4)
+- release 2.0: `make signoff` from a clean clone at four slots was not run; the four levels were
+  rebuilt by make from an empty build folder and signed off by hand (Release 2.0, sign-off and checks)
 - the top's hold target in both revisions: 4,168 hold cells of every step against at most 4,066, 102
   over (Hold census, run 4, `signoff/pending`)
 - the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
@@ -200,10 +278,12 @@ Open:
 `make test` is the test command: it runs what CI runs (the sign-off command's lock, design, testbench,
 coverage and mutant checks at both levels of both revisions, the four-state reset simulation, the slice
 through global placement with its floorplan and scan check, equivalence of the placed slice with its
-RTL, the early constraint checks of both levels and the top's placement with its floorplan check).
-`make slice` and `make top` take each level of the base to GDS and its views, `make slice-eco` and
-`make top-eco` build the decal revision from them, and `make signoff` rebuilds all four levels from a
-clean checkout, runs the sign-off command on each and then the project's own checks. `make model` runs
+RTL, the early constraint checks of both levels and the top's placement with its floorplan check,
+and beside these the four-slot levels' function checks, reset simulations and early runs on their
+synthesized netlists). `make slice` and `make top` take each level of the base to GDS and its views,
+`make slice-eco` and `make top-eco` build the decal revision from them, and `make SLOTS=4` with the
+same targets builds the four-slot derivative. `make signoff` rebuilds all levels of both sizes from a
+clean checkout, side by side, runs the sign-off command on each and then the project's own checks. `make model` runs
 the protocol models (outside CI, needs the `rumur` package), and `make loop` and `make revision` the
 loop measurements and the revision proof of [doc/loop.rst](doc/loop.rst).
 
