@@ -120,10 +120,22 @@ target                                                  verdict
                                                         fails them
 ======================================================  ====================================================
 
+Clean rebuild
+-------------
+
+A clean clone of commit 3ff1652 under ``/var/cache``, with a build folder of its own and nothing built
+before, ran ``make synth-libs`` and then ``make SLOTS=4 slice``, ``slice-eco``, ``top`` and ``top-eco``,
+which ended with exit status 0 after 17 minutes. Every file that it built under the four levels'
+folders with the suffixes ``.v``, ``.def``, ``.lef``, ``.lib``, ``.spef``, ``.sdc`` and ``.odb``, and the
+scan chain reports, is equal byte for byte to the checkout's signed-off build (227 files: 99 of the
+slice, 49 of the decal slice, 67 of the top and 12 of the decal top), and ``flow/compare_gds.py`` found
+the four GDS layouts identical cell for cell (439, 220, 439 and 221 cells).
+
 Not run
 -------
 
 * ``make signoff`` from a clean clone at four slots was not run. The checkout's build above was made
-  from an empty folder by the same make targets, but its sign-off runs were started by hand.
+  from an empty folder by the same make targets, and a clean clone rebuilt it equal (above), but the
+  sign-off runs were started by hand.
 * The three-slot levels were rebuilt by ``make slice top slice-eco top-eco`` (Size define, run 1), and
   were not signed off again on this machine.

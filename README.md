@@ -267,7 +267,9 @@ Open:
   below the placer's own placement by fencing the lanes' loops or the drain buffer (six fences and one blockage
   tried on placement, each raised the crossing; Four-slot slice, runs 1 to 4)
 - release 2.0: `make signoff` from a clean clone at four slots was not run; the four levels were
-  rebuilt by make from an empty build folder and signed off by hand (Release 2.0, sign-off and checks)
+  rebuilt by make from an empty build folder and signed off by hand, and a clean clone of commit
+  3ff1652 rebuilt all four levels equal to them, every netlist, DEF, database and view byte for byte and
+  every GDS cell for cell (Release 2.0, sign-off and checks)
 - the top's hold target in both revisions: 4,168 hold cells of every step against at most 4,066, 102
   over (Hold census, run 4, `signoff/pending`)
 - the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
