@@ -93,7 +93,8 @@ release 1.1 is built from the same sources unchanged: its netlists, DEFs and vie
 byte before and after the define's commit and at commit 41cb30d, and its GDS layouts cell for cell
 (Size define, run 1; specification, section Four-node-slot derivative). The figures below come from the
 layouts of commit 41cb30d, rebuilt by make from an empty build folder and signed off at that commit
-(Release 2.0, sign-off and checks); later commits add records and documents only.
+(Release 2.0, sign-off and checks); later commits add records, documents and the targets that copy the
+layout pictures, and change no layout.
 
 | level | recorded run | release run (`--release`) |
 |---|---|---|
@@ -138,10 +139,11 @@ four wider slices, the centre column and the two bands, as in release 1.1. The r
 with its five register-file columns, is in
 [doc/images/four_slots/slice.png](doc/images/four_slots/slice.png) (`make SLOTS=4 picture-slice`).
 
-## Targets and results
+## Targets and results of release 1.1
 
 The targets are those of the requirements (section 3 and, for the decal revision, section 8) as the
-locked limits state them. The figures come from the layouts of commit 4deef64, whose slices are those
+locked limits state them. The figures of this section are release 1.1's, at three node
+slots; the four-slot derivative's are in the section above. The figures come from the layouts of commit 4deef64, whose slices are those
 of commit 3b0c665, unchanged. Make builds them from the RTL. The rows marked *1.0* give release 1.0's
 figures (commit f96e62e, reproduced by Make sign-off 1 and 2), because they were not measured again on
 release 1.1. Make sign-off 3 reproduced the figures of release 1.1 from a clean clone of commit 6b1ed5b.
