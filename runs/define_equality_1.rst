@@ -6,9 +6,9 @@ description gives it, and keeps 3 otherwise, so that the four-slot derivative is
 RTL with no parameter override on the hardened slice. This run shows that release 1.1's builds read
 the same as before, both across that commit and at the commit of the README's figures.
 
-Four clean clones of the repository, each with a build folder of its own and nothing built before,
-ran ``make slice`` and then ``make top`` (three slots, the default) on this machine at the flow's
-pinned four threads, at these commits:
+Three clean clones of the repository, each with a build folder of its own and nothing built before,
+and the checkout itself, whose build folder was empty on this machine, ran ``make slice`` and then
+``make top`` (three slots, the default) at the flow's pinned four threads, at these commits:
 
 ===========  =========================================================================================
 commit       what it is
