@@ -1,5 +1,8 @@
 SLICE_TOP := oitc_slice
-SLICE_NETLIST ?= $(BUILD)/$(SLICE_LEVEL)/synth/synth.v
+# Paths of one size are exported to the scripts, and a make of one size that starts a make of the
+# other (make signoff) must not hand them down, so the environment does not set them; a command line
+# still does.
+SLICE_NETLIST := $(BUILD)/$(SLICE_LEVEL)/synth/synth.v
 SLICE_SDC ?= constraints/oitc_slice/func.sdc
 SLICE_FLOORPLAN := $(BUILD)/$(SLICE_LEVEL)/floorplan
 SLICE_PLACE := $(BUILD)/$(SLICE_LEVEL)/place

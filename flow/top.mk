@@ -1,4 +1,6 @@
-TOP_NETLIST ?= $(BUILD)/$(TOP_LEVEL)/synth/synth.v
+# the size's own paths, as for the slice: not from the environment, which a make of the other size
+# may have filled
+TOP_NETLIST := $(BUILD)/$(TOP_LEVEL)/synth/synth.v
 TOP_SDC ?= constraints/oitc_top/func.sdc
 TOP_FLOORPLAN := $(BUILD)/$(TOP_LEVEL)/floorplan
 TOP_PLACE := $(BUILD)/$(TOP_LEVEL)/place
@@ -34,7 +36,7 @@ TOP_PICTURE_WIDTH := 2400
 # scan: mux-D registers after the floorplan, stitched by location into the slices' chains after a
 # seed placement; the slices' chain lengths come from the slice's stitching report
 TOP_SCAN := $(BUILD)/$(TOP_LEVEL)/scan
-TOP_SLICE_CHAINS ?= $(BUILD)/$(SLICE_LEVEL)/cts/scan_chains.txt
+TOP_SLICE_CHAINS := $(BUILD)/$(SLICE_LEVEL)/cts/scan_chains.txt
 TOP_SCAN_REPORT := $(TOP_SCAN)/scan_chains.txt
 TOP_SCAN_FROM := ^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$$
 TOP_SCAN_TO := SDFHx\1_ASAP7_75t_\2
@@ -51,9 +53,9 @@ TOP_INVERTER_CELLS := ^INV
 # corners after placement: setup at SS, hold at FF, the slice by its own views
 TOP_FAST_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(TOP_LIBS))
 TOP_SLICE_VIEWS ?= $(BUILD)/$(SLICE_LEVEL)/views
-TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/oitc_slice.ss.lib
-TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/oitc_slice.ff.lib
-TOP_SLICE_CLOCK_FAST ?= $(TOP_SLICE_VIEWS)/oitc_slice.ff.clock
+TOP_SLICE_LIB_SLOW := $(TOP_SLICE_VIEWS)/oitc_slice.ss.lib
+TOP_SLICE_LIB_FAST := $(TOP_SLICE_VIEWS)/oitc_slice.ff.lib
+TOP_SLICE_CLOCK_FAST := $(TOP_SLICE_VIEWS)/oitc_slice.ff.clock
 TOP_SLICE_LIB_TIME_SCALE := 1
 
 # clock trees: own trunks and slice branches of BUFx16f every 160 um, the tree builder below them;
