@@ -206,7 +206,8 @@ unit puts no rule on ``frag<i>_valid`` between transfers and reads ``frag<i>_dat
 The beats of one link are handled in the order of the link.
 
 ``frag<i>_ready`` is 0 while the link's input buffer is full, while the logic behind it is in reset, and
-while the header bitmap is being cleared (after a core reset and during ``CLEAR``).
+while the header bitmap is being cleared (after a core reset and during ``CLEAR``). The input buffer
+holds two beats, so a link whose head waits takes one more beat and then holds ``frag<i>_ready`` at 0.
 
 Quad beat
 =========
@@ -292,9 +293,9 @@ Blocks and markers
 ==================
 
 A channel carries blocks and markers one after the other, never interleaved, and every block or marker
-that appears is complete. A block is a header word followed by 0 to 16 body words, 1 to 17 words in all,
-and ``l2_<c>_last`` is 1 on its final word. A marker is a single word with ``l2_<c>_last`` 1, bit 63 set,
-bit 0 the clear flag and every other bit 0. The header fields, the body packing and the block length
+that appears is complete. A block is a header word followed by its body words, 1 to 17 words in all at
+three node slots and 1 to 21 at four, and ``l2_<c>_last`` is 1 on its final word. A marker is a single
+word with ``l2_<c>_last`` 1, bit 63 set, bit 0 the clear flag and every other bit 0. The header fields, the body packing and the block length
 rule are given in OIT fragment-list compressor: specification, section Drain unit and block format.
 
 Slice beat

@@ -83,9 +83,9 @@ No port is on a divided clock.
 Fragment intake
 ***************
 
-Each link has an input register with a two-entry skid buffer (E0). ``frag<i>_ready`` comes from a
-register, so a link's sender sees back-pressure one cycle late and the second entry takes the beat that
-was already on its way. A link delivers its beats in order. The top reads the head of each link, and a
+Each link has a two-entry input buffer (the head register and one skid entry) at E0. ``frag<i>_ready``
+comes from a register, so a link's sender sees back-pressure one cycle late and the second entry takes
+the beat that was already on its way. A link delivers its beats in order. The top reads the head of each link, and a
 quad whose tile is not ready to take it (its slot closing, or no slot free) waits at the head and holds
 back the rest of that link. The other links go on.
 
@@ -204,7 +204,7 @@ counted from the top's input register (E0).
      - register loaded
      - work in the cycle before it
    * - E0
-     - top input register with skid buffer
+     - top input buffer (head register and skid entry)
      - pin to register
    * - E1
      - crossbar output register, one a slice
@@ -346,9 +346,10 @@ Drain unit and block format
 ``CLOSE`` travels down the lane pipeline like a quad, and its slot joins the slice's drain queue when it
 passes E7, after every earlier write to the slot has landed. For the slot at the head of the queue the
 drain unit takes quads 0 to 15 in turn. For each quad it pulses ``drain_req``, and the ``DRAIN`` beat
-that the top sends back reads all 16 SRAMs at ``{slot, quad}`` (lists at E3 and tails at E4, as a quad
-would), with the counts and tail-valid bits, into a 1,024-bit buffer. The drain unit builds one block
-from the buffer and sends it one word a cycle while it holds credits. ``free_valid`` reports the slot
+that the top sends back reads the lane SRAMs (16, or 20 at four slots) at ``{slot, quad}`` (lists at
+E3 and tails at E4, as a quad would), with the counts and tail-valid bits, into a buffer of 1,024 bits
+(1,280 at four slots). The drain unit builds one block from the buffer and sends it one word a cycle
+while it holds credits. ``free_valid`` reports the slot
 after the last word of its 16th block.
 
 Block header
@@ -389,7 +390,8 @@ Body
 
 The body lists lane 0's list nodes in list order, ``n[0]`` to ``n[c-1]`` (nearest first), then lane 0's
 tail if valid, then lanes 1, 2 and 3 in the same way. Nodes of equal depth keep their list order, which
-is the only record of how a tie was sorted, so the reader must composite them in that order. ``n`` is the number of body nodes, at most 4 x (``NODE_SLOTS`` + 1) = 16. The body
+is the only record of how a tie was sorted, so the reader must composite them in that order. ``n`` is
+the number of body nodes, at most 4 x (``NODE_SLOTS`` + 1): 16 at three slots and 20 at four. The body
 is raw when some body node has ``depth - base`` above ``0xFFFF``.
 
 .. list-table::
@@ -402,14 +404,15 @@ is raw when some body node has ``depth - base`` above ``0xFFFF``.
    * - packed (raw 0)
      - node ``j`` as 56 bits ``{depth - base [15:0], RGBA [31:0], coverage [7:0]}`` at body bits
        ``[56j+55:56j]``, word ``w`` holding body bits ``[64w+63:64w]`` and the last word padded with 0
-     - ``ceil(56n / 64)``, 0 to 14
+     - ``ceil(56n / 64)``, 0 to 14 at three slots and 0 to 18 at four
    * - raw (raw 1)
      - word ``j`` is node ``j`` as received
-     - ``n``, 1 to 16
+     - ``n``, 1 to 16 at three slots and 1 to 20 at four
 
-A block is therefore 1 to 15 words packed and 2 to 17 raw, so 1 to 17 words. An empty quad gives a
-one-word block. The top regenerates ``last`` from the header (length ``1 + body words``), so the counts,
-tail-valid bits and raw flag fix the length.
+A block is therefore 1 to 15 words packed and 2 to 17 raw, so 1 to 17 words, at three slots, and 1 to 19
+packed and 2 to 21 raw, so 1 to 21 words, at four. An empty quad gives a one-word block. The top
+regenerates ``last`` from the header (length ``1 + body words``), so the counts, tail-valid bits and raw
+flag fix the length.
 
 Marker block
 ============
@@ -445,8 +448,9 @@ Each drain channel ``c`` serves slices ``2c`` and ``2c+1``.
 A word's credit comes back five edges after the slice spent it (slice output register, receiver entry,
 credit register, slice credit register, credit count), so 8 credits keep a slice sending a word every
 cycle while its channel has room. The receiver's entries are written straight from the slice's output
-register. Each FIFO holds 128 words, seven blocks of the longest length (17 words). Its read side runs
-faster than its write side, so it fills only while the L2 fabric holds ``l2_<c>_ready`` low.
+register. Each FIFO holds 128 words, seven blocks of the longest length (17 words), or six of 21 words at
+four slots. Its read side runs faster than its write side, so it fills only while the L2 fabric holds
+``l2_<c>_ready`` low.
 
 The read side only ever sees words of committed blocks, so the L2 fabric receives whole blocks. The
 published pointer steps one word a ``clk`` cycle, which is slower than the read side, so
@@ -520,7 +524,8 @@ the logic behind it is in reset or while the header bitmap is being cleared.
    * - ``l2_rst_n`` alone
      - On the handshake request both FIFO write sides clear every pointer, and a channel in the middle of
        a block drops the rest of it as it arrives, returning its credits. The slices, the slot table and
-       the header bitmap are kept.
+       the header bitmap are kept. Blocks and markers that come due while the request is seen wait and
+       are written after the handshake.
      - Read pointers and output registers are cleared, and ``l2_<c>_valid`` is held low until the
        handshake has completed.
    * - both
@@ -573,6 +578,10 @@ edge of capture uncertainty, one edge for each register step of the handshake, a
      - ``clk``
      - 3
      - 3.7
+   * - synchronized read pointer decoded (seen as 0)
+     - ``clk``
+     - 1
+     - 1.2
    * - acknowledge raised (pointers held at 0)
      - ``clk``
      - 1
@@ -581,18 +590,19 @@ edge of capture uncertainty, one edge for each register step of the handshake, a
      - ``l2_clk``
      - 3
      - 3
-   * - request raised to acknowledge seen
+   * - ``l2_rst_n`` low to acknowledge seen
      -
      -
-     - 11.9
+     - 13.1
 
 A stale request or acknowledge left in a synchronizer by the start state is flushed within the same
-chain, so an L2 reset of 12 cycles already ends with the acknowledge of its own request. The core reset
+chain, so an L2 reset of 14 cycles already ends with the acknowledge of its own request. The core reset
 reaches the top's logic 3 edges after its pin and the slices' logic within 5. The last drain word that a
 slice launches before its reset arrives is captured in the top one edge later, so a core reset of 6
-cycles finds every flop of the domain in reset at once and drops every word in flight. The common figure
-of 32 cycles leaves room for two more pipeline stages on either reset path without a change at the
-ports.
+cycles finds every flop of the domain in reset at once and drops every word in flight. Twice the chain
+is 26.2 cycles, so the common figure of 32 cycles leaves room for two more pipeline stages on the
+handshake's path (31.0 cycles with two more ``clk`` stages, 30.2 with two more ``l2_clk`` stages) but
+not for three, and the core reset's 6 cycles leave more, without a change at the ports.
 
 The return of the handshake to idle (request down, acknowledge down) starts when the end of the reset has
 passed the read side's pipeline and takes the same steps, so it ends at most 12 ``l2_clk`` cycles after
@@ -615,7 +625,8 @@ What the L2 reader must assume
    * - ``l2_rst_n`` alone
      - The frame and any marker still pending are void. Header bits already set would mark the next pass
        over a tile as a merge although its replace blocks were lost, so the user must send ``CLEAR`` and
-       redraw. The reader ignores every block and marker until a marker with the clear flag.
+       redraw. The reader ignores every block and marker until a marker with the clear flag. A ``CLEAR``
+       sent after ``l2_rst_n`` has gone low delivers its marker.
    * - both
      - The unit starts empty, with every tile fast-cleared.
    * - equal depths
