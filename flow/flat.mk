@@ -152,3 +152,24 @@ boundary-budget-bad: $(BUDGET)/slice_ports.txt
 	@! ( $(call budget_top,$(BUDGET_BAD)/far,$(TOP_SLICE_LIB_SLOW),$(TOP_FINAL)/final.odb,$(BUDGET_TOP_SPEF),260 400) )
 	@grep -q "misses the proposed slice side" $(BUDGET_BAD)/far/budget.log
 	@echo "boundary budget: every bad input refused"
+
+# Clock insertion at the top's port registers, on the top's final layout and sign-off's parasitics of it
+# in functional mode, one session a corner, for the integration notes. Like the flat sessions, it takes
+# the views and parasitics as they stand and fails on one that is missing.
+PORT_INSERTION ?= $(FLAT)/port_insertion
+PORT_INSERTION_CORNERS := ss ff
+
+$(PORT_INSERTION)/%.txt: flow/flat/port_insertion.tcl flow/top/clock_report.tcl $(FLAT_SDC_DIR)/func.sdc FORCE
+	$(flat-tools)
+	@for view in $(TOP_FINAL)/final.odb $(SLICE_VIEWS)/$(SLICE_TOP).$*.lib $(call flat_spef,$(TOP_LEVEL),$*); do \
+	  test -s $$view || { echo "port insertion: no view $$view"; exit 1; }; done
+	@mkdir -p $(@D)
+	@PORT_CORNER=$* PORT_LIBS="$(FLAT_$*_LIBS) $(SLICE_VIEWS)/$(SLICE_TOP).$*.lib" PORT_TOP_DB=$(TOP_FINAL)/final.odb \
+	  PORT_TOP_SPEF=$(call flat_spef,$(TOP_LEVEL),$*) PORT_SDC=$(FLAT_SDC_DIR)/func.sdc PORT_REPORT=$@.partial \
+	  $(PNR) flow/flat/port_insertion.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	@mv $@.partial $@
+
+.PHONY: port-insertion
+port-insertion: $(addprefix $(PORT_INSERTION)/,$(addsuffix .txt,$(PORT_INSERTION_CORNERS)))
+	@echo "port insertion: $(TOP_LEVEL) on $(FLAT_SIGNOFF)/$(TOP_LEVEL)/parasitics"
+	@cat $^
