@@ -1,6 +1,9 @@
 # the feed points are generated from the top's grid by flow/top/power_sources.py (make SLOTS=4 power-sources-top)
 include = ["signoff/oitc4_top_eco.limits.toml", "signoff/oitc4_top.power.toml"]
 design = "signoff/designs/oitc4_top_eco.json"
+# The constraint audit of a top ran out of sign-off's time-out (60 minutes) while both sizes' tops
+# were signed off side by side (Make sign-off, run 4): twice the time-outs.
+patience = 2
 
 [files]
 synth = "build/oitc4_top/synth/synth.v"

@@ -1,6 +1,9 @@
 # the feed points are generated from the top's grid by flow/top/power_sources.py (make power-sources-top)
 include = ["signoff/oitc_top.limits.toml", "signoff/oitc_top.power.toml"]
 design = "signoff/designs/oitc_top.json"
+# The constraint audit of a top ran out of sign-off's time-out (60 minutes) while both sizes' tops
+# were signed off side by side (Make sign-off, run 4): twice the time-outs.
+patience = 2
 
 [files]
 synth = "build/oitc_top/synth/synth.v"
