@@ -2,8 +2,9 @@
 include = ["signoff/oitc4_top_eco.limits.toml", "signoff/oitc4_top.power.toml"]
 design = "signoff/designs/oitc4_top_eco.json"
 # The constraint audit of a top ran out of sign-off's time-out (60 minutes) while both sizes' tops
-# were signed off side by side (Make sign-off, run 4): twice the time-outs.
-patience = 2
+# were signed off side by side, and with twice the time-outs took 91 and 106 of 120 minutes (Make
+# sign-off, run 4): three times the time-outs.
+patience = 3
 
 [files]
 synth = "build/oitc4_top/synth/synth.v"
