@@ -4,8 +4,8 @@ OIT fragment-list compressor: integration notes
 The unit is delivered as one hard block, ``oitc_top``, with its four slices placed inside it. It is a
 strip of 655.99 x 165.24 um that abuts the shader export on its north edge and the L2 fabric on its
 south edge. The GPU carries eight of them, one in each render output partition, and each unit sees only
-the tiles of its own interleave slot (fixed tile ``x[1:0]`` and ``y[0]``). Port tables and timing at the
-ports are in OIT fragment-list compressor: interface.
+the tiles of its own interleave slot (fixed tile ``x[1:0]`` and ``y[0]``). Port tables are in OIT
+fragment-list compressor: interface, and the port budgets in section Clocks below.
 
 Two revisions are delivered (Requirements, section 8). The base revision sorts a fragment of equal
 depth behind the existing node. The decal revision sorts it ahead while bit 1 of the mode byte is set,
@@ -37,8 +37,7 @@ Clocks
 
 Both clocks enter on the west edge. The unit's own constraints treat the two clocks as asynchronous and
 bound each internal crossing by a maximum delay of one ``l2_clk`` period, so the chip needs no timing
-exception between them. The port budgets assume that the neighbour's clock and the unit's clock pin are
-balanced at the boundary.
+exception between them.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +55,84 @@ change as soon as the edge reaches the neighbour's, so the least delay of each p
 directions. That is the neighbours' contract, and the unit's own hold repair keeps its input paths to
 it. The slices' least port delays inside the unit are budgets between the unit's own levels and do not
 reach its ports.
+
+The budgets and the least delays count from the mean clock arrival at the unit's registers, not from
+its clock pins. In both modes the constraints take each port's delays against the register whose clock
+arrives nearest the mean over the top level's registers of that clock (the SRAMs, and the slices'
+registers inside their views, are not counted), as sign-off does, and sign-off's clock check holds every
+port register within 5% of the period of that mean. The chip therefore balances the shader export's
+registers against the unit's mean ``clk`` arrival and the L2 fabric's registers against its mean
+``l2_clk`` arrival, which come after the clock pins by the insertion below. Each arrival counts from
+the clock pin, midway between the early and the late latency, in functional mode on sign-off's
+parasitics (``make port-insertion``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 8 14 14 22 20
+
+   * - top
+     - clock
+     - corner
+     - mean of all registers
+     - mean of port registers
+     - port registers, earliest to latest (spread)
+     - run
+   * - three slots
+     - ``clk``
+     - SS
+     - 556.3 ps
+     - 519.7 ps
+     - 508.6 to 536.0 ps (27.4 ps), 2,237 registers
+     - Port insertion, run 1, on the parasitics of Top sign-off 15
+   * - three slots
+     - ``clk``
+     - FF
+     - 312.6 ps
+     - 285.9 ps
+     - 277.2 to 294.7 ps (17.4 ps)
+     - as above
+   * - three slots
+     - ``l2_clk``
+     - SS
+     - 341.8 ps
+     - 317.4 ps
+     - 316.0 to 319.4 ps (3.3 ps), 153 registers
+     - as above
+   * - three slots
+     - ``l2_clk``
+     - FF
+     - 201.0 ps
+     - 187.4 ps
+     - 186.3 to 190.7 ps (4.4 ps)
+     - as above
+   * - four slots
+     - ``clk``
+     - SS
+     - 631.3 ps
+     - 620.4 ps
+     - 601.1 to 652.0 ps (50.9 ps), 2,237 registers
+     - Port insertion, run 1, on the parasitics of Four-slot top sign-off 3
+   * - four slots
+     - ``clk``
+     - FF
+     - 350.5 ps
+     - 338.2 ps
+     - 328.3 to 351.3 ps (23.0 ps)
+     - as above
+   * - four slots
+     - ``l2_clk``
+     - SS
+     - 349.4 ps
+     - 327.6 ps
+     - 317.3 to 332.1 ps (14.8 ps), 152 registers
+     - as above
+   * - four slots
+     - ``l2_clk``
+     - FF
+     - 208.1 ps
+     - 195.6 ps
+     - 190.8 to 198.6 ps (7.8 ps)
+     - as above
 
 Resets
 ******
@@ -219,9 +296,10 @@ setup and hold margins, power and static drop that rest on them.
 What the integrator must assume:
 
 * The unit's timing views are written from its own extraction. The chip's timing must use them with the
-  chip's own wires to the pins, and the ports' budgets of OIT fragment-list compressor: interface.
-* Both clocks must reach the unit's clock pins balanced against the neighbours' clock pins, since the
-  port budgets are taken from the mean arrival at the port registers.
+  chip's own wires to the pins, and the port budgets of section Clocks.
+* The neighbours' registers must be clocked balanced against the unit's mean register arrival of each
+  clock, which comes the insertion given in section Clocks after the unit's clock pin, and not against
+  the unit's clock pins, since the port budgets count from that arrival.
 * The decal revision's slice views differ from the base's only inside the slice. Its ports, LEF and
   pin order are the base's.
 * No figure has been checked in silicon. Sign-off ran its DRC deck on a sample of windows at each level
@@ -317,7 +395,9 @@ Four-node-slot derivative
 The derivative (release 2.0) is the same unit built at four node slots a list: ``oitc4_top`` with four
 ``oitc4_slice`` copies for the base revision, ``oitc4_top_eco`` with ``oitc4_slice_eco`` copies for the
 decal revision. Its ports, clocks, resets, modes, scan ports and port budgets are those of the
-three-slot unit, so OIT fragment-list compressor: interface applies unchanged. Its cells and module
+three-slot unit. The one difference at the ports is the block length: a block on a drain channel is 1 to
+21 words long, against 1 to 17 at three slots (OIT fragment-list compressor: interface, section Blocks
+and markers), so an L2 reader sized for 17 words overflows on the derivative. Its cells and module
 names are the same, so the hard block keeps the name ``oitc_top`` in its views.
 
 .. list-table::
