@@ -1120,8 +1120,7 @@ Timing budgets
      - 1111 ps less 450 ps outside (Requirements, section 3) and 33 ps setup uncertainty
    * - drain channel outputs and ``l2_<c>_ready``
      - 466 ps
-     - 909 ps less 410 ps outside (Requirements, section 3) and 33 ps, including the ``l2_clk`` insertion
-       delay of the output registers
+     - 909 ps less 410 ps outside (Requirements, section 3) and 33 ps setup uncertainty
    * - top side of each slice port
      - 650 ps
      - clock to output and up to 260 um of buffered wire
@@ -1288,9 +1287,10 @@ of its clock pin, on global routes before hold repair and again in the routed EC
 taken from the mean that those cells give. Paths from the ``clk`` ports into the top's own registers
 keep 10 ps of hold margin in the routed ECO instead of 35 ps, because their hold read within 2.5 ps of
 sign-off's extraction on release 1.1 and within 3.3 ps on the derivative's top. Sign-off's ``clocks``
-check reads a port skew of 32.0 ps (Four-slot top sign-off 1), below release 1.0's 37.1 ps; the
-project's own measure read 30.2 ps on sign-off's SS parasitics and 27.6 ps on the flow's (Four-slot
-top routing, run 1).
+check reads a ``clk`` port skew of 30.2 ps at SS (Four-slot top sign-off 3), below release 1.0's
+37.1 ps, as the project's own measure did on sign-off's SS parasitics (27.6 ps on the flow's; Four-slot
+top routing, run 1). The port skew figure of the sign-off runs, 32.0 ps, is that of ``l2_clk``, against
+at most 45.5 ps.
 
 Derivative boundary budgets
 ===========================

@@ -84,6 +84,10 @@ top4 s/o 1         sign-off (PASS)   +53.8 ps         0     +5.0 ps       0     
 decal top4 s/o 1   sign-off (PASS)   +53.8 ps         0     +5.0 ps       0        0     4,636 (cells)
 top4 s/o 2         release (PASS)    +53.8 ps         0     +5.0 ps       0        0     4,636 (cells)
 decal top4 s/o 2   release (PASS)    +53.8 ps         0     +5.0 ps       0        0     4,636 (cells)
+make s/o 4 top     sign-off (FAIL)   +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
+make s/o 4 top4    sign-off (FAIL)   +53.8 ps         0     +5.0 ps       0        0     4,636 (cells)
+top sign-off 15    sign-off (PASS)   +52.7 ps         0     +7.3 ps       0        0     4,785 (cells)
+top4 s/o 3         sign-off (PASS)   +53.8 ps         0     +5.0 ps       0        0     4,636 (cells)
 ================== ================= ================ ===== ============= ======== ===== ==========
 
 Own checks of the same layouts: ``flat_timing_1.rst`` and ``flat_timing_2.rst`` (flat timing across
@@ -92,7 +96,10 @@ the hierarchy, all four slices, both modes, SS and FF; run 2 on sign-off's paras
 ``exceptions_1.rst`` (the hold paths that the top's false paths remove). ``loop_1.rst`` measures the
 loop restructurings on placed copies of the slice, and ``revision_1.rst`` proves commit e02b3fb against
 its parent. ``make_signoff_1.rst`` and ``make_signoff_2.rst`` record ``make signoff`` from a clean clone of release 1.0,
-``make_signoff_3.rst`` of release 1.1, all four levels, and ``drc_draws_1.rst`` further DRC draws of the base slice and top.
+``make_signoff_3.rst`` of release 1.1, all four levels, ``make_signoff_4.rst`` the first with both sizes
+(its slices and tops, and Top sign-off 15 and Four-slot top sign-off 3 in its build), and
+``drc_draws_1.rst`` further DRC draws of the base slice and top. ``port_insertion_1.rst`` measures the
+clock insertion at both tops' port registers for the integration notes.
 
 Records: ``slice_place_1.rst``, ``slice_route_1.rst``, ``slice_route_2.rst`` (runs 2 and 3),
 ``slice_signoff_1.rst`` to ``slice_signoff_4.rst``, ``slice_signoff_5.rst`` (runs 5 and 6 and the
@@ -111,4 +118,5 @@ sign-off 1 to 3), ``slice_eco_four_slots_1.rst``, ``top4_route_1.rst``, ``flat_t
 6, decal slice4 s/o 3, top4 and decal top4 s/o 1 and 2, and the own checks); ``signoff/record_2.0`` holds
 the check lines of its recorded runs. ``signoff.csv`` holds the figures of the last
 recorded sign-off run of each level, and ``signoff/`` the check lines of the last sign-off run of each
-level.
+level, the tops' from Top sign-off 15 and Four-slot top sign-off 3. The slices' last runs, in Make
+sign-off, run 4, wrote their lines into one log between each other's, and are not copied there.

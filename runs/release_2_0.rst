@@ -47,9 +47,10 @@ cells of every level       143,495             144,707
 wire length                498,921 um          498,921 um
 =========================  ==================  ==================
 
-The port skew of ``clk`` that sign-off's ``clocks`` check measures is 32.0 ps, against release 1.0's
-37.1 ps. Four-slot top routing, run 1 had read 27.6 ps on the flow's extraction and 30.2 ps on
-sign-off's SS parasitics by the project's own measure. The unit holds 143,495 cells and 83 macros
+The port skew figure of 32.0 ps is that of ``l2_clk`` (at most 45.5 ps). The ``clocks`` check reads
+30.2 ps for ``clk`` at SS, against release 1.0's 37.1 ps (Four-slot top sign-off 3, on the same layout
+rebuilt, Make sign-off, run 4), as Four-slot top routing, run 1 had read on sign-off's SS parasitics by
+the project's own measure (27.6 ps on the flow's extraction). The unit holds 143,495 cells and 83 macros
 (four slices of 20 register files and the top's three SRAMs), against the plan's 126,000 cells and 83
 macros; the top's own logic is the same 19,500 cells as at three slots.
 

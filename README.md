@@ -93,8 +93,9 @@ release 1.1 is built from the same sources unchanged: its netlists, DEFs and vie
 byte before and after the define's commit and at commit 41cb30d, and its GDS layouts cell for cell
 (Size define, run 1; specification, section Four-node-slot derivative). The figures below come from the
 layouts of commit 41cb30d, rebuilt by make from an empty build folder and signed off at that commit
-(Release 2.0, sign-off and checks); later commits add records, documents and the targets that copy the
-layout pictures, and change no layout.
+(Release 2.0, sign-off and checks); later commits add records, documents, make targets and sign-off
+settings, and change no layout (Make sign-off, run 4 rebuilt both sizes' base slices and tops from a clean
+clone on the same figures).
 
 | level | recorded run | release run (`--release`) |
 |---|---|---|
@@ -114,7 +115,7 @@ decal slice sign-off 3, each SIGNOFF PASS with its `record` check met).
 | slice utilisation 52% | 52.6% placed, 54.1% final | the base placement, nothing moved | utilisation check |
 | outline goals | slice 151.254 x 130.680 um, 19,766 um2 (19,400 to 20,200); top 704.214 x 176.040 um, 123,970 um2 (at most 128,000) | the same | sign-off `goals` |
 | channels at most 12 um | 7.722 um | the same | top floorplan check |
-| top `clk` port skew at or below release 1.0's 37.1 ps | 32.0 ps (sign-off's `clocks` check) | the same layout | Four-slot top sign-off 1 |
+| top `clk` port skew at or below release 1.0's 37.1 ps | 30.2 ps at SS (sign-off's `clocks` check; its port skew figure, 32.0 ps, is `l2_clk`'s, against at most 45.5 ps) | the same layout | Four-slot top sign-off 3 |
 | static drop 3% a rail | VDD 1.067% (slice 0.501%, top 0.566%), VSS 1.343% (*est.*) | the same | own check of both levels |
 | hold cells of every step | slice 2,176 of at most 2,849; top 2,856 of at most 4,066 | the same | `make SLOTS=4 hold-targets` |
 | scan chains within 5%, scan shift of every chain | slice 991 and 992; top 4,799 and 4,800; 8 of 8 chains shift at both levels | slice 991 to 992; top 4,799 to 4,803; 8 of 8 at both levels | own checks |
@@ -268,10 +269,16 @@ Open:
 - release 2.0: the nets across the four-slot slice's middle pair of register-file columns were not cut
   below the placer's own placement by fencing the lanes' loops or the drain buffer (six fences and one blockage
   tried on placement, each raised the crossing; Four-slot slice, runs 1 to 4)
-- release 2.0: `make signoff` from a clean clone at four slots was not run; the four levels were
-  rebuilt by make from an empty build folder and signed off by hand, and a clean clone of commit
-  3ff1652 rebuilt all four levels equal to them, every netlist, DEF, database and view byte for byte and
-  every GDS cell for cell (Release 2.0, sign-off and checks)
+- release 2.0: `make signoff` from a clean clone with both sizes has not run whole. Its first run
+  (Make sign-off, run 4) found the four-slot make taking the three-slot make's exported paths, and
+  then both tops' constraint audits running out of sign-off's 60-minute time-out while the two tops
+  were signed off side by side. Both are fixed (commit e3d237b, and the tops' sign-off files now allow
+  three times the time-outs), and in the same build the slices and, once again, the tops signed off
+  (SIGNOFF PASS; Top sign-off 15, Four-slot top sign-off 3); the own checks, the decal levels and the
+  hold targets were not run there. The four levels were earlier rebuilt by make from an empty build
+  folder and signed off by hand, and a clean clone of commit 3ff1652 rebuilt all four levels equal to
+  them, every netlist, DEF, database and view byte for byte and every GDS cell for cell (Release 2.0,
+  sign-off and checks)
 - the top's hold target in both revisions: 4,168 hold cells of every step against at most 4,066, 102
   over (Hold census, run 4, `signoff/pending`)
 - the equivalence of commit e02b3fb with its parent in scan mode and from the start states above
@@ -287,7 +294,9 @@ and beside these the four-slot levels' function checks, reset simulations and ea
 synthesized netlists). `make slice` and `make top` take each level of the base to GDS and its views,
 `make slice-eco` and `make top-eco` build the decal revision from them, and `make SLOTS=4` with the
 same targets builds the four-slot derivative. `make signoff` rebuilds all levels of both sizes from a
-clean checkout, side by side, runs the sign-off command on each and then the project's own checks. `make model` runs
+clean checkout, side by side, runs the sign-off command on each and then the project's own checks.
+`make port-insertion` measures the clock insertion at the top's port registers on sign-off's parasitics
+for the integration notes. `make model` runs
 the protocol models (outside CI, needs the `rumur` package), and `make loop` and `make revision` the
 loop measurements and the revision proof of [doc/loop.rst](doc/loop.rst).
 
