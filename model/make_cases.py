@@ -52,6 +52,10 @@ RESET_MIN = 32
 # four links into one slice, round robin: cycles between the links' last quads
 GRANT_SPREAD = 24
 
+# words of a drain FIFO, and how many more its read side may hold ahead of l2_<c>_data
+FIFO_WORDS = 128
+FIFO_SPARE = 6
+
 QUIET_EXACT = 64
 QUIET_LOOSE = 400
 
@@ -865,6 +869,36 @@ def make_backpressure(node_slots):
     return case
 
 
+def make_marker_wait(node_slots):
+    """Each channel in turn held low while a FLUSH drains one tile of its slice into its FIFO.
+
+    The tile's blocks hold FIFO_WORDS words and up to FIFO_SPARE more, one length a phase. The FIFO
+    holds FIFO_WORDS words and the read side a few more in its registers, so at one of the lengths
+    the last block fills the FIFO and the marker comes due with no room for it. The other channel's
+    marker is written at once, this one's once the channel is released, and each channel must get
+    exactly one.
+    """
+    case = Case("marker_wait", node_slots, 21, 30000)
+    rng = case.rng
+    for channel in range(om.CHANNELS):
+        slice_number = 2 * channel
+        for extra in range(FIFO_SPARE + 1):
+            case.command(CMD_READY, channel, READY_LOW, 0)
+            tile = tiles_of_slice(slice_number, 1, rng)[0]
+            sizes = [(8, True)] * extra + [(7, True)] * (om.QUADS - extra)
+            rng.shuffle(sizes)
+            streams = empty_streams()
+            streams[slice_number] = sized_tile(case, rng, tile, sizes, node_slots)
+            append_config(streams, om.OP_FLUSH)
+            case.run_phase(streams)
+            filled = sum(len(words) for kind, _, _, _, _, words in case.last_blocks)
+            assert filled == FIFO_WORDS + extra, filled
+            case.command(CMD_WAIT_CLK, 600)
+            case.command(CMD_READY, channel, READY_HIGH, 0)
+            case.finish_phase()
+    return case
+
+
 def big_tile_streams(case, rng, tile, link, quads=16):
     streams = empty_streams()
     base = rng.randrange(0x100000, 0xE00000)
@@ -985,7 +1019,7 @@ def make_reset_both(node_slots):
 
 
 RUNS = [make_workload, make_overflow, make_churn, make_config, make_fourlinks, make_backpressure,
-        make_reset_core, make_reset_l2, make_reset_both]
+        make_reset_core, make_reset_l2, make_reset_both, make_marker_wait]
 
 
 def generate(folder, node_slots):

@@ -64,6 +64,7 @@
    "+test=reset_core +cases=tests/cases/four_slots",
    "+test=reset_l2 +cases=tests/cases/four_slots",
    "+test=reset_both +cases=tests/cases/four_slots",
+   "+test=marker_wait +cases=tests/cases/four_slots",
    "+test=config_decal +cases=tests/cases/four_slots",
    "+test=decal +cases=build/eco_four_slots/source/tests/cases/four_slots"
   ]

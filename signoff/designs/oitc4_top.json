@@ -74,7 +74,8 @@
    "+test=backpressure +cases=tests/cases/four_slots",
    "+test=reset_core +cases=tests/cases/four_slots",
    "+test=reset_l2 +cases=tests/cases/four_slots",
-   "+test=reset_both +cases=tests/cases/four_slots"
+   "+test=reset_both +cases=tests/cases/four_slots",
+   "+test=marker_wait +cases=tests/cases/four_slots"
   ]
  },
  "spec": "doc/specification.rst",

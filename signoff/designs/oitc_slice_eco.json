@@ -58,6 +58,7 @@
    "+test=reset_core",
    "+test=reset_l2",
    "+test=reset_both",
+   "+test=marker_wait",
    "+test=config_decal",
    "+test=decal +cases=build/eco/source/tests/cases"
   ]

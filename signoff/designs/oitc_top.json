@@ -68,7 +68,8 @@
    "+test=backpressure",
    "+test=reset_core",
    "+test=reset_l2",
-   "+test=reset_both"
+   "+test=reset_both",
+   "+test=marker_wait"
   ]
  },
  "spec": "doc/specification.rst",
