@@ -120,3 +120,5 @@ the check lines of its recorded runs. ``signoff.csv`` holds the figures of the l
 recorded sign-off run of each level, and ``signoff/`` the check lines of the last sign-off run of each
 level, the tops' from Top sign-off 15 and Four-slot top sign-off 3. The slices' last runs, in Make
 sign-off, run 4, wrote their lines into one log between each other's, and are not copied there.
+``marker_wait_1.rst`` (Marker on a full FIFO, run 1) records the testbench run ``marker_wait`` and
+the fault of the flush unit that it catches.

@@ -211,7 +211,9 @@ register files and the SRAM (see below).
 - Release 2.0 shares these limits. Its DRC ran on 45 of the slice's 224 windows and 256 of the top's
   1,278. Its surviving mutants are the slice's 20 and 112 and the top's 94, as at three slots, and the
   top's 24, which no case can reach: it changes the full compare only at a count of 6, and counts stop
-  at 4 (Four-slot cases, run 1). In its decal slice, lane 0's insertion loop keeps +18.0 ps of setup in
+  at 4 (Four-slot cases, run 1). Its decal slice's control draw also leaves mutant 106 surviving (18 of 20 caught,
+  against at least 70%), the enable of a lane's stage-4 clock gate, not analysed (Marker on a full
+  FIFO, run 1). In its decal slice, lane 0's insertion loop keeps +18.0 ps of setup in
   the flow's timing, +31.7 ps in flat timing and +49.4 ps at sign-off; a cut that would shorten it was
   not tried (Decal revision at four slots: slice ECO, run 1).
 
@@ -222,7 +224,7 @@ Closed:
 - specification, interface, integration notes, design review, loop document and pin order (`doc/`)
 - protocol models of tile residency and of the lane pipeline, with the known-bad variants failing
   (`make model`)
-- reference model, generated cases and the top-level testbench: nine runs on the base and ten on the decal revision,
+- reference model, generated cases and the top-level testbench: ten runs on the base and eleven on the decal revision,
   mutants within both bars at both levels of both revisions, and a slice testbench of two runs with
   beats that the top never sends
 - RTL of both levels, frozen at commit 6a3b7ed, and the decal revision as patches in `eco/`
@@ -239,6 +241,11 @@ Closed:
   `make eco-checks`, `make flat-timing`, `make flat-timing-eco`, `make flat-timing-bad`)
 - the loop restructurings with their slack before and after, and commit e02b3fb proven equal to its
   parent in functional mode (doc/loop.rst)
+- a marker that comes due on a full FIFO: the run `marker_wait` holds each channel low while a
+  `FLUSH` drains 128 to 134 words into its FIFO, so that at one length that channel's marker waits
+  for room while the other's is written. The flush unit with its marker flags' update condition
+  inverted, which passed the nine earlier runs, fails it at both sizes (Marker on a full FIFO, run 1;
+  [tb/README.rst](tb/README.rst), section Mutants)
 - CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 12 at commit 8305616 passed its 23 steps in 19 minutes)
 - hold census of every level (`make census`), release 1.0's as the before row, counting the cells of
   every hold step, and the causes of the slice's hold cells removed: 4,954 to 1,407 in each slice of both
