@@ -128,6 +128,17 @@ the two release runs of the four-slot tops shared the machine. All 23 steps pass
 ``equiv-slice-place`` 9 s; at four slots ``check-top`` 420 s, ``check-slice`` 161 s, ``check-top-eco``
 363 s, ``check-slice-eco`` 137 s, ``early-slice-synth`` 45 s, ``early-top`` 40 s; the rest 1 s each.
 
+Run 13
+------
+
+Run 13, at commit 163acf9 (the testbench run ``marker_wait`` at every level), ran ``.ci/run`` in a
+clean clone under ``/var/cache`` with an empty home folder and ``PATH`` alone, with nothing else on the
+machine. All 23 steps passed in 28 minutes: ``check-top`` 484 s, ``check-slice`` 226 s,
+``check-top-eco`` 480 s, ``check-slice-eco`` 224 s, ``early-slice`` 142 s, ``early-top`` 67 s,
+``ci-slice-place`` 29 s, ``place-top`` 28 s, ``equiv-slice-place`` 15 s; at four slots ``check-top``
+534 s, ``check-slice`` 257 s, ``check-top-eco`` 528 s, ``check-slice-eco`` 237 s,
+``early-slice-synth`` 84 s, ``early-top`` 69 s; the rest 2 s or less each.
+
 Not checked
 -----------
 

@@ -246,7 +246,7 @@ Closed:
   for room while the other's is written. The flush unit with its marker flags' update condition
   inverted, which passed the nine earlier runs, fails it at both sizes (Marker on a full FIFO, run 1;
   [tb/README.rst](tb/README.rst), section Mutants)
-- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 12 at commit 8305616 passed its 23 steps in 19 minutes)
+- CI: `make test` from a clean clone (`runs/ci_timing.rst`, run 13 at commit 163acf9 passed its 23 steps in 28 minutes)
 - hold census of every level (`make census`), release 1.0's as the before row, counting the cells of
   every hold step, and the causes of the slice's hold cells removed: 4,954 to 1,407 in each slice of both
   revisions, and the top's 8,133 to 4,168 (Hold census, runs 1 to 4; Slice hold, run 1; Top hold, runs 1
